@@ -15,7 +15,7 @@ package wgc_pkg;
   localparam int CHUNKS_PER_BIN = MAX_RECORDS / CHUNK_SLOTS;
 
   // Arrival queue of a bank, arrival register included; equal to the credits per bank
-  localparam int ARRIVAL_DEPTH = 8;
+  localparam int ARRIVAL_DEPTH = 6;
 
   // Shared input store
   localparam int SHARED_ENTRIES = 64;
