@@ -1,7 +1,7 @@
 // AHB-Lite slave and the fabric half of the register crossing.
 // A word transfer is held (address, direction, write data) and handed to the core by flipping
 // request_toggle. HREADYOUT stays low until the synchronized acknowledge toggle matches, and the
-// transfer then ends OKAY with the core's held read data. While the core is seen in reset a
+// transfer then ends OKAY with the core's held read data. While either side is in reset a
 // transfer ends with the two-cycle ERROR response, and a waiting request is withdrawn.
 module wgc_ahb (
   input  logic        clk,
