@@ -1,0 +1,218 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and read only the requirements and the plan. The review was a reading, not
+a run. Each finding came with a failing case worked through the plan by hand,
+and the plan was changed for every finding marked fixed. The revised plan,
+with its chunked record store and synchronized reset assertion, was read
+again in the same way, and that second reading gave the last four rows.
+
+A row's test is the bench run, script or sign-off check that covers it. It
+stays open until it has run and passed, and the runs table records when it
+did. So far only the limits validation has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 15 25 8 28 14 6
+
+   * - row
+     - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - 1
+     - Bank conflicts stall whole ports
+     - With one grant per bank per cycle and random node IDs, the four port
+       heads hit four different banks in only 67% of cycles, and the block
+       saturates near 3.63 records per cycle against 3.96.
+     - high
+     - Each bank grants up to two ports per cycle and its arrival queue takes
+       two writes per cycle. Eight credits cover the 5-cycle credit loop and
+       three two-grant cycles (specification, section Credits).
+     - ``workload``: ``records_per_cycle`` at least 3.96
+     - open
+   * - 2
+     - A bin held until drained starves a single node
+     - Limit 32, one node, ``BINS_PER_BANK`` = 2: a bin is busy from its first
+       write to its last read (65 cycles), so the rate is 64/65 = 0.985, and
+       0.67 at limit 1.
+     - high
+     - A bin entry frees at its close. Records sit in chunks from a free list
+       and a chunk frees at the read of its last slot. A bank can start a
+       burst every cycle.
+     - ``single_node``; ``scripts/bins_sweep.sh`` at limits 1, 2 and 32 for
+       ``BINS_PER_BANK`` 2, 3 and 4, each at least 0.99
+     - open
+   * - 3
+     - Neither latency bound is visible at the ports, and the edge count was
+       ambiguous
+     - The bench saw only the sum from port to lane, so a 7-edge ingress path
+       with a 4-edge launch path looked correct. Counting cycles let the spare
+       ingress cycle be spent twice.
+     - high
+     - Both bounds are counted in edges (ingress 5 of 6, launch 5 of 7). Trace
+       registers capture the cycle of the ingress load, the fill update, the
+       close and the lane load of one traced node.
+     - ``latency`` on RTL and netlists, failing above 6 and 7; a fault patch
+       that adds one station must make it fail
+     - open
+   * - 4
+     - A node-table write lets a bin pass its limit
+     - The limit falls from 32 to 16 while a bin holds 20 records. An equality
+       compare never fires and record 33 overwrites slot 0.
+     - medium
+     - A bin latches its limits from its first record and compares the fill
+       level as at least the limit. A write applies to later lookups and
+       later bins.
+     - ``table_write``: every record launched once, no burst above its
+       latched limit
+     - open
+   * - 5
+     - A full shared store blocks every port, and broadcast records had no
+       launch path
+     - Thread groups living 1,000 cycles with one broadcast record in 32: the
+       waiting broadcast record holds its port and the block falls to about 2
+       records per cycle. The readout crossbar had 16 inputs only.
+     - medium
+     - A broadcast record waits in a side slot of its port. The launch
+       arbiter has 17 requesters. The broadcast rate bound is stated.
+     - ``broadcast`` with delayed completions: coalescing rate unaffected,
+       stated bound met
+     - open
+   * - 6
+     - The IR budget left out the macros' clock power
+     - Each fakeregfile clock pin draws 1.345 pJ an edge. Ungated, that adds
+       about 82 mW to the 59 mW of the macros, near 4 W/mm2 locally and about
+       7% drop with 50 um feeds.
+     - high
+     - A clock gate drives every macro clock pin from its wrapper, enabled by
+       that port's access. The bump pitch and the grid are derived from the
+       full power, with each bump as points under its pad.
+     - ``power`` and ``ir`` on the first routed layout: drop at most 3% per
+       rail
+     - open
+   * - 7
+     - A 30 um channel cannot hold two banks' logic
+     - About 420 um2 of cells per bank fill a 30 x 33.6 um channel to 83%
+       before the clock tree and repair, while the band sits near 19%.
+     - high
+     - Channels are 40 um wide, the arrival queues stand in the band beside
+       each pair, and no channel is planned above 65%.
+     - floorplan check after global placement: each channel at most 65%, no
+       global-route overflow
+     - open
+   * - 8
+     - The limits missed the latency bounds and gave the fabric clock too
+       little shift uncertainty
+     - No goal held 6 or 7 edges, and the shift entry gave ``fabric_clk`` 40 ps
+       of setup uncertainty against 75 ps. The cell entry of 100,000 was read
+       as a relaxed size.
+     - medium
+     - Latency goals were added and ``fabric_clk`` has its own shift entry at
+       10 and 75 ps. The cell entry is a ceiling at twice the estimate; the
+       estimate is tracked in the runs table.
+     - limits validation (run: keys, types and limits valid); first synthesis
+       cell count in the runs table
+     - validation done; count open
+   * - 9
+     - A reset of one side of the AHB crossing replays or invents an access
+     - Core reset alone after a completed write: the fabric's toggle stays 1,
+       the core's clears, and the core performs the old write again from the
+       held data. A write answered with ERROR still lands after the reset.
+     - high
+     - Each side's crossing flops take their own reset or a synchronized copy
+       of the other side's, and a request answered with ERROR is withdrawn.
+       The minimum reset length covers both synchronizers.
+     - ``reset_core``, ``reset_fabric``, ``reset_both``: each side reset in
+       each cycle of a read and a write, after odd and even transfer counts,
+       then an access in the first allowed cycle, against the model
+     - open
+   * - 10
+     - A bin that ages out still matches its node and loses records
+     - A record of node X arrives in the cycle after its bin's age close and is
+       written to a slot that the latched burst length never reads.
+     - high
+     - A bin leaves the match set at the edge at which it closes, whatever
+       the reason.
+     - ``age_partial``: a bin ages out while its node's records arrive every
+       cycle; each launched once, ``lane_last`` on the last of each burst
+     - open
+   * - 11
+     - Ports take transfers in reset, and stale completions corrupt the store
+     - ``in_ready`` from a synchronously reset flop stays high in the cycle in
+       which the reset arrives, so the record is lost. Completions from before
+       a core reset decrement an entry reallocated after it.
+     - medium
+     - ``port_hold`` clears ``in_ready`` and ``lane_valid`` before the logic
+       resets (row 15). Completions carry a generation bit; those to a free
+       entry, a stale generation or an entry not yet launched are dropped and
+       counted (row 16 adds the dispatcher's duty).
+     - ``reset_core``: resets at several points with ``in_valid`` high and
+       with late completions, counters and free list against the model
+     - open
+   * - 12
+     - Clock gates hold back the synchronous reset
+     - From the all-ones start of a gate-level simulation, a bin table gated
+       by its write enable never sees the reset and launches X records.
+     - medium
+     - Gate enables also rise during reset, and valid and state bits stay on
+       ungated clocks.
+     - ``reset_random`` on RTL and netlists from all-ones and random starts;
+       the four-state reset check
+     - open
+   * - 13
+     - Broadcast records can block every port and deadlock with the thread
+       groups they wait for
+     - All 64 shared-input entries are in use, each waiting on a group that
+       still has a coalescing record to export. Each port gets two broadcast
+       records and the second stalls it, so that record never enters.
+     - high
+     - No change in the block, which cannot break the cycle alone. The
+       interface specification (section Broadcast and completions) limits the
+       sender to 64 broadcast records exported and unreleased, with entries
+       reserved before a producing group starts.
+     - ``broadcast`` at that limit with completions that depend on ingress
+       progress: no stall, every record launched and released
+     - open
+   * - 14
+     - Four bins on four 32-slot regions leave no room to drain
+     - ``BINS_PER_BANK`` = 4 and 64 active nodes: four open bins hold all four
+       regions, a full bin's region drains for at least 33 cycles while its
+       node's next record waits, the bank's credits run out and four records
+       per cycle are not sustained.
+     - high
+     - The record store is 16 chunks of 8 slots per bank on a free list,
+       released after the read of their last slot. When open bins hold every
+       chunk and nothing is being read, the oldest bin closes early
+       (specification, section Bins and chunks).
+     - ``workload`` with 64 active nodes at ``BINS_PER_BANK`` = 4;
+       ``scripts/bins_sweep.sh``
+     - open
+   * - 15
+     - Asynchronous reset assertion changes ``in_ready`` within a cycle
+     - ``in_ready`` gated by an asynchronously asserted reset can fall in the
+       middle of a cycle, so the crossbar loses a record or samples it in
+       part.
+     - high
+     - Reset assertion is synchronized too. ``port_hold`` clears ``in_ready``
+       and ``lane_valid`` at the next edge, and the logic behind them is reset
+       one cycle later. Both steps are part of the minimum reset length.
+     - ``reset_core`` and ``reset_random`` at the minimum length, from random
+       starts and in each cycle of a transfer
+     - open
+   * - 16
+     - Completions from before a core reset release new entries early
+     - After a core reset the generation bits start at the same value, so a
+       late completion of an old group matches a new entry and releases it
+       while its groups still read it.
+     - medium
+     - The interface specification (section Broadcast and completions)
+       requires the dispatcher to drain or cancel all earlier broadcast groups
+       and to send none of their completions after ``core_rst_n`` rises.
+     - ``reset_core`` with broadcast groups outstanding, the dispatcher model
+       following the rule
+     - open

@@ -1,0 +1,546 @@
+==========================================================
+Work-graph node-input coalescer: interface specification
+==========================================================
+
+This is what the coalescer (``wgc``) shows at its ports and registers. The
+testbench is written from it. Records arrive on four ingress ports at the
+west edge and leave in bursts on four launch lanes at the east edge, and
+completion reports for broadcast records come back at the east edge. An
+AHB-Lite slave on the north edge holds the node tables and the limits. The
+design behind these ports is described in the specification and plan.
+
+An edge is a rising edge of ``core_clk`` unless a fabric edge is named. In a
+packed bus, port or lane ``k`` holds bits ``[64k+63:64k]`` of a 64-bit field
+and ``[8k+7:8k]`` of an 8-bit field.
+
+Ports
+=====
+
+Timing budgets are the external delays of the specification's targets: an
+input budget is the time after the clock edge at which the input settles, and
+an output budget is the time before the next edge that the receiver needs.
+Every input is modelled as driven by a BUFx2 cell and every output as
+loading 10 fF. Minimum input delays are 0 ps. Pin positions are given in the
+specification and plan, section Floorplan.
+
+Ingress (west, ``core_clk``):
+
+============= ===== ===== ============================
+port          dir   width budget
+============= ===== ===== ============================
+``in_valid``  in    4     input delay 810 ps
+``in_ready``  out   4     output delay 810 ps
+``in_node``   in    32    input delay 810 ps
+``in_record`` in    256   input delay 810 ps
+============= ===== ===== ============================
+
+Launch lanes (east, ``core_clk``):
+
+=============== ===== ===== ============================
+port            dir   width budget
+=============== ===== ===== ============================
+``lane_valid``  out   4     output delay 625 ps
+``lane_ready``  in    4     input delay 625 ps
+``lane_record`` out   256   output delay 625 ps
+``lane_node``   out   32    output delay 625 ps
+``lane_group``  out   32    output delay 625 ps
+``lane_last``   out   4     output delay 625 ps
+=============== ===== ===== ============================
+
+Completions (east, ``core_clk``):
+
+============= ===== ===== ============================
+port          dir   width budget
+============= ===== ===== ============================
+``cpl_valid`` in    1     input delay 500 ps
+``cpl_group`` in    8     input delay 500 ps
+============= ===== ===== ============================
+
+AHB-Lite slave (north, ``fabric_clk``):
+
+================= ===== ===== ============================
+port              dir   width budget
+================= ===== ===== ============================
+``ahb_hsel``      in    1     input delay 1.1 ns
+``ahb_haddr``     in    12    input delay 1.1 ns
+``ahb_htrans``    in    2     input delay 1.1 ns
+``ahb_hwrite``    in    1     input delay 1.1 ns
+``ahb_hsize``     in    3     input delay 1.1 ns
+``ahb_hburst``    in    3     input delay 1.1 ns
+``ahb_hprot``     in    4     input delay 1.1 ns
+``ahb_hmastlock`` in    1     input delay 1.1 ns
+``ahb_hready``    in    1     input delay 1.1 ns
+``ahb_hwdata``    in    32    input delay 1.1 ns
+``ahb_hreadyout`` out   1     output delay 1.1 ns
+``ahb_hresp``     out   1     output delay 1.1 ns
+``ahb_hrdata``    out   32    output delay 1.1 ns
+================= ===== ===== ============================
+
+Clocks, resets and test:
+
+================ ===== ===== ====== ==============================================
+port             dir   width edge   clock and budget
+================ ===== ===== ====== ==============================================
+``core_clk``     in    1     south  800 MHz (1.25 ns); 100 MHz in shift mode
+``core_rst_n``   in    1     south  asynchronous, active low, minimum 40 ns
+``fabric_clk``   in    1     north  400 MHz (2.5 ns), asynchronous to core_clk;
+                                    100 MHz in shift mode
+``fabric_rst_n`` in    1     north  asynchronous, active low, minimum 40 ns
+``scan_mode``    in    1     west   static; 0 in functional mode
+``scan_en``      in    1     west   0 in functional mode; shift mode input
+                                    delay 3.0 ns on ``core_clk``
+``scan_in``      in    32    west   shift mode input delay 3.0 ns; chains 0 to
+                                    30 on ``core_clk``, chain 31 on
+                                    ``fabric_clk``
+``scan_out``     out   32    east   shift mode output delay 3.0 ns; as
+                                    ``scan_in``
+================ ===== ===== ====== ==============================================
+
+The scan ports are tied low in the RTL until the chains are stitched in the
+layout.
+
+Ingress ports
+=============
+
+A record is transferred on port ``p`` at an edge at which ``in_valid[p]`` and
+``in_ready[p]`` are both 1. ``in_ready`` is a flop output and does not depend
+on ``in_valid`` in the same cycle, and it may be 1 while ``in_valid`` is 0.
+The sender may change or withdraw ``in_valid`` and the data at any edge
+without a transfer. ``in_ready`` falls when the port cannot take more
+records: its bank has no credit, its side slot is taken by a waiting
+broadcast record, a node-table access takes its lookup cycle, or the block
+is in reset or clearing its node tables.
+
+The edge of the transfer is edge 0 of the record. The record's bank is
+``in_node[3:0] XOR in_node[7:4]``. What happens next depends on the node's
+mode in the node table:
+
+========================= ===============================================================
+mode                      what happens to the record
+========================= ===============================================================
+0 or 3 (disabled)         accepted and dropped; ``DROPPED`` counts it
+1 (coalescing)            gathered into a bin of its bank and launched in a burst
+2 (broadcasting)          written to the shared input and launched alone
+========================= ===============================================================
+
+With node IDs spread over the banks, the block takes four records per cycle
+(the workload run checks at least 3.96). Any single node takes one record per
+cycle at every record limit and at every ``BINS_PER_BANK`` (the single-node
+run checks at least 0.99). Each bank takes at most two records per cycle,
+granted round-robin among the ports whose next record goes to it, and each
+port at most one. At most one broadcast record is granted per cycle in all.
+
+Each port has one side slot for a broadcast record that waits for a free
+shared-input entry. Coalescing records behind it go on. A second broadcast
+record on that port stalls the port until the first has left the side slot.
+
+Records of one node accepted on one port are launched in the order in which
+they were accepted (section Bursts). The order between records of one node
+accepted on different ports, in the same cycle or not, is free.
+
+Node table
+==========
+
+Each node has a 32-bit word, held in four copies (one per port) and written
+over AHB-Lite (section Register map):
+
+======= ============= ================================================================
+bits    field         meaning
+======= ============= ================================================================
+1:0     ``mode``      0 disabled, 1 coalescing, 2 broadcasting, 3 disabled
+7:2     ``limit``     record limit, 1 to 32; 0 or above 32 means 32
+15:8    ``age_limit`` age limit in age ticks; 0 means no age launch
+23:16   ``fanout``    completions needed to release a shared-input entry; 0 means 1
+31:24   reserved      stored and read back, no effect
+======= ============= ================================================================
+
+A record reads its node's word at edge 1. A write of a node word updates all
+four copies in one core cycle and takes one lookup cycle from every port,
+and a read takes one lookup cycle from port 0. A record accepted at an edge
+after the end of the data phase of an AHB write (``ahb_hreadyout`` high with
+OKAY) uses the new word. A record accepted earlier may use the old word or the
+new one. A bin latches ``limit`` and ``age_limit`` from its first record, so
+bins that were open before a write keep their limits.
+
+A node whose mode changes while it has an open bin keeps that bin until it
+closes by its limit, its age or eviction. Its later records follow the new
+mode. With ``age_limit`` 0 such a bin closes only when it fills or is
+evicted, so a test that changes modes should give the node an age limit.
+
+Bursts
+======
+
+Records of a coalescing node are gathered in a bin of its bank, one bin per
+node at a time, holding up to ``BINS_PER_BANK`` open bins per bank. A bin
+opens with its first record and latches that record's ``limit`` and
+``age_limit``. It closes at the first of these events:
+
+* full: its fill level reaches its latched limit;
+* age: it has seen ``age_limit`` age ticks since it opened (``age_limit`` not
+  0);
+* eviction: a record of a node without an open bin finds every bin of its
+  bank open; the oldest open bin of that bank closes;
+* early close: the bank's record storage is all held by open bins and none
+  of its bursts is being read; the oldest open bin of that bank closes.
+
+A closed bin is launched as one burst. A later record of the same node opens
+a new bin. Age ticks come every ``AGE_TICK`` core cycles from a divider that
+restarts at core reset release and at every write of ``AGE_TICK``, so an aged
+bin closes between ``(age_limit - 1) * AGE_TICK + 1`` and
+``age_limit * AGE_TICK + 1`` core cycles after its first record's fill-level
+update, and its first record reaches a lane output register no earlier than
+5 edges after that.
+
+A burst has these properties:
+
+* it holds the records of one closed bin, in the order in which the bank took
+  them, and its length is at least 1 and at most the bin's latched limit;
+* all its records go out on one lane, on consecutive transfers of that lane,
+  with ``lane_last`` = 1 on the last record only;
+* every record carries the bin's node in ``lane_node`` and the burst's group
+  in ``lane_group``;
+* every accepted record of a coalescing node is launched exactly once.
+
+Eviction and early close depend on the bank's traffic and the lanes' speed,
+so a burst may be shorter than its limit without an age close. In a run with
+one active node in the whole block and ``lane_ready`` held at 1, every burst
+has exactly its latched limit, except a burst closed by age.
+
+A coalescing burst has ``lane_group = {1'b0, number[6:0]}``. The launch
+number starts at 0 after core reset and counts coalescing launches in the
+order the launch unit grants them, modulo 128. When several are granted in
+one cycle, lower lanes get lower numbers. Broadcast launches do not count.
+The bursts of one bank are granted in the order their bins closed, so the
+bursts of one node carry increasing numbers in closing order. As seen at the
+ports, bursts on different lanes may finish in any order when lanes are held.
+Records of one node from one port appear in acceptance order once the node's
+bursts are sorted by launch number (modulo 128, with fewer than 64 of the
+node's bursts outstanding).
+
+Which lane carries a burst and which bank is granted first are free. The
+launch unit grants round-robin over the 16 banks and the shared input.
+
+Launch lanes
+============
+
+A record is transferred on lane ``k`` at an edge at which ``lane_valid[k]``
+and ``lane_ready[k]`` are both 1. ``lane_valid`` and the lane fields are flop
+outputs. Once ``lane_valid`` is 1 it stays 1 with stable fields until the
+record is transferred, except when a core reset clears it.
+``lane_ready`` may change at any edge, may be 1 while ``lane_valid`` is 0,
+and need not be held.
+
+While ``lane_ready`` stays 1 and a burst is waiting for the lane, the lane
+carries one record per cycle, inside a burst and from one burst to the next.
+When ``lane_ready`` is 0 only that lane stops. A burst in progress on it keeps
+its bank's read side, so that bank's later bursts wait, and the other lanes
+go on. If a bank's storage fills while it waits, its credits run out and the
+ports whose next record goes to that bank stall. No record is lost or
+repeated by backpressure.
+
+Without contention the first record of a burst is loaded into a lane output
+register 5 edges after its bin turned full (bound 7), and a record's
+fill-level update comes 5 edges after its edge 0 (bound 6). Section Trace
+shows how both are measured.
+
+Broadcast and completions
+=========================
+
+A broadcast record takes a free entry of the 64-entry shared input, with a
+counter set to its node's ``fanout`` (1 when 0), and is launched once as a
+one-record burst: ``lane_last`` = 1, ``lane_node`` is its node,
+``lane_record`` its record and ``lane_group = {1'b1, generation, entry[5:0]}``.
+Every entry has a generation bit, 0 after core reset, that flips when the
+entry is released, so consecutive uses of an entry have different group
+values. Broadcast records of one node accepted on one port are launched in
+acceptance order.
+
+A completion is taken at an edge at which ``cpl_valid`` is 1, at most one per
+cycle, with no backpressure. It is applied when all of these hold:
+
+* ``cpl_group[7]`` is 1;
+* the entry ``cpl_group[5:0]`` is in use and its record was loaded into a
+  lane output register at an earlier edge;
+* the entry's generation equals ``cpl_group[6]``.
+
+An applied completion decrements the entry's counter, and the entry is
+released when the counter reaches 0. Any other completion is dropped and
+counted in ``CPL_ERRORS``. The free entry count is in ``STATUS[14:8]``.
+
+The shared input supports a sustained broadcast rate of at most one record
+per cycle in all, and of at most ``1 / fanout`` records per cycle weighted
+over the nodes (sum of rate times fan-out at most 1), because completions
+come at most one per cycle. It also holds at most 64 records from grant to
+release.
+
+Rules for the sender and the dispatcher:
+
+* At most 64 broadcast records may be exported and unreleased at any time. A
+  record counts from the moment its producing thread group may export it
+  until the dispatcher has sent its last completion, so the chip reserves a
+  shared-input entry before a producing group starts. Under this rule a
+  broadcast record waits in a side slot only until the credit of a released
+  entry returns, a few cycles. Without it, 64 entries can wait on groups that
+  still have coalescing records to export while every port is stalled
+  behind a second broadcast record, and the block deadlocks.
+* After a core reset the dispatcher must drain or cancel every broadcast
+  group launched before the reset and send none of their completions after
+  ``core_rst_n`` is released. The generation bits restart at 0, so a late
+  completion would match and release a new entry early. Completions that
+  arrive while the core is in reset are ignored and not counted.
+
+AHB-Lite slave
+==============
+
+The slave is on ``fabric_clk`` with a 12-bit byte address and 32-bit data.
+It samples an address phase at a fabric edge at which ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are 1 (NONSEQ or SEQ). IDLE and BUSY
+transfers, and cycles without ``ahb_hsel``, get OKAY with no wait state.
+
+* Only word transfers are served. A NONSEQ or SEQ transfer with ``ahb_hsize``
+  other than 2 gets ERROR and has no effect.
+* ``ahb_haddr[11:2]`` selects the word and ``ahb_haddr[1:0]`` is ignored.
+* ``ahb_hprot``, ``ahb_hburst`` and ``ahb_hmastlock`` are ignored. Every beat of
+  a burst is an access of its own.
+* Every served access waits (``ahb_hreadyout`` = 0) while it crosses to the
+  core and back. The number of wait states is not fixed. Outside core reset
+  and the node-table clear it is at most 16 fabric cycles.
+* A write takes ``ahb_hwdata`` from its data phase. A read returns
+  ``ahb_hrdata`` in the last cycle of its data phase, with OKAY.
+* An unmapped address reads 0 and ignores writes, with OKAY. A write to a
+  read-only register is ignored, with OKAY.
+* An ERROR response is two cycles: ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 0,
+  then ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 1. ``ahb_hrdata`` is 0.
+* While the core is in reset, as seen by the fabric (section Resets), every
+  NONSEQ or SEQ transfer gets ERROR.
+* During the node-table clear after a core reset, an access waits until the
+  clear is done and then completes.
+
+Register map
+============
+
+All registers are in the core domain. Addresses are byte addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 14 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000 to 0x3FC
+     - ``NODE[n]``
+     - RW
+     - 0 (by the clear)
+     - node word of node ``n = addr[9:2]`` (section Node table); a write updates
+       all four copies, a read returns copy 0
+   * - 0x400
+     - ``ID``
+     - RO
+     - 0x57474301
+     - block identifier
+   * - 0x404
+     - ``AGE_TICK``
+     - RW
+     - 0x00000040
+     - [15:0] core cycles per age tick, 0 stops the ticks; [31:16] read 0. A
+       write restarts the divider
+   * - 0x408
+     - ``STATUS``
+     - RO
+     - 0x00004000
+     - [0] node tables cleared; [14:8] free shared-input entries (0 to 64);
+       other bits 0
+   * - 0x40C
+     - ``CPL_ERRORS``
+     - RW
+     - 0
+     - [15:0] dropped completions, saturating at 0xFFFF; any write clears
+   * - 0x410
+     - ``DROPPED``
+     - RW
+     - 0
+     - [15:0] records dropped for disabled nodes, saturating at 0xFFFF; any
+       write clears
+   * - 0x420
+     - ``TRACE_CTRL``
+     - RW
+     - 0
+     - [7:0] traced node; [8] armed. A write with [8] = 1 arms and clears
+       ``TRACE_STATUS``; [8] reads 0 again once a record has been tagged
+   * - 0x424
+     - ``TRACE_STATUS``
+     - RO
+     - 0
+     - [0] ingress, [1] fill, [2] close, [3] lane captured; [4] the traced
+       bin closed full
+   * - 0x428
+     - ``TRACE_INGRESS``
+     - RO
+     - 0
+     - cycle of the traced record's edge 0
+   * - 0x42C
+     - ``TRACE_FILL``
+     - RO
+     - 0
+     - cycle of its fill-level update
+   * - 0x430
+     - ``TRACE_CLOSE``
+     - RO
+     - 0
+     - cycle at which its bin closed
+   * - 0x434
+     - ``TRACE_LANE``
+     - RO
+     - 0
+     - cycle at which that bin's first record was loaded into a lane output
+       register
+   * - 0x438
+     - ``CYCLE``
+     - RO
+     - 0
+     - free-running 32-bit core cycle counter
+
+Addresses 0x414 to 0x41C and 0x43C to 0xFFC are unmapped. A counter that is
+written in the same core cycle as an event it counts reads 0 or 1 afterwards
+(the order is free). ``STATUS`` reads 0x00004000 during the clear, with
+[0] = 0, and 0x00004001 once it is done.
+
+Trace
+=====
+
+``CYCLE`` is 0 while the core is in reset and counts every core edge after
+it. Each capture register takes the value that ``CYCLE`` shows just after the
+edge of its event, so differences between them are exact edge counts.
+
+A write of ``TRACE_CTRL`` with [8] = 1 arms the trace for the node in [7:0].
+The records of that node accepted at the first edge after arming at which
+any is accepted are tagged; several ports in one edge may all be tagged. No
+further record is tagged until the next arming. Each capture register takes
+the first event after arming and sets its ``TRACE_STATUS`` bit:
+
+========== ====================================================================
+capture    event
+========== ====================================================================
+ingress    edge 0 of a tagged record
+fill       fill-level update of a tagged record
+close      close of the bin that holds a tagged record; [4] set if full
+lane       load of that bin's first record into a lane output register
+========== ====================================================================
+
+Only coalescing records capture fill, close and lane. A tagged broadcast or
+disabled record captures ingress only.
+
+The two latencies are:
+
+* ingress latency = ``TRACE_FILL - TRACE_INGRESS``, bound 6, planned 5;
+* launch latency = ``TRACE_LANE - TRACE_CLOSE`` with ``TRACE_STATUS[4]`` = 1,
+  bound 7, planned 5.
+
+Both are measured without contention: the traced node's bank holds no other
+records and no burst, the lanes are idle with ``lane_ready`` = 1, and the
+traced record is the one that fills its bin (limit 1 measures both with one
+record). The latency run reports the largest value seen and fails above the
+bounds.
+
+Resets
+======
+
+Both resets are asynchronous and active low, and each must be held low for
+at least 40 ns with both clocks running (32 core and 16 fabric cycles with
+slower clocks). Functional tests keep ``scan_mode`` and ``scan_en`` at 0.
+
+Core reset, as seen at the ports:
+
+* ``in_ready`` and ``lane_valid`` are 0 from at most the fourth edge after
+  ``core_rst_n`` falls. A transfer at an earlier edge is a normal transfer,
+  but the record is lost in the reset. All core state is reset by the fifth
+  edge.
+* While the core is in reset, ``in_ready`` and ``lane_valid`` stay 0 and
+  completions are ignored and not counted.
+* After ``core_rst_n`` rises, the core clears its node tables for 256 cycles.
+  ``in_ready`` rises between 256 and 270 edges after ``core_rst_n`` rises.
+  Every register then has its reset value, every ``NODE`` word is 0, the free
+  entry count is 64, ``CYCLE`` counts from 0 and the next coalescing launch
+  has number 0.
+* The fabric sees the core in reset from at most 4 fabric edges after
+  ``core_rst_n`` falls until at most 4 fabric edges after it rises. An AHB
+  transfer whose address phase falls between these bounds gets ERROR. One in
+  the 4 fabric cycles after either edge of ``core_rst_n`` gets ERROR or is
+  served normally. An access that is waiting when the core reset arrives gets
+  ERROR or completes normally, never both and never twice, and after the
+  reset no write is replayed. Later transfers wait for the node-table clear
+  and are then served.
+
+Fabric reset, as seen at the ports:
+
+* The slave is in reset from at most 4 fabric edges after ``fabric_rst_n``
+  falls until 3 fabric edges after it rises. While in reset it drives
+  ``ahb_hreadyout`` = 1, OKAY and ``ahb_hrdata`` = 0, and ignores transfers.
+  The master must keep ``ahb_htrans`` IDLE until the fourth fabric edge after
+  ``fabric_rst_n`` rises, and a transfer at that edge is served normally.
+* An access in progress when the fabric reset arrives is abandoned. A write
+  that the core had already taken completes in the core, and one it had not
+  taken is dropped. No access is replayed or invented.
+* The core ports (ingress, lanes, completions) are not affected.
+
+Both resets together do both. A reset of either side at any point of an AHB
+transfer, at the minimum length, leaves the register state equal to the
+reference model's with the access either done once or not at all.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - two ports send records to one bank in one cycle
+     - both can be granted in that cycle; the order between them is free
+   * - three or four ports send records to one bank in one cycle
+     - two are granted, round-robin; the others wait (their ``in_ready`` may
+       fall); the order is free
+   * - broadcast records on several ports in one cycle
+     - one is granted per cycle; the others wait in their side slots
+   * - records of one node from two ports in one cycle
+     - both join the node's bin (or bins); the order between them is free
+   * - AHB write of a node word while records of that node are arriving
+     - records accepted after the write's data phase use the new word;
+       earlier records use either; open bins keep their latched limits
+   * - AHB node-table read or write against lookups
+     - a write takes one lookup cycle from every port, a read one from port
+       0; records wait, none is lost
+   * - a record of a node whose bin closes at the same edge
+     - the record is either in that burst or opens a new bin; it is
+       launched exactly once
+   * - completion to an entry that is allocated in the same cycle
+     - judged on the entry before the allocation (free), so dropped and
+       counted
+   * - completion to a free entry, with a stale generation, with
+       ``cpl_group[7]`` = 0, or before the entry's launch
+     - dropped and counted in ``CPL_ERRORS``
+   * - completion that releases an entry while a broadcast record waits
+     - the entry is released; its credit returns within a few cycles and the
+       waiting record takes a free entry, possibly the same one with the next
+       generation
+   * - write of ``CPL_ERRORS`` or ``DROPPED`` in the cycle of an event
+     - the counter reads 0 or 1 afterwards (order free)
+   * - write of ``AGE_TICK`` while bins are open
+     - the divider restarts and open bins count later ticks at the new rate
+   * - ``lane_ready`` low on one lane
+     - that lane holds its record; its burst's bank waits; other lanes go on
+   * - AHB access while the core is in reset
+     - ERROR
+   * - AHB access during the node-table clear
+     - waits until the clear is done, then served
+   * - arming the trace while an earlier traced record is in flight
+     - only records accepted after the arming are tagged; captures restart
+   * - more than 64 broadcast records exported and unreleased
+     - forbidden to the sender; the block may deadlock
+   * - completion of a group launched before a core reset, sent after
+       ``core_rst_n`` rises
+     - forbidden to the dispatcher; it would release a new entry early

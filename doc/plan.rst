@@ -1,0 +1,667 @@
+==========================================================
+Work-graph node-input coalescer: specification and plan
+==========================================================
+
+The coalescer (``wgc``) sits between the shader-export crossbar and the
+workgroup dispatcher of one shader engine. Shaders export records for
+work-graph nodes on four ingress ports. Each record is hashed by its 8-bit
+node ID to one of 16 bin banks, where records of one node are gathered into
+a bin of up to 32 records. A bin that is full, or older than its node's age
+limit, is launched, which means its records stream out on one of four launch
+lanes to the dispatcher as one burst. Records of broadcasting nodes skip the
+bins. They go to a shared input store, where each entry stays until every
+thread group that reads it has completed. The node tables and the global
+limits are written over AHB-Lite on the fabric clock.
+
+The block is implemented flat in ASAP7 at 800 MHz (``core_clk``, 1.25 ns),
+with a 400 MHz fabric clock (``fabric_clk``) asynchronous to it. The chip
+carries eight copies. What is seen at the ports and registers, with every
+rule that the testbench checks, is given in the interface specification. The
+placement of each pipeline station and the trunk wiring are given in the bus
+plan.
+
+Operation
+=========
+
+A record enters at an ingress port register at the west pins. In the next
+cycle its node ID addresses the port's own copy of the node table (a 256x32
+single-port macro), and one cycle later the lookup register holds the record,
+the node's launch mode, record limit, age limit and fan-out, and its bank
+number (``node[3:0] XOR node[7:4]``). The arrival arbiter grants each bank up
+to two ports per cycle, as long as the bank has credit, and the granted
+records cross the die on the arrival trunk to a station in the middle and on
+to their banks.
+
+A bank holds up to ``BINS_PER_BANK`` open bins in flops (node ID, fill level,
+age, latched limits and chunk list) and their records in a 128x64 1R1W
+macro. An arriving record is matched against the open bins in one cycle. It
+either joins the bin of its node or opens a new one, its record is written to
+the macro, and the fill level is compared with the bin's record limit. A bin
+that reaches its limit closes in that same cycle. It leaves the match set,
+its bin-table entry is free again, and a launch-queue entry (node, length,
+chunks) takes its place. A later record of the same node opens a new bin.
+
+The launch unit in the middle of the die arbitrates round-robin over the 16
+banks and the shared input, assigns each launch to a free lane, and issues
+the reads of the burst one per cycle. The read data cross the readout trunk
+through a station in the middle to the lane output queues at the east pins.
+Bursts on one lane follow each other without a gap, because the next
+requester for a lane is picked before the current burst ends.
+
+Records of a broadcasting node wait in a side slot of their port until a
+shared-input credit is free, so that coalescing records behind them go on.
+The shared input writes each into a free entry of its 64x64 store, with a
+counter set to the node's fan-out, and launches it once as a one-record
+burst whose group value names the entry. Every completion report from the
+dispatcher decrements the counter of the entry it names, and the entry is
+released when the counter reaches zero.
+
+Units
+=====
+
+====================== ====== ==============================================================
+unit                   copies job
+====================== ====== ==============================================================
+``wgc_ingress``        4      port register and skid buffer at the west pins, node-table
+                              lookup in its own 256x32 copy, bank hash, lookup register,
+                              broadcast side slot
+``wgc_arrival``        1      per-bank round-robin arbiters (two grants per bank, one per
+                              port, one broadcast per cycle), 16 bank credit counters and
+                              the shared-input credit counter, trunk station
+``wgc_bank``           16     arrival queue (two writes per cycle), bin table in flops,
+                              single-cycle fill loop, chunk free list, early close and
+                              eviction, launch queue, record macro, read data register
+``wgc_launch``         1      lane grant arbiter over 17 requesters, read issue, readout
+                              station, lane output queues with credits
+``wgc_shared_input``   1      64x64 store, free list, fan-out counter and generation bit
+                              per entry, completion handling
+``wgc_ahb``            1      AHB-Lite slave and the fabric half of the crossing
+                              (``fabric_clk``)
+``wgc_config``         1      core half of the crossing, register file, node-table clear
+                              and access sequencing, age tick divider, trace capture,
+                              cycle counter, error counters
+wrappers                      ``wgc_sram_node``, ``wgc_sram_bank``, ``wgc_sram_shared``,
+                              ``wgc_clock_gate``, ``wgc_sync``, ``wgc_reset_sync``
+====================== ====== ==============================================================
+
+Main sizes:
+
+========================= ======= =====================================================
+name                      value   reason
+========================= ======= =====================================================
+``BINS_PER_BANK``         4       planned; 2 to 4 allowed, throughput holds at each
+``CHUNK_SLOTS``           8       16 chunks per bank, four per bin of 32 records
+``ARRIVAL_DEPTH``         8       credits per bank, arrival register included
+                                  (section Credits)
+``SHARED_ENTRIES``        64      shared input store entries and credits
+lane output queue         7       entries per lane, head included (section Credits)
+bank launch queue         16      one entry per closed bin; a closed bin holds at least
+                                  one chunk, so 16 entries never overflow
+``SCAN_CHAINS``           32      31 core chains and 1 fabric chain (section Scan)
+========================= ======= =====================================================
+
+Pipeline and latency
+====================
+
+Latencies are counted in clock edges. Edge 0 is the edge that loads a record
+into its ingress port register. The paths below are without contention,
+which means the bank has credit, its queue is empty and the lane is free.
+
+Ingress path, bound 6 edges, planned 5:
+
+==== ============================================ =============================
+edge register loaded                              place
+==== ============================================ =============================
+0    ingress port register                        within 15 um of the west pins
+1    node-table macro samples the address         node-table macro beside its
+     (driven by the port register)                port
+2    lookup register (record, node word fields,   west arrival region
+     bank), or the side slot for a broadcast
+     record
+3    trunk station; the bank credit is spent      middle of the die
+     (arbitration and credit check run from the
+     lookup registers)
+4    bank arrival register (queue bypassed when   beside the bank
+     empty)
+5    fill level and bin table; record macro       beside the bank
+     samples the write
+==== ============================================ =============================
+
+Call F the edge at which a record's fill-level update makes its bin full
+(edge 5 above). Launch path, bound 7 edges, planned 5:
+
+===== ============================================ =============================
+edge  register loaded                              place
+===== ============================================ =============================
+F     bin closes; launch-queue entry and the       beside the bank
+      bank's launch request flop
+F+1   lane grant register (first read of the       middle of the die
+      burst issued)
+F+2   record macro samples the read address        beside the bank
+F+3   bank read data register                      beside the bank
+F+4   readout station                              middle of the die
+F+5   lane output register; the record is at the   within 15 um of the east pins
+      east port
+===== ============================================ =============================
+
+Every bank has the same station count on both trunks, so the latency does
+not depend on the bank. The spare edges (one on the ingress path, two on the
+launch path) belong to the bus plan. They may be spent only where placement
+shows that a segment cannot close, and the bus plan shows that none is
+needed.
+
+The fill loop is the one single-cycle loop that the requirements fix. The
+record in the arrival register is compared with every open bin of its bank,
+the matching bin is selected, its fill level incremented and compared (at
+least, not equal) with its latched limit, all in one cycle, so that a record
+of the same node in the next cycle sees the new count.
+
+A broadcast record has no latency bound. It is planned at 10 edges from the
+port register to the lane output register: side slot at edge 2, trunk
+station 3, shared-input arrival register 4, store write and launch request
+5, then the launch path from edge 6 to edge 10.
+
+Bins and chunks
+===============
+
+The record macro of a bank has 128 slots, kept as 16 chunks of 8 slots on a
+free list. A bin takes a chunk when its first record arrives and again at
+every eighth record, so a bin of limit L holds at most ceil(L/8) chunks (four
+at limit 32). A chunk returns to the free list at the edge at which the macro
+samples the read of its last used slot, and it can be written again from the
+next edge on. A bin's records are read in the order they were written, chunk
+by chunk.
+
+We replaced the first plan's four fixed 32-slot regions because they do
+not sustain four records per cycle. Take ``BINS_PER_BANK`` = 4 and 64 active
+nodes with random IDs, four per bank. Four open bins fill four regions at
+about the same rate. When one turns full its region drains for at least 33
+cycles after the close, and the next record of that node finds no free region
+although a bin entry is free. The bank stalls, its queue fills at about 0.25
+records per cycle, its credits run out within the drain, and every port whose
+head record goes to that bank stops. With chunks a new bin needs only 8 free
+slots, and the closing bin returns its first chunk 9 edges after the close
+(F+2 to F+9) instead of 33.
+
+A bin closes for one of four reasons:
+
+* full, when its fill level reaches its latched limit;
+* age, when its age reaches its latched age limit (only if that limit is not
+  0);
+* eviction, when a record of a node without an open bin finds every bin
+  entry open; the oldest open bin (the one opened first) closes, and the
+  record opens its bin in the freed entry a cycle later;
+* early close, when the free list is empty, no burst of the bank is being
+  read and at least one bin is open; the oldest open bin closes so that its
+  reads start and return chunks.
+
+A record that needs a chunk while none is free waits in the arrival queue
+until one returns. The early close staggers bins that fill side by side. In
+the 64-node case above, all 16 chunks end up in four open bins, the oldest
+closes and drains, and its first chunk is back 9 edges later. At the bank's
+0.25 records per cycle about 2 records arrive in that time, which the 3 spare
+credits of the arrival queue absorb (section Credits). With one active node
+in the block and free lanes the free list never runs empty, so every burst
+is full. A close of any kind takes the bin out of the match set at the same
+edge, so a record arriving in the next cycle opens a new bin and is never
+written into a burst whose length is already fixed.
+
+A bank can start a burst in every cycle. A node with limit 1 at one record
+per cycle makes a one-record burst in every cycle, all in one bank, so the
+launch unit may grant a bank again in the cycle after a grant whenever its
+launch queue holds a second entry.
+
+Credits
+=======
+
+Arrival credits
+---------------
+
+Each bank's credit counter in the west arbiter starts at ``ARRIVAL_DEPTH``.
+A credit is spent at the grant and comes back after the bank has written the
+record. Without contention the loop runs as follows:
+
+===== ==============================================================
+edge  event
+===== ==============================================================
+3     grant; station loaded; counter decremented
+4     bank arrival register loaded
+5     record written; entry freed; bank ``credit_return`` flop set
+6     mid-die credit register set
+7     counter incremented
+8     earliest grant that spends the returned credit
+===== ==============================================================
+
+A credit is therefore away for 5 cycles, so a bank needs 5 credits to take a
+record in every cycle. With 8, the 3 spare credits let the arbiter grant two
+ports to one bank in three cycles in a row before credit limits it, while the
+bank still writes one record per cycle. The queue is 8 deep, arrival register
+included, because a bank that waits for a bin entry or a chunk holds every
+credit in its queue.
+
+With random node IDs on four ports each bank sees on average 0.25 records per
+cycle. We reckoned a single bank as a queue with binomial arrivals (four
+ports, probability 1/16 each) and one departure per cycle. Its backlog
+reaches 4 waiting records in about 6 cycles per million, so the two-grant
+bursts almost never run into the credit limit. The workload run measures the
+effect on the whole block (``records_per_cycle`` at least 3.96).
+
+Lane output credits
+-------------------
+
+The launch unit holds one credit counter per lane, starting at the lane
+output queue depth of 7. A credit is spent when a read is issued for that
+lane and returned when the lane transfers a record:
+
+===== ==============================================================
+edge  event
+===== ==============================================================
+s     read issued (lane grant register or next read); credit spent
+s+4   record loaded into the lane output queue (head when empty)
+s+5   earliest transfer at the port; queue ``credit_return`` flop set
+s+6   counter in the launch unit incremented
+s+7   earliest read that spends the returned credit
+===== ==============================================================
+
+The loop is 7 cycles, so 7 credits stream one record per cycle while
+``lane_ready`` stays high. The return wire from the east queue to the
+launch unit is about 222 um and closes in one cycle (bus plan), so it has no
+mid-die register. A register on that path would lengthen the loop to 8 and
+the queue with it. When ``lane_ready`` falls, at most 7 records are in flight
+or queued for that lane, and the queue holds them all.
+
+Node-table word and limits
+==========================
+
+A node-table word is 32 bits, one per node (AHB address ``0x000 + 4*node``):
+
+======= ============= ================================================================
+bits    field         meaning
+======= ============= ================================================================
+1:0     ``mode``      0 disabled, 1 coalescing, 2 broadcasting, 3 disabled
+7:2     ``limit``     record limit, 1 to 32; 0 or above 32 means 32
+15:8    ``age_limit`` age limit in age ticks; 0 means no age launch
+23:16   ``fanout``    completions needed to release a shared-input entry; 0 means 1
+31:24   reserved      stored and read back, no effect
+======= ============= ================================================================
+
+A bin latches ``limit`` and ``age_limit`` from its first record, so a table
+write changes only bins opened after the record that first sees it.
+
+The age tick is a pulse from a divider in the core domain that counts
+``AGE_TICK`` core cycles (reset value 64, so one tick every 80 ns). Every
+open bin counts the ticks seen since it opened, saturating at 255, and closes
+when the count reaches its age limit. A bin therefore closes between
+``(age_limit - 1) * AGE_TICK + 1`` and ``age_limit * AGE_TICK + 1`` core
+cycles after it opened. With the reset value the longest age launch is 255 ticks, about
+20.4 us, and with ``AGE_TICK`` at its maximum of 65,535 it is about 20.9 ms.
+``AGE_TICK`` = 0 stops the ticks, and a write restarts the divider.
+
+Broadcast input and its rate bound
+==================================
+
+The shared input has 64 entries and 64 credits in the west arbiter. A
+credit is spent when a broadcast record is granted and returned when its
+entry is released. Completions arrive at most one per cycle, and each
+broadcast record needs ``fanout`` of them (1 when the field is 0). The
+sustained broadcast rate over all broadcasting nodes is therefore bounded by
+
+    sum over nodes of (rate x fanout) <= 1 record per cycle,
+
+and, with at most one broadcast grant per cycle, by one record per cycle. By
+Little's law the store also bounds the rate at 64 divided by the mean time in
+cycles from the grant to the release of an entry (the dispatcher's group
+lifetime plus about 10 edges).
+
+The store can deadlock with the thread groups it waits for. When all 64
+entries are in use and each waits on a group that still has a coalescing
+record to export, every port collects two broadcast records (one in its side
+slot, the second stalls it) and the coalescing records that the groups need
+never enter. The block cannot break this cycle alone, so the interface
+specification (section Broadcast and completions) requires that at most 64
+broadcast records be exported and unreleased at any time, with an entry
+reserved before a producing group starts. Under that rule a broadcast record
+waits in its side slot only for the few cycles of a credit return.
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins. Each enters its
+domain through a synchronizer whose assertion is synchronous too, because no
+ASAP7 scan flop has an asynchronous clear. The raw reset drives only the D
+input of the first stage. In the core, the second stage raises
+``port_hold``, which clears ``in_ready`` and ``lane_valid`` at the next edge,
+and the rest of the logic is reset (``rst``) one cycle later. On release
+``rst`` falls first and ``port_hold`` one cycle later. No port therefore
+accepts or offers a transfer while the logic behind it is in reset. All other
+logic resets synchronously, and every clock gate is enabled while its reset is
+asserted so that gated flops see the reset. ``scan_mode`` bypasses the
+synchronizers.
+
+Core reset alone returns every core flop to its reset state: bins, queues,
+credits, the shared input, the launch unit, the registers, the counters and
+the core half of the crossing. Records in flight are lost. The fabric half of
+the crossing is reset by its synchronized copy of the core reset, and while
+that copy is asserted every AHB transfer receives ERROR. After release the
+core clears its four node-table copies (next section).
+
+Fabric reset alone returns the AHB slave and the fabric half of the crossing
+to reset. The core keeps its state, and the core half of the crossing is
+reset by its synchronized copy of the fabric reset. A request the core has
+not taken is dropped; one it has taken completes in the core only. No access
+is replayed or invented.
+
+Both resets together do both of the above.
+
+Minimum reset length
+--------------------
+
+Each reset must be held low for at least 40 ns with both clocks running,
+which is 32 core cycles and 16 fabric cycles; with slower clocks those cycle
+counts apply. The RTL is correct for any longer reset. The figure covers the
+longest chain that a reset must clear, counted with one extra cycle at each
+synchronizer for metastability. The core rows and the fabric rows below both
+start at the edge of the pin:
+
+================================================= ============ ===========
+step                                              clock        worst time
+================================================= ============ ===========
+first core edge after the pin falls               core         1.25 ns
+core synchronizer, 2 stages plus 1                core         3.75 ns
+``port_hold`` clears ``in_ready``, ``lane_valid`` core         1.25 ns
+``rst`` asserted, core logic reset at next edge   core         2.50 ns
+**core alone**                                                 **8.75 ns**
+first fabric edge after the pin falls             fabric       2.50 ns
+fabric copy of the core reset, 2 stages plus 1    fabric       7.50 ns
+fabric half of the crossing cleared               fabric       2.50 ns
+both halves in reset together for one cycle       fabric       2.50 ns
+**core reset, both halves of the crossing**                    **15.0 ns**
+================================================= ============ ===========
+
+A fabric reset takes the same 15 ns: 2.5 ns to the first fabric edge, 7.5 ns
+through its own synchronizer, 2.5 ns to clear the fabric half, and the core's
+copy (5 ns through its synchronizer) is asserted well within that time,
+leaving one fabric cycle of overlap. The node-table clear happens after
+release and is not part of the reset. The 40 ns figure is 2.7 times the
+longest chain, which leaves room for a slower reset driver and for clocks
+that start late.
+
+Node-table clear
+----------------
+
+After ``rst`` falls, the core writes 0 (disabled) to all 256 entries of all
+four node-table copies, one entry per cycle in all four copies at once, which
+takes 256 core cycles. ``in_ready`` stays low until the clear is done, and
+AHB accesses that reach the core during the clear wait. ``STATUS[0]`` reads 1
+once the clear is done.
+
+Sizes and margins
+=================
+
+Standard-cell area
+------------------
+
+The standard-cell area is an estimate until the first synthesis, whose
+figure replaces it in this section and in the outline below. We counted
+flops from the storage each unit holds and took the other cells as about one
+per flop, at the average area of the small cells that a mux-heavy block uses.
+Every flop becomes a scan flop (SDFHx1, 0.3645 um2).
+
+===================================== ======== ============ ==============
+group                                 flops    other cells  area (um2)
+===================================== ======== ============ ==============
+ingress, 4 ports                      1,360    1,400        620
+arrival arbiters and trunk station    500      800          250
+banks, 16: arrival queues (8 x 87)    11,300   13,000       5,300
+banks, 16: the rest of each bank      12,800   10,800       5,600
+launch unit and lane output queues    2,900    2,600        1,290
+shared input                          1,300    1,200        580
+configuration, trace, AHB, crossing   900      900          410
+clock tree, hold and repair buffers            about 5%     700
+**total (estimate)**                  31,060   about 30,700 **14,750**
+===================================== ======== ============ ==============
+
+The rest of a bank is its bin table, launch queue, chunk lists and read and
+write sides. This is about 62,000 cells, more than the requirements' 50,000.
+The arrival queues dominate, and ``BINS_PER_BANK`` moves the total by about 1,800 flops
+from 4 to 2. We plan the outline at 14,750 um2.
+
+Outline
+-------
+
+The macros take 6,133 um2: 16 fakeregfile_128x64 (8.36 x 33.6 um, 4,494 um2),
+4 fakeram7_256x32 (8.36 x 42.0 um, 1,404 um2) and 1 fakeregfile_64x64 (8.36 x
+28.0 um, 234 um2). At 46% utilization with the SRAMs the core needs
+(14,750 + 6,133) / 0.46 = 45,398 um2. For a 2:1 outline we take a die of
+308 x 154 um, and the core is inset 2.16 um (eight rows) on every side, which
+gives 303.68 x 149.68 um = 45,455 um2 and a starting utilization of 45.9%.
+The outline is fixed at RTL freeze, after the first synthesis has replaced
+the estimate. Coordinates below are in um from the core origin (south-west
+corner).
+
+Floorplan
+---------
+
+::
+
+          north edge: AHB-Lite, fabric_clk (x 0 to 46)
+        +-----+----+---+----+-----------------------------------------------+-------+
+        | AHB |NT0 |   |NT1 | B0 [ch] B1  B2 [ch] B3  B4 [ch] B5  B6 [ch] B7 |       |
+        |     |    |   |    +-----------------------------------------------+ scan  |
+   west | p0  +----+   +----+   arrival queues of banks 0 to 7                 out   | east
+   pins | p1    west arrival      [trunk station]                 lane queues lane 0 | pins
+        | p2    region            [readout station]                           lane 1 |
+        | p3    (lookup regs,     [lane grant]                                lane 2 |
+        |       arbiters)                                                     lane 3 |
+        |     +----+   +----+   arrival queues of banks 8 to 15   shared input  cpl  |
+        |     |NT3 |   |NT2 | B8 [ch] B9 B10 [ch] B11 B12 [ch] B13 B14 [ch] B15 |SH |
+        +-----+----+---+----+-----------------------------------------------+---+---+
+                                  south edge: core_clk, core_rst_n (x 151.8)
+
+The 16 bank macros stand in two rows flush with the north and south core
+edges, eight to a row, as mirrored pairs whose pin edges face a 40 um channel
+that holds the two banks' logic. The node-table macros stand at the west ends
+of the rows, ports 0 and 1 north and ports 3 and 2 south, each beside its
+port's pins. The shared store stands at the east end of the south row beside
+the completion pins. The band between the rows (82.5 um) carries the two
+trunks.
+
+Macro placement (lower-left corner; orientation R0 has the pins on the west
+edge, MY on the east edge; MX and R180 flip the south row so that the read
+and write data pins face the band):
+
+===================== ================================= ============ ========
+macro                 x                                 y            orient
+===================== ================================= ============ ========
+node table, port 0    15.00                             107.68       R0
+node table, port 1    31.00                             107.68       R0
+node table, port 3    15.00                             0.00         MX
+node table, port 2    31.00                             0.00         MX
+bank pair k, west     47.00 + 58.72 k (k = 0 to 3)      116.08 north MY north,
+                                                        0.00 south   R180 south
+bank pair k, east     95.36 + 58.72 k                   116.08 north R0 north,
+                                                        0.00 south   MX south
+shared store          295.32                            0.00         MX
+===================== ================================= ============ ========
+
+North pair k holds banks 2k (west) and 2k+1 (east); south pair k holds banks
+8+2k and 9+2k. Each channel is 40 um wide (x from 55.36 + 58.72 k to
+95.36 + 58.72 k). The 2 um gaps between pairs and the 7.64 um gap between
+the node-table macros are placement blockages, because rows that narrow get no
+tap cells, and carry routes only. The 15.44 um gap west of the shared store
+takes the store's pin routes and part of the shared-input logic. Every macro
+has a 2 um halo.
+
+A channel holds the two banks' bin tables, launch queues, chunk lists and
+read and write sides, about 880 um2 of cells (estimate) in 40 x 33.6 =
+1,344 um2, or 65%. The arrival queues (about 330 um2 a bank) stand in the
+band strip beside their pair, which keeps the channels at or below the 65%
+limit. The band then holds about 7,700 um2 of cells in about 25,000 um2
+(31%), trunk repeaters included.
+
+Pins by edge (ASAP7 pins on M4 on the west and east edges, M5 on the north
+and south edges, at a pitch of at least 0.192 um):
+
+======= ========================================================== =====
+edge    pins (y or x range in um from the core origin)             count
+======= ========================================================== =====
+west    ingress port 0 y 92.0 to 106.2, port 1 75.0 to 89.2,       330
+        port 2 58.0 to 72.2, port 3 41.0 to 55.2; ``scan_in``,
+        ``scan_en``, ``scan_mode`` y 110.0 to 116.6
+east    lane 0 y 94.0 to 109.9, lane 1 77.0 to 92.9, lane 2 60.0   373
+        to 75.9, lane 3 43.0 to 58.9; ``cpl_*`` y 30.0 to 31.8;
+        ``scan_out`` y 112.0 to 118.2
+north   AHB-Lite, ``fabric_clk``, ``fabric_rst_n``: x 0.5 to 14.5, 96
+        23.5 to 30.9 and 39.5 to 46.5 (clear of the node-table
+        macros)
+south   ``core_clk`` x 151.84, ``core_rst_n`` x 150.84             2
+======= ========================================================== =====
+
+Port budgets and clock insertion delay
+--------------------------------------
+
+The port budgets leave little of the cycle at the pins, and the clock
+insertion delay counts against the outputs. With the output delays of the
+requirements and 40 ps setup uncertainty:
+
+============== ========= ================================ ====================
+port           delay     what is left                     insertion delay
+                                                          allowed (SS)
+============== ========= ================================ ====================
+``in_ready``   810 ps    1250 - 810 - 40 = 400 ps for     at most 255 ps
+                         insertion, flop (about 100 ps)
+                         and an output buffer (about
+                         45 ps) into 10 fF
+``lane_*``     625 ps    585 ps                           at most 440 ps
+``in_*`` in    810 ps    400 ps plus insertion for input  no limit; hold needs
+                         buffer, 15 um and the skid mux,  delay buffers at
+                         less 55 ps setup                 the inputs
+``cpl_*`` in   500 ps    710 ps plus insertion            no limit
+============== ========= ================================ ====================
+
+The clock tree must therefore reach the west port registers within 255 ps
+at the slow corner. We expect about 200 ps from a six-level tree over this
+outline (estimate, replaced by the first clock-tree run). Because the input
+budgets give 0 ps minimum delay, hold at the fast corner will put delay
+buffers on the 296 ingress inputs, which fit in the 15 um port-register
+strip.
+
+Clocking
+========
+
+``core_clk`` enters at the south edge centre (x 151.84) through the channel of
+south pair 1 and drives one balanced tree rooted in the middle of the band.
+The tree targets a skew of at most 40 ps over all registers. The clock gates
+that feed the macro clock pins are hung on the register tree after it is
+built, at the register tree's mean insertion delay, so that the SRAMs are not
+clocked early. Every macro clock pin is driven through a clock gate in its
+wrapper, enabled by that port's access, because an ungated fakeregfile
+draws 1.345 pJ an edge on each clock pin (section Power). Clock gates (ICG,
+test enable on ``scan_en``) also gate the queue data, the trunk station data
+and the bin-table fields by their write enables; valid and state bits stay on
+ungated clocks.
+
+``fabric_clk`` enters at the north edge beside the AHB pins and clocks only
+the AHB slave and the fabric half of the crossing, about 250 flops. The two
+clocks are asynchronous. The only paths between them are the toggle
+handshake of the AHB crossing (request and acknowledge toggles with held data,
+each toggle through a 2-flop synchronizer) and the reset synchronizers. In
+``shift`` mode both clock ports run at 100 MHz under the same clock names.
+
+Scan
+====
+
+Every flop is a scan flop, and the chains are kept apart by clock domain: 31
+chains in the core domain and 1 in the fabric domain (``scan_in[31]``,
+``scan_out[31]``). With about 30,800 core flops (estimate) a core chain holds
+about 990, within the limit of about 1,000. If the first synthesis gives more
+than 31,000 core flops, the chain count is raised before the pins are fixed.
+The chains are stitched after the first global placement. Core flops are
+split by y into 31 horizontal bands of equal count and stitched in order of x
+within a band, so each chain runs from its ``scan_in`` pin on the west edge to
+its ``scan_out`` pin on the east edge. ``scan_mode`` bypasses the reset
+synchronizers and ``scan_en`` enables every clock gate. The scan ports stand
+in the RTL with the outputs tied low until the chains are stitched.
+
+Power
+=====
+
+Grid
+----
+
+================ ========== ============================ ===========================
+layer            direction  width and pitch (per pair)   where
+================ ========== ============================ ===========================
+M1, M2           horizontal rails on every row boundary  standard-cell rows
+M5               vertical   0.12 um, 2.16 um pitch       whole core, over the macros
+                                                         (joins their M4 pins)
+M6               horizontal 0.288 um, 4.32 um pitch      whole core and macros
+M7               vertical   0.288 um, 10.8 um pitch      whole core, shared with
+                                                         signals
+M8               horizontal 1.0 um, 10.8 um pitch        power only
+M9               vertical   1.0 um, 10.8 um pitch        power only; bump feeds
+================ ========== ============================ ===========================
+
+The M5 and M6 straps run over the macros as over the cells, so that each
+macro's M4 power pins are joined at every crossing. The M7 straps take about
+5% of the M7 tracks, which leaves the vertical trunk taps room.
+
+Load and bumps
+--------------
+
+At full load (estimate):
+
+=============================================================== ==========
+part                                                            power
+=============================================================== ==========
+macros: 3 mW per 1R1W macro (17), 2 mW per 256x32 macro (4)     59 mW
+macro clock pins, gated, at full-load access rates              26 mW
+flops and clock tree (31,000 flops, most of them gated)         25 mW
+other logic and wires                                           15 mW
+**total (estimate)**                                            **125 mW**
+=============================================================== ==========
+
+The macro clock figure takes 2.69 pJ a clock pulse on each pin, banks at 0.25
+reads and 0.25 writes a cycle, and node tables at one lookup a cycle.
+
+This is about 2.6 W/mm2 over the die. Ungated, the macro clocks alone would
+add about 82 mW. The figure is replaced by the power run on the first routed
+layout (``signoff run --only power,ir``).
+
+The block is fed from the package's bumps, a bump per rail every 50 um. Each
+rail has 18 bumps: the columns stand at die x = 16.5 + 25 k (k = 0 to 11),
+even k for VDD and odd k for VSS, so each rail has a 50 um pitch along x, in
+rows at die y = 27, 77 and 127. The rows fall over the south macro row,
+the band and the north macro row. A bump's pad is 20 x 20 um and is modelled
+as points on its rail's M9 straps under the pad, every 2.5 um along each
+strap.
+
+At 0.7 V the 125 mW draw 179 mA per rail, or 9.9 mA a bump on average and
+about 13 mA at a bump over a macro row (estimate). The drop follows from the
+grid as a sheet:
+
+* The M8 and M9 straps cover 9.3% of their layer per rail. The ASAP7
+  platform's layer RC settings give no value for M8 and M9, so we take M7's
+  (12.53 ohm/um at 0.032 um width, 0.40 ohm/sq). The sheet then has 4.3 ohm/sq
+  per direction.
+* A feed of radius 10 um in a cell of 50 um pitch (equivalent radius 28.2 um)
+  drops I x Rs / (2 pi) x (ln(28.2/10) - 1/2 + (10/28.2)^2 / 2) = 0.096 x I x
+  Rs, which is 5.4 mV at 13 mA.
+* The M7 to M5 straps spread a macro's 4.3 mA over at most 5.4 um to its pins,
+  about 1.5 mV, and the M1 and M2 rails between M5 straps add under 0.5 mV.
+
+The expected static drop is therefore about 7.5 mV per rail, 1.1% of 0.7 V,
+against the limit of 3% (21 mV). All figures are estimates that rest on the
+typical-only SRAM models and on an assumed M8 and M9 sheet resistance; the
+IR run on the first routed layout replaces them.
+
+Verification
+============
+
+The bench is written from the interface specification and runs in
+Verilator. Its runs are ``workload``, ``single_node``, ``latency``,
+``backpressure``, ``broadcast``, ``table_write``, ``age_partial``,
+``reset_core``, ``reset_fabric``, ``reset_both`` and ``reset_random``. The
+script ``scripts/bins_sweep.sh`` repeats the single-node run at
+``BINS_PER_BANK`` 2, 3 and 4 and limits 1, 2 and 32. The design review keeps
+the list of faults that each run covers.
