@@ -1,0 +1,218 @@
+# Outline, macros, pins and station regions of the wgc block
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $::design_top
+stage_read_constraints
+set block [ord::get_db_block]
+
+# Outline
+# The core holds the synthesized cells and the macros at 46% utilization, on a 2:1
+# rectangle with the long axis west to east.
+set utilization 0.46
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set site_width 0.054
+set row_height 0.270
+set core_height [snap [expr {sqrt(($cell_area + $macro_area) / $utilization / 2.0)}] $row_height]
+set core_width [snap [expr {2.0 * $core_height}] $site_width]
+set margin [expr {8 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+setup_layers
+
+set core_left $margin
+set core_right [expr {$margin + $core_width}]
+set core_bottom $margin
+set core_top [expr {$margin + $core_height}]
+
+# Macros
+# Node tables at the west ends (ports 0 and 1 north, 2 and 3 south) as a mirrored pair
+# whose pins face a shared lookup channel; the port registers stand in the band between
+# the rows, by the west pins. Banks in mirrored pairs along both edges, pin edges facing
+# a channel that holds the two banks' logic. The shared store at the east end of the
+# south row, pins facing east to the completion and lane registers.
+set edge_gap 1.08
+set table_channel 10.0
+set back_gap 2.16
+
+set tables [instances_of fakeram7_256x32]
+set banks [instances_of fakeregfile_128x64]
+set shared [instances_of fakeregfile_64x64]
+if {[llength $tables] != 4 || [llength $banks] != 16 || [llength $shared] != 1} {
+  error "expected 4 node tables, 16 banks and 1 shared store, found [llength $tables], [llength $banks], [llength $shared]"
+}
+set table_width [um [[[lindex $tables 0] getMaster] getWidth]]
+set table_height [um [[[lindex $tables 0] getMaster] getHeight]]
+set bank_width [um [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
+set shared_width [um [[[lindex $shared 0] getMaster] getWidth]]
+set shared_height [um [[[lindex $shared 0] getMaster] getHeight]]
+
+# place_macro snaps to the track grid, which can push a macro past the core edge by a
+# few nm: step it back inside.
+proc put_macro {inst x y orientation} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  for {set step 0} {$step < 8} {incr step} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set box [$inst getBBox]
+    if {[$box yMax] > [$core yMax]} {
+      set y [expr {$y - 0.027}]
+    } elseif {[$box yMin] < [$core yMin]} {
+      set y [expr {$y + 0.027}]
+    } elseif {[$box xMax] > [$core xMax]} {
+      set x [expr {$x - 0.054}]
+    } elseif {[$box xMin] < [$core xMin]} {
+      set x [expr {$x + 0.054}]
+    } else {
+      return
+    }
+  }
+  error "[$inst getName] does not fit inside the core at $x $y"
+}
+
+set table_x [list [snap [expr {$core_left + $edge_gap}] $site_width] \
+  [snap [expr {$core_left + $edge_gap + $table_width + $table_channel}] $site_width]]
+foreach index {0 1 2 3} {
+  set side [expr {$index % 2}]
+  set x [lindex $table_x $side]
+  if {$index < 2} {
+    put_macro [lindex $tables $index] $x [expr {$core_top - $table_height}] [expr {$side == 0 ? "R180" : "MX"}]
+  } else {
+    put_macro [lindex $tables $index] $x $core_bottom [expr {$side == 0 ? "MY" : "R0"}]
+  }
+}
+
+set shared_x [snap [expr {$core_right - $table_channel - $shared_width}] $site_width]
+put_macro [lindex $shared 0] $shared_x $core_bottom MY
+
+set pairs_left [expr {[lindex $table_x 1] + $table_width + $back_gap}]
+set pairs_right [expr {$shared_x - $back_gap}]
+set pair_pitch [expr {($pairs_right - $pairs_left + $back_gap) / 4.0}]
+set bank_channel [expr {$pair_pitch - $back_gap - 2 * $bank_width}]
+puts [format "macros: pair pitch %.2f um, bank channel %.2f um" $pair_pitch $bank_channel]
+if {$bank_channel < 30.0} {
+  error "bank channel of [format %.1f $bank_channel] um is too narrow for two banks' logic"
+}
+set bank_channels {}
+foreach index [lsearch -all $banks *] {
+  set row [expr {$index / 8}]
+  set pair [expr {($index % 8) / 2}]
+  set side [expr {$index % 2}]
+  set pair_x [expr {$pairs_left + $pair * $pair_pitch}]
+  if {$side == 0} {
+    set x [snap $pair_x $site_width]
+    set orientation [expr {$row == 0 ? "R180" : "MY"}]
+  } else {
+    set x [snap [expr {$pair_x + $bank_width + $bank_channel}] $site_width]
+    set orientation [expr {$row == 0 ? "MX" : "R0"}]
+  }
+  set y [expr {$row == 0 ? $core_top - $bank_height : $core_bottom}]
+  put_macro [lindex $banks $index] $x $y $orientation
+  if {$side == 0} {
+    lappend bank_channels [list [expr {$x + $bank_width}] $y [expr {$x + $bank_width + $bank_channel}] [expr {$y + $bank_height}]]
+  }
+}
+
+# Halos
+# Rows stop 1 um short of each macro so that its pins keep a clear access lane.
+cut_rows -halo_width_x 1.08 -halo_width_y 1.08
+
+# Channel density
+# The bank channels hold two banks' logic each and stay at or under 65% density.
+foreach channel $bank_channels {
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $channel {dbu $value}]]
+  $blockage setMaxDensity 65
+}
+
+# Pins
+set west_pins {in_valid* in_ready* in_node* in_record* scan_in* scan_en scan_mode}
+set east_pins {lane_* cpl_* scan_out*}
+set north_pins {ahb_* fabric_clk fabric_rst_n}
+set south_pins {core_clk core_rst_n}
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  if {![llength $names]} {
+    error "no port matches $patterns"
+  }
+  return $names
+}
+
+set ahb_right [expr {$margin + $core_width / 3.0}]
+set centre [expr {$die_width / 2.0}]
+# The clock and reset enter in the bank channel nearest the centre, clear of the macros.
+set clock_x $centre
+set nearest 1e9
+foreach channel $bank_channels {
+  set middle [expr {([lindex $channel 0] + [lindex $channel 2]) / 2.0}]
+  if {[lindex $channel 1] == $core_bottom && abs($middle - $centre) < $nearest} {
+    set nearest [expr {abs($middle - $centre)}]
+    set clock_x $middle
+  }
+}
+# West pins face the band between the node tables, where the port registers stand, and
+# east pins stay clear of the shared store. The sides are kept in the build folder, since the scan pins are placed again after stitching.
+set pin_sides [open $::build/pin_sides.tcl w]
+puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching $west_pins]} -region left:[expr {$core_bottom + $table_height + 1}]-[expr {$core_top - $table_height - 1}]"
+puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching $east_pins]} -region right:[expr {$core_bottom + $shared_height + 1}]-$core_top"
+puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching $north_pins]} -region top:$margin-$ahb_right"
+puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching $south_pins]} -region bottom:[expr {$clock_x - 4}]-[expr {$clock_x + 4}]"
+close $pin_sides
+source $::build/pin_sides.tcl
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096
+
+# Station regions
+# Registers of each pipeline station are kept in the region that the bus plan gives.
+set port_strip 15.0
+set east_strip 15.0
+set band_bottom [expr {$core_bottom + $bank_height}]
+set band_top [expr {$core_top - $bank_height}]
+set middle_x [expr {($core_left + $core_right) / 2.0}]
+set station_regions [list \
+  port_registers [list $core_left [expr {$core_bottom + $table_height}] [expr {$core_left + $port_strip}] [expr {$core_top - $table_height}]] $::env(PORT_REGISTER_PATTERNS) \
+  trunk_station [list [expr {$middle_x - 20}] $band_bottom [expr {$middle_x + 20}] $band_top] $::env(TRUNK_STATION_PATTERNS) \
+  lane_output [list [expr {$core_right - $east_strip}] [expr {$core_bottom + $shared_height}] $core_right $band_top] $::env(LANE_OUTPUT_PATTERNS)]
+foreach {name box patterns} $station_regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach pattern $patterns {
+    foreach inst [instances_matching $pattern] {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "region $name: $count instances"
+}
+
+stage_check {timing macros}
+stage_save floorplan

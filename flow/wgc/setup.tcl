@@ -1,0 +1,47 @@
+# Libraries, layers and parasitics of the wgc block
+
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+
+source [file join [file dirname [info script]] .. lib stage.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
+
+# Layout views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(FLOW_VT_TAGS) {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACRO_NAMES) {
+  read_lef $platform/lef/$macro.lef
+}
+
+# Corners
+# The slow corner times setup and the fast one hold; the macros have a typical view
+# only and stand in both.
+define_corners slow fast
+foreach corner {slow fast} libs [list $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+  foreach macro $::env(MACRO_NAMES) {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+# Cells left to synthesis or to the scan swap
+set_dont_use $::env(FLOW_DONT_USE)
+
+# Parasitics and routing layers, once the design is loaded
+# The kit's per-layer values, and M5 for clock wires, since the tree is routed there.
+proc setup_design {} {
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Signals stay on M7 and below; M8 and M9 carry power only.
+proc setup_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+set ::design_top $::env(DESIGN_TOP)
+set ::sdc_file $::env(SDC_FILE)
