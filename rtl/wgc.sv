@@ -2,7 +2,7 @@
 module wgc
   import wgc_pkg::*;
 #(
-  parameter int BINS_PER_BANK = 4
+  parameter int BINS_PER_BANK = 2
 ) (
   input  logic                        core_clk,
   input  logic                        core_rst_n,

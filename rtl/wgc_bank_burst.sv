@@ -193,7 +193,7 @@ module wgc_bank_burst
   end
 
   // launch protocol of the central unit
-  assert property (@(posedge clk) disable iff (rst) read_first |-> (launch_request && !burst_pending));
-  assert property (@(posedge clk) disable iff (rst) read_issue |-> (burst_pending && !read_first));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) read_first |-> (launch_request && !burst_pending));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) read_issue |-> (burst_pending && !read_first));
 
 endmodule

@@ -179,7 +179,7 @@ module wgc_bank_queue
   end
 
   // The credits of the arrival crossbar bound the queue; a write beyond the depth is a credit fault.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (32'(count) + 32'(has_first) + 32'(has_second) - 32'(head_take)) <= ARRIVAL_DEPTH);
 
 endmodule
