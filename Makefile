@@ -35,14 +35,18 @@ export MACRO_NAMES := $(MACROS)
 export FLOW_VT_TAGS := $(VT_TAGS)
 export FLOW_DONT_USE := $(DONT_USE)
 
-# Station instances that the bus plan places, by name
-export PORT_REGISTER_PATTERNS ?= *u_ingress*port_*
-export TRUNK_STATION_PATTERNS ?= *station_*
-export LANE_OUTPUT_PATTERNS ?= *lane_record* *lane_valid*
+# Station registers that the bus plan places, by instance name
+# Brackets are left to the wildcards, since the names keep the bus indices. A pattern
+# that matches nothing stops the floorplan.
+export PORT_REGISTER_PATTERNS ?= *u_ingress.port_* *u_ingress.ready_n* *u_ingress.accept*
+export TRUNK_STATION_PATTERNS ?= u_arrival.g_station*.entry_q* u_arrival.g_station*.bank_q* u_arrival.station_* bank_credit_return_mid* shared_credit_return_mid*
+export READOUT_STATION_PATTERNS ?= u_launch.gen_readout*.u_readout.station_*
+export LANE_OUTPUT_PATTERNS ?= u_launch.gen_queue*.u_queue.lane_*
+export COMPLETION_INPUT_PATTERNS ?= u_shared_input.cpl_valid_q* u_shared_input.cpl_group_q*
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all synth floorplan place clock route eco equiv early picture bench clean FORCE
+.PHONY: all kit synth floorplan place clock route eco equiv early check-floorplan ci picture bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -85,7 +89,7 @@ synth: $(BUILD)/synth.v
 # Each stage reads the previous stage's database and writes its own .odb, .def and .v.
 define layout_stage
 $(BUILD)/$(1).sum: $(2) FORCE
-	$$(call stamp,$(2) flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/$(1).tcl $(FLOW_LIBS) $(SDC) tools/tools.mk,$$(PORT_REGISTER_PATTERNS) $$(TRUNK_STATION_PATTERNS) $$(LANE_OUTPUT_PATTERNS) $(VT_TAGS) $(DONT_USE))
+	$$(call stamp,$(2) flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/$(1).tcl $(FLOW_LIBS) $(SDC) tools/tools.mk,$$(PORT_REGISTER_PATTERNS) $$(TRUNK_STATION_PATTERNS) $$(READOUT_STATION_PATTERNS) $$(LANE_OUTPUT_PATTERNS) $$(COMPLETION_INPUT_PATTERNS) $(VT_TAGS) $(DONT_USE))
 
 $(BUILD)/$(1).def: $(BUILD)/$(1).sum | kit
 	@mkdir -p $(BUILD)/logs
@@ -109,27 +113,43 @@ eco: $(BUILD)/eco.def
 
 # Equivalence of the placed netlist with the RTL
 # The scan outputs leave both sides, and the job holds scan_en low.
-EQ_DIR := $(abspath $(BUILD))/equiv
+# The checker refuses paths through symbolic links, so the folder is resolved first.
+EQ_DIR = $(shell realpath -m $(BUILD))/equiv
+EQ_BUDGET ?= 300
 equiv: $(BUILD)/place.def
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/eq
 	$(EQ_REF_TOOL) --top $(DESIGN) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(abspath $(lib))) \
 	  --remove-port scan_out -o $(EQ_DIR)/eq/ref.v --findings $(EQ_DIR)/eq/findings.txt $(abspath $(RTL_FILES))
 	cp $(BUILD)/place_noscan.v $(EQ_DIR)/eq/netlist.v
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/eq/stages
-	sed -e "s|@THREADS@|$(THREADS)|" -e "s|@LIBERTY@|[$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(abspath $(lib))',)]|; s|,]|]|" $(EQ_JOB) > $(EQ_DIR)/job.yaml
+	sed -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" -e "s|@LIBERTY@|[$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(abspath $(lib))',)]|; s|,]|]|" $(EQ_JOB) > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQ_RUN) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 
 # Sign-off before routing, on the placed layout
-EARLY_OUT ?= build/signoff-early
+# signoff exits 0 only for a partial pass, which is the best that an early run gives.
+EARLY_OUT ?= $(dir $(BUILD))signoff-early
 early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place.def --out $(EARLY_OUT)
 
+# Floorplan and scan targets of the placed design
+check-floorplan: $(BUILD)/place.def
+	python3 scripts/check_floorplan.py --build $(BUILD)
+
+# Landing checks: the flow through placement, equivalence, early sign-off, floorplan
+ci:
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
 # Layout picture
 PICTURE ?= runs/$(DESIGN)_place.png
+# The drawing is reduced to 16 colours, which keeps the committed file small.
 picture: $(BUILD)/place.def
 	@mkdir -p $(dir $(PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(PICTURE) \
-	  openroad -exit -no_init -no_splash flow/$(DESIGN)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/picture.png \
+	  openroad -exit -no_init -no_splash flow/$(DESIGN)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	magick $(BUILD)/picture.png -colors 16 -strip $(PICTURE)
 
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench

@@ -61,35 +61,15 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 
-# Ingress ports
 set ingress_inputs [get_ports {in_valid[*] in_node[*] in_record[*]}]
-set_input_delay {*}$core_outside -max 810 $ingress_inputs
-set_input_delay {*}$core_outside -min 0 $ingress_inputs
-set_output_delay {*}$core_outside -max 810 [get_ports {in_ready[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {in_ready[*]}]
-
-# Launch lanes
+set ingress_outputs [get_ports {in_ready[*]}]
+set lane_inputs [get_ports {lane_ready[*]}]
 set lane_outputs [get_ports {lane_valid[*] lane_record[*] lane_node[*] lane_group[*] lane_last[*]}]
-set_input_delay {*}$core_outside -max 625 [get_ports {lane_ready[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {lane_ready[*]}]
-set_output_delay {*}$core_outside -max 625 $lane_outputs
-set_output_delay {*}$core_outside -min 0 $lane_outputs
-
-# Completions
 set completion_inputs [get_ports {cpl_valid cpl_group[*]}]
-set_input_delay {*}$core_outside -max 500 $completion_inputs
-set_input_delay {*}$core_outside -min 0 $completion_inputs
-
-# AHB-Lite slave
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*]
   ahb_hprot[*] ahb_hmastlock ahb_hready ahb_hwdata[*]}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
-set_input_delay {*}$fabric_outside -max 1100 $ahb_inputs
-set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
-set_output_delay {*}$fabric_outside -max 1100 $ahb_outputs
-set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
-# Scan ports
 # Chain 31 is the fabric chain; the others shift on the core clock.
 set core_scan_in {}
 set core_scan_out {}
@@ -101,17 +81,73 @@ set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
 set fabric_scan_in [get_ports {scan_in[31]}]
 set fabric_scan_out [get_ports {scan_out[31]}]
-# The limits give the scan ports a budget in mode shift; in mode func they are the
-# plain registered ends of the chains and get the whole cycle.
-set scan_budget [expr {$mode eq "shift" ? 3000 : 0}]
-set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
-set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_input_delay {*}$fabric_outside -max $scan_budget $fabric_scan_in
-set_input_delay {*}$fabric_outside -min 0 $fabric_scan_in
-set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
-set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_output_delay {*}$fabric_outside -max $scan_budget $fabric_scan_out
-set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
+
+if {$mode eq "func"} {
+  # Ingress ports
+  set_input_delay {*}$core_outside -max 810 $ingress_inputs
+  set_input_delay {*}$core_outside -min 0 $ingress_inputs
+  set_output_delay {*}$core_outside -max 810 $ingress_outputs
+  set_output_delay {*}$core_outside -min 0 $ingress_outputs
+
+  # Launch lanes
+  set_input_delay {*}$core_outside -max 625 $lane_inputs
+  set_input_delay {*}$core_outside -min 0 $lane_inputs
+  set_output_delay {*}$core_outside -max 625 $lane_outputs
+  set_output_delay {*}$core_outside -min 0 $lane_outputs
+
+  # Completions
+  set_input_delay {*}$core_outside -max 500 $completion_inputs
+  set_input_delay {*}$core_outside -min 0 $completion_inputs
+
+  # AHB-Lite slave
+  set_input_delay {*}$fabric_outside -max 1100 $ahb_inputs
+  set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
+  set_output_delay {*}$fabric_outside -max 1100 $ahb_outputs
+  set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
+
+  # Scan ports
+  # The limits give the scan ports no budget in this mode. A scan input only reaches the
+  # deselected scan input of its chain's first flop, and a scan output is the plain output
+  # of its chain's last flop, so each is bounded by one period of its clock from or to the
+  # pin, and keeps its hold check.
+  set_input_delay {*}$core_outside 0 $core_scan_in
+  set_max_delay -ignore_clock_latency -from $core_scan_in $core_period
+  set_output_delay {*}$core_outside 0 $core_scan_out
+  set_max_delay -ignore_clock_latency -to $core_scan_out $core_period
+  # Fabric chain, bounded alike.
+  set_input_delay {*}$fabric_outside 0 $fabric_scan_in
+  set_max_delay -ignore_clock_latency -from $fabric_scan_in $fabric_period
+  set_output_delay {*}$fabric_outside 0 $fabric_scan_out
+  set_max_delay -ignore_clock_latency -to $fabric_scan_out $fabric_period
+} else {
+  # Scan ports
+  set_input_delay {*}$core_outside -max 3000 $core_scan_in
+  set_input_delay {*}$core_outside -min 0 $core_scan_in
+  set_output_delay {*}$core_outside -max 3000 $core_scan_out
+  set_output_delay {*}$core_outside -min 0 $core_scan_out
+  set_input_delay {*}$fabric_outside -max 3000 $fabric_scan_in
+  set_input_delay {*}$fabric_outside -min 0 $fabric_scan_in
+  set_output_delay {*}$fabric_outside -max 3000 $fabric_scan_out
+  set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
+
+  # Functional ports
+  # The limits give the functional ports no budget in shift mode, where their flops
+  # shift and their data inputs are deselected. Each is bounded by one shift period from
+  # or to the pin, and keeps its hold check.
+  set core_inputs [concat $ingress_inputs $lane_inputs $completion_inputs]
+  set core_outputs [concat $ingress_outputs $lane_outputs]
+  set_input_delay {*}$core_outside 0 $core_inputs
+  set_max_delay -ignore_clock_latency -from $core_inputs $core_period
+  set_output_delay {*}$core_outside 0 $core_outputs
+  set_max_delay -ignore_clock_latency -to $core_outputs $core_period
+  # AHB-Lite ports, bounded alike on the fabric clock.
+  set_input_delay {*}$fabric_outside 0 $ahb_inputs
+  set_max_delay -ignore_clock_latency -from $ahb_inputs $fabric_period
+  set_output_delay {*}$fabric_outside 0 $ahb_outputs
+  set_max_delay -ignore_clock_latency -to $ahb_outputs $fabric_period
+}
+
+# Test control
 set_input_delay {*}$core_outside -max 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
 

@@ -24,8 +24,13 @@ proc scan_swap {scan_enable} {
     }
     set location [$inst getLocation]
     set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $twin $name]
+    # keep the flop in its station region
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
     dict for {pin net} $nets {
       [$scan findITerm $pin] connect $net
     }

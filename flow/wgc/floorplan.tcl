@@ -43,11 +43,13 @@ set core_bottom $margin
 set core_top [expr {$margin + $core_height}]
 
 # Macros
-# Node tables at the west ends (ports 0 and 1 north, 2 and 3 south) as a mirrored pair
+# Node tables at the west ends (ports 0 and 1 north, 3 and 2 south) as a mirrored pair
 # whose pins face a shared lookup channel; the port registers stand in the band between
 # the rows, by the west pins. Banks in mirrored pairs along both edges, pin edges facing
 # a channel that holds the two banks' logic. The shared store at the east end of the
-# south row, pins facing east to the completion and lane registers.
+# south row, pins facing east to the completion and lane registers. The data pins sit
+# low on each macro's pin edge in R0, so the north row keeps R0 and MY and the south row
+# takes MX and R180, which turns the data pins of every macro towards the band.
 set edge_gap 1.08
 set table_channel 10.0
 set back_gap 2.16
@@ -91,18 +93,17 @@ proc put_macro {inst x y orientation} {
 
 set table_x [list [snap [expr {$core_left + $edge_gap}] $site_width] \
   [snap [expr {$core_left + $edge_gap + $table_width + $table_channel}] $site_width]]
-foreach index {0 1 2 3} {
-  set side [expr {$index % 2}]
+foreach index {0 1 3 2} side {0 1 0 1} {
   set x [lindex $table_x $side]
   if {$index < 2} {
-    put_macro [lindex $tables $index] $x [expr {$core_top - $table_height}] [expr {$side == 0 ? "R180" : "MX"}]
+    put_macro [lindex $tables $index] $x [expr {$core_top - $table_height}] [expr {$side == 0 ? "MY" : "R0"}]
   } else {
-    put_macro [lindex $tables $index] $x $core_bottom [expr {$side == 0 ? "MY" : "R0"}]
+    put_macro [lindex $tables $index] $x $core_bottom [expr {$side == 0 ? "R180" : "MX"}]
   }
 }
 
 set shared_x [snap [expr {$core_right - $table_channel - $shared_width}] $site_width]
-put_macro [lindex $shared 0] $shared_x $core_bottom MY
+put_macro [lindex $shared 0] $shared_x $core_bottom R180
 
 set pairs_left [expr {[lindex $table_x 1] + $table_width + $back_gap}]
 set pairs_right [expr {$shared_x - $back_gap}]
@@ -120,10 +121,10 @@ foreach index [lsearch -all $banks *] {
   set pair_x [expr {$pairs_left + $pair * $pair_pitch}]
   if {$side == 0} {
     set x [snap $pair_x $site_width]
-    set orientation [expr {$row == 0 ? "R180" : "MY"}]
+    set orientation [expr {$row == 0 ? "MY" : "R180"}]
   } else {
     set x [snap [expr {$pair_x + $bank_width + $bank_channel}] $site_width]
-    set orientation [expr {$row == 0 ? "MX" : "R0"}]
+    set orientation [expr {$row == 0 ? "R0" : "MX"}]
   }
   set y [expr {$row == 0 ? $core_top - $bank_height : $core_bottom}]
   put_macro [lindex $banks $index] $x $y $orientation
@@ -133,8 +134,10 @@ foreach index [lsearch -all $banks *] {
 }
 
 # Halos
-# Rows stop 1 um short of each macro so that its pins keep a clear access lane.
-cut_rows -halo_width_x 1.08 -halo_width_y 1.08
+# Rows stop 2 um short of each macro, the plan's halo, so that its pins keep a clear
+# access lane and the hold buffers on its inputs stand off its edge.
+set halo 2.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Channel density
 # The bank channels hold two banks' logic each and stay at or under 65% density.
@@ -145,7 +148,6 @@ foreach channel $bank_channels {
 
 # Pins
 set west_pins {in_valid* in_ready* in_node* in_record* scan_in* scan_en scan_mode}
-set east_pins {lane_* cpl_* scan_out*}
 set north_pins {ahb_* fabric_clk fabric_rst_n}
 set south_pins {core_clk core_rst_n}
 
@@ -177,11 +179,15 @@ foreach channel $bank_channels {
     set clock_x $middle
   }
 }
-# West pins face the band between the node tables, where the port registers stand, and
-# east pins stay clear of the shared store. The sides are kept in the build folder, since the scan pins are placed again after stitching.
+# West pins face the band between the node tables, where the port registers stand. On
+# the east edge the completions come in just above the shared store, the lanes along the
+# band and the scan outputs beside the north row. The sides are kept in the build folder,
+# since the scan pins are placed again after stitching.
 set pin_sides [open $::build/pin_sides.tcl w]
 puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching $west_pins]} -region left:[expr {$core_bottom + $table_height + 1}]-[expr {$core_top - $table_height - 1}]"
-puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching $east_pins]} -region right:[expr {$core_bottom + $shared_height + 1}]-$core_top"
+puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching {cpl_*}]} -region right:[expr {$core_bottom + $shared_height + 1}]-[expr {$core_bottom + $shared_height + 9}]"
+puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching {lane_*}]} -region right:[expr {$core_bottom + $shared_height + 10}]-[expr {$core_top - $bank_height}]"
+puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching {scan_out*}]} -region right:[expr {$core_top - $bank_height}]-$core_top"
 puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching $north_pins]} -region top:$margin-$ahb_right"
 puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching $south_pins]} -region bottom:[expr {$clock_x - 4}]-[expr {$clock_x + 4}]"
 close $pin_sides
@@ -189,16 +195,23 @@ source $::build/pin_sides.tcl
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096
 
 # Station regions
-# Registers of each pipeline station are kept in the region that the bus plan gives.
+# Registers of each pipeline station are kept in the box that the bus plan gives. The
+# plan's boxes are drawn on its first outline, so the middle-of-die stations are placed
+# here by their offsets from the centre of the band, and the edge stations by the width
+# of their strip.
 set port_strip 15.0
 set east_strip 15.0
 set band_bottom [expr {$core_bottom + $bank_height}]
 set band_top [expr {$core_top - $bank_height}]
 set middle_x [expr {($core_left + $core_right) / 2.0}]
+set middle_y [expr {($band_bottom + $band_top) / 2.0}]
+set shared_top [expr {$core_bottom + $shared_height}]
 set station_regions [list \
   port_registers [list $core_left [expr {$core_bottom + $table_height}] [expr {$core_left + $port_strip}] [expr {$core_top - $table_height}]] $::env(PORT_REGISTER_PATTERNS) \
-  trunk_station [list [expr {$middle_x - 20}] $band_bottom [expr {$middle_x + 20}] $band_top] $::env(TRUNK_STATION_PATTERNS) \
-  lane_output [list [expr {$core_right - $east_strip}] [expr {$core_bottom + $shared_height}] $core_right $band_top] $::env(LANE_OUTPUT_PATTERNS)]
+  trunk_station [list [expr {$middle_x - 12}] [expr {$middle_y + 3}] [expr {$middle_x + 12}] [expr {$middle_y + 15}]] $::env(TRUNK_STATION_PATTERNS) \
+  readout_station [list [expr {$middle_x - 12}] [expr {$middle_y - 9}] [expr {$middle_x + 12}] [expr {$middle_y + 3}]] $::env(READOUT_STATION_PATTERNS) \
+  lane_output [list [expr {$core_right - $east_strip}] [expr {$shared_top + 10}] $core_right $band_top] $::env(LANE_OUTPUT_PATTERNS) \
+  completion_input [list [expr {$core_right - $east_strip}] $shared_top $core_right [expr {$shared_top + 10}]] $::env(COMPLETION_INPUT_PATTERNS)]
 foreach {name box patterns} $station_regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -211,7 +224,7 @@ foreach {name box patterns} $station_regions {
       incr count
     }
   }
-  puts "region $name: $count instances"
+  puts [format "region %s: %d instances in (%.1f %.1f) to (%.1f %.1f)" $name $count {*}$box]
 }
 
 stage_check {timing macros}

@@ -10,7 +10,20 @@ foreach macro $::env(MACRO_NAMES) {
 }
 read_def $::env(PICTURE_DEF)
 
-# The supply mesh covers the whole core; cells and macros show better without it.
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# Supply wiring
+# The mesh covers the whole core, and the display controls can't hide it without a
+# window, so this session drops its wires and its M9 pin shapes before drawing.
+# Nothing is written back.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+      }
+    }
+  }
+}
 save_image -resolution 0.25 $::env(PICTURE_PNG)

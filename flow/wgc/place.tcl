@@ -11,6 +11,16 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 scan_swap scan_en
 global_connect
 
+# Station regions must still hold their registers after the swap
+foreach group [$block getGroups] {
+  if {[$group getRegion] eq "NULL"} continue
+  set count [llength [$group getInsts]]
+  puts "region [$group getName]: $count instances after the scan swap"
+  if {!$count} {
+    error "region [$group getName] holds no instance"
+  }
+}
+
 # First placement
 set density 0.60
 global_placement -density $density -pad_left 1 -pad_right 1
