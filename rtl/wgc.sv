@@ -101,6 +101,7 @@ module wgc
   wgc_ahb u_ahb (
     .clk                (fabric_clk),
     .rst                (fabric_rst),
+    .port_hold          (fabric_port_hold),
     .scan_en            (scan_en),
     .hsel               (ahb_hsel),
     .haddr              (ahb_haddr),
@@ -341,7 +342,7 @@ module wgc
 
   // AHB attributes that the slave does not use
   logic unused_ahb;
-  assign unused_ahb = ^{ahb_hburst, ahb_hprot, ahb_hmastlock, fabric_port_hold, scan_in};
+  assign unused_ahb = ^{ahb_hburst, ahb_hprot, ahb_hmastlock, scan_in};
 
   // chains are stitched in the layout
   assign scan_out = '0;

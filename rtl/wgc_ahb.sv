@@ -3,9 +3,12 @@
 // request_toggle. HREADYOUT stays low until the synchronized acknowledge toggle matches, and the
 // transfer then ends OKAY with the core's held read data. While either side is in reset a
 // transfer ends with the two-cycle ERROR response, and a waiting request is withdrawn.
+// A write is handed over only once the reset synchronizer shows that the fabric reset had not
+// arrived when its data was sampled, because a master abandons its data phase at the reset.
 module wgc_ahb (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_hold,
   input  logic        scan_en,
 
   // AHB-Lite
@@ -36,6 +39,8 @@ module wgc_ahb (
   localparam logic [2:0] STATE_WAIT = 3'd2;
   localparam logic [2:0] STATE_ERROR = 3'd3;
   localparam logic [2:0] STATE_ERROR_END = 3'd4;
+  localparam logic [2:0] STATE_SETTLE = 3'd5;
+  localparam logic [2:0] STATE_SETTLE_LAST = 3'd6;
 
   logic [2:0]  state;
   logic [2:0]  state_next;
@@ -55,6 +60,8 @@ module wgc_ahb (
   logic        data_load;
   logic        complete;
   logic        toggle_flip;
+  logic        rdata_shown;
+  logic        rdata_clear;
 
   logic        address_enable;
   logic        address_gclk;
@@ -119,8 +126,29 @@ module wgc_ahb (
       STATE_DATA: begin
         if (refuse) begin
           state_next = STATE_ERROR;
+        end else if (request_write) begin
+          data_load = 1'b1;
+          state_next = STATE_SETTLE;
         end else begin
-          data_load = request_write;
+          toggle_flip = 1'b1;
+          state_next = STATE_WAIT;
+        end
+      end
+
+      // The synchronizer's second stage shows the reset pin as it was at the data edge two
+      // cycles later. If the pin had fallen, the request is held until our reset drops it.
+      STATE_SETTLE: begin
+        if (refuse) begin
+          state_next = STATE_ERROR;
+        end else begin
+          state_next = STATE_SETTLE_LAST;
+        end
+      end
+
+      STATE_SETTLE_LAST: begin
+        if (refuse) begin
+          state_next = STATE_ERROR;
+        end else if (!port_hold) begin
           toggle_flip = 1'b1;
           state_next = STATE_WAIT;
         end
@@ -220,7 +248,18 @@ module wgc_ahb (
   end
 
   // read data
-  assign rdata_enable = complete || rst;
+  // The data is shown in the last cycle of its transfer only and cleared after it, so that a
+  // later ERROR response carries 0.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rdata_shown <= 1'b0;
+    end else begin
+      rdata_shown <= complete;
+    end
+  end
+
+  assign rdata_clear = rst || rdata_shown;
+  assign rdata_enable = complete || rdata_clear;
 
   wgc_clock_gate u_rdata_gate (
     .clk         (clk),
@@ -230,10 +269,10 @@ module wgc_ahb (
   );
 
   always_ff @(posedge rdata_gclk) begin
-    if (rst) begin
-      hrdata <= '0;
-    end else begin
+    if (complete && !rst) begin
       hrdata <= acknowledge_rdata;
+    end else begin
+      hrdata <= '0;
     end
   end
 

@@ -31,6 +31,14 @@ module wgc_bank_queue
   localparam int INDEX_BITS = $clog2(ARRIVAL_DEPTH);
   localparam int COUNT_BITS = $clog2(ARRIVAL_DEPTH + 1);
 
+  function automatic logic [INDEX_BITS-1:0] following(input logic [INDEX_BITS-1:0] index);
+    if (index == INDEX_BITS'(ARRIVAL_DEPTH - 1)) begin
+      following = '0;
+    end else begin
+      following = index + INDEX_BITS'(1);
+    end
+  endfunction
+
   function automatic logic [NUM_PORTS-1:0] lowest_one(input logic [NUM_PORTS-1:0] value);
     lowest_one = value & (~value + NUM_PORTS'(1));
   endfunction
@@ -55,6 +63,7 @@ module wgc_bank_queue
 
   logic [INDEX_BITS-1:0]    write_index;
   logic [INDEX_BITS-1:0]    second_index;
+  logic [INDEX_BITS-1:0]    third_index;
   logic [ARRIVAL_DEPTH-1:0] head_select;
   logic [COUNT_BITS-1:0]    count;
   logic [COUNT_BITS-1:0]    count_next;
@@ -88,7 +97,10 @@ module wgc_bank_queue
   assign even_data = select_entry(even_slot, station_entry);
   assign odd_data = select_entry(odd_slot, station_entry);
 
-  assign second_index = write_index + INDEX_BITS'(1);
+  // The indices wrap at the depth, which need not be a power of two. The depth must be even,
+  // so that the halves keep their parity across the wrap.
+  assign second_index = following(write_index);
+  assign third_index = following(second_index);
 
   always_comb begin
     for (int e = 0; e < ARRIVAL_DEPTH; e++) begin
@@ -107,7 +119,11 @@ module wgc_bank_queue
       count <= '0;
       head_valid <= 1'b0;
     end else begin
-      write_index <= write_index + INDEX_BITS'(has_first) + INDEX_BITS'(has_second);
+      if (has_second) begin
+        write_index <= third_index;
+      end else if (has_first) begin
+        write_index <= second_index;
+      end
       if (head_take) begin
         head_select <= {head_select[ARRIVAL_DEPTH-2:0], head_select[ARRIVAL_DEPTH-1]};
       end
