@@ -51,15 +51,22 @@
   ],
   "bench": {
     "top": "wgc_tb",
-    "files": [
-      "model/wgc_model_pkg.sv",
-      "tb/wgc_tb.sv"
-    ],
+    "files": ["model/wgc_model_pkg.sv", "tb/wgc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=single_node +seed=2",
+      "+test=latency +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=broadcast +seed=5",
+      "+test=table_write +seed=6",
+      "+test=age_partial +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_fabric +seed=9",
+      "+test=reset_both +seed=10",
+      "+test=reset_random +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
