@@ -46,7 +46,7 @@ export COMPLETION_INPUT_PATTERNS ?= u_shared_input.cpl_valid_q* u_shared_input.c
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all kit synth floorplan place clock route eco equiv early check-floorplan ci picture bench clean FORCE
+.PHONY: all kit synth floorplan place clock route eco gds signoff layout-check equiv early check-floorplan ci picture bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -87,15 +87,16 @@ synth: $(BUILD)/synth.v
 
 # Layout stages
 # Each stage reads the previous stage's database and writes its own .odb, .def and .v.
+# A third argument names the stage's script where it differs from its output.
 define layout_stage
 $(BUILD)/$(1).sum: $(2) FORCE
-	$$(call stamp,$(2) flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/$(1).tcl $(FLOW_LIBS) $(SDC) tools/tools.mk,$$(PORT_REGISTER_PATTERNS) $$(TRUNK_STATION_PATTERNS) $$(READOUT_STATION_PATTERNS) $$(LANE_OUTPUT_PATTERNS) $$(COMPLETION_INPUT_PATTERNS) $(VT_TAGS) $(DONT_USE))
+	$$(call stamp,$(2) flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/$(or $(3),$(1)).tcl $(FLOW_LIBS) $(SDC) tools/tools.mk,$$(PORT_REGISTER_PATTERNS) $$(TRUNK_STATION_PATTERNS) $$(READOUT_STATION_PATTERNS) $$(LANE_OUTPUT_PATTERNS) $$(COMPLETION_INPUT_PATTERNS) $(VT_TAGS) $(DONT_USE))
 
 $(BUILD)/$(1).def: $(BUILD)/$(1).sum | kit
 	@mkdir -p $(BUILD)/logs
-	NETLIST=$(BUILD)/synth.v $$(PNR_RUN) flow/$(DESIGN)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+	NETLIST=$(BUILD)/synth.v $$(PNR_RUN) flow/$(DESIGN)/$(or $(3),$(1)).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
 	@! grep -E '$$(PNR_SDC_MISS)' $(BUILD)/logs/$(1).log
-	@grep -E '^(outline|macros|region|scan|CHECK)|^(wns|tns|worst slack|Design area)' $(BUILD)/logs/$(1).log || true
+	@grep -E '^(outline|macros|region|scan|clock|route|eco|CHECK)|^(wns|tns|worst slack|Design area)' $(BUILD)/logs/$(1).log || true
 endef
 
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth.v))
@@ -103,13 +104,48 @@ $(eval $(call layout_stage,pdn,$(BUILD)/floorplan.def))
 $(eval $(call layout_stage,place,$(BUILD)/pdn.def))
 $(eval $(call layout_stage,clock,$(BUILD)/place.def))
 $(eval $(call layout_stage,route,$(BUILD)/clock.def))
-$(eval $(call layout_stage,eco,$(BUILD)/route.def))
+$(eval $(call layout_stage,final,$(BUILD)/route.def,eco))
 
 floorplan: $(BUILD)/pdn.def
 place: $(BUILD)/place.def
 clock: $(BUILD)/clock.def
 route: $(BUILD)/route.def
-eco: $(BUILD)/eco.def
+eco: $(BUILD)/final.def
+
+# GDS of the final layout
+# The kit's cell layouts are merged into the routed DEF. The SRAM macros have no layout
+# and stay empty cells, which the decks take as black boxes.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/lib/gds.py
+	$(PYTHON) flow/lib/gds.py --def $(BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) --gds $(CELL_GDS) --empty '^(fakeram|fakeregfile)' --out $@ > $(BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/gds.log
+
+gds: $(BUILD)/final.gds
+
+# Supply sources of the static drop analysis, one set of points for each bump
+signoff/$(DESIGN).bumps.toml: $(BUILD)/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $(BUILD)/final.def --out $@
+
+# Sign-off of the final layout
+# The whole run takes 20 to 40 minutes and up to 36 GB; the project's own checks follow it.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+signoff: $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT); status=$$?; \
+	python3 scripts/check_floorplan.py --build $(BUILD) || status=1; \
+	python3 scripts/check_slvt.py $(BUILD)/final.def || status=1; \
+	scripts/check_reset_x.sh $(BUILD)/final.v || status=1; \
+	exit $$status
+
+# Timing, electrical and clock checks alone, for use between layouts
+layout-check: $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN).toml -j 8 --only slack,electrical,clocks --out build/signoff-slack
 
 # Equivalence of the placed netlist with the RTL
 # The scan outputs leave both sides, and the job holds scan_en low.
@@ -143,11 +179,13 @@ ci:
 	$(MAKE) check-floorplan
 
 # Layout picture
-PICTURE ?= runs/$(DESIGN)_place.png
+# PICTURE_STAGE=final PICTURE=runs/$(DESIGN)_route.png draws the routed layout.
+PICTURE_STAGE ?= place
+PICTURE ?= runs/$(DESIGN)_$(PICTURE_STAGE).png
 # The drawing is reduced to 16 colours, which keeps the committed file small.
-picture: $(BUILD)/place.def
-	@mkdir -p $(dir $(PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/picture.png \
+picture: $(BUILD)/$(PICTURE_STAGE).def
+	@mkdir -p $(dir $(PICTURE)) $(BUILD)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$(BUILD)/picture.png \
 	  openroad -exit -no_init -no_splash flow/$(DESIGN)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	magick $(BUILD)/picture.png -colors 16 -strip $(PICTURE)
 
@@ -155,6 +193,6 @@ bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench
 
 clean:
-	rm -rf build/$(DESIGN) build/kit build/signoff-bench build/signoff-early
+	rm -rf build/$(DESIGN) build/kit build/signoff-bench build/signoff-early build/signoff-slack build/signoff/$(DESIGN)
 
 FORCE:

@@ -1,13 +1,19 @@
 Runs
 ====
 
-Every layout run so far stops after global and detailed placement, so the
-timing figures are at the slow corner (SS, 5% OCV, 40 ps setup uncertainty
-on ``core_clk``) with ideal clocks and placement parasitics, and hold is at
-the fast corner before any hold repair. Overflow and DRC counts wait for
-routing. Area is the standard cells and macros as placed, utilization is
-that area over the core, and the cell count includes the 5,629 tap cells.
-The SRAM views are typical only, so every figure is an estimate.
+Runs 001 to 005 stop after global and detailed placement, so their timing
+figures are at the slow corner (SS, 5% OCV, 40 ps setup uncertainty on
+``core_clk``) with ideal clocks and placement parasitics, and hold is at the
+fast corner before any hold repair. From run 006 on the clock tree is built:
+the clock stage's figures are on placement parasitics after repair, and the
+figures of a routed run are those of the ECO stage on extracted parasitics
+(slow corner for setup, fast corner for hold). Overflow is what global
+routing leaves over the adjusted capacity (25% held back on M2 to M7); none
+of it was over the real capacity. DRC is the detailed router's markers.
+Area is the standard cells and macros as placed, without fill, utilization
+is that area over the core, and the cell count includes the 5,629 tap cells
+but no filler. The SRAM views are typical only, so every figure is an
+estimate.
 
 === ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 run commit                           stage      WNS (ps) TNS   hold     overflow DRC   area   cells  util.
@@ -18,6 +24,12 @@ run commit                           stage      WNS (ps) TNS   hold     overflow
 003 639ab5b with changes (record)    placement  +41.1    0     -12.3    n/a      n/a   19,971 78,015 53%
 004 639ab5b with SDC changes         early      n/a      n/a   n/a      n/a      n/a   n/a    n/a    n/a
 005 639ab5b with changes (record)    placement  +41.1    0     -12.3    n/a      n/a   19,971 78,015 53%
+006 3a98467 with changes (record)    clock      n/a      n/a   n/a      n/a      n/a   21,815 n/a    58%
+007 3a98467 with changes (record)    ECO, GDS   +57.0    0     +4.0     103      1,704 21,169 n/a    56%
+008 3a98467 with changes             ECO        +59.9    0     +5.2     n/a      1,732 21,023 n/a    55%
+009 3a98467 with changes (record)    ECO        +67.6    0     +5.5     n/a      227   21,105 n/a    56%
+010 3a98467 with changes (record)    ECO, GDS   +60.4    0     +5.1     55       0     21,194 88,877 56%
+011 3a98467 with changes             ECO, GDS   +59.9    0     +3.9     56       0     20,942 n/a    55%
 === ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -27,5 +39,16 @@ slack. Run 004 is the early sign-off check of the constraints (SIGNOFF FAIL,
 then SIGNOFF PARTIAL), and run 005 the whole ``make ci`` from an empty build
 folder (8 min 49 s).
 
+Run 006 (record 006_first_clock_tree) stopped at the clock stage's own end
+check, with the SRAMs clocked 200 ps late and hold repair at its buffer
+limit. Runs 007 to 009 are told in record 007_macro_pin_access: 008 clocked
+the macros one level earlier in the tree, which cut the hold buffers but not
+the markers, and 009 put the pin edges at one place on the M5 tracks. Run
+010 (record 010_first_layout_check) is the full rebuild in the project's
+build folder, on the RTL as it stood at 01:42 with uncommitted changes, and
+the first ``make layout-check`` on it. Run 011 is the same with port
+buffers from the placement stage, built in ``build/wgc`` by ``make gds``.
+
 The picture wgc_place.png is drawn by ``make picture`` from the placement of
-run 003, without the supply mesh.
+run 003, without the supply mesh, and wgc_route.png from the routed layout of
+run 010 (``PICTURE_STAGE=final``).

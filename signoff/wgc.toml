@@ -1,4 +1,4 @@
-include = "signoff/wgc.limits.toml"
+include = ["signoff/wgc.limits.toml", "signoff/wgc.bumps.toml"]
 design = "design.json"
 
 [files]

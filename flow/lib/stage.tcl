@@ -94,8 +94,17 @@ proc check_timing_setup {} {
       dict lappend findings $heading $item
     }
   }
+  # An input that drives nothing (unused AHB control bits) is listed as an unconstrained
+  # end point once its delay has a reference pin; it ends no path, so it is left out.
   set failures {}
   dict for {heading items} $findings {
+    if {[string match *unconstrained* $heading]} {
+      set items [lmap item $items {
+        set bterm [[ord::get_db_block] findBTerm $item]
+        expr {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ![llength [[$bterm getNet] getITerms]] ? [continue] : $item}
+      }]
+      if {![llength $items]} continue
+    }
     lappend failures "timing: $heading [lrange $items 0 9]"
   }
   return $failures
@@ -140,4 +149,55 @@ proc check_supplies {} {
     }
   }
   return $failures
+}
+
+# Registers on port paths against the mean clock arrival of their clock, at each corner
+# Port budgets count from that mean, so a port register far from it spends budget.
+# Ports under case analysis and the clocks are left out.
+proc report_port_skew {clock window} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en scan_mode}} {
+      lappend inputs $port
+    }
+  }
+  # OpenSTA names the walks all_fanout and all_fanin, and some of its derivatives
+  # get_fanout and get_fanin.
+  set fanout [expr {[llength [info commands all_fanout]] ? "all_fanout" : "get_fanout"}]
+  set fanin [expr {[llength [info commands all_fanin]] ? "all_fanin" : "get_fanin"}]
+  set port_registers [dict create]
+  foreach pin [$fanout -from $inputs -endpoints_only -flat] {
+    dict set port_registers [get_full_name [get_property $pin instance]] 1
+  }
+  foreach pin [$fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      dict set port_registers [get_full_name [get_property $pin instance]] 1
+    }
+  }
+  set failed 0
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set total 0.0
+    dict for {pin latency} $pins {
+      set total [expr {$total + $latency}]
+    }
+    set mean [expr {$total / [dict size $pins]}]
+    set worst 0.0
+    set worst_name ""
+    set count 0
+    dict for {pin latency} $pins {
+      set name [get_full_name [get_property $pin instance]]
+      if {![dict exists $port_registers $name]} continue
+      incr count
+      if {abs($latency - $mean) > $worst} {
+        set worst [expr {abs($latency - $mean)}]
+        set worst_name $name
+      }
+    }
+    puts [format "clock: %s at %s: mean %.1f ps over %d registers, %d port registers up to %.1f ps off (%s), window %.1f ps" \
+      $clock $corner $mean [dict size $pins] $count $worst $worst_name $window]
+    if {$worst > $window} {
+      set failed 1
+    }
+  }
+  return $failed
 }

@@ -1,6 +1,101 @@
-# Clock tree of the wgc block: not built yet, the placed database passes through
+# Clock trees of the wgc block
 
 source [file join [file dirname [info script]] setup.tcl]
 stage_load place
+set block [ord::get_db_block]
 
+# Macro clock pins
+# Each macro clock pin hangs alone on the gated net of its wrapper's clock gate. The
+# tree builder would put these pins on a macro tree of their own and clock the SRAMs
+# well before their flops, so they leave their nets while the tree is built and join
+# them again behind their gates, which then stand on the register tree.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter is_clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend macro_clock_pins [list $iterm [$iterm getNet]]
+  }
+}
+puts "clock: [llength $macro_clock_pins] macro clock pins"
+
+# An ICGx1 gives a macro clock pin (25 fF) a 290 ps edge and 160 ps of delay at SS, so
+# the gates that feed macros take a stronger size.
+set macro_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set macro_gates {}
+foreach entry $macro_clock_pins {
+  lassign $entry iterm net
+  set gate [[$net getFirstOutput] getInst]
+  $gate swapMaster $macro_gate
+  lappend macro_gates $gate
+  $iterm disconnect
+}
+
+# Register trees
+# LVT buffers keep the insertion delay short, which the ingress ready output needs. The
+# slew aim is tighter than the libraries' own, for the clock-pin slew limit at typical.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set_cts_config -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers
+clock_tree_synthesis -max_slew 60 -max_skew 40
+
+# Macro clock pins back on their gated nets
+# The tree hangs each macro gate on a leaf net beside registers, so the gate's own delay
+# would clock the macro about 75 ps after the register mean, and every macro input would
+# need hold buffers. Each gate moves two levels up the tree instead, which clocks the
+# macros a little ahead of the mean. The macro inputs had 84 ps of setup slack or more
+# to give, and the hold buffers fell from about 8,900 to 7,000.
+foreach entry $macro_clock_pins {
+  lassign $entry iterm net
+  $iterm connect $net
+}
+set levels_up 2
+foreach gate $macro_gates {
+  set clock_pin [$gate findITerm CLK]
+  set clock_net [$clock_pin getNet]
+  for {set level 0} {$level < $levels_up} {incr level} {
+    set driver [$clock_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set clock_net [[[$driver getInst] findITerm A] getNet]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $clock_net
+}
+
+# Timing repair behind the tree
+# Port budgets count from the registers' mean clock arrival once the tree stands, so the
+# constraints are read again.
+set ::clock_tree_built 1
+stage_read_constraints
+estimate_parasitics -placement
+report_clock_latency -clock core_clk
+report_clock_latency -clock fabric_clk
+report_clock_skew -clock core_clk
+report_clock_skew -clock fabric_clk
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_design
+repair_timing -setup -hold -setup_margin 10 -hold_margin 5
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_latency -clock core_clk
+report_clock_skew -clock core_clk
+report_clock_skew -clock fabric_clk
+
+# Port registers within 5% of the period of the mean arrival (62.5 ps on the core clock,
+# 125 ps on the fabric clock), the window that sign-off holds them to
+report_port_skew core_clk 62.5
+report_port_skew fabric_clk 125.0
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_design_area
+
+stage_check
 stage_save clock

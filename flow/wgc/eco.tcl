@@ -1,6 +1,47 @@
-# ECO edits on the routed wgc database: none yet
+# ECO round on the routed wgc database
 
 source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
 stage_load route
+set block [ord::get_db_block]
 
-stage_save eco
+# The routed database goes out unchanged first, because extraction drops the router's
+# metal patches from the database; a round below writes it again.
+stage_save final
+
+# Parasitics of the routed wires
+# Faults that the router left only warn here, so that timing can still be read.
+extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+  + [sta::max_fanout_violation_count]}]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, load and fanout misses" $setup_slack $hold_slack $limit_misses]
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
+  # Repair on extracted parasitics, then route the changed nets again
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -hold -setup_margin 5 -hold_margin 5
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::build/eco_drc.rpt -verbose 1
+  place_fillers
+  check_placement
+  stage_save final
+
+  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+  puts [format "eco: after the round, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+} else {
+  puts "eco: nothing to repair"
+}
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area

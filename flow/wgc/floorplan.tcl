@@ -133,6 +133,38 @@ foreach index [lsearch -all $banks *] {
   }
 }
 
+# Pin edges on the M5 tracks
+# Each macro's signal pins are M4 squares on one edge, 24 nm from the macro's own M4
+# supply straps. Where the first M5 track beyond the pin edge fell badly, the router's
+# way into the pins broke the spacing to those straps (1,700 markers on six banks, 220
+# on two). Every macro is moved by a few nm so that this track lies 18 nm beyond a west
+# pin edge or 28 nm beyond an east one, the places at which all banks routed clean.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+set west_track_gap [dbu 0.018]
+set east_track_gap [dbu 0.028]
+foreach inst [concat $tables $banks $shared] {
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  if {[$inst getOrient] in {R0 MX}} {
+    set gap [expr {([$box xMin] - $m5_origin) % $m5_pitch}]
+    set shift [expr {$west_track_gap - $gap}]
+  } else {
+    set gap [expr {($m5_origin - [$box xMax]) % $m5_pitch}]
+    set shift [expr {$gap - $east_track_gap}]
+  }
+  if {$shift > $m5_pitch / 2} {
+    set shift [expr {$shift - $m5_pitch}]
+  } elseif {$shift < -$m5_pitch / 2} {
+    set shift [expr {$shift + $m5_pitch}]
+  }
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift}] $y
+  $inst setPlacementStatus $status
+}
+
 # Halos
 # Rows stop 2 um short of each macro, the plan's halo, so that its pins keep a clear
 # access lane and the hold buffers on its inputs stand off its edge.

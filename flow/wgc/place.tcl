@@ -50,6 +50,10 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Port buffers
+# Every port that switches gets a buffer of its own between the pin and the logic.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,6 +1,40 @@
-# Routing of the wgc block: not written yet, the clock-stage database passes through
+# Global and detailed routing of the wgc block
 
 source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
 stage_load clock
+set block [ord::get_db_block]
 
+# Global route
+# Signals stay on M2 to M7 (setup_layers); M8 and M9 carry the power mesh alone.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $::build/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on global routes
+repair_design
+repair_timing -setup -hold -setup_margin 5 -hold_margin 5
+detailed_placement
+check_placement
+global_route -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Detailed route
+detailed_route -output_drc $::build/route_drc.rpt -verbose 1
+
+# Filler cells
+# Every row is filled, taps kept, as the decks want.
+place_fillers
+check_placement
+
+report_design_area
+stage_check {macros supply}
 stage_save route

@@ -38,6 +38,12 @@ proc setup_design {} {
   set_wire_rc -clock -layer M5
 }
 
+# Filler cells of both thresholds, so that every row is filled beside cells of either
+proc place_fillers {} {
+  filler_placement {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L}
+  global_connect
+}
+
 # Signals stay on M7 and below; M8 and M9 carry power only.
 proc setup_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
