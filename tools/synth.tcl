@@ -37,12 +37,14 @@ set_keep_registers
 read_rtl -top $top {*}$env(RTL_FILES)
 link_design $top
 
-# Clock gates
-# The wrappers instantiate the ICG cells; dont_touch keeps one whose enable
-# synthesis can prove always on.
-set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
-if {[llength $gates]} {
-  set_dont_touch $gates
+# Instantiated kit cells
+# The wrappers instantiate the ICG cells and the test muxes of the reset
+# bypass. dont_touch keeps a clock gate whose enable synthesis can prove always
+# on, and keeps each test mux a cell of its own, so that case analysis on
+# scan_mode cuts the raw reset from the logic in functional mode.
+set kit_cells [get_cells -hierarchical -quiet -filter "ref_name =~ *_ASAP7_75t_*"]
+if {[llength $kit_cells]} {
+  set_dont_touch $kit_cells
 }
 
 set env(SIGNOFF_MODE) func
