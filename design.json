@@ -4,6 +4,7 @@
     "rtl/wgc_pkg.sv",
     "rtl/wgc_clock_gate.sv",
     "rtl/wgc_sync.sv",
+    "rtl/wgc_test_mux.sv",
     "rtl/wgc_reset_sync.sv",
     "rtl/wgc_sram_node.sv",
     "rtl/wgc_sram_bank.sv",
@@ -51,7 +52,10 @@
   ],
   "bench": {
     "top": "wgc_tb",
-    "files": ["model/wgc_model_pkg.sv", "tb/wgc_tb.sv"],
+    "files": [
+      "model/wgc_model_pkg.sv",
+      "tb/wgc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,

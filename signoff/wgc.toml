@@ -31,3 +31,67 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+# Inputs that the block reads nowhere
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "the slave takes word transfers only, so the byte address and the burst, protection and lock attributes have no effect; HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "outside pins; each reaches only the first stage of its own synchronizers, and the scan-mode bypass is cut by case analysis"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the raw resets bypass the synchronizers through the test muxes, so the tester controls them directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle", "u_config.u_link.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the AHB crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb.fabric_in_reset", "u_config.u_link.core_in_reset"]
+reason = "each side's reset state, synchronized on the other side to clear its half of the crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_write", "u_ahb.request_address", "u_ahb.request_wdata"]
+reason = "request held by the fabric from its toggle until the acknowledge; the core samples it after its synchronizer shows the toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_link.acknowledge_rdata"]
+reason = "read data held by the core from its acknowledge toggle until the next request; the fabric samples it after its synchronizer shows the toggle"
+
+# Faults special to this design
+
+[[fault]]
+patch = "tests/faults/extra_ingress_stations.patch"
+fails = "bench"
+
+[[fault]]
+name = "macro_flipped"
+build = "python3 tests/faults/bad_def.py macro_flipped build/wgc build/faults/macro_flipped"
+command = "python3 scripts/check_floorplan.py --build build/faults/macro_flipped"
+says = "FAIL  macro orientation"
+
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/bad_def.py pin_moved build/wgc build/faults/pin_moved"
+command = "python3 scripts/check_floorplan.py --build build/faults/pin_moved"
+says = "FAIL  pin sides"
+
+[[fault]]
+name = "slvt_heavy"
+command = "python3 scripts/check_slvt.py tests/faults/slvt_heavy.v"
+says = "FAIL  slvt"
