@@ -6,82 +6,123 @@ Every record crosses the die twice: from the west pins to its bank on the
 arrival trunk, and from its bank to the east pins on the readout trunk. Each
 crossing is split by one station in the middle of the die, so that every
 bank sees the same number of stations and the latency does not depend on the
-bank. This page fixes where each station may be placed, which layers each
-trunk uses, and the longest unbuffered wire. The flow keeps each placed
-station inside its box, and the bus-plan check compares the placed and routed
-design with the tables below. The pipeline edges are those of the
-specification and plan, section Pipeline and latency.
+bank. This page gives where each station is placed, which of these places
+the layout flow enforces, which layers the trunks use and the longest
+unbuffered wire. The pipeline edges are those of the specification and plan,
+section Pipeline and latency.
 
 Coordinates are in um from the core origin (south-west corner of the core,
-303.68 x 149.68 um). North pair ``k`` spans x from 47.00 + 58.72 k to
-103.72 + 58.72 k; banks 2k and 2k+1 stand in it, and banks 8+2k and 9+2k in
-the south pair below.
+275.40 x 137.70 um, as the flow builds it from run 003 on). The bank rows are
+33.6 um high, so the band between them runs from y 33.6 to 104.1, and its
+centre is at (137.70, 68.85). North pair ``k`` spans x from 29.96 + 56.77 k to
+84.57 + 56.77 k; banks 2k and 2k+1 stand in it, and banks 8+2k and 9+2k in
+the south pair below. The specification and plan, section Floorplan, gives
+the macro positions.
 
 Station regions
 ===============
 
+The flow puts the registers of five stations into placement groups, each
+held inside its box (an inclusive region, so other cells may also stand in
+it). The registers are found by their synthesized instance names. The middle
+stations are placed by their offsets from the centre of the band, and the
+edge stations by the width of their strip, so the boxes follow the outline
+when it changes.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 10 40
+   :widths: 30 8 22 32 8
+
+   * - region
+     - edge
+     - box (x0, y0) to (x1, y1)
+     - registers
+     - count (run 003)
+   * - port registers, all four ports
+     - 0
+     - (0.0, 42.0) to (15.0, 95.7)
+     - ``port_*``, ``ready_n`` and ``accept`` of each ingress port
+     - 304
+   * - trunk station and mid-die credit registers
+     - 3
+     - (125.7, 71.85) to (149.7, 83.85)
+     - station slots, bank numbers and valid bits of the arrival unit, bank
+       and shared-input credit returns
+     - 389
+   * - readout station
+     - F+4
+     - (125.7, 59.85) to (149.7, 71.85)
+     - ``station_*`` of each lane's readout
+     - 332
+   * - lane output registers
+     - F+5
+     - (260.4, 38.0) to (275.4, 104.1)
+     - ``lane_*`` of each lane output queue
+     - 328
+   * - completion input register
+     - none
+     - (260.4, 28.0) to (275.4, 38.0)
+     - ``cpl_valid_q``, ``cpl_group_q`` of the shared input
+     - 9
+
+The counts are those after the scan swap, which puts each scan flop into the
+group of the flop it replaces. The floorplan stops if a pattern matches no
+instance, and placement stops if a region is empty after the swap.
+
+The flow also holds each bank channel (x 38.32 + 56.77 k to 76.21 + 56.77 k,
+the full height of its row) to a placement density of 65%, and the macros are
+fixed. The floorplan check of run 003 passed, with every channel at or under
+65%.
+
+Boxes not yet enforced
+----------------------
+
+The following boxes of the plan are not enforced by the flow. Their
+registers are placed freely, and no check compares their placement with the
+boxes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 10 45
 
    * - station
      - edge
-     - box (x0, y0) to (x1, y1)
-   * - ingress port register, port 0
+     - planned place
+   * - ingress port register of each port, one box per port
      - 0
-     - (0.0, 90.5) to (15.0, 107.5)
-   * - ingress port register, port 1
-     - 0
-     - (0.0, 73.5) to (15.0, 90.5)
-   * - ingress port register, port 2
-     - 0
-     - (0.0, 56.5) to (15.0, 73.5)
-   * - ingress port register, port 3
-     - 0
-     - (0.0, 39.5) to (15.0, 56.5)
-   * - node-table macros (fixed)
-     - 1
-     - ports 0 and 1 at x 15.0 and 31.0, y 107.68; ports 3 and 2 at x 15.0 and 31.0, y 0.0
-   * - west arrival region: lookup registers, side slots, arbiters, credit counters
+     - a quarter of the port-register box each, beside its own pins; the
+       flow enforces only the shared box above
+   * - west arrival region: lookup registers, side slots, arbiters, credit
+       counters
      - 2
-     - (15.0, 42.0) to (47.0, 107.6)
-   * - trunk station and mid-die credit registers
-     - 3
-     - (139.84, 78.0) to (163.84, 90.0)
-   * - arrival register, arrival queue and read data register of north bank j = 2k + h (h = 0 west, 1 east of pair k)
+     - (15.0, 42.0) to (29.9, 95.7), between the port registers and the
+       first bank pair
+   * - arrival register, arrival queue and read data register of north bank
+       j = 2k + h (h = 0 west, 1 east of pair k)
      - 4, F+3
-     - (x0, 96.0) to (x0 + 28.36, 128.0), x0 = 47.0 + 58.72 k + 28.36 h
+     - (x0, 84.1) to (x0 + 27.3, 116.1), x0 = 29.96 + 56.77 k + 27.31 h
    * - the same for south bank 8 + j
      - 4, F+3
-     - (x0, 21.68) to (x0 + 28.36, 53.68)
+     - (x0, 21.6) to (x0 + 27.3, 53.6)
    * - lane grant register
      - F+1
-     - (139.84, 54.0) to (163.84, 66.0)
-   * - readout station
-     - F+4
-     - (139.84, 66.0) to (163.84, 78.0)
-   * - lane output registers (queue heads)
-     - F+5
-     - (288.68, 41.0) to (303.68, 112.0)
+     - (125.7, 47.85) to (149.7, 59.85), below the readout station
    * - rest of the lane output queues
      - none
-     - (240.0, 62.0) to (288.68, 96.0)
-   * - completion input register
-     - none
-     - (288.68, 28.5) to (303.68, 38.5)
+     - in the band west of the lane output registers
    * - shared input
      - none
-     - (240.0, 53.68) to (288.68, 62.0) and (279.88, 0.0) to (295.32, 41.0)
+     - beside the shared store and west of the completion input register
    * - AHB slave and fabric half of the crossing
      - none
-     - (0.0, 108.0) to (15.0, 149.68)
+     - near its pins, which span x 0 to 91.8 of the north edge
 
-The pair pitch of 58.72 um is two banks of 28.36 um plus the 2 um gap, so
-each bank owns the half of its pair on its macro's side, from the band strip
-(20 um wide, beside the row) to 12 um into the channel. Its bin table,
-launch queue and chunk lists stand in the rest of its half of the channel.
-The configuration unit and the age tick divider have no station and are
-placed freely.
+Each bank owns the half of its pair on its macro's side, from the band strip
+(20 um wide, beside the row) to 12 um into the channel. The pair pitch of
+56.77 um is two such halves of 27.3 um plus the 2.16 um gap. The bin table,
+launch queue and chunk lists stand in the rest of the bank's half of the
+channel. The configuration unit and the age tick divider have no station and
+are placed freely.
 
 Trunks and layers
 =================
@@ -92,26 +133,31 @@ trunk                            bits   horizontal  vertical
 arrival, west region to station  372    M4, M6      M5, M7
 arrival, station to banks        372    M4, M6      M5, M7
 readout, banks to station        512    M4, M6      M5, M7
-readout, station to lanes        324    M4, M6      M5, M7
+readout, station to lanes        332    M4, M6      M5, M7
 credit returns, requests, grants 120    M4          M5
 ================================ ====== =========== ==========
 
 The arrival trunk carries four slots of 93 bits (record 64, node 8, limits or
 fan-out 14, trace 1, bank 4, broadcast 1, valid 1). From the station all four
-slots run past every bank, and each bank taps the slots addressed to it. The
-readout trunk is a distributed AND-OR: each lane has a 64-bit bus in the west
-half and one in the east half, which every bank's read data register joins
-through its select, and the two halves meet in the readout station. The
-node, group and last fields come from the launch unit in the middle, so the
-trunk from the station to the lanes is 4 x 81 bits. Horizontal runs are in
-the band between the bank rows, and the vertical taps drop into the bank
-boxes on M5 and M7. M1 to M3 stay local, and M8 and M9 carry power only.
+slots run past every bank, and each bank takes the slots addressed to it. The
+readout trunk joins every bank's read data register through a one-hot select
+that is registered in the middle of the die one cycle before the station.
+Planned as a distributed AND-OR, it is a 64-bit bus per lane in each half of
+the die, and the two halves meet at the readout station. The node, group,
+last and trace fields come from the launch unit in the middle, so the trunk
+from the station to the lanes is 4 x 83 bits. Horizontal runs are in the band
+between the bank rows, and the vertical taps drop into the bank boxes.
 
-The band's 82.5 um hold about 1,720 M4 tracks (0.048 um pitch) and 1,290 M6
-tracks (0.064 um pitch), about 2,800 once the power straps are taken out. The
-busiest cut is just east of the middle, where the arrival trunk (372), the
-east half of the readout trunk (256), the trunk to the lanes (324) and the
-control wires (120) cross it: about 1,070 tracks, or 38%.
+The layer assignment above is a plan only. The flow routes every signal on
+M2 to M7 and gives the trunks no layers of their own. M8 and M9 carry power
+only, and the pins are on M4 and M6 (west and east) and M5 (north and
+south).
+
+The band's 70.5 um hold about 1,470 M4 tracks (0.048 um pitch) and 1,100 M6
+tracks (0.064 um pitch), about 2,400 once the M6 power straps are taken out.
+The busiest cut is just east of the middle, where the arrival trunk (372),
+the east half of the readout trunk (256), the trunk to the lanes (332) and
+the control wires (120) cross it: about 1,080 tracks, or 45%.
 
 Longest unbuffered segment
 ==========================
@@ -157,12 +203,14 @@ M7      165 um                     140 um
 The limits are rounded down from these lengths. They also keep the driver's
 output slew under 100 ps, well inside the library's 320 ps limit. With
 BUFx12f the same limits give 68 ps on 100 um of M4 and 71 ps on 140 um of
-M6.
+M6. The flow does not impose these limits yet: its repair step buffers by
+slew, capacitance and fanout, and no check measures segment lengths.
 
 Trunk budgets
 =============
 
-Each trunk's longest path runs between the far corners of its two boxes. Its
+Each trunk's longest path runs between the far corners of its two boxes, the
+enforced ones where there are any and the planned ones otherwise. Its
 horizontal part is on M6 in segments of at most 140 um, and its vertical part
 on M7, each driven by a BUFx12f. The flop is an SDFHx1 (clock to output
 about 100 ps, setup 55 ps), and the logic is counted at about 50 ps a level
@@ -173,33 +221,39 @@ item (ps)                            west lookup  station to   bank to      read
                                      to station   farthest     readout      station to
                                                   bank         station      east lane
 ==================================== ============ ============ ============ ============
-distance (horizontal + vertical, um) 148.8 + 48.0 140.0 + 68.3 140.0 + 62.0 163.8 + 46.0
-segments (M6 + M7)                   2 + 1        2 + 1        2 + 1        2 + 1
+distance (horizontal + vertical, um) 134.7 + 41.9 129.2 + 62.3 129.2 + 56.3 149.7 + 44.3
+segments (M6 + M7)                   1 + 1        1 + 1        1 + 1        2 + 1
 clock to output                      100          100          100          100
 logic                                300          200          250          110
-horizontal wire                      98           96           96           102
-vertical wire                        41           46           45           41
-OCV                                  27           22           25           18
+horizontal wire                      69           67           67           99
+vertical wire                        40           45           43           41
+OCV                                  25           21           23           18
 setup                                55           55           55           55
 uncertainty                          40           40           40           40
-**total**                            **662**      **559**      **610**      **466**
-slack of 1,250                       588          691          640          784
+**total**                            **629**      **528**      **578**      **463**
+slack of 1,250                       621          722          672          787
 ==================================== ============ ============ ============ ============
 
 The logic on each path is the arbitration and credit check that make the
 station's valid bits (six levels; the data bits have none), the bank's slot
 select (four levels), the readout AND-OR over 17 requesters (five levels), and
 the lane queue's bypass and hold muxes (two levels). Every trunk stage closes
-with more than half a cycle to spare, so the spare edges of the pipeline are
-not spent.
+with more than half a cycle to spare in this estimate, so the spare edges of
+the pipeline are not spent.
+
+Placement (run 003, slow corner, ideal clocks, placement parasitics) measured
+less slack on the arrival trunk than this estimate, but still more than a
+quarter of the cycle. The worst path from the lookup registers to the trunk
+station had 335.5 ps of slack and the worst from the station to the banks
+288.8 ps. The block's worst path (41.1 ps) was logic depth inside the launch
+arbiter, not a trunk.
 
 The other long wires close in one cycle the same way. The bank launch
 requests to the lane grant register and the grants back to the banks run
-214 um, the bank credit returns 208 um to the mid-die register and 197 um on
-to the west counters, and the lane credit returns 222 um from the east
-queues to the launch unit with no register between. Each is a flop, a few
-levels of logic and two or three segments, at under 500 ps.
-
-All delays here are estimates from the tables above. The routed design's
-timing replaces them, and the bus-plan check holds the routed trunks to the
-boxes, the layers and the segment limits.
+about 200 um, the bank credit returns about 190 um to the mid-die register
+and about 175 um on to the west counters, and the lane credit returns about
+205 um from the east queues to the launch unit with no register between
+(far corners of the boxes above, with the lane grant box standing for the
+launch unit).
+Each is a flop, a few levels of logic and two or three segments, at under
+500 ps.

@@ -7,11 +7,16 @@ it and read only the requirements and the plan. The review was a reading, not
 a run. Each finding came with a failing case worked through the plan by hand,
 and the plan was changed for every finding marked fixed. The revised plan,
 with its chunked record store and synchronized reset assertion, was read
-again in the same way, and that second reading gave the last four rows.
+again in the same way, and that second reading gave rows 13 to 16. Rows 17
+to 20 are faults found at integration that changed the design.
 
 A row's test is the bench run, script or sign-off check that covers it. It
-stays open until it has run and passed, and the runs table records when it
-did. So far only the limits validation has run.
+stays open until it has run and passed. Every bench run passes on the RTL at
+commit e7d2585: ``workload``, ``single_node``, ``latency``, ``backpressure``,
+``broadcast``, ``table_write``, ``age_partial``, ``reset_core``,
+``reset_fabric``, ``reset_both`` and ``reset_random``. No bench run is
+recorded on a netlist. The rows on power and IR drop and on the routed layout
+stay open, because no whole sign-off run has been made.
 
 .. list-table::
    :header-rows: 1
@@ -31,10 +36,10 @@ did. So far only the limits validation has run.
        saturates near 3.63 records per cycle against 3.96.
      - high
      - Each bank grants up to two ports per cycle and its arrival queue takes
-       two writes per cycle. Eight credits cover the 5-cycle credit loop and
-       three two-grant cycles (specification, section Credits).
+       two writes per cycle. Six credits cover the 5-cycle credit loop with
+       one spare (specification, section Credits).
      - ``workload``: ``records_per_cycle`` at least 3.96
-     - open
+     - passed at e7d2585: 3.968 at ``BINS_PER_BANK`` = 2
    * - 2
      - A bin held until drained starves a single node
      - Limit 32, one node, ``BINS_PER_BANK`` = 2: a bin is busy from its first
@@ -46,7 +51,10 @@ did. So far only the limits validation has run.
        burst every cycle.
      - ``single_node``; ``scripts/bins_sweep.sh`` at limits 1, 2 and 32 for
        ``BINS_PER_BANK`` 2, 3 and 4, each at least 0.99
-     - open
+     - ``single_node`` passed at e7d2585: 1.000 at limits 1, 2 and 32. The
+       sweep on the RTL of e7d2585 gave 1.000 at every size and limit. It
+       does not build from 174188a on (cell models missing), so it is open
+       again.
    * - 3
      - Neither latency bound is visible at the ports, and the edge count was
        ambiguous
@@ -59,7 +67,8 @@ did. So far only the limits validation has run.
        close and the lane load of one traced node.
      - ``latency`` on RTL and netlists, failing above 6 and 7; a fault patch
        that adds one station must make it fail
-     - open
+     - RTL passed at e7d2585: 5 and 5 edges; netlist runs and the fault
+       patch open
    * - 4
      - A node-table write lets a bin pass its limit
      - The limit falls from 32 to 16 while a bin holds 20 records. An equality
@@ -70,7 +79,7 @@ did. So far only the limits validation has run.
        later bins.
      - ``table_write``: every record launched once, no burst above its
        latched limit
-     - open
+     - passed at e7d2585
    * - 5
      - A full shared store blocks every port, and broadcast records had no
        launch path
@@ -82,7 +91,7 @@ did. So far only the limits validation has run.
        arbiter has 17 requesters. The broadcast rate bound is stated.
      - ``broadcast`` with delayed completions: coalescing rate unaffected,
        stated bound met
-     - open
+     - passed at e7d2585
    * - 6
      - The IR budget left out the macros' clock power
      - Each fakeregfile clock pin draws 1.345 pJ an edge. Ungated, that adds
@@ -94,17 +103,19 @@ did. So far only the limits validation has run.
        full power, with each bump as points under its pad.
      - ``power`` and ``ir`` on the first routed layout: drop at most 3% per
        rail
-     - open
+     - open (no sign-off run yet)
    * - 7
      - A 30 um channel cannot hold two banks' logic
      - About 420 um2 of cells per bank fill a 30 x 33.6 um channel to 83%
        before the clock tree and repair, while the band sits near 19%.
      - high
-     - Channels are 40 um wide, the arrival queues stand in the band beside
-       each pair, and no channel is planned above 65%.
+     - Channels are about 40 um wide (37.89 um on the outline as built), the
+       arrival queues stand in the band beside each pair, and each channel
+       is held to a placement density of 65%.
      - floorplan check after global placement: each channel at most 65%, no
        global-route overflow
-     - open
+     - channel density passed (run 003); global-route overflow open with
+       the routed layout
    * - 8
      - The limits missed the latency bounds and gave the fabric clock too
        little shift uncertainty
@@ -117,7 +128,8 @@ did. So far only the limits validation has run.
        estimate is tracked in the runs table.
      - limits validation (run: keys, types and limits valid); first synthesis
        cell count in the runs table
-     - validation done; count open
+     - validation done; count done (run 001: 64,549 cells at
+       ``BINS_PER_BANK`` = 2)
    * - 9
      - A reset of one side of the AHB crossing replays or invents an access
      - Core reset alone after a completed write: the fabric's toggle stays 1,
@@ -130,7 +142,7 @@ did. So far only the limits validation has run.
      - ``reset_core``, ``reset_fabric``, ``reset_both``: each side reset in
        each cycle of a read and a write, after odd and even transfer counts,
        then an access in the first allowed cycle, against the model
-     - open
+     - passed at e7d2585
    * - 10
      - A bin that ages out still matches its node and loses records
      - A record of node X arrives in the cycle after its bin's age close and is
@@ -140,7 +152,7 @@ did. So far only the limits validation has run.
        the reason.
      - ``age_partial``: a bin ages out while its node's records arrive every
        cycle; each launched once, ``lane_last`` on the last of each burst
-     - open
+     - passed at e7d2585
    * - 11
      - Ports take transfers in reset, and stale completions corrupt the store
      - ``in_ready`` from a synchronously reset flop stays high in the cycle in
@@ -153,7 +165,7 @@ did. So far only the limits validation has run.
        counted (row 16 adds the dispatcher's duty).
      - ``reset_core``: resets at several points with ``in_valid`` high and
        with late completions, counters and free list against the model
-     - open
+     - passed at e7d2585
    * - 12
      - Clock gates hold back the synchronous reset
      - From the all-ones start of a gate-level simulation, a bin table gated
@@ -163,7 +175,8 @@ did. So far only the limits validation has run.
        ungated clocks.
      - ``reset_random`` on RTL and netlists from all-ones and random starts;
        the four-state reset check
-     - open
+     - RTL passed at e7d2585; netlist runs and the four-state reset check
+       open
    * - 13
      - Broadcast records can block every port and deadlock with the thread
        groups they wait for
@@ -177,7 +190,7 @@ did. So far only the limits validation has run.
        reserved before a producing group starts.
      - ``broadcast`` at that limit with completions that depend on ingress
        progress: no stall, every record launched and released
-     - open
+     - passed at e7d2585
    * - 14
      - Four bins on four 32-slot regions leave no room to drain
      - ``BINS_PER_BANK`` = 4 and 64 active nodes: four open bins hold all four
@@ -191,7 +204,8 @@ did. So far only the limits validation has run.
        (specification, section Bins and chunks).
      - ``workload`` with 64 active nodes at ``BINS_PER_BANK`` = 4;
        ``scripts/bins_sweep.sh``
-     - open
+     - ``workload`` passed at e7d2585 at ``BINS_PER_BANK`` = 2 only. The run
+       at 4 is open, and the sweep covers single nodes only.
    * - 15
      - Asynchronous reset assertion changes ``in_ready`` within a cycle
      - ``in_ready`` gated by an asynchronously asserted reset can fall in the
@@ -203,7 +217,7 @@ did. So far only the limits validation has run.
        one cycle later. Both steps are part of the minimum reset length.
      - ``reset_core`` and ``reset_random`` at the minimum length, from random
        starts and in each cycle of a transfer
-     - open
+     - passed at e7d2585
    * - 16
      - Completions from before a core reset release new entries early
      - After a core reset the generation bits start at the same value, so a
@@ -215,4 +229,52 @@ did. So far only the limits validation has run.
        and to send none of their completions after ``core_rst_n`` rises.
      - ``reset_core`` with broadcast groups outstanding, the dispatcher model
        following the rule
-     - open
+     - passed at e7d2585
+   * - 17
+     - A requester could start a burst only every other cycle
+     - A node with limit 1 at one record per cycle makes a one-record burst
+       in every cycle in one bank. The launch unit saw only the bank's head
+       entry, which the bank pops at the end of the ``read_first`` cycle, so
+       the bank could be granted only every other cycle and the node ran at
+       0.5 records per cycle.
+     - high
+     - Every requester (banks and shared input) also shows its second
+       launch-queue entry (``launch_next_*``), and the launch unit arbitrates
+       on it while ``read_first`` is high (specification, section Bins and
+       chunks).
+     - ``single_node`` at limit 1
+     - passed at e7d2585: 1.000
+   * - 18
+     - The arrival queue pointer did not wrap at six entries
+     - After ``ARRIVAL_DEPTH`` went from 8 to 6, the write pointer still
+       counted modulo 8 while the head pointer rotated over six entries.
+       Records written at pointers 6 and 7 were lost, the two pointers
+       drifted apart, and the bench saw records lost and duplicated.
+     - high
+     - The pointers wrap at the depth, and the queue keeps its even and odd
+       halves, so the depth must be even. An assertion in the queue checks
+       that the credits never let it overflow.
+     - ``workload``, ``single_node``, ``backpressure`` against the model
+     - passed at e7d2585
+   * - 19
+     - An AHB write cut by a fabric reset was performed with junk data
+     - The fabric reset arrives in the data phase of a write. The master
+       abandons the phase, but the slave had already handed the write to the
+       core, which performed it with whatever was on ``ahb_hwdata``.
+     - high
+     - The slave hands a write to the core only once its reset synchronizer
+       shows that ``fabric_rst_n`` was still high at the data edge, two
+       fabric cycles later. Writes take 2 fabric cycles more than reads.
+     - ``reset_fabric`` and ``reset_both`` in each cycle of a write, against
+       the model
+     - passed at e7d2585
+   * - 20
+     - ERROR responses carried stale read data
+     - After a read, the slave's read data register kept its value, so a
+       later ERROR response showed the old data on ``ahb_hrdata``.
+     - low
+     - The read data is shown only in the completing cycle of a read and
+       cleared after it, so every ERROR response returns 0.
+     - ``reset_core``, ``reset_fabric``, ``reset_both``: the bench checks
+       ``ahb_hrdata`` = 0 on every ERROR
+     - passed at e7d2585

@@ -3,7 +3,7 @@ Integration notes
 =================
 
 Each shader engine carries one coalescer (``wgc``), a flat ASAP7 block of
-308 x 154 um. It takes records from the shader-export crossbar on its west
+279.72 x 142.02 um. It takes records from the shader-export crossbar on its west
 edge and gives bursts to the workgroup dispatcher on its east edge, and its
 AHB-Lite slave sits on the north edge. Every rule below is stated in full,
 with the exact cycle counts, in the interface specification. The port tables
@@ -23,7 +23,9 @@ Export crossbar
   edge at which ``in_valid`` and ``in_ready`` are both 1.
 * Records of one node sent on one port are launched in that order. Spread
   the nodes over the ports and the node IDs over the banks
-  (``node[3:0] XOR node[7:4]``) to reach four records per cycle.
+  (``node[3:0] XOR node[7:4]``) to reach four records per cycle. With random
+  node IDs the workload run of the bench at commit e7d2585 measured 3.968
+  records per cycle.
 * At most 64 broadcast records may be exported and unreleased at any time.
   The chip reserves a shared-input entry before a producing thread group
   starts and frees it when the dispatcher has sent the record's last
@@ -66,24 +68,31 @@ signal           what the chip provides
 Either reset may be applied alone. After ``core_rst_n`` rises, the block
 clears its node tables for 256 core cycles with ``in_ready`` low, so every
 node is disabled until software writes the node tables again. AHB accesses
-get ERROR while the core is in reset and wait during the clear. After
-``fabric_rst_n`` rises, the AHB master keeps ``ahb_htrans`` IDLE until the
-fourth fabric edge.
+get ERROR while the core is in reset and wait during the clear. The slave
+also answers with ERROR while its own fabric reset lasts, and it serves
+transfers from the fourth fabric edge after ``fabric_rst_n`` rises, so the
+AHB master should keep ``ahb_htrans`` IDLE until then. A write is performed
+only if ``fabric_rst_n`` was still high at its data edge, and a write cut by
+a core reset may be lost whatever its response. Software that needs a write
+to land after either reset repeats it.
 
 Test
 ====
 
-``scan_mode`` is static and 0 in functional mode; it bypasses the reset
-synchronizers. ``scan_en`` is 0 in functional mode. There are 32 chains of
-about 1,000 flops each, 31 on ``core_clk`` (``scan_in[30:0]``,
-``scan_out[30:0]``) and one on ``fabric_clk`` (index 31). Inputs are on the
-west edge and outputs on the east edge, with 3.0 ns budgets in shift mode.
+``scan_mode`` is static and 0 in functional mode. It bypasses the reset
+synchronizers, so with ``scan_mode`` = 1 the ports close and the logic resets
+at the first edge after a reset pin falls. ``scan_en`` is 0 in functional
+mode. There are 32 chains, 31 on ``core_clk`` (``scan_in[30:0]``,
+``scan_out[30:0]``, about 750 flops each) and one on ``fabric_clk`` (index
+31, about 90 flops). Inputs are on the west edge and outputs on the east
+edge, with 3.0 ns budgets in shift mode.
 
 Power
 =====
 
-The block is fed from bumps at a 50 um pitch per rail, 18 each for VDD and
+The block is fed from bumps at a 50 um pitch per rail, 18 for VDD and 15 for
 VSS, over its area (specification and plan, section Power). Its static drop
 limit is 3% per rail within the block, so the chip's own grid and package
-drop must be budgeted on top of it. The full-load estimate is about 125 mW,
-to be replaced by the power run on the routed block.
+drop must be budgeted on top of it. The full-load estimate is about 119 mW,
+to be replaced by the power run on the routed block, which has not been made
+yet.

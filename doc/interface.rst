@@ -127,8 +127,12 @@ With node IDs spread over the banks, the block takes four records per cycle
 (the workload run checks at least 3.96). Any single node takes one record per
 cycle at every record limit and at every ``BINS_PER_BANK`` (the single-node
 run checks at least 0.99). Each bank takes at most two records per cycle,
-granted round-robin among the ports whose next record goes to it, and each
-port at most one. At most one broadcast record is granted per cycle in all.
+and each port gives at most one. Each bank grants round-robin: it keeps a
+rotating pointer over the ports and grants in rotating order from it. When
+all four ports keep offering records to one bank, each port gets exactly one
+of every four grants that bank gives, over any window to within one grant. At
+most one broadcast record is granted per cycle in all. A port that has both a
+coalescing and a broadcast record waiting offers them in turn.
 
 Each port has one side slot for a broadcast record that waits for a free
 shared-input entry. Coalescing records behind it go on. A second broadcast
@@ -259,8 +263,9 @@ A completion is taken at an edge at which ``cpl_valid`` is 1, at most one per
 cycle, with no backpressure. It is applied when all of these hold:
 
 * ``cpl_group[7]`` is 1;
-* the entry ``cpl_group[5:0]`` is in use and its record was loaded into a
-  lane output register at an earlier edge;
+* the entry ``cpl_group[5:0]`` is in use and counts as launched, which it
+  does from the third edge before its record is loaded into a lane output
+  register (the edge at which the store takes its read);
 * the entry's generation equals ``cpl_group[6]``.
 
 An applied completion decrements the entry's counter, and the entry is
@@ -304,15 +309,20 @@ transfers, and cycles without ``ahb_hsel``, get OKAY with no wait state.
   a burst is an access of its own.
 * Every served access waits (``ahb_hreadyout`` = 0) while it crosses to the
   core and back. The number of wait states is not fixed. Outside core reset
-  and the node-table clear it is at most 16 fabric cycles.
+  and the node-table clear it is at most 16 fabric cycles. A write waits 2
+  fabric cycles longer than a read, because it is handed to the core only
+  once the slave has seen that the fabric reset had not arrived at its data
+  edge (section Resets).
 * A write takes ``ahb_hwdata`` from its data phase. A read returns
-  ``ahb_hrdata`` in the last cycle of its data phase, with OKAY.
+  ``ahb_hrdata`` in the last cycle of its data phase, with OKAY. ``ahb_hrdata``
+  is 0 in every other cycle except the last cycle of a write, where it has no
+  meaning.
 * An unmapped address reads 0 and ignores writes, with OKAY. A write to a
   read-only register is ignored, with OKAY.
 * An ERROR response is two cycles: ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 0,
   then ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 1. ``ahb_hrdata`` is 0.
-* While the core is in reset, as seen by the fabric (section Resets), every
-  NONSEQ or SEQ transfer gets ERROR.
+* While the core or the slave itself is in reset, as seen by the fabric
+  (section Resets), every NONSEQ or SEQ transfer gets ERROR.
 * During the node-table clear after a core reset, an access waits until the
   clear is done and then completes.
 
@@ -404,8 +414,9 @@ All registers are in the core domain. Addresses are byte addresses.
      - free-running 32-bit core cycle counter
 
 Addresses 0x414 to 0x41C and 0x43C to 0xFFC are unmapped. A counter that is
-written in the same core cycle as an event it counts reads 0 or 1 afterwards
-(the order is free). ``STATUS`` reads 0x00004000 during the clear, with
+written in the same core cycle as events it counts reads 0 afterwards, or the
+number of those events (up to 4 for ``DROPPED``, since each port can drop one
+record a cycle); the order is free. ``STATUS`` reads 0x00004000 during the clear, with
 [0] = 0, and 0x00004001 once it is done.
 
 Trace
@@ -451,6 +462,9 @@ Resets
 Both resets are asynchronous and active low, and each must be held low for
 at least 40 ns with both clocks running (32 core and 16 fabric cycles with
 slower clocks). Functional tests keep ``scan_mode`` and ``scan_en`` at 0.
+The fabric-edge bounds on how the fabric sees the core reset, and on when
+the slave leaves its own reset, hold in simulation. In silicon each
+synchronizer on the way can add one edge.
 
 Core reset, as seen at the ports:
 
@@ -470,20 +484,24 @@ Core reset, as seen at the ports:
   transfer whose address phase falls between these bounds gets ERROR. One in
   the 4 fabric cycles after either edge of ``core_rst_n`` gets ERROR or is
   served normally. An access that is waiting when the core reset arrives gets
-  ERROR or completes normally, never both and never twice, and after the
-  reset no write is replayed. Later transfers wait for the node-table clear
-  and are then served.
+  ERROR or completes normally, never both and never twice. A write cut by a
+  core reset may be lost whatever its response, and it is never performed
+  after the reset. Later transfers wait for the node-table clear and are then
+  served.
 
 Fabric reset, as seen at the ports:
 
 * The slave is in reset from at most 4 fabric edges after ``fabric_rst_n``
-  falls until 3 fabric edges after it rises. While in reset it drives
-  ``ahb_hreadyout`` = 1, OKAY and ``ahb_hrdata`` = 0, and ignores transfers.
-  The master must keep ``ahb_htrans`` IDLE until the fourth fabric edge after
-  ``fabric_rst_n`` rises, and a transfer at that edge is served normally.
+  falls until 3 fabric edges after it rises. While in reset it shows
+  ``ahb_hreadyout`` = 1, OKAY and ``ahb_hrdata`` = 0 on cycles without a
+  transfer, and answers every NONSEQ or SEQ transfer with ERROR. It serves
+  transfers from the fourth fabric edge after ``fabric_rst_n`` rises, so the
+  master should keep ``ahb_htrans`` IDLE until that edge.
 * An access in progress when the fabric reset arrives is abandoned. A write
-  that the core had already taken completes in the core, and one it had not
-  taken is dropped. No access is replayed or invented.
+  is performed only if ``fabric_rst_n`` was still high at its data edge (the
+  edge at which ``ahb_hwdata`` is taken). Such a write that the core had
+  already taken completes in the core, and one it had not taken is dropped.
+  No access is replayed or invented.
 * The core ports (ingress, lanes, completions) are not affected.
 
 Both resets together do both. A reset of either side at any point of an AHB
@@ -528,13 +546,15 @@ Where requests meet
        waiting record takes a free entry, possibly the same one with the next
        generation
    * - write of ``CPL_ERRORS`` or ``DROPPED`` in the cycle of an event
-     - the counter reads 0 or 1 afterwards (order free)
+     - the counter reads 0, or the number of events in that cycle (order free)
    * - write of ``AGE_TICK`` while bins are open
      - the divider restarts and open bins count later ticks at the new rate
    * - ``lane_ready`` low on one lane
      - that lane holds its record; its burst's bank waits; other lanes go on
-   * - AHB access while the core is in reset
+   * - AHB access while the core or the slave is in reset
      - ERROR
+   * - AHB write whose data edge comes after ``fabric_rst_n`` falls
+     - never performed
    * - AHB access during the node-table clear
      - waits until the clear is done, then served
    * - arming the trace while an earlier traced record is in flight

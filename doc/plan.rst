@@ -30,7 +30,11 @@ the node's launch mode, record limit, age limit and fan-out, and its bank
 number (``node[3:0] XOR node[7:4]``). The arrival arbiter grants each bank up
 to two ports per cycle, as long as the bank has credit, and the granted
 records cross the die on the arrival trunk to a station in the middle and on
-to their banks.
+to their banks. Each bank has a rotating pointer over the ports, and its grants
+go in rotating order from the pointer, so when all four ports keep offering
+records to one bank each port gets one of every four grants that bank gives.
+A port with both a coalescing and a broadcast record waiting offers them in
+turn.
 
 A bank holds up to ``BINS_PER_BANK`` open bins in flops (node ID, fill level,
 age, latched limits and chunk list) and their records in a 128x64 1R1W
@@ -45,8 +49,8 @@ The launch unit in the middle of the die arbitrates round-robin over the 16
 banks and the shared input, assigns each launch to a free lane, and issues
 the reads of the burst one per cycle. The read data cross the readout trunk
 through a station in the middle to the lane output queues at the east pins.
-Bursts on one lane follow each other without a gap, because the next
-requester for a lane is picked before the current burst ends.
+Bursts on one lane follow each other without a gap, because a lane takes its
+next burst in the cycle in which it issues the last read of the current one.
 
 Records of a broadcasting node wait in a side slot of their port until a
 shared-input credit is free, so that coalescing records behind them go on.
@@ -68,20 +72,26 @@ unit                   copies job
 ``wgc_arrival``        1      per-bank round-robin arbiters (two grants per bank, one per
                               port, one broadcast per cycle), 16 bank credit counters and
                               the shared-input credit counter, trunk station
-``wgc_bank``           16     arrival queue (two writes per cycle), bin table in flops,
-                              single-cycle fill loop, chunk free list, early close and
-                              eviction, launch queue, record macro, read data register
-``wgc_launch``         1      lane grant arbiter over 17 requesters, read issue, readout
-                              station, lane output queues with credits
-``wgc_shared_input``   1      64x64 store, free list, fan-out counter and generation bit
-                              per entry, completion handling
+``wgc_bank``           16     arrival queue (``wgc_bank_queue``, two writes per cycle),
+                              bin table in flops, single-cycle fill loop, chunk free
+                              list, early close and eviction, launch queue and burst
+                              reads (``wgc_bank_burst``), record macro, read data
+                              register
+``wgc_launch``         1      lane grant arbiter over 17 requesters
+                              (``wgc_launch_arbiter``), read issue, readout select and
+                              station (``wgc_launch_readout``), lane output queues
+                              (``wgc_launch_queue``) with credits
+``wgc_shared_input``   1      64x64 store, free list, launch queue, fan-out counter and
+                              generation bit per entry, completion handling
 ``wgc_ahb``            1      AHB-Lite slave and the fabric half of the crossing
                               (``fabric_clk``)
-``wgc_config``         1      core half of the crossing, register file, node-table clear
-                              and access sequencing, age tick divider, trace capture,
-                              cycle counter, error counters
+``wgc_config``         1      core half of the crossing and access sequencing
+                              (``wgc_config_link``), register file, node-table clear,
+                              age tick divider, trace capture and cycle counter
+                              (``wgc_config_trace``), error counters
 wrappers                      ``wgc_sram_node``, ``wgc_sram_bank``, ``wgc_sram_shared``,
-                              ``wgc_clock_gate``, ``wgc_sync``, ``wgc_reset_sync``
+                              ``wgc_clock_gate``, ``wgc_sync``, ``wgc_reset_sync``,
+                              ``wgc_test_mux``
 ====================== ====== ==============================================================
 
 Main sizes:
@@ -89,14 +99,16 @@ Main sizes:
 ========================= ======= =====================================================
 name                      value   reason
 ========================= ======= =====================================================
-``BINS_PER_BANK``         4       planned; 2 to 4 allowed, throughput holds at each
+``BINS_PER_BANK``         2       top default, chosen at the first synthesis (section
+                                  Standard-cell area); 2 to 4 allowed, throughput holds
+                                  at each
 ``CHUNK_SLOTS``           8       16 chunks per bank, four per bin of 32 records
-``ARRIVAL_DEPTH``         8       credits per bank, arrival register included
+``ARRIVAL_DEPTH``         6       credits per bank, arrival register included
                                   (section Credits)
 ``SHARED_ENTRIES``        64      shared input store entries and credits
 lane output queue         7       entries per lane, head included (section Credits)
-bank launch queue         16      one entry per closed bin; a closed bin holds at least
-                                  one chunk, so 16 entries never overflow
+bank launch queue         5       closed bins per bank: a head register and 4 slots; a
+                                  close waits while it is full (section Bins and chunks)
 ``SCAN_CHAINS``           32      31 core chains and 1 fabric chain (section Scan)
 ========================= ======= =====================================================
 
@@ -148,7 +160,8 @@ Every bank has the same station count on both trunks, so the latency does
 not depend on the bank. The spare edges (one on the ingress path, two on the
 launch path) belong to the bus plan. They may be spent only where placement
 shows that a segment cannot close, and the bus plan shows that none is
-needed.
+needed. The latency run of the bench at commit e7d2585 measured 5 edges on
+each path.
 
 The fill loop is the one single-cycle loop that the requirements fix. The
 record in the arrival register is compared with every open bin of its bank,
@@ -195,21 +208,38 @@ A bin closes for one of four reasons:
   read and at least one bin is open; the oldest open bin closes so that its
   reads start and return chunks.
 
-A record that needs a chunk while none is free waits in the arrival queue
-until one returns. The early close staggers bins that fill side by side. In
-the 64-node case above, all 16 chunks end up in four open bins, the oldest
-closes and drains, and its first chunk is back 9 edges later. At the bank's
-0.25 records per cycle about 2 records arrive in that time, which the 3 spare
-credits of the arrival queue absorb (section Credits). With one active node
-in the block and free lanes the free list never runs empty, so every burst
-is full. A close of any kind takes the bin out of the match set at the same
-edge, so a record arriving in the next cycle opens a new bin and is never
-written into a burst whose length is already fixed.
+At most one bin closes in a cycle, in the order full, eviction, age, early
+close. A record that needs a chunk while none is free waits in the arrival
+queue until one returns. The early close staggers bins that fill side by
+side. In the 64-node case above, all 16 chunks end up in four open bins, the
+oldest closes and drains, and its first chunk is back 9 edges later. At the
+bank's 0.25 records per cycle about 2 records arrive in that time, and the
+arrival queue holds them (section Credits). With one active node in the
+block and free lanes the free list never runs empty, so every burst is full.
+A close of any kind takes the bin out of the match set at the same edge, so
+a record arriving in the next cycle opens a new bin and is never written
+into a burst whose length is already fixed.
+
+Closed bins wait in the bank's launch queue, a head register and 4 slots, so
+a bank holds at most 5 closed bins. The head drives the launch request, the
+burst's node, length and first read address straight from flops. When the
+queue is full a close waits: the record that would fill its bin stays at the
+head of the arrival queue, and eviction, age and early closes are held back.
+The queue fills only when the bank's bursts wait for a lane or for its read
+port, for example while ``lane_ready`` holds a lane in the middle of one of
+its bursts.
 
 A bank can start a burst in every cycle. A node with limit 1 at one record
-per cycle makes a one-record burst in every cycle, all in one bank, so the
-launch unit may grant a bank again in the cycle after a grant whenever its
-launch queue holds a second entry.
+per cycle makes a one-record burst in every cycle, all in one bank. The
+launch unit sees a requester's head entry. After a grant, ``read_first`` is
+high for one cycle, and the requester pops its head only at the end of that
+cycle, so during it the head still shows the entry just granted. Every
+requester (the banks and the shared input) therefore also shows its second
+entry (``launch_next_*``), and while ``read_first`` is high the launch unit
+arbitrates on that entry instead.
+A bank whose burst is still issuing reads waits, because it has one read
+port. The single-node run of the bench at commit e7d2585 measured 1.000
+records per cycle at limits 1, 2 and 32.
 
 Credits
 =======
@@ -233,18 +263,19 @@ edge  event
 ===== ==============================================================
 
 A credit is therefore away for 5 cycles, so a bank needs 5 credits to take a
-record in every cycle. With 8, the 3 spare credits let the arbiter grant two
-ports to one bank in three cycles in a row before credit limits it, while the
-bank still writes one record per cycle. The queue is 8 deep, arrival register
-included, because a bank that waits for a bin entry or a chunk holds every
-credit in its queue.
+record in every cycle. With 6 the spare credit lets the arbiter grant two
+ports to one bank in one cycle while the bank still writes one record per
+cycle. The queue is 6 deep, arrival register included, because a bank that
+waits for a bin entry, a chunk or room in its launch queue holds every credit
+in its queue. The arrival queue was first planned at 8 entries. The first
+synthesis showed it as the largest part of a bank, and 6 entries saved about
+350 cells a bank (run 001).
 
 With random node IDs on four ports each bank sees on average 0.25 records per
-cycle. We reckoned a single bank as a queue with binomial arrivals (four
-ports, probability 1/16 each) and one departure per cycle. Its backlog
-reaches 4 waiting records in about 6 cycles per million, so the two-grant
-bursts almost never run into the credit limit. The workload run measures the
-effect on the whole block (``records_per_cycle`` at least 3.96).
+cycle, so a bank rarely has more than one record in flight and the spare
+credit is seldom needed. The workload run of the bench at commit e7d2585, at
+``BINS_PER_BANK`` = 2, measured 3.968 records per cycle (the interface
+specification asks for at least 3.96).
 
 Lane output credits
 -------------------
@@ -258,15 +289,15 @@ edge  event
 ===== ==============================================================
 s     read issued (lane grant register or next read); credit spent
 s+4   record loaded into the lane output queue (head when empty)
-s+5   earliest transfer at the port; queue ``credit_return`` flop set
+s+5   earliest transfer at the port; the queue's ``taken`` flop set
 s+6   counter in the launch unit incremented
 s+7   earliest read that spends the returned credit
 ===== ==============================================================
 
 The loop is 7 cycles, so 7 credits stream one record per cycle while
 ``lane_ready`` stays high. The return wire from the east queue to the
-launch unit is about 222 um and closes in one cycle (bus plan), so it has no
-mid-die register. A register on that path would lengthen the loop to 8 and
+launch unit is about 205 um on the outline as built and closes in one cycle
+(bus plan), so it has no mid-die register. A register on that path would lengthen the loop to 8 and
 the queue with it. When ``lane_ready`` falls, at most 7 records are in flight
 or queued for that lane, and the queue holds them all.
 
@@ -313,6 +344,12 @@ Little's law the store also bounds the rate at 64 divided by the mean time in
 cycles from the grant to the release of an entry (the dispatcher's group
 lifetime plus about 10 edges).
 
+Completions are registered at the east pins and judged in the next cycle. An
+entry counts as launched from the edge at which the store takes its read, at
+the end of the ``read_first`` cycle, which is three edges before its record is
+loaded into a lane output register. A completion taken before that edge finds the entry
+allocated but not launched, so it is dropped and counted in ``CPL_ERRORS``.
+
 The store can deadlock with the thread groups it waits for. When all 64
 entries are in use and each waits on a group that still has a coalescing
 record to export, every port collects two broadcast records (one in its side
@@ -329,29 +366,50 @@ Resets
 Both resets are active low and asynchronous at the pins. Each enters its
 domain through a synchronizer whose assertion is synchronous too, because no
 ASAP7 scan flop has an asynchronous clear. The raw reset drives only the D
-input of the first stage. In the core, the second stage raises
-``port_hold``, which clears ``in_ready`` and ``lane_valid`` at the next edge,
-and the rest of the logic is reset (``rst``) one cycle later. On release
-``rst`` falls first and ``port_hold`` one cycle later. No port therefore
+input of the first of four stages (s1 to s4). The synchronizer gives two
+outputs, ``port_hold = s2 | s3 | s4`` and ``rst = s3``, so ``port_hold`` rises
+one edge before ``rst`` and falls one edge after it. In the core,
+``port_hold`` clears ``in_ready`` and ``lane_valid`` at the next edge, and the
+rest of the logic is reset by ``rst`` one cycle later. No port therefore
 accepts or offers a transfer while the logic behind it is in reset. All other
-logic resets synchronously, and every clock gate is enabled while its reset is
-asserted so that gated flops see the reset. ``scan_mode`` bypasses the
-synchronizers.
+logic resets synchronously, and every clock gate is enabled while its reset
+is asserted so that gated flops see the reset. With ``scan_mode`` = 1 both
+outputs follow the raw reset: the ports close and the logic resets at the
+first edge after the pin falls. The bypass is a mux built from kit cells
+(``wgc_test_mux``), so that case analysis on ``scan_mode`` cuts the raw reset
+from the logic in functional mode.
 
 Core reset alone returns every core flop to its reset state: bins, queues,
 credits, the shared input, the launch unit, the registers, the counters and
-the core half of the crossing. Records in flight are lost. The fabric half of
-the crossing is reset by its synchronized copy of the core reset, and while
-that copy is asserted every AHB transfer receives ERROR. After release the
-core clears its four node-table copies (next section).
+the core half of the crossing. Records in flight are lost. The fabric side
+learns of it through a registered copy of the core ``rst`` and a two-stage
+synchronizer. While that copy is asserted every NONSEQ or SEQ transfer gets
+ERROR, and a waiting request is withdrawn. A write cut by a core reset may be
+lost whatever its response, but it is never performed after the reset. After
+release the core clears its four node-table copies (next section).
 
 Fabric reset alone returns the AHB slave and the fabric half of the crossing
 to reset. The core keeps its state, and the core half of the crossing is
-reset by its synchronized copy of the fabric reset. A request the core has
-not taken is dropped; one it has taken completes in the core only. No access
-is replayed or invented.
+cleared by its synchronized copy of the fabric reset. While its own ``rst`` is
+asserted the slave shows OKAY with ``ahb_hrdata`` = 0 on idle cycles and
+answers every NONSEQ or SEQ transfer with ERROR. It takes transfers again from
+the first fabric edge after ``rst`` falls, which is the fourth fabric edge
+after ``fabric_rst_n`` rises.
 
-Both resets together do both of the above.
+A master abandons its data phase when it is reset, so the slave hands a write
+to the core only if the fabric reset pin was still high at the write's data
+edge. It samples the data, then waits two more fabric cycles until
+``port_hold``, whose s2 term shows the pin as it was at that edge, can be read.
+If ``port_hold`` is high the request is held until ``rst`` drops it. Writes
+therefore take 2 fabric cycles more than reads. A request that the core has
+not taken when the fabric reset arrives is dropped, and one it has taken
+completes in the core only. No access is replayed or invented.
+
+Both resets together do both of the above. The held request in the fabric
+half is cleared only after the slave's own ``rst`` has lasted 4 fabric cycles,
+and the acknowledge in the core half only after the core ``rst`` has lasted
+13 core cycles. Until then the other side may still be sampling the held
+data, and it must see the reset flag before it sees its toggle fall.
 
 Minimum reset length
 --------------------
@@ -359,32 +417,30 @@ Minimum reset length
 Each reset must be held low for at least 40 ns with both clocks running,
 which is 32 core cycles and 16 fabric cycles; with slower clocks those cycle
 counts apply. The RTL is correct for any longer reset. The figure covers the
-longest chain that a reset must clear, counted with one extra cycle at each
-synchronizer for metastability. The core rows and the fabric rows below both
-start at the edge of the pin:
+longest chain that a reset must clear, counted from the pin with one extra
+edge at each synchronizer for metastability:
 
-================================================= ============ ===========
-step                                              clock        worst time
-================================================= ============ ===========
-first core edge after the pin falls               core         1.25 ns
-core synchronizer, 2 stages plus 1                core         3.75 ns
-``port_hold`` clears ``in_ready``, ``lane_valid`` core         1.25 ns
-``rst`` asserted, core logic reset at next edge   core         2.50 ns
-**core alone**                                                 **8.75 ns**
-first fabric edge after the pin falls             fabric       2.50 ns
-fabric copy of the core reset, 2 stages plus 1    fabric       7.50 ns
-fabric half of the crossing cleared               fabric       2.50 ns
-both halves in reset together for one cycle       fabric       2.50 ns
-**core reset, both halves of the crossing**                    **15.0 ns**
-================================================= ============ ===========
+================================================= ======= =========
+step                                              clock   worst
+                                                          time (ns)
+================================================= ======= =========
+core s2 set, ``port_hold`` high (edge 3)          core    3.75
+ports closed and ``rst`` high (edge 4)            core    5.00
+core logic reset                                  core    6.25
+fabric sees the core reset (copy, 2 + 1 stages)   fabric  13.75
+fabric held request cleared                       fabric  16.25
+core acknowledge cleared (13 cycles of ``rst``)   core    21.25
+**core reset, both halves of the crossing**               **21.25**
+fabric ``rst`` high (edge 4)                      fabric  10.0
+core sees the fabric reset (copy, 2 + 1 stages)   core    16.25
+core acknowledge cleared                          core    17.5
+fabric held request cleared (4 cycles of ``rst``) fabric  20.0
+**fabric reset, both halves of the crossing**             **20.0**
+================================================= ======= =========
 
-A fabric reset takes the same 15 ns: 2.5 ns to the first fabric edge, 7.5 ns
-through its own synchronizer, 2.5 ns to clear the fabric half, and the core's
-copy (5 ns through its synchronizer) is asserted well within that time,
-leaving one fabric cycle of overlap. The node-table clear happens after
-release and is not part of the reset. The 40 ns figure is 2.7 times the
-longest chain, which leaves room for a slower reset driver and for clocks
-that start late.
+The node-table clear happens after release and is not part of the reset.
+The 40 ns figure is 1.9 times the longest chain, which leaves room for a
+slower reset driver and for clocks that start late.
 
 Node-table clear
 ----------------
@@ -401,120 +457,139 @@ Sizes and margins
 Standard-cell area
 ------------------
 
-The standard-cell area is an estimate until the first synthesis, whose
-figure replaces it in this section and in the outline below. We counted
-flops from the storage each unit holds and took the other cells as about one
-per flop, at the average area of the small cells that a mux-heavy block uses.
-Every flop becomes a scan flop (SDFHx1, 0.3645 um2).
+The first synthesis (run 001, commit 35b5e76, SS corner, LVT and RVT cells,
+1,250 ps on ``core_clk``) was made once for each allowed ``BINS_PER_BANK``:
 
-===================================== ======== ============ ==============
-group                                 flops    other cells  area (um2)
-===================================== ======== ============ ==============
-ingress, 4 ports                      1,360    1,400        620
-arrival arbiters and trunk station    500      800          250
-banks, 16: arrival queues (8 x 87)    11,300   13,000       5,300
-banks, 16: the rest of each bank      12,800   10,800       5,600
-launch unit and lane output queues    2,900    2,600        1,290
-shared input                          1,300    1,200        580
-configuration, trace, AHB, crossing   900      900          410
-clock tree, hold and repair buffers            about 5%     700
-**total (estimate)**                  31,060   about 30,700 **14,750**
-===================================== ======== ============ ==============
+============== ======== ========= ======================
+BINS_PER_BANK  cells    registers cell and macro area
+                                  (um2)
+============== ======== ========= ======================
+4              72,716   25,305    18,556.9
+3              68,702   24,249    17,930.9
+2              64,549   23,225    17,328.1
+============== ======== ========= ======================
 
-The rest of a bank is its bin table, launch queue, chunk lists and read and
-write sides. This is about 62,000 cells, more than the requirements' 50,000.
-The arrival queues dominate, and ``BINS_PER_BANK`` moves the total by about 1,800 flops
-from 4 to 2. We plan the outline at 14,750 um2.
+Two bins per bank come nearest the requirements' estimate of 50,000 cells,
+so the top's default is 2. Every count is above that estimate, because the
+credit loops need more storage than it assumed. Each unit synthesized alone
+at two bins per bank (run 001):
+
+===================== ====== ======== ==========
+unit                  copies cells    registers
+===================== ====== ======== ==========
+``wgc_bank``          16     2,644    965
+``wgc_launch``        1      10,330   3,184
+``wgc_shared_input``  1      5,665    1,913
+``wgc_arrival``       1      2,564    466
+``wgc_ingress``       4      1,032    431
+``wgc_config``        1      1,301    386
+``wgc_ahb``           1      284      89
+===================== ====== ======== ==========
+
+Most of a bank is its arrival queue (6 entries of 87 bits) and its launch
+queue. The lane output queues (four lanes of seven 82-bit entries) and the
+shared input's launch queue and counters make up most of the rest.
 
 Outline
 -------
 
-The macros take 6,133 um2: 16 fakeregfile_128x64 (8.36 x 33.6 um, 4,494 um2),
-4 fakeram7_256x32 (8.36 x 42.0 um, 1,404 um2) and 1 fakeregfile_64x64 (8.36 x
-28.0 um, 234 um2). At 46% utilization with the SRAMs the core needs
-(14,750 + 6,133) / 0.46 = 45,398 um2. For a 2:1 outline we take a die of
-308 x 154 um, and the core is inset 2.16 um (eight rows) on every side, which
-gives 303.68 x 149.68 um = 45,455 um2 and a starting utilization of 45.9%.
-The outline is fixed at RTL freeze, after the first synthesis has replaced
-the estimate. Coordinates below are in um from the core origin (south-west
-corner).
+The flow derives the outline from the netlist it reads. It sums the cell and
+macro areas, divides by 46% utilization and makes a 2:1 core, rounded down to
+whole rows (0.27 um) and sites (0.054 um). With the netlist of run 003 and
+later (11,320 um2 of cells) and the macros (6,133 um2: 16 fakeregfile_128x64
+of 8.36 x 33.6 um, 4 fakeram7_256x32 of 8.36 x 42.0 um and 1
+fakeregfile_64x64 of 8.36 x 28.0 um), the core height is
+sqrt((11,320 + 6,133) / 0.46 / 2) = 137.73 um, rounded to 137.70 um (510
+rows). The core is therefore 275.40 x 137.70 um (37,923 um2) at a starting
+utilization of 46.0%. It is inset 2.16 um (eight rows) on every side, so the
+die is 279.72 x 142.02 um. After placement the cells and macros take
+19,971 um2, or 53% (run 003). Coordinates below are in um from the core
+origin (south-west corner).
 
 Floorplan
 ---------
 
 ::
 
-          north edge: AHB-Lite, fabric_clk (x 0 to 46)
-        +-----+----+---+----+-----------------------------------------------+-------+
-        | AHB |NT0 |   |NT1 | B0 [ch] B1  B2 [ch] B3  B4 [ch] B5  B6 [ch] B7 |       |
-        |     |    |   |    +-----------------------------------------------+ scan  |
-   west | p0  +----+   +----+   arrival queues of banks 0 to 7                 out   | east
-   pins | p1    west arrival      [trunk station]                 lane queues lane 0 | pins
-        | p2    region            [readout station]                           lane 1 |
-        | p3    (lookup regs,     [lane grant]                                lane 2 |
-        |       arbiters)                                                     lane 3 |
-        |     +----+   +----+   arrival queues of banks 8 to 15   shared input  cpl  |
-        |     |NT3 |   |NT2 | B8 [ch] B9 B10 [ch] B11 B12 [ch] B13 B14 [ch] B15 |SH |
-        +-----+----+---+----+-----------------------------------------------+---+---+
-                                  south edge: core_clk, core_rst_n (x 151.8)
+          north edge: AHB-Lite, fabric_clk, fabric_rst_n (x 0 to 91.8)
+        +----+--+----+-------------------------------------------------------+-------+
+        |NT0 |  |NT1 | B0 [ch] B1  B2 [ch] B3  B4 [ch] B5  B6 [ch] B7         | scan  |
+        |    |  |    +-------------------------------------------------------+ out   |
+   west | port    west band         [trunk station]                  lane output | east
+   pins | regs    (lookup registers, [readout station]                 lanes 0-3  | pins
+        | p0-p3   arbiters)         arrival queues beside their banks            |
+        |    +--+----+----------------------------------------------------+ cpl   |
+        |NT3 |  |NT2 | B8 [ch] B9 B10 [ch] B11 B12 [ch] B13 B14 [ch] B15  |SH |   |
+        +----+--+----+----------------------------------------------------+---+---+
+                         south edge: core_clk, core_rst_n (x 110.0 to 118.0)
 
 The 16 bank macros stand in two rows flush with the north and south core
-edges, eight to a row, as mirrored pairs whose pin edges face a 40 um channel
-that holds the two banks' logic. The node-table macros stand at the west ends
-of the rows, ports 0 and 1 north and ports 3 and 2 south, each beside its
-port's pins. The shared store stands at the east end of the south row beside
-the completion pins. The band between the rows (82.5 um) carries the two
-trunks.
+edges, eight to a row, as mirrored pairs whose pin edges face a channel that
+holds the two banks' logic. The node tables stand at the west ends of the
+rows (ports 0 and 1 north, 3 and 2 south), also as mirrored pairs, whose pins
+face a 10 um lookup channel. The port registers stand in the band between the
+two table pairs, beside the west pins. The shared store stands at the east
+end of the south row, 10 um from the east core edge, with its pins facing
+east to the completion and lane registers. The band between the rows is
+70.5 um high (y 33.6 to 104.1) and carries the two trunks.
 
-Macro placement (lower-left corner; orientation R0 has the pins on the west
-edge, MY on the east edge; MX and R180 flip the south row so that the read
-and write data pins face the band):
+The bank pairs share out the span between the node tables and the shared
+store, with 2.16 um between neighbouring macros of different pairs. The pair
+pitch is (257.04 - 29.96 + 2.16) / 4 = 56.77 um, and each bank channel is
+56.77 - 2.16 - 2 x 8.36 = 37.89 um wide. The flow stops if a channel would
+come out under 30 um.
 
-===================== ================================= ============ ========
+Macro placement (lower-left corner; in R0 the pins are on the west edge with
+the data pins low on it, in MY on the east edge; MX and R180 flip the south
+row so that the data pins of every macro face the band):
+
+===================== ================================= ============ ==========
 macro                 x                                 y            orient
-===================== ================================= ============ ========
-node table, port 0    15.00                             107.68       R0
-node table, port 1    31.00                             107.68       R0
-node table, port 3    15.00                             0.00         MX
-node table, port 2    31.00                             0.00         MX
-bank pair k, west     47.00 + 58.72 k (k = 0 to 3)      116.08 north MY north,
+===================== ================================= ============ ==========
+node table, port 0    1.08                              95.70        MY
+node table, port 1    19.44                             95.70        R0
+node table, port 3    1.08                              0.00         R180
+node table, port 2    19.44                             0.00         MX
+bank pair k, west     29.96 + 56.77 k (k = 0 to 3)      104.10 north MY north,
                                                         0.00 south   R180 south
-bank pair k, east     95.36 + 58.72 k                   116.08 north R0 north,
+bank pair k, east     76.21 + 56.77 k                   104.10 north R0 north,
                                                         0.00 south   MX south
-shared store          295.32                            0.00         MX
-===================== ================================= ============ ========
+shared store          257.04                            0.00         R180
+===================== ================================= ============ ==========
 
 North pair k holds banks 2k (west) and 2k+1 (east); south pair k holds banks
-8+2k and 9+2k. Each channel is 40 um wide (x from 55.36 + 58.72 k to
-95.36 + 58.72 k). The 2 um gaps between pairs and the 7.64 um gap between
-the node-table macros are placement blockages, because rows that narrow get no
-tap cells, and carry routes only. The 15.44 um gap west of the shared store
-takes the store's pin routes and part of the shared-input logic. Every macro
-has a 2 um halo.
+8+2k and 9+2k. Each channel runs from x = 38.32 + 56.77 k to
+76.21 + 56.77 k. The positions are snapped to the site grid and to the
+track grid at placement, and each macro is then moved by a few nm so that
+the first M5 track beyond its pin edge lies at the same offset from it, so
+the figures hold to within 0.05 um. Rows stop 2 um short of every macro (the
+halo), which leaves the 2.16 um gaps between pairs without rows. They carry
+routes only.
 
-A channel holds the two banks' bin tables, launch queues, chunk lists and
-read and write sides, about 880 um2 of cells (estimate) in 40 x 33.6 =
-1,344 um2, or 65%. The arrival queues (about 330 um2 a bank) stand in the
-band strip beside their pair, which keeps the channels at or below the 65%
-limit. The band then holds about 7,700 um2 of cells in about 25,000 um2
-(31%), trunk repeaters included.
+Each bank channel holds its two banks' bin tables, launch queues, chunk lists
+and read and write sides. The flow puts a placement blockage with a maximum
+density of 65% over every channel, and the arrival queues and read data
+registers stand in the band beside their pair. A bank synthesized alone has
+453 um2 of cells (733.5 um2 with its macro, run 001), against 1,273 um2 of
+channel (37.89 x 33.6 um) for two banks. The floorplan check of run 003
+passed, with every channel at or under 65%.
 
-Pins by edge (ASAP7 pins on M4 on the west and east edges, M5 on the north
-and south edges, at a pitch of at least 0.192 um):
+Pins by edge (on M4 and M6 on the west and east edges, M5 on the north and
+south edges, at least 0.096 um apart). The flow gives each group a span, and
+the pin placer orders the pins inside it:
 
 ======= ========================================================== =====
 edge    pins (y or x range in um from the core origin)             count
 ======= ========================================================== =====
-west    ingress port 0 y 92.0 to 106.2, port 1 75.0 to 89.2,       330
-        port 2 58.0 to 72.2, port 3 41.0 to 55.2; ``scan_in``,
-        ``scan_en``, ``scan_mode`` y 110.0 to 116.6
-east    lane 0 y 94.0 to 109.9, lane 1 77.0 to 92.9, lane 2 60.0   373
-        to 75.9, lane 3 43.0 to 58.9; ``cpl_*`` y 30.0 to 31.8;
-        ``scan_out`` y 112.0 to 118.2
-north   AHB-Lite, ``fabric_clk``, ``fabric_rst_n``: x 0.5 to 14.5, 96
-        23.5 to 30.9 and 39.5 to 46.5 (clear of the node-table
-        macros)
-south   ``core_clk`` x 151.84, ``core_rst_n`` x 150.84             2
+west    ingress ports, ``scan_in``, ``scan_en``, ``scan_mode``:     330
+        y 43.0 to 94.7 (between the node tables)
+east    ``cpl_*`` y 29.0 to 37.0 (just above the shared store);    373
+        lanes y 38.0 to 104.1; ``scan_out`` y 104.1 to 137.7
+        (beside the north row)
+north   AHB-Lite, ``fabric_clk``, ``fabric_rst_n``: x 0 to 91.8     96
+        (the west third)
+south   ``core_clk``, ``core_rst_n``: x 110.0 to 118.0 (the middle 2
+        of the channel of south pair 1)
 ======= ========================================================== =====
 
 Port budgets and clock insertion delay
@@ -544,13 +619,16 @@ at the slow corner. We expect about 200 ps from a six-level tree over this
 outline (estimate, replaced by the first clock-tree run). Because the input
 budgets give 0 ps minimum delay, hold at the fast corner will put delay
 buffers on the 296 ingress inputs, which fit in the 15 um port-register
-strip.
+strip. At placement (run 003, ideal clocks, before any hold repair) the worst
+ingress port register missed hold by 7.9 ps and the worst scan input by
+12.3 ps, and setup had 41.1 ps to spare.
 
 Clocking
 ========
 
-``core_clk`` enters at the south edge centre (x 151.84) through the channel of
-south pair 1 and drives one balanced tree rooted in the middle of the band.
+``core_clk`` enters at the south edge in the middle of the channel of south
+pair 1 (x 110.0 to 118.0) and drives one balanced tree rooted in the middle
+of the band.
 The tree targets a skew of at most 40 ps over all registers. The clock gates
 that feed the macro clock pins are hung on the register tree after it is
 built, at the register tree's mean insertion delay, so that the SRAMs are not
@@ -562,7 +640,8 @@ and the bin-table fields by their write enables; valid and state bits stay on
 ungated clocks.
 
 ``fabric_clk`` enters at the north edge beside the AHB pins and clocks only
-the AHB slave and the fabric half of the crossing, about 250 flops. The two
+the AHB slave and the fabric half of the crossing, about 90 flops (89 in the
+AHB slave, run 001). The two
 clocks are asynchronous. The only paths between them are the toggle
 handshake of the AHB crossing (request and acknowledge toggles with held data,
 each toggle through a 2-flop synchronizer) and the reset synchronizers. In
@@ -573,10 +652,10 @@ Scan
 
 Every flop is a scan flop, and the chains are kept apart by clock domain: 31
 chains in the core domain and 1 in the fabric domain (``scan_in[31]``,
-``scan_out[31]``). With about 30,800 core flops (estimate) a core chain holds
-about 990, within the limit of about 1,000. If the first synthesis gives more
-than 31,000 core flops, the chain count is raised before the pins are fixed.
-The chains are stitched after the first global placement. Core flops are
+``scan_out[31]``). The first synthesis has 23,225 registers at two bins per
+bank (run 001), of which about 90 are on ``fabric_clk``, so a core chain
+holds about 750 flops, within the limit of about 1,000. The chains are
+stitched after the first global placement. Core flops are
 split by y into 31 horizontal bands of equal count and stitched in order of x
 within a band, so each chain runs from its ``scan_in`` pin on the west edge to
 its ``scan_out`` pin on the east edge. ``scan_mode`` bypasses the reset
@@ -593,13 +672,13 @@ Grid
 layer            direction  width and pitch (per pair)   where
 ================ ========== ============================ ===========================
 M1, M2           horizontal rails on every row boundary  standard-cell rows
-M5               vertical   0.12 um, 2.16 um pitch       whole core, over the macros
+M5               vertical   0.12 um, 5.4 um pitch        whole core, over the macros
                                                          (joins their M4 pins)
-M6               horizontal 0.288 um, 4.32 um pitch      whole core and macros
-M7               vertical   0.288 um, 10.8 um pitch      whole core, shared with
+M6               horizontal 0.288 um, 5.4 um pitch       whole core and macros
+M7               vertical   0.544 um, 21.6 um pitch      whole core, shared with
                                                          signals
-M8               horizontal 1.0 um, 10.8 um pitch        power only
-M9               vertical   1.0 um, 10.8 um pitch        power only; bump feeds
+M8               horizontal 1.6 um, 10.8 um pitch        power only
+M9               vertical   1.6 um, 10.8 um pitch        power only; bump feeds
 ================ ========== ============================ ===========================
 
 The M5 and M6 straps run over the macros as over the cells, so that each
@@ -616,39 +695,40 @@ part                                                            power
 =============================================================== ==========
 macros: 3 mW per 1R1W macro (17), 2 mW per 256x32 macro (4)     59 mW
 macro clock pins, gated, at full-load access rates              26 mW
-flops and clock tree (31,000 flops, most of them gated)         25 mW
+flops and clock tree (23,200 flops from run 001, most gated)    19 mW
 other logic and wires                                           15 mW
-**total (estimate)**                                            **125 mW**
+**total (estimate)**                                            **119 mW**
 =============================================================== ==========
 
 The macro clock figure takes 2.69 pJ a clock pulse on each pin, banks at 0.25
 reads and 0.25 writes a cycle, and node tables at one lookup a cycle.
 
-This is about 2.6 W/mm2 over the die. Ungated, the macro clocks alone would
+This is about 3.0 W/mm2 over the die. Ungated, the macro clocks alone would
 add about 82 mW. The figure is replaced by the power run on the first routed
-layout (``signoff run --only power,ir``).
+layout (``signoff run --only power,ir``), which has not been made yet.
 
-The block is fed from the package's bumps, a bump per rail every 50 um. Each
-rail has 18 bumps: the columns stand at die x = 16.5 + 25 k (k = 0 to 11),
-even k for VDD and odd k for VSS, so each rail has a 50 um pitch along x, in
-rows at die y = 27, 77 and 127. The rows fall over the south macro row,
-the band and the north macro row. A bump's pad is 20 x 20 um and is modelled
-as points on its rail's M9 straps under the pad, every 2.5 um along each
-strap.
+The block is fed from the package's bumps on a 25 um column pitch, centred on
+the die: 11 columns at die x = 14.86 + 25 k (k = 0 to 10), even k for VDD and
+odd k for VSS, so each rail has a 50 um pitch along x, in rows at die
+y = 21.01, 71.01 and 121.01. The rows fall over the south macro row, the band
+and the north macro row. VDD has 18 bumps and VSS 15. A bump's pad is
+20 x 20 um and is modelled as points on its rail's M9 straps under the pad,
+every 2.5 um along each strap.
 
-At 0.7 V the 125 mW draw 179 mA per rail, or 9.9 mA a bump on average and
-about 13 mA at a bump over a macro row (estimate). The drop follows from the
-grid as a sheet:
+At 0.7 V the 119 mW draw 170 mA per rail, or 9.4 mA a VDD bump and 11.3 mA a
+VSS bump on average, and about 15 mA at a VSS bump over a macro row
+(estimate). The drop follows from the grid as a sheet:
 
-* The M8 and M9 straps cover 9.3% of their layer per rail. The ASAP7
+* The M8 and M9 straps cover 14.8% of their layer per rail. The ASAP7
   platform's layer RC settings give no value for M8 and M9, so we take M7's
-  (12.53 ohm/um at 0.032 um width, 0.40 ohm/sq). The sheet then has 4.3 ohm/sq
+  (12.53 ohm/um at 0.032 um width, 0.40 ohm/sq). The sheet then has 2.7 ohm/sq
   per direction.
 * A feed of radius 10 um in a cell of 50 um pitch (equivalent radius 28.2 um)
   drops I x Rs / (2 pi) x (ln(28.2/10) - 1/2 + (10/28.2)^2 / 2) = 0.096 x I x
-  Rs, which is 5.4 mV at 13 mA.
-* The M7 to M5 straps spread a macro's 4.3 mA over at most 5.4 um to its pins,
-  about 1.5 mV, and the M1 and M2 rails between M5 straps add under 0.5 mV.
+  Rs, which is 3.9 mV at 15 mA.
+* The M7 to M5 straps spread a macro's 4.3 mA over at most 10.8 um to its
+  pins, about 3 mV, and the M1 and M2 rails between M5 straps add under
+  0.5 mV.
 
 The expected static drop is therefore about 7.5 mV per rail, 1.1% of 0.7 V,
 against the limit of 3% (21 mV). All figures are estimates that rest on the
@@ -664,4 +744,26 @@ Verilator. Its runs are ``workload``, ``single_node``, ``latency``,
 ``reset_core``, ``reset_fabric``, ``reset_both`` and ``reset_random``. The
 script ``scripts/bins_sweep.sh`` repeats the single-node run at
 ``BINS_PER_BANK`` 2, 3 and 4 and limits 1, 2 and 32. The design review keeps
-the list of faults that each run covers.
+the list of faults that each run covers and its status.
+
+Every bench run passes on the RTL at commit e7d2585. The measured figures
+are:
+
+=================================== ================== ============================
+figure                              measured           required
+=================================== ================== ============================
+workload, ``BINS_PER_BANK`` = 2     3.968 records per  at least 3.96
+                                    cycle
+single node, limits 1, 2 and 32     1.000 records per  at least 0.99
+                                    cycle at each
+ingress latency                     5 edges            at most 6
+launch latency                      5 edges            at most 7
+single node, 3 and 4 bins (sweep)   1.000 records per  at least 0.99
+                                    cycle at each
+=================================== ================== ============================
+
+The sweep figures are from ``scripts/bins_sweep.sh`` on the RTL and bench of
+commit e7d2585. From commit 174188a on, the script no longer builds, because
+its bench build lists only the kit's sequential cell models and the reset
+bypass now instantiates an inverter and an AO22 cell. No bench run is
+recorded on a netlist.
