@@ -141,6 +141,8 @@ signoff: $(BUILD)/final.gds
 	python3 scripts/check_floorplan.py --build $(BUILD) || status=1; \
 	python3 scripts/check_slvt.py $(BUILD)/final.def || status=1; \
 	scripts/check_reset_x.sh $(BUILD)/final.v || status=1; \
+	scripts/check_scan_flush.sh $(BUILD)/final.v || status=1; \
+	python3 scripts/check_bus_plan.py --def $(BUILD)/final.def || status=1; \
 	exit $$status
 
 # Timing, electrical and clock checks alone, for use between layouts

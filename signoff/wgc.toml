@@ -95,3 +95,15 @@ says = "FAIL  pin sides"
 name = "slvt_heavy"
 command = "python3 scripts/check_slvt.py tests/faults/slvt_heavy.v"
 says = "FAIL  slvt"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "mkdir -p build/faults && python3 tests/faults/scan_cut_netlist.py build/wgc/final.v build/faults/scan_cut.v"
+command = "scripts/check_scan_flush.sh build/faults/scan_cut.v"
+says = "FAIL  scan flush"
+
+[[fault]]
+name = "station_moved"
+build = "mkdir -p build/faults && python3 tests/faults/station_moved_def.py build/wgc/final.def build/faults/station_moved.def"
+command = "python3 scripts/check_bus_plan.py --def build/faults/station_moved.def"
+says = "FAIL  region trunk_station"

@@ -1,0 +1,535 @@
+#!/usr/bin/env python3
+"""Station regions, trunk layers and unbuffered trunk segments of the routed wgc block, against the bus plan."""
+
+import argparse
+import glob
+import heapq
+import os
+import re
+import shlex
+import sys
+from fnmatch import fnmatchcase
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# Bus plan, sections Station regions, Trunks and layers and Longest unbuffered segment
+PORT_STRIP_UM = 15.0
+EAST_STRIP_UM = 15.0
+MIDDLE_HALF_WIDTH_UM = 12.0
+COMPLETION_HEIGHT_UM = 10.0
+REGION_TOLERANCE_UM = 0.01
+ROW_UM = 0.27
+HORIZONTAL_PLAN = ("M4", "M6")
+VERTICAL_PLAN = ("M5", "M7")
+SIGNAL_TOP_LAYER = 7
+SEGMENT_LIMIT_UM = {"M4": 100.0, "M5": 100.0, "M6": 140.0, "M7": 140.0}
+# The plan gives no limit below M4, whose wires are thinner and slower, so they count at
+# the lowest limit that it gives.
+LOWER_LIMIT_UM = 100.0
+
+BANK = "fakeregfile_128x64"
+TABLE = "fakeram7_256x32"
+SHARED = "fakeregfile_64x64"
+
+STATION_VARIABLES = [
+    ("port_registers", "PORT_REGISTER_PATTERNS"),
+    ("trunk_station", "TRUNK_STATION_PATTERNS"),
+    ("readout_station", "READOUT_STATION_PATTERNS"),
+    ("lane_output", "LANE_OUTPUT_PATTERNS"),
+    ("completion_input", "COMPLETION_INPUT_PATTERNS"),
+]
+
+# Trunk ends by register name. The station and lane output registers are those of the
+# Makefile's patterns.
+LOOKUP_PATTERNS = ["*u_ingress.coal_*", "*u_ingress.bcast_*"]
+BANK_PATTERNS = ["g_bank*.u_bank.*"]
+READ_DATA_PATTERNS = ["g_bank*.u_bank.read_data*"]
+TRUNKS = [
+    ("arrival west", LOOKUP_PATTERNS, "trunk_station"),
+    ("arrival banks", "trunk_station", BANK_PATTERNS),
+    ("readout banks", READ_DATA_PATTERNS, "readout_station"),
+    ("readout lanes", "readout_station", "lane_output"),
+]
+
+SEQUENTIAL = re.compile(r"(SDF|DFF|DHL|DLL|ICG|ASYNC)")
+SCAN_PINS = ("SI", "SE")
+
+failures = 0
+
+
+def report(passed, item, text):
+    global failures
+    if not passed:
+        failures += 1
+    print(f"{'PASS' if passed else 'FAIL'}  {item:22} {text}")
+
+
+def not_evaluated(item, reason):
+    global failures
+    failures += 1
+    print(f"FAIL  {item:22} not evaluated: {reason}")
+
+
+# Makefile station patterns, overridden by the environment as make does
+
+def station_patterns(makefile):
+    patterns = {}
+    text = open(makefile).read()
+    for region, variable in STATION_VARIABLES:
+        match = re.search(rf"^export {variable} \?= (.*)$", text, re.M)
+        value = os.environ.get(variable, match.group(1) if match else "")
+        patterns[region] = shlex.split(value)
+    return patterns
+
+
+# LEF: size, pin directions and pin shapes
+
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.cls = ""
+        self.width = self.height = 0.0
+        self.directions = {}
+        self.shapes = {}
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        master = pin = layer = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master = masters.setdefault(words[1], Master(words[1]))
+            elif master is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                master.cls = words[1]
+            elif words[0] == "SIZE":
+                master.width, master.height = float(words[1]), float(words[3])
+            elif words[0] == "PIN":
+                pin = words[1]
+                master.shapes[pin] = []
+            elif words[0] == "DIRECTION" and pin:
+                master.directions[pin] = words[1]
+            elif words[0] == "LAYER" and pin:
+                layer = words[1]
+            elif words[0] == "RECT" and pin and layer and layer.startswith("M"):
+                master.shapes[pin].append((layer, *map(float, words[1:5])))
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = layer = None
+                elif words[1] == master.name:
+                    master = None
+    return masters
+
+
+# DEF: rows, regions, components, net connections and routes
+
+class Layout:
+    def __init__(self, path):
+        text = open(path).read()
+        self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        rows = [tuple(map(int, m)) for m in re.findall(
+            r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)]
+        self.regions = {name: [int(v) / self.units for v in box] for name, *box in re.findall(
+            r"^\s*- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "REGIONS"), re.M)}
+        self.components = {}
+        for name, master, x, y, orient in re.findall(
+                r"^\s*- (\S+) (\S+)(?: \+ SOURCE \S+)? \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)",
+                section(text, "COMPONENTS"), re.M):
+            self.components[name.replace("\\", "")] = (master, int(x), int(y), orient)
+        self.connections = {}
+        self.routes = {}
+        for statement in section(text, "NETS").split(";\n"):
+            head = re.match(r"\s*- (\S+)", statement)
+            if not head:
+                continue
+            net = head.group(1).replace("\\", "")
+            body, _, routing = statement.partition("+ ROUTED")
+            self.connections[net] = [(owner.replace("\\", ""), pin) for owner, pin in
+                                     re.findall(r"\( (\S+) (\S+) \)", body.split("+")[0][len(head.group(0)):])]
+            self.routes[net] = routing
+        # The core is the extent of the standard-cell rows
+        self.core = (min(x for x, _, _, _ in rows) / self.units, min(y for _, y, _, _ in rows) / self.units,
+                     max(x + count * step for x, _, count, step in rows) / self.units,
+                     max(y for _, y, _, _ in rows) / self.units + ROW_UM)
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+    return match.group(1) if match else ""
+
+
+def footprint(layout, masters, name):
+    master, x, y, orient = layout.components[name]
+    view = masters[master]
+    width, height = (view.height, view.width) if orient in ("E", "W", "FE", "FW") else (view.width, view.height)
+    x, y = x / layout.units, y / layout.units
+    return (x, y, x + width, y + height)
+
+
+def pin_rects(layout, masters, name, pin):
+    master, x, y, orient = layout.components[name]
+    view = masters[master]
+    rects = []
+    for layer, x0, y0, x1, y1 in view.shapes.get(pin, []):
+        if orient in ("S", "FN"):
+            x0, x1 = view.width - x1, view.width - x0
+        if orient in ("S", "FS"):
+            y0, y1 = view.height - y1, view.height - y0
+        rects.append((layer, x + x0 * layout.units, y + y0 * layout.units, x + x1 * layout.units, y + y1 * layout.units))
+    return rects
+
+
+def matching(layout, patterns):
+    return {name for name in layout.components for pattern in patterns if fnmatchcase(name, pattern)}
+
+
+# Station regions: the plan's boxes on the layout's outline
+
+def plan_boxes(layout, masters):
+    x0, y0, x1, y1 = layout.core
+    bank = masters[BANK].height
+    table = masters[TABLE].height
+    shared = masters[SHARED].height
+    middle_x = (x0 + x1) / 2
+    middle_y = ((y0 + bank) + (y1 - bank)) / 2
+    half = MIDDLE_HALF_WIDTH_UM
+    return {
+        "port_registers": (x0, y0 + table, x0 + PORT_STRIP_UM, y1 - table),
+        "trunk_station": (middle_x - half, middle_y + 3, middle_x + half, middle_y + 15),
+        "readout_station": (middle_x - half, middle_y - 9, middle_x + half, middle_y + 3),
+        "lane_output": (x1 - EAST_STRIP_UM, y0 + shared + COMPLETION_HEIGHT_UM, x1, y1 - bank),
+        "completion_input": (x1 - EAST_STRIP_UM, y0 + shared, x1, y0 + shared + COMPLETION_HEIGHT_UM),
+    }
+
+
+def check_stations(layout, masters, patterns):
+    boxes = plan_boxes(layout, masters)
+    x0, y0 = layout.core[:2]
+    members = {}
+    for region, box in boxes.items():
+        names = matching(layout, patterns[region])
+        members[region] = names
+        item = f"region {region}"
+        plan_text = f"({box[0] - x0:.2f}, {box[1] - y0:.2f}) to ({box[2] - x0:.2f}, {box[3] - y0:.2f}) in core"
+        problems = []
+        unmatched = [p for p in patterns[region] if not matching(layout, [p])]
+        if not patterns[region]:
+            problems.append("no pattern in the Makefile")
+        problems += [f"pattern {p} matches nothing" for p in unmatched]
+        flow_box = layout.regions.get(region)
+        if flow_box is None:
+            problems.append("the layout has no such region")
+        elif max(abs(a - b) for a, b in zip(flow_box, box)) > REGION_TOLERANCE_UM:
+            problems.append(f"the layout's region is ({flow_box[0] - x0:.2f}, {flow_box[1] - y0:.2f}) to "
+                            f"({flow_box[2] - x0:.2f}, {flow_box[3] - y0:.2f})")
+        outside = []
+        worst = 0.0
+        for name in sorted(names):
+            cell = footprint(layout, masters, name)
+            distance = max(box[0] - cell[0], box[1] - cell[1], cell[2] - box[2], cell[3] - box[3], 0.0)
+            if distance > REGION_TOLERANCE_UM:
+                outside.append((distance, name, cell))
+                worst = max(worst, distance)
+        for distance, name, cell in sorted(outside, reverse=True)[:4]:
+            problems.append(f"{name} at ({cell[0] - x0:.2f}, {cell[1] - y0:.2f}), {distance:.2f} um outside")
+        report(bool(names) and not problems, item,
+               f"{len(names) - len(outside)} of {len(names)} registers inside {plan_text}"
+               + "".join(f"; {p}" for p in problems))
+    return members
+
+
+# Trunk nets: every net on a path from the source registers to the data inputs of the sink
+# registers, through logic but through no register
+
+def build_graph(layout, masters):
+    driver = {}
+    loads = {}
+    for net, connections in layout.connections.items():
+        for owner, pin in connections:
+            if owner == "PIN":
+                continue
+            direction = masters[layout.components[owner][0]].directions.get(pin, "")
+            if direction.startswith("OUTPUT"):
+                driver[net] = (owner, pin)
+            else:
+                loads.setdefault(net, []).append((owner, pin))
+    pins_of = {}
+    for net, connections in layout.connections.items():
+        for owner, pin in connections:
+            if owner != "PIN":
+                pins_of.setdefault(owner, {})[pin] = net
+    return driver, loads, pins_of
+
+
+def is_sequential(layout, masters, name):
+    master = layout.components[name][0]
+    return bool(SEQUENTIAL.match(master)) or masters[master].cls == "BLOCK"
+
+
+def trunk_nets(layout, masters, graph, sources, sinks):
+    driver, loads, pins_of = graph
+    forward = set()
+    frontier = [net for name in sources for pin, net in pins_of.get(name, {}).items()
+                if masters[layout.components[name][0]].directions.get(pin, "").startswith("OUTPUT")]
+    while frontier:
+        net = frontier.pop()
+        if net in forward:
+            continue
+        forward.add(net)
+        for owner, pin in loads.get(net, []):
+            if is_sequential(layout, masters, owner):
+                continue
+            for out, next_net in pins_of[owner].items():
+                if masters[layout.components[owner][0]].directions.get(out, "").startswith("OUTPUT"):
+                    frontier.append(next_net)
+    backward = set()
+    frontier = [net for name in sinks for pin, net in pins_of.get(name, {}).items()
+                if pin == "D" or (pin not in SCAN_PINS and pin != "CLK"
+                                  and masters[layout.components[name][0]].directions.get(pin, "") == "INPUT")]
+    while frontier:
+        net = frontier.pop()
+        if net in backward:
+            continue
+        backward.add(net)
+        source = driver.get(net)
+        if source is None or is_sequential(layout, masters, source[0]):
+            continue
+        for pin, next_net in pins_of[source[0]].items():
+            if masters[layout.components[source[0]][0]].directions.get(pin, "") == "INPUT":
+                frontier.append(next_net)
+    return forward & backward
+
+
+# Routed wires of a net as a graph of points on layers
+
+def wires(routing):
+    segments = []
+    vias = []
+    for statement in re.split(r"\bNEW\b", routing):
+        layer = re.match(r"\s*(M\d+)", statement)
+        if not layer:
+            continue
+        layer = layer.group(1)
+        points = []
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", statement.split("RECT")[0]):
+            last = points[-1] if points else (0, 0)
+            points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+        for a, b in zip(points, points[1:]):
+            segments.append((layer, a, b))
+        via = re.search(r"\)\s+(\w+)\s*$", statement.split("RECT")[0].strip())
+        if via and points and not via.group(1).startswith("M"):
+            numbers = re.findall(r"\d", via.group(1))
+            if len(numbers) >= 2:
+                vias.append((points[-1], f"M{numbers[0]}", f"M{numbers[1]}"))
+    return segments, vias
+
+
+def route_graph(segments, vias):
+    nodes = set()
+    for layer, a, b in segments:
+        nodes.add((layer, *a))
+        nodes.add((layer, *b))
+    for point, lower, upper in vias:
+        nodes.add((lower, *point))
+        nodes.add((upper, *point))
+    by_layer = {}
+    for node in nodes:
+        by_layer.setdefault(node[0], []).append(node)
+    edges = {node: [] for node in nodes}
+    for layer, a, b in segments:
+        (xa, ya), (xb, yb) = a, b
+        on = sorted((n for n in by_layer[layer]
+                     if min(xa, xb) <= n[1] <= max(xa, xb) and min(ya, yb) <= n[2] <= max(ya, yb)
+                     and (n[1] - xa) * (yb - ya) == (n[2] - ya) * (xb - xa)),
+                    key=lambda n: abs(n[1] - xa) + abs(n[2] - ya))
+        for p, q in zip(on, on[1:]):
+            length = abs(p[1] - q[1]) + abs(p[2] - q[2])
+            edges[p].append((q, length))
+            edges[q].append((p, length))
+    for point, lower, upper in vias:
+        edges[(lower, *point)].append(((upper, *point), 0))
+        edges[(upper, *point)].append(((lower, *point), 0))
+    return edges
+
+
+def pin_nodes(edges, rects):
+    inside = [n for n in edges for layer, x0, y0, x1, y1 in rects
+              if n[0] == layer and x0 - 1 <= n[1] <= x1 + 1 and y0 - 1 <= n[2] <= y1 + 1]
+    if inside or not rects:
+        return inside, False
+    cx = sum((r[1] + r[3]) / 2 for r in rects) / len(rects)
+    cy = sum((r[2] + r[4]) / 2 for r in rects) / len(rects)
+    return [min(edges, key=lambda n: abs(n[1] - cx) + abs(n[2] - cy))], True
+
+
+def farthest_sink(layout, masters, net, routing):
+    """Length of the routed path from the driver to its farthest sink, by layer."""
+    segments, vias = wires(routing)
+    if not segments:
+        return None
+    edges = route_graph(segments, vias)
+    connections = [(o, p) for o, p in layout.connections[net] if o != "PIN"]
+    outputs = [(o, p) for o, p in connections
+               if masters[layout.components[o][0]].directions.get(p, "").startswith("OUTPUT")]
+    sinks = [(o, p) for o, p in connections if (o, p) not in outputs and p not in SCAN_PINS]
+    if len(outputs) != 1 or not sinks:
+        return None
+
+    # A pin's own shape joins the wires that land on it
+    landings = {}
+    for connection in connections:
+        landings[connection] = pin_nodes(edges, pin_rects(layout, masters, *connection))
+        for a, b in zip(landings[connection][0], landings[connection][0][1:]):
+            edges[a].append((b, 0))
+            edges[b].append((a, 0))
+
+    start, guessed = landings[outputs[0]]
+    distance = {node: 0 for node in start}
+    previous = {}
+    queue = [(0, node) for node in start]
+    while queue:
+        length, node = heapq.heappop(queue)
+        if length > distance.get(node, float("inf")):
+            continue
+        for other, step in edges[node]:
+            if length + step < distance.get(other, float("inf")):
+                distance[other] = length + step
+                previous[other] = node
+                heapq.heappush(queue, (length + step, other))
+    worst = None
+    for sink in sinks:
+        ends, fallback = landings[sink]
+        guessed = guessed or fallback
+        reached = [n for n in ends if n in distance]
+        if not reached:
+            return {"open": f"{sink[0]}/{sink[1]}"}
+        end = min(reached, key=lambda n: distance[n])
+        if worst is None or distance[end] > distance[worst[0]]:
+            worst = (end, sink)
+    layers = {}
+    node = worst[0]
+    while node in previous:
+        before = previous[node]
+        if before[0] == node[0]:
+            layers[node[0]] = layers.get(node[0], 0.0) + (abs(node[1] - before[1]) + abs(node[2] - before[2])) / layout.units
+        node = before
+    return {"length": distance[worst[0]] / layout.units, "layers": layers, "sink": worst[1], "guessed": guessed}
+
+
+def segment_share(layers):
+    return sum(length / SEGMENT_LIMIT_UM.get(layer, LOWER_LIMIT_UM) for layer, length in layers.items())
+
+
+def check_trunks(layout, masters, members):
+    graph = build_graph(layout, masters)
+    for trunk, source, sink in TRUNKS:
+        sources = members[source] if isinstance(source, str) else matching(layout, source)
+        sinks = members[sink] if isinstance(sink, str) else matching(layout, sink)
+        if not sources or not sinks:
+            not_evaluated(f"{trunk} layers", f"no {'source' if not sources else 'sink'} registers found")
+            not_evaluated(f"{trunk} segment", f"no {'source' if not sources else 'sink'} registers found")
+            continue
+        nets = trunk_nets(layout, masters, graph, sources, sinks)
+        horizontal = {}
+        vertical = {}
+        unrouted = []
+        for net in nets:
+            segments, _ = wires(layout.routes.get(net, ""))
+            if not segments:
+                unrouted.append(net)
+            for layer, (xa, ya), (xb, yb) in segments:
+                if ya == yb and xa != xb:
+                    horizontal[layer] = horizontal.get(layer, 0.0) + abs(xb - xa) / layout.units
+                elif xa == xb and ya != yb:
+                    vertical[layer] = vertical.get(layer, 0.0) + abs(yb - ya) / layout.units
+
+        # Layers: the plan's assignment is a preference; the rule is signals on M7 at most
+        total_h = sum(horizontal.values())
+        total_v = sum(vertical.values())
+        if not nets or total_h + total_v == 0:
+            not_evaluated(f"{trunk} layers", f"{len(nets)} trunk nets and no routed wire on them")
+        else:
+            high = sorted({layer for layer in list(horizontal) + list(vertical) if int(layer[1:]) > SIGNAL_TOP_LAYER})
+            share_h = 100.0 * sum(horizontal.get(l, 0.0) for l in HORIZONTAL_PLAN) / total_h if total_h else 0.0
+            share_v = 100.0 * sum(vertical.get(l, 0.0) for l in VERTICAL_PLAN) / total_v if total_v else 0.0
+            spread = lambda lengths, total: ", ".join(f"{l} {100.0 * v / total:.0f}%" for l, v in sorted(lengths.items()) if v >= 0.005 * total)
+            problems = [f"wires on {', '.join(high)}"] if high else []
+            problems += [f"{len(unrouted)} nets unrouted (first {unrouted[0]})"] if unrouted else []
+            report(not problems, f"{trunk} layers",
+                   f"{len(nets)} nets from {len(sources)} to {len(sinks)} registers; horizontal {total_h:.0f} um, "
+                   f"{share_h:.1f}% on M4/M6 ({spread(horizontal, total_h)}); vertical {total_v:.0f} um, "
+                   f"{share_v:.1f}% on M5/M7 ({spread(vertical, total_v)}); planned layers are a preference, "
+                   f"the rule is M2 to M{SIGNAL_TOP_LAYER}" + "".join(f"; {p}" for p in problems))
+
+        # Longest unbuffered segment
+        longest = worst = None
+        missing = []
+        guessed = over = 0
+        for net in sorted(nets):
+            result = farthest_sink(layout, masters, net, layout.routes.get(net, ""))
+            if result is None or "open" in result:
+                missing.append((net, result["open"] if result else "no driver, sink or wire"))
+                continue
+            guessed += result["guessed"]
+            result["share"] = segment_share(result["layers"])
+            result["net"] = net
+            over += result["share"] > 1.0
+            if longest is None or result["length"] > longest["length"]:
+                longest = result
+            if worst is None or result["share"] > worst["share"]:
+                worst = result
+        if worst is None:
+            not_evaluated(f"{trunk} segment", f"no trunk net could be measured ({len(nets)} nets)")
+            continue
+        describe = lambda r: (f"{r['length']:.1f} um on {r['net']} to {r['sink'][0]}/{r['sink'][1]} ("
+                              + ", ".join(f"{layer} {length:.1f}" for layer, length in sorted(r["layers"].items()))
+                              + f"), {100.0 * r['share']:.0f}% of its limit")
+        problems = [f"{over} nets over their limit"] if over else []
+        problems += [f"{len(missing)} nets not measured (first {missing[0][0]}: {missing[0][1]})"] if missing else []
+        report(not problems, f"{trunk} segment",
+               f"longest {describe(longest)}"
+               + (f"; nearest to its limit {describe(worst)}" if worst is not longest else "")
+               + f"; {len(nets) - len(missing)} nets measured, {guessed} with a pin taken at its nearest wire"
+               + "".join(f"; {p}" for p in problems))
+    print(f"      {'segment limits':22} M4 and M5 {SEGMENT_LIMIT_UM['M4']:.0f} um, M6 and M7 {SEGMENT_LIMIT_UM['M6']:.0f} um, "
+          f"M1 to M3 counted at {LOWER_LIMIT_UM:.0f} um; a path on several layers uses the sum of its shares")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="the routed design against the bus plan")
+    parser.add_argument("--def", dest="layout", default=os.path.join(ROOT, "build", "wgc", "final.def"))
+    parser.add_argument("--makefile", default=os.path.join(ROOT, "Makefile"))
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(
+        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
+    args = parser.parse_args()
+
+    lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))) + \
+        [os.path.join(args.platform, "lef", f"{m}.lef") for m in (BANK, TABLE, SHARED)]
+    missing = [path for path in lefs if not os.path.exists(path)]
+    if len(lefs) < 4 or missing:
+        print(f"FAIL  {'views':22} LEF missing under {args.platform}: {missing}")
+        return 1
+    if not os.path.exists(args.layout):
+        print(f"FAIL  {'layout':22} {args.layout} is missing")
+        return 1
+    masters = read_lefs(lefs)
+    layout = Layout(args.layout)
+    unknown = {c[0] for c in layout.components.values()} - set(masters)
+    if unknown:
+        print(f"FAIL  {'views':22} no LEF for {sorted(unknown)[:5]}")
+        return 1
+    print(f"      {'layout':22} {args.layout}")
+
+    members = check_stations(layout, masters, station_patterns(args.makefile))
+    check_trunks(layout, masters, members)
+    print(f"{'FAIL' if failures else 'PASS'}  {'bus plan':22} {failures} items failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
