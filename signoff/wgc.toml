@@ -81,29 +81,35 @@ fails = "bench"
 
 [[fault]]
 name = "macro_flipped"
-build = "python3 tests/faults/bad_def.py macro_flipped build/wgc build/faults/macro_flipped"
-command = "python3 scripts/check_floorplan.py --build build/faults/macro_flipped"
+build = "python3 tests/faults/bad_def.py macro_flipped build/wgc build/fault_def && cp build/fault_def/*.def build/wgc/"
+command = "python3 scripts/check_floorplan.py --build build/wgc"
 says = "FAIL  macro orientation"
+needs = ["build/wgc/floorplan.def", "build/wgc/pdn.def", "build/wgc/place.def"]
 
 [[fault]]
 name = "pin_moved"
-build = "python3 tests/faults/bad_def.py pin_moved build/wgc build/faults/pin_moved"
-command = "python3 scripts/check_floorplan.py --build build/faults/pin_moved"
+build = "python3 tests/faults/bad_def.py pin_moved build/wgc build/fault_def && cp build/fault_def/*.def build/wgc/"
+command = "python3 scripts/check_floorplan.py --build build/wgc"
 says = "FAIL  pin sides"
+needs = ["build/wgc/floorplan.def", "build/wgc/pdn.def", "build/wgc/place.def"]
 
 [[fault]]
 name = "slvt_heavy"
-command = "python3 scripts/check_slvt.py tests/faults/slvt_heavy.v"
+build = "cp tests/faults/slvt_heavy.v build/wgc/final.v"
+command = "python3 scripts/check_slvt.py build/wgc/final.v"
 says = "FAIL  slvt"
+needs = ["build/wgc/final.v"]
 
 [[fault]]
 name = "scan_chain_cut"
-build = "mkdir -p build/faults && python3 tests/faults/scan_cut_netlist.py build/wgc/final.v build/faults/scan_cut.v"
-command = "scripts/check_scan_flush.sh build/faults/scan_cut.v"
+build = "python3 tests/faults/scan_cut_netlist.py build/wgc/final.v build/wgc/final_cut.v && mv build/wgc/final_cut.v build/wgc/final.v"
+command = "scripts/check_scan_flush.sh build/wgc/final.v"
 says = "FAIL  scan flush"
+needs = ["build/wgc/final.v"]
 
 [[fault]]
 name = "station_moved"
-build = "mkdir -p build/faults && python3 tests/faults/station_moved_def.py build/wgc/final.def build/faults/station_moved.def"
-command = "python3 scripts/check_bus_plan.py --def build/faults/station_moved.def"
+build = "python3 tests/faults/station_moved_def.py build/wgc/final.def build/wgc/final_moved.def && mv build/wgc/final_moved.def build/wgc/final.def"
+command = "python3 scripts/check_bus_plan.py --def build/wgc/final.def"
 says = "FAIL  region trunk_station"
+needs = ["build/wgc/final.def"]

@@ -24,7 +24,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
   # Repair on extracted parasitics, then route the changed nets again
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 80
   repair_timing -setup -hold -setup_margin 5 -hold_margin 5
   detailed_placement
   check_placement

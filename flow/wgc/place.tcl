@@ -55,7 +55,7 @@ foreach blockage [$block getBlockages] {
 buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 80
 detailed_placement
 check_placement
 

@@ -15,7 +15,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on global routes
-repair_design
+repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 80
 repair_timing -setup -hold -setup_margin 5 -hold_margin 5
 detailed_placement
 check_placement
