@@ -135,6 +135,9 @@ package wgc_model_pkg;
     bit broadcast_order_strict;
     int broadcast_this_cycle[PORTS * NODES];
 
+    // set while the bench holds every lane inside a coalescing burst, so that no entry can launch
+    bit launches_held;
+
     // shared input
     bit entry_live[SHARED_ENTRIES];
     bit entry_gen[SHARED_ENTRIES];
@@ -151,6 +154,7 @@ package wgc_model_pkg;
       epoch = 1;
       keep_log = 0;
       broadcast_order_strict = 0;
+      launches_held = 0;
       reset_state();
     endfunction
 
@@ -499,7 +503,7 @@ package wgc_model_pkg;
       bit generation = group[6];
       if (!group[7]) return 1;
       if (generation != entry_gen[entry]) return 1;
-      if (!entry_live[entry]) return 2;
+      if (!entry_live[entry]) return launches_held ? 1 : 2;
       return 0;
     endfunction
 

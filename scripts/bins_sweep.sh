@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${OUT:-$root/build/bins_sweep}
 jobs=${JOBS:-4}
-cells=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cells=$(ls "${FLOW_HOME:?FLOW_HOME must point at the flow scripts}"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 cd "$root"
 
 rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -26,8 +26,11 @@ for bins in 2 3 4; do
   sed -i -E "s/(parameter int BINS_PER_BANK = )[0-9]+/\1$bins/" "$build/rtl/wgc.sv"
   grep -q "BINS_PER_BANK = $bins" "$build/rtl/wgc.sv" || { echo "bins_sweep: BINS_PER_BANK not found in wgc.sv"; exit 1; }
 
-  verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module wgc_tb \
-    -Mdir "$build/obj" -o wgc_tb macros/*.sv "$cells" $files $bench_files > "$build/build.log" 2>&1 || {
+  # Split output and -O1 keep the C++ build near a minute at full size
+  { verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+      --output-groups "$jobs" --output-split-cfuncs 1000 --top-module wgc_tb -Mdir "$build/obj" -o wgc_tb \
+      macros/*.sv $cells $files $bench_files &&
+    make -s -C "$build/obj" -f Vwgc_tb.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1; } > "$build/build.log" 2>&1 || {
     echo "bins_sweep: build at BINS_PER_BANK $bins failed, see $build/build.log"
     exit 1
   }

@@ -6,7 +6,12 @@ module wgc_tb;
 
   // Port flops hold from the fourth core edge of a core reset; in_ready
   // rises 256 to 270 edges after release, once the node tables are clear.
+  // The fabric slave is in reset from its fourth edge after the pin falls to
+  // its third after it rises. With scan_mode = 1 the synchronizers are
+  // bypassed: both sides hold from the first edge and release at once.
   localparam int HOLD_EDGES = 4;
+  localparam int FABRIC_HOLD_EDGES = 4;
+  localparam int FABRIC_RELEASE_EDGES = 3;
   localparam int READY_EARLIEST = 256;
   localparam int READY_LATEST = 270;
   localparam real RESET_MIN_NS = 40.0;
@@ -149,9 +154,13 @@ module wgc_tb;
   end
 
   // The slave in fabric reset answers OKAY at once with zero data
+  int core_hold_edges = HOLD_EDGES;
+  int fabric_hold_edges = FABRIC_HOLD_EDGES;
+  int fabric_release_edges = FABRIC_RELEASE_EDGES;
+
   always @(negedge fabric_clk) begin
-    if (monitor_on && ((!fabric_rst_n && fabric_low_edges >= 4) || (fabric_rst_n && fabric_high_edges < 3 &&
-                                                                     fabric_high_edges > 0))) begin
+    if (monitor_on && ((!fabric_rst_n && fabric_low_edges >= fabric_hold_edges) ||
+                       (fabric_rst_n && fabric_high_edges < fabric_release_edges && fabric_high_edges > 0))) begin
       if (!ahb_hreadyout || ahb_hresp || ahb_hrdata != 0) begin
         fail($sformatf("AHB slave in fabric reset drives hreadyout %b hresp %b hrdata %08h", ahb_hreadyout, ahb_hresp,
                        ahb_hrdata));
@@ -191,6 +200,7 @@ module wgc_tb;
   bit lane_shown[4];
   bit watch_loads = 0;
   longint load_cycle[longint];
+  longint lane_loads[4];
   longint accept_cycle_of[longint];
 
   // Completions
@@ -215,6 +225,7 @@ module wgc_tb;
   longint accepted_total = 0;
   longint launched_total = 0;
   longint accepted_node[256];
+  longint accepted_port[4];
   longint launched_node[256];
   longint launched_coalesce = 0;
 
@@ -261,7 +272,7 @@ module wgc_tb;
     model.start_cycle_batch();
 
     // reset
-    if (!core_rst_n && core_low_edges >= HOLD_EDGES && !core_flushed) begin
+    if (!core_rst_n && core_low_edges >= core_hold_edges && !core_flushed) begin
       core_flushed = 1;
       monitor_on = 1;
       model.core_reset();
@@ -275,7 +286,7 @@ module wgc_tb;
     end
     if (core_rst_n) core_flushed = 0;
 
-    if (monitor_on && (core_low_edges >= HOLD_EDGES || (core_high_edges > 0 && core_high_edges < READY_EARLIEST))) begin
+    if (monitor_on && (core_low_edges >= core_hold_edges || (core_high_edges > 0 && core_high_edges < READY_EARLIEST))) begin
       if (in_ready != 4'h0) fail($sformatf("in_ready %b while the core is in reset or clearing its tables", in_ready));
     end
     if (core_high_edges == 1) ready_seen = 4'h0;
@@ -283,7 +294,7 @@ module wgc_tb;
     if (monitor_on && core_high_edges == READY_LATEST + 1 && ready_seen != 4'hF) begin
       fail($sformatf("in_ready %b still low %0d edges after core reset release", ~ready_seen, READY_LATEST));
     end
-    if (monitor_on && core_low_edges >= HOLD_EDGES && lane_valid != 4'h0) begin
+    if (monitor_on && core_low_edges >= core_hold_edges && lane_valid != 4'h0) begin
       fail($sformatf("lane_valid %b while the core is in reset", lane_valid));
     end
 
@@ -314,6 +325,7 @@ module wgc_tb;
         cur_taken[p] = 1;
         accepted_total++;
         accepted_node[cur_node[p]]++;
+        accepted_port[p]++;
         model.accept(p, cur_node[p], cur_record[p], cycle);
         if (verbose) $display("cycle %0d port %0d takes node %0d record %h", cycle, p, cur_node[p], cur_record[p]);
         if (watch_loads) accept_cycle_of[record_key(cur_record[p])] = cycle;
@@ -343,6 +355,7 @@ module wgc_tb;
       end
       if (watch_loads && lane_valid[k] && !lane_shown[k] && !load_cycle.exists(record_key(record))) begin
         load_cycle[record_key(record)] = cycle - 1;
+        lane_loads[k]++;
       end
       ready = chance(lane_ready_pct);
       lane_ready[k] = ready;
@@ -354,7 +367,7 @@ module wgc_tb;
       lane_held_last[k] = last;
       if (lane_valid[k] && ready) begin
         int launched_group;
-        if (core_low_edges >= HOLD_EDGES) continue;
+        if (core_low_edges >= core_hold_edges) continue;
         launched_total++;
         launched_node[node]++;
         if (verbose) $display("cycle %0d lane %0d gives node %0d group %02h last %b record %h", cycle, k, node, group,
@@ -423,7 +436,7 @@ module wgc_tb;
     int chosen = -1;
     cpl_valid = 0;
     cpl_group = 8'(random32());
-    if (!core_rst_n && core_low_edges > HOLD_EDGES) begin
+    if (!core_rst_n && core_low_edges > core_hold_edges) begin
       cpl_valid = random32() % 2;
       return;
     end
@@ -454,6 +467,7 @@ module wgc_tb;
   // AHB-Lite master: one transfer at a time, decided at the falling fabric edge
   int ahb_transfers = 0;
   int ahb_last_cycles = 0;
+  realtime ahb_complete_time;
 
   task automatic ahb_idle();
     ahb_hsel = 0;
@@ -474,7 +488,7 @@ module wgc_tb;
     result = 2;
     rdata = '0;
     @(negedge fabric_clk);
-    while (fabric_rst_n && fabric_high_edges < 3) @(negedge fabric_clk);
+    while (fabric_rst_n && fabric_high_edges < fabric_release_edges) @(negedge fabric_clk);
     if (!fabric_rst_n) begin
       ahb_idle();
       return;
@@ -517,6 +531,7 @@ module wgc_tb;
         if (!ahb_hresp && error_first) fail($sformatf("AHB ERROR at %03h ended with OKAY", address));
         rdata = ahb_hrdata;
         result = ahb_hresp ? 1 : 0;
+        ahb_complete_time = $realtime + fabric_period_ns / 4.0;
         if (result == 1 && rdata != 0) fail($sformatf("AHB ERROR at %03h with hrdata %08h", address, rdata));
         break;
       end
@@ -582,6 +597,10 @@ module wgc_tb;
     int result;
     for (int i = 0; i < 400; i++) begin
       ahb_transfer(0, ADDR_STATUS, 32'h0, 3'd2, data, result);
+      if (result == 0 && (data & ~32'h0000_7F01) != 0 || (result == 0 && !data[0] && data != 32'h0000_4000) ||
+          (result == 0 && data[14:8] > 64)) begin
+        fail($sformatf("STATUS reads %08h", data));
+      end
       if (result == 0 && data[0]) return;
       core_wait(8);
     end
@@ -722,6 +741,306 @@ module wgc_tb;
     lane_rate = real'(((node < 0) ? launched_total : launched_node[node]) - launched_start) / real'(window);
   endtask
 
+  // Every bank with two nodes of limits 17 to 31 (not a multiple of 8), ten bins each, in
+  // random order over the four ports. Two open bins hold at most eight of the sixteen chunks,
+  // so there is no eviction or early close and every burst must have its limit.
+  task automatic full_bursts_every_bank();
+    int order[$];
+    int partial_before = model.bursts_partial;
+    int bursts_before = model.bursts_total;
+    int bursts_expected = 0;
+
+    for (int bank = 0; bank < 16; bank++) begin
+      for (int i = 0; i < 2; i++) begin
+        int node = node_of_bank(bank, 8 + i);
+        int limit = random_range(17, 30);
+        if (limit >= 24) limit++;
+        set_node(node, MODE_COALESCE, limit, 0, 0);
+        repeat (10 * limit) order.push_back(node);
+        bursts_expected += 10;
+      end
+    end
+    order.shuffle();
+    foreach (order[i]) port_queue[i % 4].push_back(order[i]);
+    lane_ready_pct = 100;
+    wait_sources_idle(8000);
+    for (int i = 0; i < 2000 && model.pending_records() != 0; i++) core_wait(1);
+    if (model.pending_records() != 0) begin
+      fail($sformatf("limits 17 to 31: %0d records never launched", model.pending_records()));
+    end
+    if (model.bursts_partial != partial_before) begin
+      fail($sformatf("limits 17 to 31: %0d bursts launched short of the limit", model.bursts_partial - partial_before));
+    end
+    if (model.bursts_total - bursts_before != bursts_expected) begin
+      fail($sformatf("limits 17 to 31: %0d bursts, expected %0d", model.bursts_total - bursts_before,
+                     bursts_expected));
+    end
+  endtask
+
+  // Round-robin at one bank: ports that keep offering records for it share its grants
+  // equally, each taking one of every four grants within one when all four offer. A port
+  // holds up to INGRESS_HELD records between its transfer and its grant, so counts at the
+  // ingress may differ by that much more at each end of the window. Three offering ports
+  // are tried as well, leaving out each port in turn over the banks.
+  task automatic arrival_fairness();
+    localparam int WINDOW = 200;
+    localparam int INGRESS_HELD = 3;
+    int tolerance = 1 + 2 * INGRESS_HELD;
+
+    src_valid_pct = 100;
+    lane_ready_pct = 100;
+    for (int bank = 0; bank < 16; bank++) begin
+      src_nodes.delete();
+      for (int i = 0; i < 2; i++) begin
+        int node = node_of_bank(bank, 14 + i);
+        set_node(node, MODE_COALESCE, 32, 2, 0);
+        src_nodes.push_back(node);
+      end
+      for (int phase = 0; phase < 2; phase++) begin
+        int left_out = (phase == 0) ? -1 : bank % 4;
+        longint start[4];
+        longint counts[4];
+        longint total = 0;
+        int offering = (left_out < 0) ? 4 : 3;
+
+        sources(1, -1);
+        if (left_out >= 0) src_mode[left_out] = 0;
+        core_wait(60);
+        foreach (start[p]) start[p] = accepted_port[p];
+        core_wait(WINDOW);
+        foreach (counts[p]) begin
+          counts[p] = accepted_port[p] - start[p];
+          total += counts[p];
+        end
+        $display("bank %0d: records taken by port %0d %0d %0d %0d in %0d cycles", bank, counts[0], counts[1],
+                 counts[2], counts[3], WINDOW);
+        foreach (counts[p]) begin
+          if (p == left_out) continue;
+          if (offering * counts[p] > total + offering * tolerance || offering * counts[p] < total - offering * tolerance) begin
+            fail($sformatf("bank %0d: port %0d took %0d of %0d records offered by %0d ports", bank, p, counts[p], total,
+                           offering));
+          end
+        end
+      end
+    end
+    sources(0, 0);
+    wait_sources_idle(500);
+  endtask
+
+  // DROPPED counts every disabled record exactly and holds at 0xFFFF
+  task automatic dropped_saturation();
+    src_nodes.delete();
+    for (int bank = 0; bank < 16; bank++) src_nodes.push_back(node_of_bank(bank, 15));
+    src_valid_pct = 100;
+    sources(1, 5000);
+    wait_sources_idle(8000);
+    core_wait(20);
+    check_dropped();
+    sources(1, 11500);
+    wait_sources_idle(15000);
+    core_wait(20);
+    check_dropped();
+    sources(1, 100);
+    wait_sources_idle(500);
+    core_wait(20);
+    check_dropped();
+    ahb_write(ADDR_DROPPED, 32'h0);
+    check_dropped();
+    src_nodes.delete();
+  endtask
+
+  // Wait until every lane shows a coalescing record that is not the last of its burst
+  task automatic wait_lanes_blocked(int timeout);
+    for (int i = 0; i < timeout; i++) begin
+      bit blocked = 1;
+      for (int k = 0; k < 4; k++) begin
+        if (!lane_valid[k] || lane_group[8*k+7] || lane_last[k]) blocked = 0;
+      end
+      if (blocked) return;
+      core_wait(1);
+    end
+    fail($sformatf("lanes %b never all held inside a coalescing burst", lane_valid));
+  endtask
+
+  // Completions to entries that are allocated but not launched. Every lane holds a coalescing
+  // burst that it cannot finish, so no broadcast record can start its read, and a completion to
+  // any entry must be dropped and counted.
+  task automatic completions_before_launch(int broadcast_nodes[4]);
+    int blocking[4];
+    int waiting = 24;
+    int free_expected;
+    logic [31:0] status;
+
+    for (int k = 0; k < 4; k++) begin
+      blocking[k] = node_of_bank(4 * k + 2, 12);
+      set_node(blocking[k], MODE_COALESCE, 32, 0, 0);
+    end
+    lane_ready_pct = 0;
+    for (int k = 0; k < 4; k++) repeat (32) port_queue[k].push_back(blocking[k]);
+    wait_sources_idle(500);
+    wait_lanes_blocked(300);
+    for (int i = 0; i < waiting; i++) port_queue[i % 4].push_back(broadcast_nodes[i % 4]);
+    wait_sources_idle(500);
+    core_wait(40);
+    free_expected = SHARED_ENTRIES - model.live_entries - model.outstanding_broadcast;
+    ahb_read(ADDR_STATUS, status);
+    if (int'(status[14:8]) != free_expected) begin
+      fail($sformatf("STATUS shows %0d free entries with %0d broadcast records waiting, expected %0d", status[14:8],
+                     model.outstanding_broadcast, free_expected));
+    end
+
+    model.launches_held = 1;
+    for (int entry = 0; entry < SHARED_ENTRIES; entry++) begin
+      completion_t completion;
+      completion.group = 8'h80 | (int'(model.entry_gen[entry]) << 6) | entry;
+      completion.due = cycle + 1 + entry;
+      completion.after_accepts = 0;
+      completions.push_back(completion);
+    end
+    for (int i = 0; i < 200 && completions.size() != 0; i++) core_wait(1);
+    core_wait(10);
+    wait_lanes_blocked(1);
+    ahb_check(ADDR_CPL_ERRORS);
+    ahb_read(ADDR_STATUS, status);
+    if (int'(status[14:8]) != free_expected) begin
+      fail($sformatf("STATUS shows %0d free entries after completions to unlaunched entries, expected %0d",
+                     status[14:8], free_expected));
+    end
+    model.launches_held = 0;
+    lane_ready_pct = 100;
+    drain(3000);
+    check_counters();
+  endtask
+
+  // Trace with traffic on every lane. The captures must match the cycles seen at the ports,
+  // counted from the same CYCLE offset as the idle traces, and untraced records set nothing.
+  task automatic trace_under_load(longint cycle_offset);
+    int limits[4] = '{3, 8, 19, 32};
+    logic [31:0] status;
+    logic [31:0] ingress;
+    logic [31:0] fill;
+    logic [31:0] close;
+    logic [31:0] lane;
+    int ingress_latency;
+    int launch_latency;
+
+    src_nodes.delete();
+    for (int bank = 0; bank < 16; bank++) begin
+      int node = node_of_bank(bank, 13);
+      set_node(node, MODE_COALESCE, random_range(4, 32), 3, 0);
+      src_nodes.push_back(node);
+    end
+    ahb_write(ADDR_AGE_TICK, 32'd16);
+    src_valid_pct = 90;
+    lane_ready_pct = 85;
+    sources(1, -1);
+    core_wait(200);
+    for (int trial = 0; trial < 4; trial++) begin
+      int node = node_of_bank(4 * trial + 1, 14);
+      int port = trial;
+      int limit = limits[trial];
+      longint loads_before[4];
+      longint key;
+
+      set_node(node, MODE_COALESCE, limit, 0, 0);
+      ahb_write(ADDR_TRACE_CTRL, 32'h100 | node);
+      foreach (loads_before[k]) loads_before[k] = lane_loads[k];
+      core_wait(150);
+      ahb_read(ADDR_TRACE_STATUS, status);
+      if (status[4:0] != 0) begin
+        fail($sformatf("TRACE_STATUS %02h with no record of the traced node %0d taken", status[4:0], node));
+      end
+      foreach (loads_before[k]) begin
+        if (lane_loads[k] == loads_before[k]) fail($sformatf("lane %0d carried nothing while the trace was armed", k));
+      end
+
+      // the first traced record opens its bin, so its load is the burst's first
+      key = record_key(make_record(port, model.epoch, node, 0, port_seq[port]));
+      repeat (limit) port_queue[port].push_back(node);
+      for (int i = 0; i < 2000 && !(accept_cycle_of.exists(key) && load_cycle.exists(key)); i++) core_wait(1);
+      core_wait(20);
+      ahb_read(ADDR_TRACE_STATUS, status);
+      ahb_read(ADDR_TRACE_INGRESS, ingress);
+      ahb_read(ADDR_TRACE_FILL, fill);
+      ahb_read(ADDR_TRACE_CLOSE, close);
+      ahb_read(ADDR_TRACE_LANE, lane);
+      if (!accept_cycle_of.exists(key) || !load_cycle.exists(key)) begin
+        fail($sformatf("traced record of node %0d port %0d not seen at both ports", node, port));
+        continue;
+      end
+      if (!model.trace_latency(status, ingress, fill, close, lane, ingress_latency, launch_latency)) begin
+        fail($sformatf("trace of node %0d limit %0d under load shows no full close (TRACE_STATUS %02h)", node, limit,
+                       status[4:0]));
+        continue;
+      end
+      $display("node %0d port %0d limit %0d under load: ingress %0d, launch %0d", node, port, limit, ingress_latency,
+               launch_latency);
+      if (longint'(ingress) != accept_cycle_of[key] + cycle_offset) begin
+        fail($sformatf("TRACE_INGRESS %0d, the port took the traced record at CYCLE %0d", ingress,
+                       accept_cycle_of[key] + cycle_offset));
+      end
+      if (longint'(lane) != load_cycle[key] + cycle_offset) begin
+        fail($sformatf("TRACE_LANE %0d, the traced burst reached its lane output at CYCLE %0d", lane,
+                       load_cycle[key] + cycle_offset));
+      end
+    end
+    sources(0, 0);
+    wait_sources_idle(500);
+    lane_ready_pct = 100;
+  endtask
+
+  // Reset bypass in scan mode: the ports close at the first edge after a reset pin falls, and
+  // the slave serves a transfer at the first fabric edge after its pin rises
+  task automatic scan_mode_resets();
+    logic [31:0] data;
+    int result;
+
+    @(negedge core_clk);
+    scan_mode = 1;
+    core_hold_edges = 1;
+    fabric_hold_edges = 1;
+    fabric_release_edges = 0;
+
+    // core alone, in mid-traffic
+    core_wait(random_range(100, 300));
+    reset_at_random_phase(1, 0, RESET_MIN_NS);
+    wait_ready();
+    after_core_reset();
+    reset_traffic_setup();
+
+    // fabric alone, with a read at the first fabric edge after release
+    for (int i = 0; i < 3; i++) begin
+      core_wait(random_range(50, 150));
+      @(negedge fabric_clk);
+      #(fabric_period_ns * (0.05 + 0.4 * real'(random32() % 1000) / 1000.0));
+      fabric_rst_n = 0;
+      #(RESET_MIN_NS);
+      @(posedge fabric_clk);
+      #(fabric_period_ns * (0.05 + 0.4 * real'(random32() % 1000) / 1000.0));
+      fabric_rst_n = 1;
+      ahb_transfer(0, ADDR_ID, 32'h0, 3'd2, data, result);
+      if (result != 0 || data != ID_VALUE) begin
+        fail($sformatf("scan mode: read of ID at the first fabric edge after reset answered %0s with %08h",
+                       result == 1 ? "ERROR" : "OKAY", data));
+      end
+      ahb_check(ADDR_AGE_TICK);
+    end
+
+    // both together
+    core_wait(random_range(100, 300));
+    reset_at_random_phase(1, 1, RESET_MIN_NS);
+    wait_ready();
+    after_core_reset();
+
+    @(negedge core_clk);
+    scan_mode = 0;
+    core_hold_edges = HOLD_EDGES;
+    fabric_hold_edges = FABRIC_HOLD_EDGES;
+    fabric_release_edges = FABRIC_RELEASE_EDGES;
+    core_wait(20);
+    reset_traffic_setup();
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -770,6 +1089,7 @@ module wgc_tb;
     end
     $display("FIGURE node_records_per_cycle %0.3f", lowest);
     if (lowest < 0.99) fail($sformatf("single node took %0.3f records per cycle, below 0.99", lowest));
+    full_bursts_every_bank();
     finish_run();
   endtask
 
@@ -777,6 +1097,8 @@ module wgc_tb;
     int worst_ingress = 0;
     int worst_launch = 0;
     int limits[4] = '{1, 4, 32, 1};
+    longint cycle_offset = 0;
+    bit offset_known = 0;
     watch_loads = 1;
     ahb_write(ADDR_AGE_TICK, 32'd0);
     for (int trial = 0; trial < 16; trial++) begin
@@ -827,18 +1149,27 @@ module wgc_tb;
       if (ingress_latency > worst_ingress) worst_ingress = ingress_latency;
       if (launch_latency > worst_launch) worst_launch = launch_latency;
 
-      // The trace must agree with what the ports show
+      // The trace must agree with what the ports show, and CYCLE counts every edge
       if (!accept_cycle_of.exists(traced_key) || !load_cycle.exists(first_key)) begin
         fail($sformatf("traced record %h not seen at both ports", traced_record));
-      end else if (longint'(lane - ingress) != load_cycle[first_key] - accept_cycle_of[traced_key]) begin
-        fail($sformatf("trace gives %0d edges from ingress to lane, the ports show %0d", int'(lane - ingress),
-                       load_cycle[first_key] - accept_cycle_of[traced_key]));
+      end else begin
+        if (longint'(lane - ingress) != load_cycle[first_key] - accept_cycle_of[traced_key]) begin
+          fail($sformatf("trace gives %0d edges from ingress to lane, the ports show %0d", int'(lane - ingress),
+                         load_cycle[first_key] - accept_cycle_of[traced_key]));
+        end
+        if (offset_known && longint'(ingress) - accept_cycle_of[traced_key] != cycle_offset) begin
+          fail($sformatf("TRACE_INGRESS %0d is %0d edges off the CYCLE count of the earlier traces", ingress,
+                         longint'(ingress) - accept_cycle_of[traced_key] - cycle_offset));
+        end
+        cycle_offset = longint'(ingress) - accept_cycle_of[traced_key];
+        offset_known = 1;
       end
     end
     $display("FIGURE ingress_latency_cycles %0d", worst_ingress);
     $display("FIGURE launch_latency_cycles %0d", worst_launch);
     if (worst_ingress > 6) fail($sformatf("ingress latency %0d above 6", worst_ingress));
     if (worst_launch > 7) fail($sformatf("launch latency %0d above 7", worst_launch));
+    trace_under_load(cycle_offset);
     ahb_write(ADDR_AGE_TICK, 32'd64);
     finish_run();
   endtask
@@ -860,6 +1191,7 @@ module wgc_tb;
     end
     lane_ready_pct = 100;
     src_valid_pct = 100;
+    arrival_fairness();
     finish_run();
   endtask
 
@@ -880,6 +1212,7 @@ module wgc_tb;
       src_nodes.push_back(broadcast_nodes[i]);
       src_nodes.push_back(broadcast_nodes[i]);
     end
+    completions_before_launch(broadcast_nodes);
     ahb_write(ADDR_AGE_TICK, 32'd8);
 
     // delayed, repeated, corrupted and lost completions, lanes always ready
@@ -1018,6 +1351,7 @@ module wgc_tb;
     check_dropped();
     ahb_write(ADDR_DROPPED, 32'h0);
     check_dropped();
+    dropped_saturation();
 
     // limit and age writes under traffic
     for (int i = 0; i < 24; i++) begin
@@ -1161,6 +1495,7 @@ module wgc_tb;
     logic [31:0] held;
     logic [31:0] reset_value;
     logic [31:0] returned;
+    realtime reset_time;
     int result;
     int node = node_of_bank(15, 11);
     logic [11:0] address = use_register ? ADDR_AGE_TICK : 12'(node * 4);
@@ -1176,6 +1511,7 @@ module wgc_tb;
       begin
         repeat (delay) @(negedge fabric_clk);
         #(fabric_period_ns * (0.1 + 0.3 * real'(random32() % 1000) / 1000.0));
+        reset_time = $realtime;
         pulse_reset(core, fabric, RESET_MIN_NS);
       end
     join
@@ -1195,7 +1531,10 @@ module wgc_tb;
     // what the cut access left behind
     ahb_read(address, data);
     if (core) begin
-      if (write && result == 0) begin
+      if (write && result == 0 && ahb_complete_time < reset_time) begin
+        // answered before the reset arrived, so the reset must have wiped it
+        if (data != reset_value) fail($sformatf("write done before a core reset came back: %03h reads %08h", address, data));
+      end else if (write && result == 0) begin
         if (data != value && data != reset_value) fail($sformatf("write cut by a core reset: %03h reads %08h", address, data));
       end else if (data != reset_value) begin
         fail($sformatf("access answered %0s around a core reset left %03h at %08h", result == 1 ? "ERROR" : "by a reset",
@@ -1264,6 +1603,7 @@ module wgc_tb;
 
     // in each cycle of a read and a write, after odd and even transfer counts
     reset_sweep(core, fabric, ahb_last_cycles + 3);
+    if (core && fabric) scan_mode_resets();
     finish_run();
   endtask
 
@@ -1318,6 +1658,8 @@ module wgc_tb;
       cur_taken[p] = 0;
       lane_hold[p] = 0;
       lane_shown[p] = 0;
+      accepted_port[p] = 0;
+      lane_loads[p] = 0;
     end
     for (int n = 0; n < 256; n++) begin
       accepted_node[n] = 0;
