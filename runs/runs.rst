@@ -30,6 +30,9 @@ run commit                           stage      WNS (ps) TNS   hold     overflow
 009 3a98467 with changes (record)    ECO        +67.6    0     +5.5     n/a      227   21,105 n/a    56%
 010 3a98467 with changes (record)    ECO, GDS   +60.4    0     +5.1     55       0     21,194 88,877 56%
 011 3a98467 with changes             ECO, GDS   +59.9    0     +3.9     56       0     20,942 n/a    55%
+012 d427fb3                          sign-off   +67.8    0     +2.6     n/a      0     n/a    81,589 55%
+013 174188a                          sign-off   +40.9    0     +4.2     n/a      0     n/a    n/a    n/a
+014 aa95d2f                          sign-off   +57.0    0     +2.7     n/a      0     n/a    84,098 56%
 === ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -51,4 +54,10 @@ buffers from the placement stage, built in ``build/wgc`` by ``make gds``.
 
 The picture wgc_place.png is drawn by ``make picture`` from the placement of
 run 003, without the supply mesh, and wgc_route.png from the routed layout of
-run 010 (``PICTURE_STAGE=final``).
+run 014 (``PICTURE_STAGE=final``).
+
+Runs 012 to 014 are whole sign-off runs (records 012_first_signoff,
+013_slew_and_faults and 014_signoff_pass); their setup and hold figures are
+sign-off's own, at SS and FF on its extracted parasitics, and their DRC
+column counts markers beyond those that stock blocks break. Run 014 gave
+SIGNOFF PASS, and wgc_route.png is now drawn from its layout.
