@@ -12,11 +12,14 @@ to 20 are faults found at integration that changed the design.
 
 A row's test is the bench run, script or sign-off check that covers it. It
 stays open until it has run and passed. Every bench run passes on the RTL at
-commit e7d2585: ``workload``, ``single_node``, ``latency``, ``backpressure``,
-``broadcast``, ``table_write``, ``age_partial``, ``reset_core``,
-``reset_fabric``, ``reset_both`` and ``reset_random``. No bench run is
-recorded on a netlist. The rows on power and IR drop and on the routed layout
-stay open, because no whole sign-off run has been made.
+commit e7d2585 and again at aa95d2f: ``workload``, ``single_node``,
+``latency``, ``backpressure``, ``broadcast``, ``table_write``,
+``age_partial``, ``reset_core``, ``reset_fabric``, ``reset_both`` and
+``reset_random``. The whole sign-off run 014 (commit aa95d2f, SIGNOFF PASS)
+repeated every run on the synthesized and the final netlist from three
+random starts and from all ones, judged power and IR drop on the routed
+layout, and planted the design's faults, among them two extra trunk
+stations that the latency run must fail.
 
 .. list-table::
    :header-rows: 1
@@ -51,10 +54,9 @@ stay open, because no whole sign-off run has been made.
        burst every cycle.
      - ``single_node``; ``scripts/bins_sweep.sh`` at limits 1, 2 and 32 for
        ``BINS_PER_BANK`` 2, 3 and 4, each at least 0.99
-     - ``single_node`` passed at e7d2585: 1.000 at limits 1, 2 and 32. The
-       sweep on the RTL of e7d2585 gave 1.000 at every size and limit. It
-       does not build from 174188a on (cell models missing), so it is open
-       again.
+     - ``single_node`` passed at e7d2585 and aa95d2f: 1.000 at limits 1, 2
+       and 32. The sweep, once it loaded the cell models of the reset
+       bypass, gave 1.000 at every size and limit on the RTL of aa95d2f.
    * - 3
      - Neither latency bound is visible at the ports, and the edge count was
        ambiguous
@@ -67,8 +69,8 @@ stay open, because no whole sign-off run has been made.
        close and the lane load of one traced node.
      - ``latency`` on RTL and netlists, failing above 6 and 7; a fault patch
        that adds one station must make it fail
-     - RTL passed at e7d2585: 5 and 5 edges; netlist runs and the fault
-       patch open
+     - passed at e7d2585: 5 and 5 edges; passed on both netlists and the
+       fault patch failed it as required (run 014)
    * - 4
      - A node-table write lets a bin pass its limit
      - The limit falls from 32 to 16 while a bin holds 20 records. An equality
@@ -103,7 +105,8 @@ stay open, because no whole sign-off run has been made.
        full power, with each bump as points under its pad.
      - ``power`` and ``ir`` on the first routed layout: drop at most 3% per
        rail
-     - open (no sign-off run yet)
+     - passed in run 014: 2.02% per rail, an estimate on the macros'
+       stated power
    * - 7
      - A 30 um channel cannot hold two banks' logic
      - About 420 um2 of cells per bank fill a 30 x 33.6 um channel to 83%
@@ -114,8 +117,8 @@ stay open, because no whole sign-off run has been made.
        is held to a placement density of 65%.
      - floorplan check after global placement: each channel at most 65%, no
        global-route overflow
-     - channel density passed (run 003); global-route overflow open with
-       the routed layout
+     - channel density passed (run 003); routed with no router marker and
+       no overflow of the real track capacity (run 014)
    * - 8
      - The limits missed the latency bounds and gave the fabric clock too
        little shift uncertainty
@@ -175,8 +178,8 @@ stay open, because no whole sign-off run has been made.
        ungated clocks.
      - ``reset_random`` on RTL and netlists from all-ones and random starts;
        the four-state reset check
-     - RTL passed at e7d2585; netlist runs and the four-state reset check
-       open
+     - passed at e7d2585, on both netlists in run 014, and the four-state
+       reset check passed on the RTL and the final netlist
    * - 13
      - Broadcast records can block every port and deadlock with the thread
        groups they wait for
