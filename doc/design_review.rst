@@ -207,8 +207,9 @@ stations that the latency run must fail.
        (specification, section Bins and chunks).
      - ``workload`` with 64 active nodes at ``BINS_PER_BANK`` = 4;
        ``scripts/bins_sweep.sh``
-     - ``workload`` passed at e7d2585 at ``BINS_PER_BANK`` = 2 only. The run
-       at 4 is open, and the sweep covers single nodes only.
+     - ``workload`` (64 active nodes) passed at aa95d2f: 3.968 at
+       ``BINS_PER_BANK`` = 2, and 3.983 with 846 of 975 bursts full on a copy
+       of that RTL with the default set to 4 (run by hand, seed 1).
    * - 15
      - Asynchronous reset assertion changes ``in_ready`` within a cycle
      - ``in_ready`` gated by an asynchronously asserted reset can fall in the
