@@ -732,8 +732,12 @@ VSS bump on average, and about 15 mA at a VSS bump over a macro row
 
 The expected static drop is therefore about 7.5 mV per rail, 1.1% of 0.7 V,
 against the limit of 3% (21 mV). All figures are estimates that rest on the
-typical-only SRAM models and on an assumed M8 and M9 sheet resistance; the
-IR run on the first routed layout replaces them.
+typical-only SRAM models and on an assumed M8 and M9 sheet resistance. The
+sign-off IR run on the routed layout (run 014) measured 14.1 mV, 2.02%,
+with the power of the workload (92.5 mW, of which 78.3 mW in the macros).
+Our sheet estimate was low by about half, mostly because the real current
+crowds towards the macro rows; the measured figure is still an estimate
+for the same reason as above.
 
 Verification
 ============
@@ -746,8 +750,8 @@ script ``scripts/bins_sweep.sh`` repeats the single-node run at
 ``BINS_PER_BANK`` 2, 3 and 4 and limits 1, 2 and 32. The design review keeps
 the list of faults that each run covers and its status.
 
-Every bench run passes on the RTL at commit e7d2585. The measured figures
-are:
+Every bench run passes on the RTL at commits e7d2585 and aa95d2f. The
+measured figures are:
 
 =================================== ================== ============================
 figure                              measured           required
@@ -763,7 +767,7 @@ single node, 3 and 4 bins (sweep)   1.000 records per  at least 0.99
 =================================== ================== ============================
 
 The sweep figures are from ``scripts/bins_sweep.sh`` on the RTL and bench of
-commit e7d2585. From commit 174188a on, the script no longer builds, because
-its bench build lists only the kit's sequential cell models and the reset
-bypass now instantiates an inverter and an AO22 cell. No bench run is
-recorded on a netlist.
+commit aa95d2f. The whole sign-off run 014 (same commit) repeated every
+bench run on the synthesized and the final netlist, from three random
+starts and from all ones, with the same figures. With ``BINS_PER_BANK`` set
+to 4 on a copy of that RTL, the workload gives 3.983 records per cycle.
