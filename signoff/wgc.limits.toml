@@ -104,3 +104,11 @@ max = 6
 [[goal]]
 figure = "bench_launch_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: die 279.72 x 142.02 um, a 2:1 core of 275.40 x 137.70 um
+# at 46% starting utilization with the SRAMs
+
+[[goal]]
+figure = "die_area_um2"
+min = 39725
+max = 39726
