@@ -13,6 +13,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Targets from the requirements (section Physical) and the plan (sections Outline,
 # Floorplan and Scan)
 UTILIZATION = 46.0
+# Outline fixed at RTL freeze (specification and plan, section Outline), in um
+DIE = (0.0, 0.0, 279.72, 142.02)
+CORE = (2.16, 2.16, 277.56, 139.86)
+OUTLINE_TOLERANCE_UM = 0.0005
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.02
@@ -202,6 +206,15 @@ def check_utilization(design, masters):
     report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
            f"{utilization:.1f}% at the floorplan (cells {cells:.0f} um2, macros {macros:.0f} um2, "
            f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um; target {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f})")
+
+
+def check_outline(design):
+    core = core_box(design)
+    off = max(abs(a - b) for a, b in zip(list(design.die) + list(core), DIE + CORE))
+    report(off <= OUTLINE_TOLERANCE_UM, "outline",
+           f"die ({', '.join(f'{v:.2f}' for v in design.die)}), core ({', '.join(f'{v:.2f}' for v in core)}); "
+           f"fixed die ({', '.join(f'{v:.2f}' for v in DIE)}), core ({', '.join(f'{v:.2f}' for v in CORE)}); "
+           f"largest difference {off:.4f} um")
 
 
 def check_aspect(design):
@@ -591,11 +604,12 @@ def main():
     design = load(args.stage) if args.stage == "place" else floorplan
     later = ("channel density", "scan chains", "scan enable")
     if design is None:
-        for item in ("die aspect", "macro placement", "macro orientation", "halos", "pin sides", "routing layers") + later:
+        for item in ("outline", "die aspect", "macro placement", "macro orientation", "halos", "pin sides", "routing layers") + later:
             not_evaluated(item, f"{args.build}/{args.stage}.def is missing", False)
     else:
         print(f"      {'layout':18} {design.path}")
         core = core_box(design)
+        check_outline(design)
         check_aspect(design)
         north, south = check_macros(design, masters, core)
         check_orientation(design, masters, core, north, south)

@@ -8,9 +8,15 @@ stage_read_constraints
 set block [ord::get_db_block]
 
 # Outline
-# The core holds the synthesized cells and the macros at 46% utilization, on a 2:1
-# rectangle with the long axis west to east.
-set utilization 0.46
+# The outline was fixed at RTL freeze. It came from the frozen netlist: the core held
+# its cells and the macros at 46% utilization, on a 2:1 rectangle with the long axis
+# west to east. A later netlist (an ECO, a resynthesis) keeps it; the utilization that
+# the netlist would give is only reported.
+set die_width 279.72
+set die_height 142.02
+set core_width 275.40
+set core_height 137.70
+set margin 2.16
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,12 +30,12 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.270
-set core_height [snap [expr {sqrt(($cell_area + $macro_area) / $utilization / 2.0)}] $row_height]
-set core_width [snap [expr {2.0 * $core_height}] $site_width]
-set margin [expr {8 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+if {abs($die_width - $core_width - 2 * $margin) > 1e-6 || abs($die_height - $core_height - 2 * $margin) > 1e-6} {
+  error "the fixed core does not stand $margin um inside the fixed die"
+}
+puts [format "outline: fixed die %.2f x %.2f um, core %.2f x %.2f um; cells %.0f um2 and macros %.0f um2 fill %.1f%% of it" \
+  $die_width $die_height $core_width $core_height $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
