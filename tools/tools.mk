@@ -19,3 +19,9 @@ EQ_TOOL := eqcheck
 EQ_REF_TOOL := $(SYNTH_TOOL) ref
 EQ_JOB := tools/eqcheck.yaml
 EQ_RUN = $(EQ_TOOL) --config
+
+# simulation (four-state reset and scan flush runs)
+SIM_TOOL := poppy
+
+# every tool above, which CI asks for before it starts
+FLOW_TOOLS := $(SYNTH_TOOL) $(PNR_TOOL) $(EQ_TOOL) $(SIM_TOOL)
