@@ -46,10 +46,16 @@ export COMPLETION_INPUT_PATTERNS ?= u_shared_input.cpl_valid_q* u_shared_input.c
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all kit synth floorplan place clock route eco gds signoff layout-check equiv early check-floorplan ci picture bench clean FORCE
+.PHONY: all tools-check kit synth floorplan place clock route eco gds signoff layout-check equiv early check-floorplan ci picture bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
+
+# Tools of the flow (tools/tools.mk), each by name
+tools-check:
+	@status=0; for tool in $(FLOW_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; status=1; }; \
+	done; exit $$status
 
 # Content stamps
 # A stage reruns only when the checksum of its inputs changes, not their dates.
