@@ -46,7 +46,8 @@ export COMPLETION_INPUT_PATTERNS ?= u_shared_input.cpl_valid_q* u_shared_input.c
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all kit synth floorplan place clock route eco gds signoff layout-check equiv early check-floorplan ci picture bench clean FORCE
+.PHONY: all kit synth floorplan place clock route eco gds signoff layout-check equiv early check-floorplan ci picture bench clean FORCE \
+  handoff handoff-views handoff-copy model-check
 .DELETE_ON_ERROR:
 
 all: place
@@ -136,14 +137,116 @@ signoff/$(DESIGN).bumps.toml: $(BUILD)/final.def scripts/bump_sources.py
 # Sign-off of the final layout
 # The whole run takes 20 to 40 minutes and up to 36 GB; the project's own checks follow it.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+# The hand-off views are built first, since sign-off compares the committed ones with them,
+# and the hand-off takes the run's reports after it.
 signoff: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) handoff-views; status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	python3 scripts/check_floorplan.py --build $(BUILD) || status=1; \
 	python3 scripts/check_slvt.py $(BUILD)/final.def || status=1; \
 	scripts/check_reset_x.sh $(BUILD)/final.v || status=1; \
 	scripts/check_scan_flush.sh $(BUILD)/final.v || status=1; \
 	python3 scripts/check_bus_plan.py --def $(BUILD)/final.def || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# Hand-off views of the final layout
+# The views come from the layout alone, so that sign-off can compare the committed ones
+# with them; make handoff then adds the reports of the sign-off run on the same layout.
+HANDOFF ?= build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_SCRIPTS := $(wildcard flow/handoff/*.tcl) scripts/handoff_lef.py scripts/handoff_sdc.py \
+  scripts/pin_list.py scripts/check_model.py scripts/port_groups.py tools/handoff.mk tools/tools.mk
+HANDOFF_PINS := $(foreach list,export_crossbar dispatcher ahb scan clocks_resets,$(HANDOFF)/pins_$(list).csv)
+HANDOFF_VIEWS := $(HANDOFF)/wgc.lef $(HANDOFF)/wgc_ss.lib $(HANDOFF)/wgc_ff.lib \
+  $(HANDOFF)/wgc_func.sdc $(HANDOFF)/wgc_shift.sdc $(HANDOFF_PINS)
+HANDOFF_RUN = HANDOFF_ODB=$(BUILD)/final.odb HANDOFF_SPEF=$(HANDOFF)/wgc_ss.spef HANDOFF_SDC=$(SDC) \
+  HANDOFF_DIR=$(HANDOFF_WORK) $(PNR_RUN)
+
+$(HANDOFF_WORK)/views.sum: $(BUILD)/final.gds FORCE
+	$(call stamp,$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds $(SDC) $(HANDOFF_SCRIPTS),)
+
+# Parasitics, by the sign-off extraction's rules; ASAP7 has one set, so SS and FF are the same.
+$(HANDOFF)/wgc_ss.spef $(HANDOFF)/wgc_ff.spef &: $(HANDOFF_WORK)/views.sum
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_LEFS="$(CELL_LEFS)" HANDOFF_DEF=$(BUILD)/final.def HANDOFF_SPEF=$(HANDOFF)/wgc_ss.spef \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/handoff/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
+	cp $(HANDOFF)/wgc_ss.spef $(HANDOFF)/wgc_ff.spef
+
+# Liberty model, clock insertion and port timing, one corner per session
+define handoff_corner
+$(HANDOFF)/wgc_$(2).lib: $(HANDOFF)/wgc_ss.spef | kit
+	HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(3) $(MACRO_LIBS)" HANDOFF_MODEL=$$@ $$(HANDOFF_RUN) flow/handoff/views.tcl \
+	  > $(HANDOFF_WORK)/views_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$(1).log; exit 1; }
+endef
+$(eval $(call handoff_corner,SS,ss,$(SS_LIBS)))
+$(eval $(call handoff_corner,FF,ff,$(FF_LIBS)))
+
+# Stand-alone constraints of each mode, timed again on their own against the originals
+define handoff_mode
+$(HANDOFF)/wgc_$(1).sdc: $(HANDOFF)/wgc_ss.spef scripts/handoff_sdc.py | kit
+	HANDOFF_MODE=$(1) HANDOFF_SS_LIBS="$(SS_LIBS) $(MACRO_LIBS)" HANDOFF_FF_LIBS="$(FF_LIBS) $(MACRO_LIBS)" \
+	  HANDOFF_SDC_RAW=$(HANDOFF_WORK)/$(1)_raw.sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/$(1)_slacks.tsv \
+	  HANDOFF_CROSSINGS=$(HANDOFF)/crossing_paths_$(1).txt \
+	  $$(HANDOFF_RUN) flow/handoff/sdc.tcl > $(HANDOFF_WORK)/sdc_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$(1).log; exit 1; }
+	python3 scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/$(1)_raw.sdc --def $(BUILD)/final.def --mode $(1) \
+	  --out $(HANDOFF_WORK)/wgc_$(1).sdc
+	HANDOFF_MODE=$(1) HANDOFF_SS_LIBS="$(SS_LIBS) $(MACRO_LIBS)" HANDOFF_FF_LIBS="$(FF_LIBS) $(MACRO_LIBS)" \
+	  HANDOFF_SDC_IN=$(HANDOFF_WORK)/wgc_$(1).sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/$(1)_standalone_slacks.tsv \
+	  $$(HANDOFF_RUN) flow/handoff/sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_standalone.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_$(1)_standalone.log; exit 1; }
+	python3 scripts/handoff_sdc.py --compare $(HANDOFF_WORK)/$(1)_slacks.tsv $(HANDOFF_WORK)/$(1)_standalone_slacks.tsv \
+	  --mode $(1) --report $(HANDOFF)/port_slacks_$(1).txt
+	cp $(HANDOFF_WORK)/wgc_$(1).sdc $$@
+endef
+$(eval $(call handoff_mode,func))
+$(eval $(call handoff_mode,shift))
+
+# LEF abstract and the netlist without physical-only cells
+$(HANDOFF)/wgc.lef $(HANDOFF)/wgc.v &: $(HANDOFF_WORK)/views.sum
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_LEF_RAW=$(HANDOFF_WORK)/abstract.lef HANDOFF_NETLIST=$(HANDOFF)/wgc.v $(HANDOFF_RUN) flow/handoff/abstract.tcl \
+	  > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	python3 scripts/handoff_lef.py --lef $(HANDOFF_WORK)/abstract.lef --def $(BUILD)/final.def --out $(HANDOFF)/wgc.lef
+
+# GDS and the netlist with every placed cell, as built
+$(HANDOFF)/wgc.gds $(HANDOFF)/wgc_physical.v &: $(HANDOFF_WORK)/views.sum
+	cp $(BUILD)/final.gds $(HANDOFF)/wgc.gds
+	cp $(BUILD)/final.v $(HANDOFF)/wgc_physical.v
+
+$(HANDOFF_PINS) &: $(HANDOFF)/wgc_func.sdc $(HANDOFF)/wgc_shift.sdc scripts/pin_list.py
+	python3 scripts/pin_list.py --def $(BUILD)/final.def --netlist $(BUILD)/final.v \
+	  --sdc $(HANDOFF)/wgc_func.sdc $(HANDOFF)/wgc_shift.sdc --lef $(CELL_LEFS) --out $(HANDOFF)
+
+# Models against the block's own port timing and clock insertion
+$(HANDOFF)/model_check.rpt: $(HANDOFF)/wgc_ss.lib $(HANDOFF)/wgc_ff.lib scripts/check_model.py
+	python3 scripts/check_model.py --handoff $(HANDOFF) > $(HANDOFF_WORK)/model_check.log; status=$$?; \
+	  cat $(HANDOFF_WORK)/model_check.log; [ $$status -eq 0 ] && cp $(HANDOFF_WORK)/model_check.log $@
+
+$(HANDOFF)/bus_plan.rst: doc/bus_plan.rst
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/bus_plan_check.txt: $(HANDOFF_WORK)/views.sum scripts/check_bus_plan.py
+	@mkdir -p $(HANDOFF_WORK)
+	python3 scripts/check_bus_plan.py --def $(BUILD)/final.def > $(HANDOFF_WORK)/bus_plan_check.log; status=$$?; \
+	  cat $(HANDOFF_WORK)/bus_plan_check.log; [ $$status -eq 0 ] && cp $(HANDOFF_WORK)/bus_plan_check.log $@
+
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF)/wgc.v $(HANDOFF)/wgc.gds $(HANDOFF)/wgc_physical.v \
+  $(HANDOFF)/model_check.rpt $(HANDOFF)/bus_plan.rst $(HANDOFF)/bus_plan_check.txt
+
+# The whole hand-off: the views, then the sign-off run's reports and the manifest
+handoff: handoff-views
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --layout $(BUILD)
+
+model-check:
+	python3 scripts/check_model.py --handoff $(HANDOFF)
+
+# Built views into handoff/ for a commit; sign-off then holds the committed ones to the next build.
+handoff-copy: $(HANDOFF_VIEWS)
+	@mkdir -p handoff
+	cp $(HANDOFF_VIEWS) handoff/
 
 # Timing, electrical and clock checks alone, for use between layouts
 layout-check: $(BUILD)/final.gds
@@ -195,6 +298,7 @@ bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench
 
 clean:
-	rm -rf build/$(DESIGN) build/kit build/signoff-bench build/signoff-early build/signoff-slack build/signoff/$(DESIGN)
+	rm -rf build/$(DESIGN) build/kit build/signoff-bench build/signoff-early build/signoff-slack build/signoff/$(DESIGN) \
+	  build/handoff
 
 FORCE:

@@ -39,6 +39,24 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
 reason = "the slave takes word transfers only, so the byte address and the burst, protection and lock attributes have no effect; HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike"
 
+# Hand-off views, committed and rebuilt by make handoff-views
+
+[[rebuilt]]
+committed = "handoff/wgc.lef"
+built = "build/handoff/wgc.lef"
+
+[[rebuilt]]
+committed = "handoff/wgc_*.lib"
+built = "build/handoff/wgc_*.lib"
+
+[[rebuilt]]
+committed = "handoff/wgc_*.sdc"
+built = "build/handoff/wgc_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/pins_*.csv"
+built = "build/handoff/pins_*.csv"
+
 # Clock-domain crossings
 
 [[crossing]]
@@ -113,3 +131,10 @@ build = "python3 tests/faults/station_moved_def.py build/wgc/final.def build/wgc
 command = "python3 scripts/check_bus_plan.py --def build/wgc/final.def"
 says = "FAIL  region trunk_station"
 needs = ["build/wgc/final.def"]
+
+[[fault]]
+name = "model_hold_cut"
+build = "python3 tests/faults/model_hold_cut.py build/handoff/wgc_ff.lib"
+command = "python3 scripts/check_model.py --handoff build/handoff"
+says = "FAIL  FF hold ingress inputs"
+needs = ["build/handoff/wgc_ss.lib", "build/handoff/wgc_ff.lib"]
