@@ -147,6 +147,17 @@ if {$mode eq "func"} {
   set_max_delay -ignore_clock_latency -to $ahb_outputs $fabric_period
 }
 
+# Port hold margin of the layout flow
+# The flow times both corners in one session, where the port budgets' reference register
+# is chosen over both corners at once; sign-off chooses it at each corner alone and read
+# input hold 8 ps below the flow's own figure (run 016). The flow therefore asks every
+# data input for more hold; sign-off and the hand-off views leave the variable unset.
+if {[info exists ::env(FLOW_PORT_HOLD_MARGIN)]} {
+  set early [expr {-$::env(FLOW_PORT_HOLD_MARGIN)}]
+  set_input_delay {*}$core_outside -min $early [concat $ingress_inputs $lane_inputs $completion_inputs $core_scan_in]
+  set_input_delay {*}$fabric_outside -min $early [concat $ahb_inputs $fabric_scan_in]
+}
+
 # Test control
 set_input_delay {*}$core_outside -max 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]

@@ -3,6 +3,8 @@
 proc stage_read_constraints {} {
   setup_design
   set ::env(SIGNOFF_MODE) func
+  # Extra hold asked of every data input, in ps (constraints, section Port hold margin)
+  set ::env(FLOW_PORT_HOLD_MARGIN) 5
   read_sdc $::sdc_file
 }
 

@@ -20,12 +20,17 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, load and fanout misses"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
+# The block keeps 5 ps of hold at FF for a top's flat timing. On input ports this
+# extraction read up to 3.5 ps more hold than sign-off (run 015), since the port
+# budgets count from a mean clock arrival that moves with the extracted tree, so a
+# round starts below 12 ps.
+set hold_target 12.0
+if {$setup_slack < 0 || $hold_slack < $hold_target || $limit_misses > 0} {
   # Repair on extracted parasitics, then route the changed nets again
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 80
-  repair_timing -setup -hold -setup_margin 5 -hold_margin 5
+  repair_timing -setup -hold -setup_margin 5 -hold_margin 15
   detailed_placement
   check_placement
   global_route -end_incremental
