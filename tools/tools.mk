@@ -13,6 +13,8 @@ PNR_TOOL := laypnr
 PNR_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 # a constraint whose object was not found
 PNR_SDC_MISS := STA-[0-9]+\].*(not found|does nothing)
+# per-net routing layers, for the route and ECO scripts
+export PNR_NET_LAYERS_HOOK := tools/net_layers.tcl
 
 # equivalence
 EQ_TOOL := eqcheck
