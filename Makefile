@@ -103,8 +103,12 @@ $(eval $(call layout_stage,floorplan,$(BUILD)/synth.v))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan.def))
 $(eval $(call layout_stage,place,$(BUILD)/pdn.def))
 $(eval $(call layout_stage,clock,$(BUILD)/place.def))
-$(eval $(call layout_stage,route,$(BUILD)/clock.def))
-$(eval $(call layout_stage,final,$(BUILD)/route.def,eco))
+$(eval $(call layout_stage,route,$(BUILD)/clock.def $(BUILD)/trunk_nets.txt $(PNR_NET_LAYERS_HOOK)))
+$(eval $(call layout_stage,final,$(BUILD)/route.def $(PNR_NET_LAYERS_HOOK),eco))
+
+# Trunk nets that routing holds to the bus plan's layers, from the clock-stage layout
+$(BUILD)/trunk_nets.txt: $(BUILD)/clock.def scripts/trunk_nets.py scripts/check_bus_plan.py
+	python3 scripts/trunk_nets.py --def $(BUILD)/clock.def --out $@
 
 floorplan: $(BUILD)/pdn.def
 place: $(BUILD)/place.def

@@ -148,10 +148,82 @@ last and trace fields come from the launch unit in the middle, so the trunk
 from the station to the lanes is 4 x 83 bits. Horizontal runs are in the band
 between the bank rows, and the vertical taps drop into the bank boxes.
 
-The layer assignment above is a plan only. The flow routes every signal on
-M2 to M7 and gives the trunks no layers of their own. M8 and M9 carry power
-only, and the pins are on M4 and M6 (west and east) and M5 (north and
-south).
+Signals route on M2 to M7. M8 and M9 carry power only, and the pins are on
+M4 and M6 (west and east) and M5 (north and south).
+
+Layers in the flow
+------------------
+
+A trunk net is any net on a combinational path from the registers at one
+end of a trunk to the data inputs of the registers at the other end, so it
+includes the logic between them. Before global routing, the route stage
+gives every such net of the four data trunks whose pins span more than
+20 um (width plus height of the box round the centres of its pins) the
+layer range M4 to M7. The router then runs it horizontally on M4 and M6 and
+vertically on M5 and M7, the preferred directions of those layers. A buffer
+that repair puts on such a net later passes the range on to the net behind
+it. The range is saved with the database, so the incremental routes of the
+ECO stage keep it too. make lists these nets from the clock-stage layout
+with ``scripts/trunk_nets.py``, which finds trunk nets exactly as the
+bus-plan check does. The list takes nets over 18 um, because the route
+stage's repair still moves cells a little after it is made.
+
+Trunk nets of 20 um or less are the slot muxes, the readout select and the
+logic beside the station registers, and they keep the full signal range. We
+do not hold them because the route did not close when we did. Half of the
+18,444 trunk nets span under 6 um. They are densest in the readout select
+south-east of the readout station, where placement also put many of the
+bank read data registers. Held to M4 to M7, each of their pins needed a via
+stack up to M4 there, and the detailed router stopped with 411 markers,
+most of them in that area. Holding only the nets over 10 um still left 201
+markers. The route closed with the 20 um limit.
+
+The control wires of the last row (credit returns, launch requests and
+grants) have no range and are not judged. Their nets pass through the
+banks' and the launch unit's own logic, where they share nets with the data
+trunks, so register names alone do not separate them.
+
+The bus-plan check fails on wire of a held trunk net that leaves the
+planned layers, that is wire below M4, horizontal wire on M5 or M7, or
+vertical wire on M4 or M6. It allows two kinds:
+
+* Pin access, within 1 um of the net's own pins. Cell pins are on M1 and
+  M2, so a held net leaves M4 to M7 at each pin. In run 015 all but 38 um
+  of the 1,149 um of such wire on held nets lies within 0.25 um of a pin.
+* Jogs elsewhere, in connected runs of at most 1 um. In crowded places the
+  router steps between tracks on M2 and M3, in pieces of up to 0.43 um in
+  run 015.
+
+It also fails on wire above M7 and on an unrouted trunk net. The fault
+``trunk_layer`` of the sign-off configuration moves the longest M6 run of a
+held net (63.65 um) to M2, and the check fails on it.
+
+Run 015 is the route and ECO stages with the layer ranges, on the
+clock-stage layout of run 014, which the rebuild reproduced unchanged. The
+table compares the two layouts by the check and the flow's own logs. Shares
+are of routed length, and each range spans the four data trunks.
+
+============================================= ================ ================
+figure                                        run 014          run 015
+============================================= ================ ================
+held nets, horizontal length on M4 and M6      84.7 to 89.6%    99.4 to 99.9%
+held nets, vertical length on M5 and M7        52.9 to 81.1%    98.7 to 99.3%
+all trunk nets, horizontal on M4 and M6        82.2 to 86.0%    92.0 to 96.8%
+all trunk nets, vertical on M5 and M7          42.0 to 69.7%    72.9 to 84.1%
+held nets, off the plan beyond pin access      24,146 um        34.4 um
+longest such run                               35.0 um          0.43 um
+global-route overflow (tracks)                 83               203
+detailed-route markers                         0                0
+detailed-route time                            18 s             98 s
+setup and hold slack after the ECO stage       +47.8, +3.0 ps   +44.6, +3.1 ps
+============================================= ================ ================
+
+The layout of run 014 fails the check, with 5,790 runs longer than 1 um.
+The overflow of run 015 lies where the held trunks meet the station boxes
+and the readout select (x 118 to 158 um, y 38 to 98 um), because the
+trunks no longer take M2 there. The detailed router still closes it. The
+slack figures are the ECO stage's own, on the flow's extraction. They are
+not sign-off figures.
 
 The band's 70.5 um hold about 1,470 M4 tracks (0.048 um pitch) and 1,100 M6
 tracks (0.064 um pitch), about 2,400 once the M6 power straps are taken out.
@@ -203,8 +275,14 @@ M7      165 um                     140 um
 The limits are rounded down from these lengths. They also keep the driver's
 output slew under 100 ps, well inside the library's 320 ps limit. With
 BUFx12f the same limits give 68 ps on 100 um of M4 and 71 ps on 140 um of
-M6. The flow does not impose these limits yet: its repair step buffers by
-slew, capacitance and fanout, and no check measures segment lengths.
+M6. The flow keeps well inside these limits. From run 013 on, every repair
+step also buffers wires over 80 um. The route and ECO stages repeat that
+after timing repair, which can take a length buffer out again. The
+bus-plan check measures each trunk net along its routed wire from the
+driver to the farthest sink and adds up the share of the limit that each
+layer's length takes (wire on M1 to M3 counts at the 100 um of M4). A net
+over 100% fails. In run 015 the longest trunk segments are 88 to 122 um,
+and none takes more than 91% of its limit.
 
 Trunk budgets
 =============

@@ -22,6 +22,13 @@ ROW_UM = 0.27
 HORIZONTAL_PLAN = ("M4", "M6")
 VERTICAL_PLAN = ("M5", "M7")
 SIGNAL_TOP_LAYER = 7
+# Trunk wire off the planned layers may stand within PIN_ACCESS_UM of the net's own pins,
+# on the way down to the cell pins, and elsewhere in runs of at most JOG_UM, with which the
+# router steps between tracks. Trunk nets whose pins span LOCAL_SPAN_UM or less (width
+# plus height of the box round their centres) are local logic on the full signal range.
+PIN_ACCESS_UM = 1.0
+JOG_UM = 1.0
+LOCAL_SPAN_UM = 20.0
 SEGMENT_LIMIT_UM = {"M4": 100.0, "M5": 100.0, "M6": 140.0, "M7": 140.0}
 # The plan gives no limit below M4, whose wires are thinner and slower, so they count at
 # the lowest limit that it gives.
@@ -305,6 +312,81 @@ def trunk_nets(layout, masters, graph, sources, sinks):
     return forward & backward
 
 
+def net_span(layout, masters, net):
+    """Width plus height of the box round the centres of the net's cell pins, in um."""
+    centres = []
+    for owner, pin in layout.connections.get(net, []):
+        rects = pin_rects(layout, masters, owner, pin) if owner != "PIN" else []
+        if rects:
+            centres.append((sum(r[1] + r[3] for r in rects) / (2 * len(rects)),
+                            sum(r[2] + r[4] for r in rects) / (2 * len(rects))))
+    if not centres:
+        return 0.0
+    xs, ys = zip(*centres)
+    return (max(xs) - min(xs) + max(ys) - min(ys)) / layout.units
+
+
+def off_plan_runs(layout, masters, net, segments):
+    """Connected runs of wire off the planned layers, each with its length beyond the
+    pin-access distance of the net's own pins: (length, layers, first point)."""
+    grow = PIN_ACCESS_UM * layout.units
+    boxes = [(x0 - grow, y0 - grow, x1 + grow, y1 + grow)
+             for owner, pin in layout.connections.get(net, []) if owner != "PIN"
+             for _, x0, y0, x1, y1 in pin_rects(layout, masters, owner, pin)]
+    pieces = []
+    for layer, a, b in segments:
+        if a == b:
+            continue
+        horizontal = a[1] == b[1]
+        if layer in (HORIZONTAL_PLAN if horizontal else VERTICAL_PLAN):
+            continue
+        pieces.append((layer, a, b, outside_length(a, b, boxes, horizontal) / layout.units))
+
+    # Pieces that share an end point, on one layer or through a via, form one run
+    parent = list(range(len(pieces)))
+
+    def root(i):
+        while parent[i] != i:
+            parent[i] = parent[parent[i]]
+            i = parent[i]
+        return i
+
+    seen = {}
+    for i, (_, a, b, _) in enumerate(pieces):
+        for point in (a, b):
+            if point in seen:
+                parent[root(i)] = root(seen[point])
+            else:
+                seen[point] = i
+    runs = {}
+    for i, (layer, a, _, length) in enumerate(pieces):
+        run = runs.setdefault(root(i), [0.0, set(), a])
+        run[0] += length
+        run[1].add(layer)
+    return [(length, layers, point) for length, layers, point in runs.values()]
+
+
+def outside_length(a, b, boxes, horizontal):
+    """Length of the axis-parallel segment a-b that lies in none of the boxes."""
+    axis = 0 if horizontal else 1
+    low, high = sorted((a[axis], b[axis]))
+    covered = []
+    for x0, y0, x1, y1 in boxes:
+        across = (y0, y1) if horizontal else (x0, x1)
+        if across[0] <= a[1 - axis] <= across[1]:
+            along = (x0, x1) if horizontal else (y0, y1)
+            start, end = max(low, along[0]), min(high, along[1])
+            if end > start:
+                covered.append((start, end))
+    inside = 0
+    reach = low
+    for start, end in sorted(covered):
+        if end > reach:
+            inside += end - max(start, reach)
+            reach = end
+    return high - low - inside
+
+
 # Routed wires of a net as a graph of points on layers
 
 def wires(routing):
@@ -435,36 +517,59 @@ def check_trunks(layout, masters, members):
             not_evaluated(f"{trunk} segment", f"no {'source' if not sources else 'sink'} registers found")
             continue
         nets = trunk_nets(layout, masters, graph, sources, sinks)
-        horizontal = {}
-        vertical = {}
+        horizontal = {True: {}, False: {}}
+        vertical = {True: {}, False: {}}
         unrouted = []
+        held_count = 0
+        runs = []
         for net in nets:
             segments, _ = wires(layout.routes.get(net, ""))
             if not segments:
                 unrouted.append(net)
+            held_net = net_span(layout, masters, net) > LOCAL_SPAN_UM
+            if held_net:
+                held_count += 1
+                runs += [(length, layers, point, net) for length, layers, point
+                         in off_plan_runs(layout, masters, net, segments) if length > 0]
             for layer, (xa, ya), (xb, yb) in segments:
                 if ya == yb and xa != xb:
-                    horizontal[layer] = horizontal.get(layer, 0.0) + abs(xb - xa) / layout.units
+                    horizontal[held_net][layer] = horizontal[held_net].get(layer, 0.0) + abs(xb - xa) / layout.units
                 elif xa == xb and ya != yb:
-                    vertical[layer] = vertical.get(layer, 0.0) + abs(yb - ya) / layout.units
+                    vertical[held_net][layer] = vertical[held_net].get(layer, 0.0) + abs(yb - ya) / layout.units
 
-        # Layers: the plan's assignment is a preference; the rule is signals on M7 at most
-        total_h = sum(horizontal.values())
-        total_v = sum(vertical.values())
-        if not nets or total_h + total_v == 0:
+        # Layers: held trunk nets stay on the plan's layers beyond pin access and jogs
+        both = lambda lengths: {l: lengths[True].get(l, 0.0) + lengths[False].get(l, 0.0)
+                                for l in set(lengths[True]) | set(lengths[False])}
+        share = lambda lengths, plan: (100.0 * sum(lengths.get(l, 0.0) for l in plan) / sum(lengths.values())
+                                       if sum(lengths.values()) else 0.0)
+        spread = lambda lengths: ", ".join(f"{l} {100.0 * v / sum(lengths.values()):.0f}%" for l, v in sorted(lengths.items())
+                                           if v >= 0.005 * sum(lengths.values()))
+        total = sum(both(horizontal).values()) + sum(both(vertical).values())
+        if not nets or total == 0:
             not_evaluated(f"{trunk} layers", f"{len(nets)} trunk nets and no routed wire on them")
+        elif not held_count:
+            not_evaluated(f"{trunk} layers", f"none of {len(nets)} trunk nets spans over {LOCAL_SPAN_UM:.0f} um")
         else:
-            high = sorted({layer for layer in list(horizontal) + list(vertical) if int(layer[1:]) > SIGNAL_TOP_LAYER})
-            share_h = 100.0 * sum(horizontal.get(l, 0.0) for l in HORIZONTAL_PLAN) / total_h if total_h else 0.0
-            share_v = 100.0 * sum(vertical.get(l, 0.0) for l in VERTICAL_PLAN) / total_v if total_v else 0.0
-            spread = lambda lengths, total: ", ".join(f"{l} {100.0 * v / total:.0f}%" for l, v in sorted(lengths.items()) if v >= 0.005 * total)
+            high = sorted({layer for layer in both(horizontal) | both(vertical) if int(layer[1:]) > SIGNAL_TOP_LAYER})
+            over = sorted((run for run in runs if run[0] > JOG_UM), key=lambda run: run[0], reverse=True)
+            off = sum(run[0] for run in runs)
+            x0, y0 = layout.core[:2]
+            where = lambda run: (f"{run[0]:.2f} um on {'/'.join(sorted(run[1]))} of {run[3]} at "
+                                 f"({run[2][0] / layout.units - x0:.2f}, {run[2][1] / layout.units - y0:.2f})")
             problems = [f"wires on {', '.join(high)}"] if high else []
             problems += [f"{len(unrouted)} nets unrouted (first {unrouted[0]})"] if unrouted else []
+            problems += [f"{len(over)} runs off the planned layers longer than {JOG_UM:.0f} um beyond pin access, "
+                         f"longest {where(over[0])}"] if over else []
             report(not problems, f"{trunk} layers",
-                   f"{len(nets)} nets from {len(sources)} to {len(sinks)} registers; horizontal {total_h:.0f} um, "
-                   f"{share_h:.1f}% on M4/M6 ({spread(horizontal, total_h)}); vertical {total_v:.0f} um, "
-                   f"{share_v:.1f}% on M5/M7 ({spread(vertical, total_v)}); planned layers are a preference, "
-                   f"the rule is M2 to M{SIGNAL_TOP_LAYER}" + "".join(f"; {p}" for p in problems))
+                   f"{len(nets)} nets from {len(sources)} to {len(sinks)} registers, {held_count} held to the plan; "
+                   f"held nets: horizontal {sum(horizontal[True].values()):.0f} um, {share(horizontal[True], HORIZONTAL_PLAN):.1f}% "
+                   f"on M4/M6 ({spread(horizontal[True])}), vertical {sum(vertical[True].values()):.0f} um, "
+                   f"{share(vertical[True], VERTICAL_PLAN):.1f}% on M5/M7 ({spread(vertical[True])}); "
+                   f"off the plan beyond pin access {off:.1f} um in {len(runs)} runs"
+                   + (f", longest {where(max(runs, key=lambda run: run[0]))}" if runs else "")
+                   + f"; all {len(nets)} nets: horizontal {share(both(horizontal), HORIZONTAL_PLAN):.1f}% on M4/M6, "
+                   f"vertical {share(both(vertical), VERTICAL_PLAN):.1f}% on M5/M7"
+                   + "".join(f"; {p}" for p in problems))
 
         # Longest unbuffered segment
         longest = worst = None
@@ -496,6 +601,8 @@ def check_trunks(layout, masters, members):
                + (f"; nearest to its limit {describe(worst)}" if worst is not longest else "")
                + f"; {len(nets) - len(missing)} nets measured, {guessed} with a pin taken at its nearest wire"
                + "".join(f"; {p}" for p in problems))
+    print(f"      {'layer rule':22} trunk nets spanning over {LOCAL_SPAN_UM:.0f} um stay on M4/M6 horizontal and M5/M7 "
+          f"vertical, beyond {PIN_ACCESS_UM:.0f} um of their pins and jogs of {JOG_UM:.0f} um")
     print(f"      {'segment limits':22} M4 and M5 {SEGMENT_LIMIT_UM['M4']:.0f} um, M6 and M7 {SEGMENT_LIMIT_UM['M6']:.0f} um, "
           f"M1 to M3 counted at {LOWER_LIMIT_UM:.0f} um; a path on several layers uses the sum of its shares")
 

@@ -113,3 +113,10 @@ build = "python3 tests/faults/station_moved_def.py build/wgc/final.def build/wgc
 command = "python3 scripts/check_bus_plan.py --def build/wgc/final.def"
 says = "FAIL  region trunk_station"
 needs = ["build/wgc/final.def"]
+
+[[fault]]
+name = "trunk_layer"
+build = "python3 tests/faults/trunk_layer_def.py build/wgc/final.def build/wgc/trunk_nets.txt build/wgc/final_layer.def && mv build/wgc/final_layer.def build/wgc/final.def"
+command = "python3 scripts/check_bus_plan.py --def build/wgc/final.def"
+says = "runs off the planned layers longer than 1 um beyond pin access"
+needs = ["build/wgc/final.def", "build/wgc/trunk_nets.txt"]

@@ -20,12 +20,23 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, load and fanout misses"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
+# Trunk layers
+# The route stage's layer ranges are stored with the database and carry over to the
+# incremental routes below; a database without them would route the trunks freely.
+source $::env(PNR_NET_LAYERS_HOOK)
+set held_nets [net_layers_count]
+puts "eco: trunk layers on $held_nets nets"
+if {!$held_nets} {
+  error "no net of the routed database carries its trunk layers"
+}
+
 if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
   # Repair on extracted parasitics, then route the changed nets again
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 80
   repair_timing -setup -hold -setup_margin 5 -hold_margin 5
+  repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 80
   detailed_placement
   check_placement
   global_route -end_incremental

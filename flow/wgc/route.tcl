@@ -5,6 +5,28 @@ set ::clock_tree_built 1
 stage_load clock
 set block [ord::get_db_block]
 
+# Trunk layers
+# The trunk nets that the bus plan holds to its layers keep to M4 to M7 (horizontal M4
+# and M6, vertical M5 and M7) apart from the wire into their pins. make lists them from
+# the clock-stage layout, and the router's own per-net setting comes from a hook.
+source $::env(PNR_NET_LAYERS_HOOK)
+set trunk_nets {}
+set trunk_file [open $::build/trunk_nets.txt]
+foreach name [split [read $trunk_file] \n] {
+  if {$name eq "" || [string match #* $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "trunk net $name is not in the design"
+  }
+  lappend trunk_nets $net
+}
+close $trunk_file
+if {![llength $trunk_nets]} {
+  error "no trunk nets in $::build/trunk_nets.txt"
+}
+net_layers_set $trunk_nets M4-M7
+puts "route: trunk layers M4-M7 set on [llength $trunk_nets] nets"
+
 # Global route
 # Signals stay on M2 to M7 (setup_layers); M8 and M9 carry the power mesh alone.
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -17,6 +39,8 @@ report_worst_slack -min -digits 1
 # Repair on global routes
 repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 80
 repair_timing -setup -hold -setup_margin 5 -hold_margin 5
+# Timing repair may take out a buffer that cut a long wire, so long wires are cut again.
+repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 80
 detailed_placement
 check_placement
 global_route -verbose
@@ -26,6 +50,8 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+
+puts "route: trunk layers on [net_layers_count] nets after repair"
 
 # Detailed route
 detailed_route -output_drc $::build/route_drc.rpt -verbose 1
