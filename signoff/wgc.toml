@@ -138,3 +138,10 @@ build = "python3 tests/faults/model_hold_cut.py build/handoff/wgc_ff.lib"
 command = "python3 scripts/check_model.py --handoff build/handoff"
 says = "FAIL  FF hold ingress inputs"
 needs = ["build/handoff/wgc_ss.lib", "build/handoff/wgc_ff.lib"]
+
+[[fault]]
+name = "trunk_layer"
+build = "python3 tests/faults/trunk_layer_def.py build/wgc/final.def build/wgc/trunk_nets.txt build/wgc/final_layer.def && mv build/wgc/final_layer.def build/wgc/final.def"
+command = "python3 scripts/check_bus_plan.py --def build/wgc/final.def"
+says = "runs off the planned layers longer than 1 um beyond pin access"
+needs = ["build/wgc/final.def", "build/wgc/trunk_nets.txt"]
