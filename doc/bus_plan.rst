@@ -188,23 +188,23 @@ planned layers, that is wire below M4, horizontal wire on M5 or M7, or
 vertical wire on M4 or M6. It allows two kinds:
 
 * Pin access, within 1 um of the net's own pins. Cell pins are on M1 and
-  M2, so a held net leaves M4 to M7 at each pin. In run 015 all but 38 um
+  M2, so a held net leaves M4 to M7 at each pin. In run 018 all but 38 um
   of the 1,149 um of such wire on held nets lies within 0.25 um of a pin.
 * Jogs elsewhere, in connected runs of at most 1 um. In crowded places the
   router steps between tracks on M2 and M3, in pieces of up to 0.43 um in
-  run 015.
+  run 018.
 
 It also fails on wire above M7 and on an unrouted trunk net. The fault
 ``trunk_layer`` of the sign-off configuration moves the longest M6 run of a
 held net (63.65 um) to M2, and the check fails on it.
 
-Run 015 is the route and ECO stages with the layer ranges, on the
+Run 018 is the route and ECO stages with the layer ranges, on the
 clock-stage layout of run 014, which the rebuild reproduced unchanged. The
 table compares the two layouts by the check and the flow's own logs. Shares
 are of routed length, and each range spans the four data trunks.
 
 ============================================= ================ ================
-figure                                        run 014          run 015
+figure                                        run 014          run 018
 ============================================= ================ ================
 held nets, horizontal length on M4 and M6      84.7 to 89.6%    99.4 to 99.9%
 held nets, vertical length on M5 and M7        52.9 to 81.1%    98.7 to 99.3%
@@ -219,7 +219,7 @@ setup and hold slack after the ECO stage       +47.8, +3.0 ps   +44.6, +3.1 ps
 ============================================= ================ ================
 
 The layout of run 014 fails the check, with 5,790 runs longer than 1 um.
-The overflow of run 015 lies where the held trunks meet the station boxes
+The overflow of run 018 lies where the held trunks meet the station boxes
 and the readout select (x 118 to 158 um, y 38 to 98 um), because the
 trunks no longer take M2 there. The detailed router still closes it. The
 slack figures are the ECO stage's own, on the flow's extraction. They are
@@ -281,7 +281,7 @@ after timing repair, which can take a length buffer out again. The
 bus-plan check measures each trunk net along its routed wire from the
 driver to the farthest sink and adds up the share of the limit that each
 layer's length takes (wire on M1 to M3 counts at the 100 um of M4). A net
-over 100% fails. In run 015 the longest trunk segments are 88 to 122 um,
+over 100% fails. In run 018 the longest trunk segments are 88 to 122 um,
 and none takes more than 91% of its limit.
 
 Trunk budgets
