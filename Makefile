@@ -36,13 +36,25 @@ export FLOW_VT_TAGS := $(VT_TAGS)
 export FLOW_DONT_USE := $(DONT_USE)
 
 # Station registers that the bus plan places, by instance name
-# Brackets are left to the wildcards, since the names keep the bus indices. A pattern
-# that matches nothing stops the floorplan.
-export PORT_REGISTER_PATTERNS ?= *u_ingress.port_* *u_ingress.ready_n* *u_ingress.accept*
+# Brackets are left to the wildcards, since the names keep the bus indices. The port and
+# bank patterns are taken inside each port's or bank's instance, in which % stands for
+# its number. A pattern that matches nothing stops the flow.
+export PORT_INSTANCE ?= g_ingress?%?.u_ingress
+export BANK_INSTANCE ?= g_bank?%?.u_bank
+export PORT_REGISTER_PATTERNS ?= port_* ready_n* accept* skid_* trace_load*
+export WEST_ARRIVAL_PATTERNS ?= *u_ingress.read_* *u_ingress.held_word* *u_ingress.drop_pulse* *u_ingress.coal_* *u_ingress.bcast_* u_arrival.bank_* u_arrival.shared_* u_arrival.bcast_*
 export TRUNK_STATION_PATTERNS ?= u_arrival.g_station*.entry_q* u_arrival.g_station*.bank_q* u_arrival.station_* bank_credit_return_mid* shared_credit_return_mid*
+export BANK_REGISTER_PATTERNS ?= u_queue.g_entry*.entry_q* u_queue.head_* u_queue.count* u_queue.write_index* read_*
+export LANE_GRANT_PATTERNS ?= u_launch.issue_* u_launch.read_* u_launch.lane_* u_launch.bank_busy* u_launch.u_arbiter.* u_launch.burst_* u_launch.launch_number* u_launch.granted_* u_launch.wait_*
 export READOUT_STATION_PATTERNS ?= u_launch.gen_readout*.u_readout.station_*
+export LANE_QUEUE_PATTERNS ?= u_launch.gen_queue*.u_queue.gen_slot*.held* u_launch.gen_queue*.u_queue.count* u_launch.gen_queue*.u_queue.*_pointer* u_launch.gen_queue*.u_queue.taken*
 export LANE_OUTPUT_PATTERNS ?= u_launch.gen_queue*.u_queue.lane_*
+export SHARED_INPUT_PATTERNS ?= u_shared_input.allocated* u_shared_input.arrival_* u_shared_input.cpl_error* u_shared_input.credit_return* u_shared_input.free_count* u_shared_input.gen_counter*.held* u_shared_input.gen_queue*.held* u_shared_input.generation* u_shared_input.launch* u_shared_input.queue_* u_shared_input.read_*
 export COMPLETION_INPUT_PATTERNS ?= u_shared_input.cpl_valid_q* u_shared_input.cpl_group_q*
+export AHB_SLAVE_PATTERNS ?= u_ahb.fabric_in_reset* u_ahb.h* u_ahb.rdata_shown* u_ahb.request_* u_ahb.reset_history* u_ahb.state* u_ahb.u_*_sync.stage*
+STATION_VARIABLES := PORT_INSTANCE BANK_INSTANCE PORT_REGISTER_PATTERNS WEST_ARRIVAL_PATTERNS TRUNK_STATION_PATTERNS \
+  BANK_REGISTER_PATTERNS LANE_GRANT_PATTERNS READOUT_STATION_PATTERNS LANE_QUEUE_PATTERNS LANE_OUTPUT_PATTERNS \
+  SHARED_INPUT_PATTERNS COMPLETION_INPUT_PATTERNS AHB_SLAVE_PATTERNS
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
@@ -97,7 +109,7 @@ synth: $(BUILD)/synth.v
 # A third argument names the stage's script where it differs from its output.
 define layout_stage
 $(BUILD)/$(1).sum: $(2) FORCE
-	$$(call stamp,$(2) flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/$(or $(3),$(1)).tcl $(FLOW_LIBS) $(SDC) tools/tools.mk,$$(PORT_REGISTER_PATTERNS) $$(TRUNK_STATION_PATTERNS) $$(READOUT_STATION_PATTERNS) $$(LANE_OUTPUT_PATTERNS) $$(COMPLETION_INPUT_PATTERNS) $(VT_TAGS) $(DONT_USE))
+	$$(call stamp,$(2) flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/$(or $(3),$(1)).tcl $(FLOW_LIBS) $(SDC) tools/tools.mk,$$(foreach variable,$(STATION_VARIABLES),$$($$(variable))) $(VT_TAGS) $(DONT_USE))
 
 $(BUILD)/$(1).def: $(BUILD)/$(1).sum | kit
 	@mkdir -p $(BUILD)/logs

@@ -22,107 +22,164 @@ the macro positions.
 Station regions
 ===============
 
-The flow puts the registers of five stations into placement groups, each
-held inside its box (an inclusive region, so other cells may also stand in
-it). The registers are found by their synthesized instance names. The middle
-stations are placed by their offsets from the centre of the band, and the
-edge stations by the width of their strip, so the boxes follow the outline
-when it changes.
+Every register of a pipeline station stands in a box of its own, and the
+bus-plan check compares each station's registers with its box on the
+routed layout. The registers are found by their synthesized instance names
+(the Makefile's ``*_PATTERNS``), and the port and bank patterns are taken
+inside each port's or bank's instance.
+
+The flow holds the stations in their boxes in two ways. The trunk station,
+the readout station, the lane output registers and the completion input
+register are placement regions, as from run 003. Every other station is
+laid out by the placement stage itself: after the first global placement,
+its registers are put into its box at half density, on the rows nearest
+the band and in the order that the placement gave them, clear of the
+macros and their halos and 2 um inside the box's edges. They stay locked
+there while the scan chains are stitched and the timing-driven placement
+places the rest of the design around them, and are released for
+legalization and repair. Regions would not serve for these: the placer
+keeps every cell that is not in a region out of the region's box, and with
+a region for every station the wire length grew by a quarter to a half,
+global routing overflowed, and the hold buffers found no room in the bank
+boxes (runs 019 to 022).
+
+Boxes are in um from the core origin. Bank ``j = 2k + h`` of the north row
+stands in pair ``k`` on its west (``h`` = 0) or east half, with
+``x0 = 29.96 + 56.77 k + 27.305 h``, and bank ``8 + j`` takes the same place
+in the south row. The counts are registers on the routed layout of run
+RUNID, and the share is their cell area over the box.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 22 32 8
+   :widths: 16 10 24 36 7 7
 
-   * - region
+   * - station
      - edge
      - box (x0, y0) to (x1, y1)
      - registers
-     - count (run 003)
-   * - port registers, all four ports
+     - count
+     - share
+   * - ``port_0`` to ``port_3``
      - 0
-     - (0.0, 42.0) to (15.0, 95.7)
-     - ``port_*``, ``ready_n`` and ``accept`` of each ingress port
-     - 304
-   * - trunk station and mid-die credit registers
+     - (0.0, 82.7) to (15.0, 94.7), (0.0, 70.7) to (15.0, 82.7),
+       (0.0, 55.0) to (15.0, 67.0), (0.0, 43.0) to (15.0, 55.0)
+     - ``port_*``, ``ready_n``, ``accept``, ``skid_*`` and ``trace_load`` of
+       that ingress port
+     - 151 each
+     - 31%
+   * - ``west_arrival``
+     - 1, 2
+     - (17.0, 48.6) to (48.0, 89.1)
+     - read stage and word copy, lookup registers, side slots and drop
+       pulses of all ports; credit counters, pointers and turn bits of the
+       arrival arbiters
+     - 1,214
+     - 35%
+   * - ``trunk_station`` (region)
      - 3
      - (125.7, 71.85) to (149.7, 83.85)
-     - station slots, bank numbers and valid bits of the arrival unit, bank
-       and shared-input credit returns
+     - station slots, bank numbers and valid bits; mid-die credit registers
      - 389
-   * - readout station
+     - 50%
+   * - ``bank_0`` to ``bank_7``
+     - 4, F+3
+     - (x0, 89.1) to (x0 + 27.305, 137.7)
+     - arrival register (``head_*``), arrival queue with its count and write
+       index, read data register and its valid bit
+     - 623 each
+     - 17%
+   * - ``bank_8`` to ``bank_15``
+     - 4, F+3
+     - (x0, 0.0) to (x0 + 27.305, 48.6)
+     - the same
+     - 623 each
+     - 17%
+   * - ``lane_grant``
+     - F+1
+     - (119.7, 48.6) to (155.7, 59.85)
+     - issue registers, lane state and credits, bank busy flags, arbiter
+       pointer, burst node and group, sideband (``wait_*``) registers
+     - 370
+     - 33%
+   * - ``readout_station`` (region)
      - F+4
      - (125.7, 59.85) to (149.7, 71.85)
      - ``station_*`` of each lane's readout
      - 332
-   * - lane output registers
+     - 42%
+   * - ``shared_input``
+     - none
+     - (165.4, 48.6) to (215.4, 89.1)
+     - every register of the shared input but the completion input
+     - 1,904
+     - 34%
+   * - ``lane_queues``
+     - none
+     - (215.4, 48.6) to (260.4, 89.1)
+     - slots, pointers, counts and ``taken`` flags of the lane output queues
+     - 2,008
+     - 40%
+   * - ``lane_output`` (region)
      - F+5
      - (260.4, 38.0) to (275.4, 104.1)
      - ``lane_*`` of each lane output queue
      - 328
-   * - completion input register
+     - 12%
+   * - ``completion_input`` (region)
      - none
      - (260.4, 28.0) to (275.4, 38.0)
      - ``cpl_valid_q``, ``cpl_group_q`` of the shared input
      - 9
-
-The counts are those after the scan swap, which puts each scan flop into the
-group of the flop it replaces. The floorplan stops if a pattern matches no
-instance, and placement stops if a region is empty after the swap.
-
-The flow also holds each bank channel (x 38.32 + 56.77 k to 76.21 + 56.77 k,
-the full height of its row) to a placement density of 65%, and the macros are
-fixed. The floorplan check of run 003 passed, with every channel at or under
-65%.
-
-Boxes not yet enforced
-----------------------
-
-The following boxes of the plan are not enforced by the flow. Their
-registers are placed freely, and no check compares their placement with the
-boxes:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 10 45
-
-   * - station
-     - edge
-     - planned place
-   * - ingress port register of each port, one box per port
-     - 0
-     - a quarter of the port-register box each, beside its own pins; the
-       flow enforces only the shared box above
-   * - west arrival region: lookup registers, side slots, arbiters, credit
-       counters
-     - 2
-     - (15.0, 42.0) to (29.9, 95.7), between the port registers and the
-       first bank pair
-   * - arrival register, arrival queue and read data register of north bank
-       j = 2k + h (h = 0 west, 1 east of pair k)
-     - 4, F+3
-     - (x0, 84.1) to (x0 + 27.3, 116.1), x0 = 29.96 + 56.77 k + 27.31 h
-   * - the same for south bank 8 + j
-     - 4, F+3
-     - (x0, 21.6) to (x0 + 27.3, 53.6)
-   * - lane grant register
-     - F+1
-     - (125.7, 47.85) to (149.7, 59.85), below the readout station
-   * - rest of the lane output queues
+     - 3%
+   * - ``ahb_slave``
      - none
-     - in the band west of the lane output registers
-   * - shared input
-     - none
-     - beside the shared store and west of the completion input register
-   * - AHB slave and fabric half of the crossing
-     - none
-     - near its pins, which span x 0 to 91.8 of the north edge
+     - (11.44, 107.7) to (17.44, 137.7)
+     - every register of the AHB slave and its half of the crossing
+     - 90
+     - 18%
 
-Each bank owns the half of its pair on its macro's side, from the band strip
-(20 um wide, beside the row) to 12 um into the channel. The pair pitch of
-56.77 um is two such halves of 27.3 um plus the 2.16 um gap. The bin table,
-launch queue and chunk lists stand in the rest of the bank's half of the
-channel. The configuration unit and the age tick divider have no station and
-are placed freely.
+Some registers have no station and are placed freely: the configuration
+unit (386 registers), the two reset synchronizers, the trace flag of the
+launch unit, the readout select of each lane (one cycle ahead of the
+readout station) and, in each bank, the bin table, the chunk list and the
+burst registers. The configuration registers serve all four node tables,
+the AHB crossing and the trace events of every bank and lane, and have no
+latency bound. A bank's other registers stand in its channel beside the
+box, where the fill loop keeps them close to the arrival register.
+
+Each port's 75 pins take a span of the west edge beside its box (port 0 at
+the top), and the scan inputs, ``scan_en`` and ``scan_mode`` take y 67.0 to
+70.7, between ports 1 and 2.
+
+The placement stage stops if a pattern matches no register or a box cannot
+hold its registers at half density. The bus-plan check fails on a register
+outside its box, on a station region that the layout lacks or that differs
+from the table by more than 0.01 um, on a region that the table does not
+give, on a pattern that matches nothing, and on a register that is in no
+station and not named free above.
+
+Boxes changed from the first plan
+---------------------------------
+
+* The port registers have a box for each port instead of one shared strip,
+  and the skid slot, which loads only from the port register, stands with
+  them.
+* The west arrival region is (17.0, 48.6) to (48.0, 89.1) in place of
+  (15.0, 42.0) to (29.9, 95.7), whose rows hold 740 um2 once the node
+  tables' halos are taken out; it holds 1,214 registers.
+* A bank's box is the half of its pair on its macro's side, from 15 um into
+  the band to the core edge, so that its registers can stand either in the
+  band strip or in the channel beside the macro. The first plan gave 20 um
+  of band and 12 um of channel.
+* The planned lane grant box, (125.7, 47.85) to (149.7, 59.85), overlapped
+  the boxes of banks 11 and 12. It stands directly below the readout
+  station, 36 um wide.
+* The lane queues, about 2,000 registers, and the shared input, about 1,900,
+  have boxes in the band west of the lane output registers. The shared input
+  does not fit beside its store, whose free surroundings hold about 1,000
+  um2 of rows against the 1,400 um2 that its registers need at half density.
+* The AHB slave stands in the lookup channel between the north node tables,
+  below its pins, since the bank boxes cover the channel of pair 0.
 
 Trunks and layers
 =================

@@ -2,6 +2,7 @@
 """Station regions, trunk layers and unbuffered trunk segments of the routed wgc block, against the bus plan."""
 
 import argparse
+import bisect
 import glob
 import heapq
 import os
@@ -13,10 +14,6 @@ from fnmatch import fnmatchcase
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Bus plan, sections Station regions, Trunks and layers and Longest unbuffered segment
-PORT_STRIP_UM = 15.0
-EAST_STRIP_UM = 15.0
-MIDDLE_HALF_WIDTH_UM = 12.0
-COMPLETION_HEIGHT_UM = 10.0
 REGION_TOLERANCE_UM = 0.01
 ROW_UM = 0.27
 HORIZONTAL_PLAN = ("M4", "M6")
@@ -38,13 +35,51 @@ BANK = "fakeregfile_128x64"
 TABLE = "fakeram7_256x32"
 SHARED = "fakeregfile_64x64"
 
-STATION_VARIABLES = [
-    ("port_registers", "PORT_REGISTER_PATTERNS"),
-    ("trunk_station", "TRUNK_STATION_PATTERNS"),
-    ("readout_station", "READOUT_STATION_PATTERNS"),
-    ("lane_output", "LANE_OUTPUT_PATTERNS"),
-    ("completion_input", "COMPLETION_INPUT_PATTERNS"),
-]
+# Station boxes of the bus plan, in um from the core origin. Bank j of a row stands in
+# pair j // 2, on the west (0) or east (1) half of it.
+PORT_BOXES = {0: (0.0, 82.7, 15.0, 94.7), 1: (0.0, 70.7, 15.0, 82.7),
+              2: (0.0, 55.0, 15.0, 67.0), 3: (0.0, 43.0, 15.0, 55.0)}
+PAIR_ORIGIN_UM = 29.96
+PAIR_PITCH_UM = 56.77
+BANK_HALF_UM = 27.305
+NORTH_BANK_Y = (89.1, 137.7)
+SOUTH_BANK_Y = (0.0, 48.6)
+STATION_BOXES = {
+    "west_arrival": (17.0, 48.6, 48.0, 89.1),
+    "trunk_station": (125.7, 71.85, 149.7, 83.85),
+    "readout_station": (125.7, 59.85, 149.7, 71.85),
+    "lane_grant": (119.7, 48.6, 155.7, 59.85),
+    "shared_input": (165.4, 48.6, 215.4, 89.1),
+    "lane_queues": (215.4, 48.6, 260.4, 89.1),
+    "lane_output": (260.4, 38.0, 275.4, 104.1),
+    "completion_input": (260.4, 28.0, 275.4, 38.0),
+    "ahb_slave": (11.44, 107.7, 17.44, 137.7),
+}
+# Stations that the flow holds in a placement region of their own; the others are laid
+# out in their boxes and have none.
+REGION_STATIONS = ("trunk_station", "readout_station", "lane_output", "completion_input")
+# Registers with no station: the configuration unit, the trace flag and the readout
+# select of the launch unit, the reset synchronizers and the banks' bin tables, bursts
+# and chunk lists
+FREE_PATTERNS = ["u_config.*", "u_launch.trace_lane*", "u_launch.gen_readout*.u_readout.select*", "u_core_reset.*",
+                 "u_fabric_reset.*", "g_bank*.u_bank.*"]
+REGISTER = re.compile(r"(SDF|DFF)")
+
+# Region, its Makefile variable, and for a port or a bank the variable of its instance
+# and its number
+STATION_VARIABLES = (
+    [(f"port_{port}", "PORT_REGISTER_PATTERNS", "PORT_INSTANCE", port) for port in range(4)]
+    + [("west_arrival", "WEST_ARRIVAL_PATTERNS", None, None),
+       ("trunk_station", "TRUNK_STATION_PATTERNS", None, None)]
+    + [(f"bank_{bank}", "BANK_REGISTER_PATTERNS", "BANK_INSTANCE", bank) for bank in range(16)]
+    + [("lane_grant", "LANE_GRANT_PATTERNS", None, None),
+       ("readout_station", "READOUT_STATION_PATTERNS", None, None),
+       ("lane_queues", "LANE_QUEUE_PATTERNS", None, None),
+       ("lane_output", "LANE_OUTPUT_PATTERNS", None, None),
+       ("shared_input", "SHARED_INPUT_PATTERNS", None, None),
+       ("completion_input", "COMPLETION_INPUT_PATTERNS", None, None),
+       ("ahb_slave", "AHB_SLAVE_PATTERNS", None, None)]
+)
 
 # Trunk ends by register name. The station and lane output registers are those of the
 # Makefile's patterns.
@@ -80,12 +115,18 @@ def not_evaluated(item, reason):
 # Makefile station patterns, overridden by the environment as make does
 
 def station_patterns(makefile):
-    patterns = {}
     text = open(makefile).read()
-    for region, variable in STATION_VARIABLES:
+
+    def value(variable):
         match = re.search(rf"^export {variable} \?= (.*)$", text, re.M)
-        value = os.environ.get(variable, match.group(1) if match else "")
-        patterns[region] = shlex.split(value)
+        return os.environ.get(variable, match.group(1) if match else "")
+
+    patterns = {}
+    for region, variable, instance, number in STATION_VARIABLES:
+        patterns[region] = shlex.split(value(variable))
+        if instance:
+            prefix = value(instance).replace("%", str(number))
+            patterns[region] = [f"{prefix}.{pattern}" for pattern in patterns[region]] if prefix else []
     return patterns
 
 
@@ -195,58 +236,100 @@ def matching(layout, patterns):
     return {name for name in layout.components for pattern in patterns if fnmatchcase(name, pattern)}
 
 
-# Station regions: the plan's boxes on the layout's outline
+# Station regions: the plan's boxes against the layout's regions and registers
 
-def plan_boxes(layout, masters):
-    x0, y0, x1, y1 = layout.core
-    bank = masters[BANK].height
-    table = masters[TABLE].height
-    shared = masters[SHARED].height
-    middle_x = (x0 + x1) / 2
-    middle_y = ((y0 + bank) + (y1 - bank)) / 2
-    half = MIDDLE_HALF_WIDTH_UM
-    return {
-        "port_registers": (x0, y0 + table, x0 + PORT_STRIP_UM, y1 - table),
-        "trunk_station": (middle_x - half, middle_y + 3, middle_x + half, middle_y + 15),
-        "readout_station": (middle_x - half, middle_y - 9, middle_x + half, middle_y + 3),
-        "lane_output": (x1 - EAST_STRIP_UM, y0 + shared + COMPLETION_HEIGHT_UM, x1, y1 - bank),
-        "completion_input": (x1 - EAST_STRIP_UM, y0 + shared, x1, y0 + shared + COMPLETION_HEIGHT_UM),
-    }
+def plan_boxes(layout):
+    x0, y0 = layout.core[:2]
+    boxes = {}
+    for region, _, _, number in STATION_VARIABLES:
+        if region.startswith("port_"):
+            box = PORT_BOXES[number]
+        elif region.startswith("bank_"):
+            pair, side = divmod(number % 8, 2)
+            left = PAIR_ORIGIN_UM + pair * PAIR_PITCH_UM + side * BANK_HALF_UM
+            bottom, top = NORTH_BANK_Y if number < 8 else SOUTH_BANK_Y
+            box = (left, bottom, left + BANK_HALF_UM, top)
+        else:
+            box = STATION_BOXES[region]
+        boxes[region] = (box[0] + x0, box[1] + y0, box[2] + x0, box[3] + y0)
+    return boxes
+
+
+def station_members(names, pattern):
+    """Names that match a pattern, from the sorted names that start with its literal head."""
+    head = re.split(r"[*?\[]", pattern, maxsplit=1)[0]
+    found = []
+    for name in names[bisect.bisect_left(names, head):]:
+        if not name.startswith(head):
+            break
+        if fnmatchcase(name, pattern):
+            found.append(name)
+    return found
 
 
 def check_stations(layout, masters, patterns):
-    boxes = plan_boxes(layout, masters)
+    boxes = plan_boxes(layout)
     x0, y0 = layout.core[:2]
+    names = sorted(layout.components)
     members = {}
+    owner = {}
     for region, box in boxes.items():
-        names = matching(layout, patterns[region])
-        members[region] = names
-        item = f"region {region}"
-        plan_text = f"({box[0] - x0:.2f}, {box[1] - y0:.2f}) to ({box[2] - x0:.2f}, {box[3] - y0:.2f}) in core"
         problems = []
-        unmatched = [p for p in patterns[region] if not matching(layout, [p])]
-        if not patterns[region]:
+        found = set()
+        if not patterns.get(region):
             problems.append("no pattern in the Makefile")
-        problems += [f"pattern {p} matches nothing" for p in unmatched]
+        for pattern in patterns.get(region, []):
+            matched = station_members(names, pattern)
+            if not matched:
+                problems.append(f"pattern {pattern} matches nothing")
+            found.update(matched)
+        registers = sorted(name for name in found if REGISTER.match(layout.components[name][0]))
+        members[region] = set(registers)
+        for name in registers:
+            owner.setdefault(name, []).append(region)
+
+        plan_text = f"({box[0] - x0:.2f}, {box[1] - y0:.2f}) to ({box[2] - x0:.2f}, {box[3] - y0:.2f}) in core"
         flow_box = layout.regions.get(region)
-        if flow_box is None:
+        if region not in REGION_STATIONS:
+            pass
+        elif flow_box is None:
             problems.append("the layout has no such region")
         elif max(abs(a - b) for a, b in zip(flow_box, box)) > REGION_TOLERANCE_UM:
             problems.append(f"the layout's region is ({flow_box[0] - x0:.2f}, {flow_box[1] - y0:.2f}) to "
                             f"({flow_box[2] - x0:.2f}, {flow_box[3] - y0:.2f})")
         outside = []
-        worst = 0.0
-        for name in sorted(names):
+        area = 0.0
+        for name in registers:
             cell = footprint(layout, masters, name)
+            area += (cell[2] - cell[0]) * (cell[3] - cell[1])
             distance = max(box[0] - cell[0], box[1] - cell[1], cell[2] - box[2], cell[3] - box[3], 0.0)
             if distance > REGION_TOLERANCE_UM:
                 outside.append((distance, name, cell))
-                worst = max(worst, distance)
         for distance, name, cell in sorted(outside, reverse=True)[:4]:
             problems.append(f"{name} at ({cell[0] - x0:.2f}, {cell[1] - y0:.2f}), {distance:.2f} um outside")
-        report(bool(names) and not problems, item,
-               f"{len(names) - len(outside)} of {len(names)} registers inside {plan_text}"
-               + "".join(f"; {p}" for p in problems))
+        if len(outside) > 4:
+            problems.append(f"{len(outside) - 4} more outside")
+        fill = 100.0 * area / ((box[2] - box[0]) * (box[3] - box[1]))
+        report(bool(registers) and not problems, f"region {region}",
+               f"{len(registers) - len(outside)} of {len(registers)} registers inside {plan_text}, "
+               f"covering {fill:.0f}% of it" + "".join(f"; {p}" for p in problems))
+
+    # Regions that the plan does not give, and registers of two stations or of none
+    extra = sorted(set(layout.regions) - set(REGION_STATIONS))
+    report(not extra, "regions", f"{len(layout.regions)} regions in the layout, {len(REGION_STATIONS)} in the plan"
+           + (f"; not in the plan: {', '.join(extra)}" if extra else ""))
+    free = set()
+    for pattern in FREE_PATTERNS:
+        free.update(station_members(names, pattern))
+    registers = [name for name in names if REGISTER.match(layout.components[name][0])]
+    twice = [name for name in registers if len(owner.get(name, [])) > 1]
+    loose = [name for name in registers if name not in owner and name not in free]
+    placed_free = [name for name in registers if name in free and name not in owner]
+    problems = [f"{len(twice)} in two stations (first {twice[0]}: {', '.join(owner[twice[0]])})"] if twice else []
+    problems += [f"{len(loose)} in no station and not free (first {loose[0]})"] if loose else []
+    report(bool(registers) and not problems, "station registers",
+           f"{len(registers)} registers: {len(owner)} in stations, {len(placed_free)} placed freely "
+           f"({', '.join(FREE_PATTERNS)})" + "".join(f"; {p}" for p in problems))
     return members
 
 

@@ -30,7 +30,9 @@ def main():
 
     # Station registers by the Makefile's patterns, trunk ends as the check takes them
     patterns = plan.station_patterns(args.makefile)
-    members = {region: plan.matching(layout, patterns[region]) for region, _ in plan.STATION_VARIABLES}
+    members = {region: {name for name in plan.matching(layout, patterns[region])
+                        if plan.REGISTER.match(layout.components[name][0])}
+               for region, *_ in plan.STATION_VARIABLES}
     graph = plan.build_graph(layout, masters)
     # Cells still move a little in repair after this list is made, so nets a little
     # shorter than the check's local span get the range too.

@@ -74,7 +74,7 @@ report_clock_skew -clock fabric_clk
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 80
+repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 60
 repair_timing -setup -hold -setup_margin 10 -hold_margin 5
 detailed_placement
 check_placement

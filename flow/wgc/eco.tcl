@@ -39,9 +39,9 @@ if {$setup_slack < 0 || $hold_slack < $hold_target || $limit_misses > 0} {
   # Repair on extracted parasitics, then route the changed nets again
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 80
+  repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 60
   repair_timing -setup -hold -setup_margin 5 -hold_margin 15
-  repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 80
+  repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 60
   detailed_placement
   check_placement
   global_route -end_incremental

@@ -222,7 +222,30 @@ foreach channel $bank_channels {
 # band and the scan outputs beside the north row. The sides are kept in the build folder,
 # since the scan pins are placed again after stitching.
 set pin_sides [open $::build/pin_sides.tcl w]
-puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching $west_pins]} -region left:[expr {$core_bottom + $table_height + 1}]-[expr {$core_top - $table_height - 1}]"
+# Each ingress port takes a span of its own, ports 0 and 1 above the scan pins and ports
+# 2 and 3 below, so that its registers can stand in a box beside its pins.
+set west_bottom [expr {$core_bottom + $table_height + 1}]
+set west_top [expr {$core_top - $table_height - 1}]
+set scan_span 3.7
+set port_span [expr {($west_top - $west_bottom - $scan_span) / 4.0}]
+foreach port {0 1 2 3} {
+  set top [expr {$port < 2 ? $west_top - $port * $port_span : $west_bottom + (4 - $port) * $port_span}]
+  set names [list "in_valid\[$port\]" "in_ready\[$port\]"]
+  for {set bit [expr {8 * $port}]} {$bit < 8 * $port + 8} {incr bit} {
+    lappend names "in_node\[$bit\]"
+  }
+  for {set bit [expr {64 * $port}]} {$bit < 64 * $port + 64} {incr bit} {
+    lappend names "in_record\[$bit\]"
+  }
+  foreach name $names {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "port $port has no pin $name"
+    }
+  }
+  puts $pin_sides "set_io_pin_constraint -pin_names {$names} -region left:[expr {$top - $port_span}]-$top"
+}
+set scan_bottom [expr {$west_bottom + 2 * $port_span}]
+puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching {scan_in* scan_en scan_mode}]} -region left:$scan_bottom-[expr {$scan_bottom + $scan_span}]"
 puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching {cpl_*}]} -region right:[expr {$core_bottom + $shared_height + 1}]-[expr {$core_bottom + $shared_height + 9}]"
 puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching {lane_*}]} -region right:[expr {$core_bottom + $shared_height + 10}]-[expr {$core_top - $bank_height}]"
 puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching {scan_out*}]} -region right:[expr {$core_top - $bank_height}]-$core_top"
@@ -233,11 +256,10 @@ source $::build/pin_sides.tcl
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096
 
 # Station regions
-# Registers of each pipeline station are kept in the box that the bus plan gives. The
-# plan's boxes are drawn on its first outline, so the middle-of-die stations are placed
-# here by their offsets from the centre of the band, and the edge stations by the width
-# of their strip.
-set port_strip 15.0
+# Four stations are placement regions: the trunk and readout stations in the middle of
+# the die, placed by their offsets from the centre of the band, and the lane output and
+# completion input registers in their strip at the east edge. The placement stage lays
+# out every other station in its box.
 set east_strip 15.0
 set band_bottom [expr {$core_bottom + $bank_height}]
 set band_top [expr {$core_top - $bank_height}]
@@ -245,7 +267,6 @@ set middle_x [expr {($core_left + $core_right) / 2.0}]
 set middle_y [expr {($band_bottom + $band_top) / 2.0}]
 set shared_top [expr {$core_bottom + $shared_height}]
 set station_regions [list \
-  port_registers [list $core_left [expr {$core_bottom + $table_height}] [expr {$core_left + $port_strip}] [expr {$core_top - $table_height}]] $::env(PORT_REGISTER_PATTERNS) \
   trunk_station [list [expr {$middle_x - 12}] [expr {$middle_y + 3}] [expr {$middle_x + 12}] [expr {$middle_y + 15}]] $::env(TRUNK_STATION_PATTERNS) \
   readout_station [list [expr {$middle_x - 12}] [expr {$middle_y - 9}] [expr {$middle_x + 12}] [expr {$middle_y + 3}]] $::env(READOUT_STATION_PATTERNS) \
   lane_output [list [expr {$core_right - $east_strip}] [expr {$shared_top + 10}] $core_right $band_top] $::env(LANE_OUTPUT_PATTERNS) \
