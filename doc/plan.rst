@@ -493,18 +493,21 @@ shared input's launch queue and counters make up most of the rest.
 Outline
 -------
 
-The flow derives the outline from the netlist it reads. It sums the cell and
-macro areas, divides by 46% utilization and makes a 2:1 core, rounded down to
-whole rows (0.27 um) and sites (0.054 um). With the netlist of run 003 and
-later (11,320 um2 of cells) and the macros (6,133 um2: 16 fakeregfile_128x64
-of 8.36 x 33.6 um, 4 fakeram7_256x32 of 8.36 x 42.0 um and 1
-fakeregfile_64x64 of 8.36 x 28.0 um), the core height is
-sqrt((11,320 + 6,133) / 0.46 / 2) = 137.73 um, rounded to 137.70 um (510
-rows). The core is therefore 275.40 x 137.70 um (37,923 um2) at a starting
-utilization of 46.0%. It is inset 2.16 um (eight rows) on every side, so the
-die is 279.72 x 142.02 um. After placement the cells and macros take
-19,971 um2, or 53% (run 003). Coordinates below are in um from the core
-origin (south-west corner).
+The outline was fixed at RTL freeze (commit aa95d2f) and the flow writes it
+as fixed figures: a die of 279.72 x 142.02 um (39,725.8 um2) with a core of
+275.40 x 137.70 um (37,922.6 um2), inset 2.16 um (eight rows) on every
+side. A later netlist, such as an ECO or a resynthesis, keeps it, and the
+floorplan check fails on any other die or core.
+
+The figures come from the netlist of run 003 and later (11,320 um2 of
+cells) and the macros (6,133 um2: 16 fakeregfile_128x64 of 8.36 x 33.6 um,
+4 fakeram7_256x32 of 8.36 x 42.0 um and 1 fakeregfile_64x64 of
+8.36 x 28.0 um) at 46% starting utilization on a 2:1 core. The core height
+is sqrt((11,320 + 6,133) / 0.46 / 2) = 137.73 um, rounded down to whole
+rows (0.27 um) as 137.70 um (510 rows), and the width is twice that in
+whole sites (0.054 um). The starting utilization is therefore 46.0%. After
+placement the cells and macros take 19,971 um2, or 53% (run 003).
+Coordinates below are in um from the core origin (south-west corner).
 
 Floorplan
 ---------
