@@ -513,9 +513,9 @@ def check_scan(design, masters):
                     if inverted:
                         problems.append(f"{owner} takes an inverted scan_en")
                     reached.add((owner, pin))
-                elif re.match(r"(BUF|HB|INV)", master):
+                elif re.match(r"(BUF|HB|INV|CKINV)", master):
                     buffers += 1
-                    flip = inverted != master.startswith("INV")
+                    flip = inverted != master.startswith(("INV", "CKINV"))
                     following += [(pin_net[(owner, out)], flip) for out in masters[master].outputs if (owner, out) in pin_net]
                 else:
                     problems.append(f"scan_en reaches {owner}/{pin} ({master})")
