@@ -97,18 +97,24 @@ SEQUENTIAL = re.compile(r"(SDF|DFF|DHL|DLL|ICG|ASYNC)")
 SCAN_PINS = ("SI", "SE")
 
 failures = 0
+# Items that decide the exit status; all items are printed
+JUDGED = ["*"]
+
+
+def judged(item):
+    return any(fnmatchcase(item, pattern) for pattern in JUDGED)
 
 
 def report(passed, item, text):
     global failures
-    if not passed:
+    if not passed and judged(item):
         failures += 1
     print(f"{'PASS' if passed else 'FAIL'}  {item:22} {text}")
 
 
 def not_evaluated(item, reason):
     global failures
-    failures += 1
+    failures += judged(item)
     print(f"FAIL  {item:22} not evaluated: {reason}")
 
 
@@ -694,9 +700,13 @@ def main():
     parser = argparse.ArgumentParser(description="the routed design against the bus plan")
     parser.add_argument("--def", dest="layout", default=os.path.join(ROOT, "build", "wgc", "final.def"))
     parser.add_argument("--makefile", default=os.path.join(ROOT, "Makefile"))
+    parser.add_argument("--items", help="comma-separated item names or patterns that decide the verdict "
+                        "(default: every item); the others are printed only")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
     args = parser.parse_args()
+    if args.items:
+        JUDGED[:] = [item.strip() for item in args.items.split(",") if item.strip()]
 
     lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))) + \
         [os.path.join(args.platform, "lef", f"{m}.lef") for m in (BANK, TABLE, SHARED)]
@@ -717,7 +727,8 @@ def main():
 
     members = check_stations(layout, masters, station_patterns(args.makefile))
     check_trunks(layout, masters, members)
-    print(f"{'FAIL' if failures else 'PASS'}  {'bus plan':22} {failures} items failed")
+    scope = "" if JUDGED == ["*"] else f" among those judged ({', '.join(JUDGED)})"
+    print(f"{'FAIL' if failures else 'PASS'}  {'bus plan':22} {failures} items failed{scope}")
     return 1 if failures else 0
 
 

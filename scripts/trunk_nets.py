@@ -15,6 +15,7 @@ def main():
     parser = argparse.ArgumentParser(description="held trunk nets of a placed layout, one per line")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--trunk", help="list only the held nets of this trunk (default: all)")
     parser.add_argument("--makefile", default=os.path.join(plan.ROOT, "Makefile"))
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
@@ -48,8 +49,11 @@ def main():
         held = {net for net in found if plan.net_span(layout, masters, net) > least_span}
         print(f"trunk_nets: {trunk}: {len(found)} nets from {len(sources)} to {len(sinks)} registers, "
               f"{len(held)} spanning over {least_span:.0f} um")
-        nets |= held
+        if not args.trunk or args.trunk == trunk:
+            nets |= held
 
+    if not nets:
+        sys.exit(f"trunk_nets: no held net for trunk {args.trunk}")
     with open(args.out, "w") as out:
         out.write(f"# Trunk nets of {args.layout}, written by scripts/trunk_nets.py\n")
         out.write("".join(f"{net}\n" for net in sorted(nets)))
