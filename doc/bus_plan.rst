@@ -47,7 +47,7 @@ Boxes are in um from the core origin. Bank ``j = 2k + h`` of the north row
 stands in pair ``k`` on its west (``h`` = 0) or east half, with
 ``x0 = 29.96 + 56.77 k + 27.305 h``, and bank ``8 + j`` takes the same place
 in the south row. The counts are registers on the routed layout of run
-RUNID, and the share is their cell area over the box.
+024, and the share is their cell area over the box.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +282,12 @@ trunks no longer take M2 there. The detailed router still closes it. The
 slack figures are the ECO stage's own, on the flow's extraction. They are
 not sign-off figures.
 
+With every station in its box (run 024) the trunks are longer and the band
+is more crowded, and the check fails on the layer rule: held trunk nets of
+the two arrival trunks step off the planned layers in jogs of up to 4.2 um
+on M2 and M3, against the 1 um allowance. This stands open in the
+sign-off's pending list with the segment misses below.
+
 The band's 70.5 um hold about 1,470 M4 tracks (0.048 um pitch) and 1,100 M6
 tracks (0.064 um pitch), about 2,400 once the M6 power straps are taken out.
 The busiest cut is just east of the middle, where the arrival trunk (372),
@@ -332,14 +338,20 @@ M7      165 um                     140 um
 The limits are rounded down from these lengths. They also keep the driver's
 output slew under 100 ps, well inside the library's 320 ps limit. With
 BUFx12f the same limits give 68 ps on 100 um of M4 and 71 ps on 140 um of
-M6. The flow keeps well inside these limits. From run 013 on, every repair
-step also buffers wires over 80 um. The route and ECO stages repeat that
+M6. From run 013 on, every repair step also buffers wires over 80 um, and
+from run 024 on over 60 um. The route and ECO stages repeat that
 after timing repair, which can take a length buffer out again. The
 bus-plan check measures each trunk net along its routed wire from the
 driver to the farthest sink and adds up the share of the limit that each
 layer's length takes (wire on M1 to M3 counts at the 100 um of M4). A net
 over 100% fails. In run 018 the longest trunk segments are 88 to 122 um,
-and none takes more than 91% of its limit.
+and none takes more than 91% of its limit. In run 024, with every station in its box
+and wires over 60 um buffered, three trunks have segments over their limits,
+the longest 170 um (126%) on the trunk from the readout station to the
+lanes, with 122 um of it on M7. These nets are held to M4 to M7 and detour
+around the crowded middle of the band, so the routed wire is far longer
+than the 60 um that repair allows on its estimate. This stands open in the
+sign-off's pending list.
 
 Trunk budgets
 =============

@@ -15,11 +15,13 @@ stays open until it has run and passed. Every bench run passes on the RTL at
 commit e7d2585 and again at aa95d2f: ``workload``, ``single_node``,
 ``latency``, ``backpressure``, ``broadcast``, ``table_write``,
 ``age_partial``, ``reset_core``, ``reset_fabric``, ``reset_both`` and
-``reset_random``. The whole sign-off run 014 (commit aa95d2f, SIGNOFF PASS)
-repeated every run on the synthesized and the final netlist from three
-random starts and from all ones, judged power and IR drop on the routed
-layout, and planted the design's faults, among them two extra trunk
-stations that the latency run must fail.
+``reset_random``. The whole sign-off runs 014 (commit aa95d2f, SIGNOFF
+PASS) and 025 (commit 1026093, the final layout) repeated every run on the
+synthesized and the final netlist from three random starts and from all
+ones, judged power and IR drop on the routed layout, and planted the
+design's faults, among them two extra trunk stations that the latency run
+must fail. Rows 21 to 28 are the closure of the layout against the bus
+plan, the outline and the hold margin, and of the records.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +107,8 @@ stations that the latency run must fail.
        full power, with each bump as points under its pad.
      - ``power`` and ``ir`` on the first routed layout: drop at most 3% per
        rail
-     - passed in run 014: 2.02% per rail, an estimate on the macros'
-       stated power
+     - passed in runs 014 and 025: 2.05% at most per rail in run 025, an
+       estimate on the macros' stated power
    * - 7
      - A 30 um channel cannot hold two banks' logic
      - About 420 um2 of cells per bank fill a 30 x 33.6 um channel to 83%
@@ -282,3 +284,97 @@ stations that the latency run must fail.
      - ``reset_core``, ``reset_fabric``, ``reset_both``: the bench checks
        ``ahb_hrdata`` = 0 on every ERROR
      - passed at e7d2585
+   * - 21
+     - The outline could move after RTL freeze
+     - The floorplan stage sized the die from the netlist that it read, so an
+       ECO or a resynthesis with more cells would have widened the die that
+       the limits fix at 279.72 x 142.02 um.
+     - medium
+     - The die and core are fixed figures in the floorplan stage; the 46%
+       derivation stays in the specification, section Outline. The floorplan
+       check fails on any other die or core.
+     - floorplan check, item outline (fails on a die 0.54 um wider); sign-off
+       goal on ``die_area_um2``
+     - passed in run 025
+   * - 22
+     - Trunks were not held to their planned layers
+     - The flow gave the trunks no layers of their own, and the check failed
+       only on wires above M7, which routing forbids anyway. Run 014 had 14 to
+       16% of the horizontal trunk length off M4 and M6 (24,146 um of held
+       nets' wire).
+     - medium
+     - Trunk nets spanning over 18 um get the range M4 to M7 through the
+       router's per-net setting, which repair buffers inherit. The check fails
+       on held-net wire off the planned layers beyond 1 um of the pins or in
+       jogs over 1 um. Shorter nets keep M2 to M7, because holding all 18,444
+       left 411 router markers (bus plan, section Trunks and layers).
+     - bus-plan check, layer items; fault ``trunk_layer`` (an M6 run moved to
+       M2)
+     - run 018 passed (99.4 to 99.9% of held horizontal length on plan). Open
+       in run 025: jogs of up to 4.2 um on the arrival trunks, listed in
+       ``signoff/pending``
+   * - 23
+     - Most stations had no box in placement and no check
+     - The ports, the west arrival region, the banks' arrival and read data
+       registers, the lane grant, the lane queues, the shared input and the
+       AHB slave were placed freely. On run 017's layout the bank read data
+       registers stood up to 100 um from their banks, beside the readout
+       station.
+     - medium
+     - Every station has a box. Four stay placement regions; the others'
+       registers are laid out in their boxes by the placement stage and
+       locked while the rest is placed (runs 019 to 024). The plan's boxes
+       that proved wrong were changed with their reasons (bus plan, section
+       Station regions). Each port has its own span of west pins.
+     - bus-plan check, one item per station; fault ``station_moved``
+     - passed in run 025, every register inside its box; both latencies
+       unchanged at 5 edges on the final netlist
+   * - 24
+     - Hold margin too thin for a chip of eight blocks
+     - Sign-off read +2.7 ps at FF on an ingress input, and flat timing at a
+       top reads hold inside a block 4 to 6 ps worse than alone.
+     - medium
+     - Hold is repaired to 15 ps on global routes and again on extracted
+       parasitics below 12 ps, and the flow asks every data input for 5 ps
+       more, since sign-off picks the port budgets' reference register at
+       each corner alone (runs 015 to 017).
+     - sign-off slack, hold at FF, at least +5 ps on every endpoint
+     - passed in run 025: +14.5 ps at FF, ports +19.8 ps or more
+   * - 25
+     - No committed sign-off path
+     - The records gave slack figures but no path, so a reader could not see
+       where the worst paths ran.
+     - low
+     - ``scripts/signoff_excerpts.py`` quotes the worst setup and hold paths,
+       the worst slack of each port group against its budget, the worst
+       crossing slack and the drop per rail from sign-off's own reports.
+     - excerpts of run 025 in ``runs/``
+     - done for run 025
+   * - 26
+     - CI checked for the wrong tools
+     - CI asked for openroad, verilator and yosys, while the flow runs its own
+       synthesis, router, equivalence and simulation tools, so a missing one
+       would have failed deep inside a step.
+     - low
+     - CI first runs ``make tools-check``, which asks for every tool that
+       ``tools/tools.mk`` names and stops with its name.
+     - CI with the router taken off ``PATH`` stops with "missing tool"
+     - passed
+   * - 27
+     - Documents behind the runs
+     - The bus plan said that no check measured segments, and the
+       specification and integration notes gave the 119 mW estimate as still
+       to be replaced, after runs 013 and 014 had done both.
+     - low
+     - The documents give each figure with the run that made it.
+     - reading of the documents against runs 018 to 025
+     - done
+   * - 28
+     - Size against the estimate not stated as the plan
+     - The README compared 64,584 cells with the estimate of about 50,000
+       without a planned size to hold them to.
+     - low
+     - The specification, section Planned size, gives the size per unit as
+       synthesized and as placed, with the reason for the difference.
+     - ``scripts/size_by_unit.py`` on the netlists of run 024
+     - done

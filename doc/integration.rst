@@ -3,13 +3,43 @@ Integration notes
 =================
 
 Each shader engine carries one coalescer (``wgc``), a flat ASAP7 block of
-279.72 x 142.02 um. It takes records from the shader-export crossbar on its west
-edge and gives bursts to the workgroup dispatcher on its east edge, and its
-AHB-Lite slave sits on the north edge. Every rule below is stated in full,
-with the exact cycle counts, in the interface specification. The port tables
-of that document are the pin lists for the export crossbar and the
-dispatcher, and the specification and plan, section Floorplan, gives each
-pin's position.
+279.72 x 142.02 um, so a chip of eight engines places eight copies. The
+block takes records from the shader-export crossbar on its west edge and
+gives bursts to the workgroup dispatcher on its east edge, and its AHB-Lite
+slave sits on the north edge. Every rule below is stated in full, with the
+exact cycle counts, in the interface specification. The pin lists in
+``handoff/`` give every pin with its layer, position, clock and budget, and
+the figures below come from the final layout (run 024, judged by the sign-off run 025, commit 1026093)
+unless another run is named.
+
+Placing the block
+=================
+
+The block is built in R0, and only R0 keeps every interface on its own
+edge: ingress west, lanes and completions east, AHB-Lite and ``fabric_clk``
+north, and ``core_clk`` and ``core_rst_n`` south. The other orientations
+move them:
+
+=========== ================================================================
+orientation what moves
+=========== ================================================================
+R0          nothing; the intended orientation
+MX          ingress stays west and lanes east, but the AHB-Lite pins and
+            ``fabric_clk`` go to the south edge, ``core_clk`` and
+            ``core_rst_n`` to the north, and the scan outputs beside the
+            south row
+MY          ingress and lanes swap edges: records arrive on the east edge and
+            leave on the west
+R180        both of the above
+=========== ================================================================
+
+The west and east pins are on M4 and M6, the north and south pins on M5,
+so each stays on a layer that runs across its edge in every orientation.
+The bump sites (section Power) repeat under both mirrors, with each rail on
+its own columns, so a mirrored copy takes the same bump map. The block's
+signals use M1 to M7, M8 and M9 carry its supply straps, and the abstract
+blocks M1 to M7 over the whole block, so the top routes over it only on M8
+and M9 and must keep clear of the block's own straps there.
 
 Export crossbar
 ===============
@@ -24,8 +54,7 @@ Export crossbar
 * Records of one node sent on one port are launched in that order. Spread
   the nodes over the ports and the node IDs over the banks
   (``node[3:0] XOR node[7:4]``) to reach four records per cycle. With random
-  node IDs the workload run of the bench at commit e7d2585 measured 3.968
-  records per cycle.
+  node IDs the workload run of the bench measured 3.968 records per cycle.
 * At most 64 broadcast records may be exported and unreleased at any time.
   The chip reserves a shared-input entry before a producing thread group
   starts and frees it when the dispatcher has sent the record's last
@@ -51,19 +80,75 @@ Workgroup dispatcher
   group launched before it and send none of their completions after
   ``core_rst_n`` rises.
 
+Port timing
+===========
+
+The budgets count from the block's mean register clock arrival, so the
+chip's clock must reach each copy's ``core_clk`` pin with the insertion
+delay below added to the budgets' reference. Minimum input delays are 0 ps
+and minimum output delays 0 ps. The hold slack that the block keeps at each
+port group, at FF with the block's own timing on its extracted parasitics,
+is the room that the top has for hold on its side of the pin:
+
+================ ============= ============= ============================
+port group       hold at FF    setup at SS   worst hold at
+================ ============= ============= ============================
+ingress inputs   +17.7 ps      +31.4 ps      ``in_node[0]``
+ingress ready    +38.0 ps      +189.7 ps     ``in_ready[1]``
+lane ready       +25.7 ps      +76.3 ps      ``lane_ready[1]``
+lane outputs     +47.4 ps      +299.0 ps     ``lane_record[49]``
+completions      +26.2 ps      +437.3 ps     ``cpl_valid``
+AHB inputs       +18.7 ps      +990.2 ps     ``ahb_haddr[5]``
+AHB outputs      +64.8 ps      +1,023.3 ps   ``ahb_hresp``
+scan inputs      +19.9 ps      +688.5 ps     ``scan_in[31]``
+scan outputs     +41.9 ps      +879.7 ps     ``scan_out[30]``
+================ ============= ============= ============================
+
+These are the hand-off's own port timing (``port_slacks_func.txt``), with
+both corners loaded in one session, in which the budgets' reference
+register is chosen over both corners. Sign-off chooses it at each corner
+alone, and in run 025 read the input groups' hold at FF between +19.8 ps
+(AHB inputs) and +26.5 ps (completions), and the outputs' at +59.5 ps or
+more (``runs/025_signoff_excerpts.txt``).
+
+Hold inside a block has been seen to read 4 to 6 ps worse under a top's flat
+timing than alone, which is why the block keeps at least 5 ps everywhere.
+
 Clocks and resets
 =================
 
 ================ ============================================================
 signal           what the chip provides
 ================ ============================================================
-``core_clk``     800 MHz at the south edge centre; 100 MHz in shift mode
+``core_clk``     800 MHz at the south edge; 100 MHz in shift mode
 ``fabric_clk``   400 MHz at the north edge, asynchronous to ``core_clk``;
                  100 MHz in shift mode
 ``core_rst_n``   asynchronous, active low, held at least 40 ns (32 core and
                  16 fabric cycles with slower clocks) with both clocks running
 ``fabric_rst_n`` the same, for the AHB side
 ================ ============================================================
+
+Insertion delay from the clock pin to the registers and to the SRAM clock
+pins, on the final layout with its extracted parasitics and 5% OCV
+(``build/handoff/clock_insertion.txt``):
+
+=========== ====== ======== ========== ========== ============ ======
+clock       corner sinks    early min  late max   mid spread   skew
+=========== ====== ======== ========== ========== ============ ======
+core_clk    SS     flops    229.0 ps   314.9 ps   248.8-293.0  44.2
+core_clk    SS     SRAMs    227.1 ps   294.5 ps   244.6-273.2  28.6
+fabric_clk  SS     flops    64.0 ps    82.1 ps    71.2-74.9    3.7
+core_clk    FF     flops    143.7 ps   197.1 ps   155.4-182.2  26.8
+core_clk    FF     SRAMs    143.2 ps   185.5 ps   153.6-172.3  18.7
+fabric_clk  FF     flops    39.6 ps    51.6 ps    43.7-47.1    3.4
+=========== ====== ======== ========== ========== ============ ======
+
+Early and late arrivals carry the 5% derate; mid is their mean, and the
+skew is the spread of mid, in ps. The core clock reaches 23,133 flops and
+38 SRAM clock pins, the fabric clock 94 flops.
+
+The Liberty models give the same clock-tree arcs, with the top's derate
+applied (section Hand-off).
 
 Either reset may be applied alone. After ``core_rst_n`` rises, the block
 clears its node tables for 256 core cycles with ``in_ready`` low, so every
@@ -84,15 +169,67 @@ synchronizers, so with ``scan_mode`` = 1 the ports close and the logic resets
 at the first edge after a reset pin falls. ``scan_en`` is 0 in functional
 mode. There are 32 chains, 31 on ``core_clk`` (``scan_in[30:0]``,
 ``scan_out[30:0]``, about 750 flops each) and one on ``fabric_clk`` (index
-31, about 90 flops). Inputs are on the west edge and outputs on the east
-edge, with 3.0 ns budgets in shift mode.
+31, about 90 flops). Both clocks shift at 100 MHz. Inputs are on the west
+edge and outputs on the east edge, with 3.0 ns budgets in shift mode. Five
+chains invert from ``scan_in`` to ``scan_out``, and the chains hold 94 to 748
+flops (scan flush check, run 025).
 
 Power
 =====
 
-The block is fed from bumps at a 50 um pitch per rail, 18 for VDD and 15 for
-VSS, over its area (specification and plan, section Power). Its static drop
-limit is 3% per rail within the block, so the chip's own grid and package
-drop must be budgeted on top of it. The full-load estimate is about 119 mW,
-to be replaced by the power run on the routed block, which has not been made
-yet.
+With the activity of the workload run (all four ports at 3.97 records per
+cycle, the block's full rate), the block draws 93.5 mW at TT (run 025), or
+134 mA per rail at 0.7 V; eight copies draw about 750 mW. No run drives the
+block harder: the workload keeps every port and lane busy, so this is also
+the full-load figure. The figure rests on the macros' stated power and
+their typical-only Liberty, and is an estimate.
+
+The block is fed from bumps at a 50 um pitch per rail over its area (a
+20 um pad each, 11 columns at die x = 14.86 + 25 k with even k for VDD and
+odd k for VSS, in rows at die y = 21.01, 71.01 and 121.01; the
+specification and plan, section Power). Its static drop limit is 3% per
+rail within the block. Run 025 measured 2.05% (14.4 mV) on VSS at node
+table 0 and 1.83% (12.8 mV) on VDD at bank 8, so the block uses about two
+thirds of the 3%, and the chip's grid and package must keep their own drop
+to the copy's bumps under the remaining 1% (7 mV), or the chip must budget
+the sum against its own limit.
+
+Hand-off
+========
+
+``make handoff`` builds every view from the final layout into
+``build/handoff``, after ``make signoff`` has judged that layout, and writes
+``manifest.txt`` there with each file's size, checksum, commit and sign-off run.
+The views marked committed are also kept in ``handoff/``, and sign-off fails
+when a new build differs from them.
+
+===================================== ==========================================
+file                                  what it is
+===================================== ==========================================
+``wgc.gds``                           merged GDS; the SRAMs are empty cells
+``wgc_physical.v``, ``wgc.v``         final netlist with scan, and the same
+                                      without fill, decap and tap cells
+``wgc_ss.spef``, ``wgc_ff.spef``      parasitics by the sign-off extraction
+                                      rules (one rule set, so the two are alike)
+``wgc.lef`` (committed)               abstract: size, signal pins as placed,
+                                      M8 and M9 straps as supply pins, M1 to M7
+                                      blocked
+``wgc_ss.lib``, ``wgc_ff.lib``        timing models, each written with its one
+(committed)                           corner loaded and no port drivers
+``wgc_func.sdc``, ``wgc_shift.sdc``   stand-alone constraints of both modes
+(committed)
+``pins_*.csv`` (committed)            pin lists: export crossbar, dispatcher,
+                                      AHB-Lite, scan, clocks and resets
+``model_check.rpt``                   the models against the block, per port
+                                      group (2 ps or 1%)
+``clock_insertion.txt``               the table above
+timing reports, IR reports            sign-off's own, of the same run
+``bus_plan.rst``,                     the bus plan and its check on the same
+``bus_plan_check.txt``                layout
+===================================== ==========================================
+
+The models write their delay arcs without the OCV derate and their checks
+with it, as any cell of the kit is used, so the top applies its own 5% cell
+derate to the model instances. The stand-alone constraints keep the port
+budgets' reference register (``-reference_pin``), so they need the block's
+netlist.

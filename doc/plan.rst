@@ -469,26 +469,45 @@ BINS_PER_BANK  cells    registers cell and macro area
 2              64,549   23,225    17,328.1
 ============== ======== ========= ======================
 
-Two bins per bank come nearest the requirements' estimate of 50,000 cells,
-so the top's default is 2. Every count is above that estimate, because the
-credit loops need more storage than it assumed. Each unit synthesized alone
-at two bins per bank (run 001):
+Two bins per bank come nearest the requirements' estimate of about 50,000
+cells, so the top's default is 2.
 
-===================== ====== ======== ==========
-unit                  copies cells    registers
-===================== ====== ======== ==========
-``wgc_bank``          16     2,644    965
-``wgc_launch``        1      10,330   3,184
-``wgc_shared_input``  1      5,665    1,913
-``wgc_arrival``       1      2,564    466
-``wgc_ingress``       4      1,032    431
-``wgc_config``        1      1,301    386
-``wgc_ahb``           1      284      89
-===================== ====== ======== ==========
+Planned size
+------------
 
-Most of a bank is its arrival queue (6 entries of 87 bits) and its launch
-queue. The lane output queues (four lanes of seven 82-bit entries) and the
-shared input's launch queue and counters make up most of the rest.
+The design's planned size is that of ``BINS_PER_BANK`` = 2: 64,584
+synthesized cells (11,312.6 um2) and 94,411 cells as placed in the final
+layout (15,575.5 um2, without the 119,836 tap, fill and decap cells), both
+at commit 1026093 (run 024). This is above the requirements' estimate of
+about 50,000 cells, because the credit loops need more storage than the
+estimate assumed: each bank's arrival queue (6 entries of 87 bits) covers
+its 5-cycle credit loop, and the lane output queues (four lanes of seven
+82-bit entries) and the shared input's launch queue and counters cover
+theirs. The design is neither padded nor cut to meet the estimate. Flat
+synthesis keeps unit names on registers only, so
+``scripts/size_by_unit.py`` gives every other cell to the unit whose
+registers it feeds first:
+
+==================== ============ ============ ==========================
+unit                 synthesized  placed       of the placed: buffers and
+                     cells        cells        inverters on repair paths
+==================== ============ ============ ==========================
+``wgc_bank`` (16)    40,736       58,481       15,836
+``wgc_launch``       11,940       17,330       4,794
+``wgc_shared_input`` 4,630        6,153        1,423
+``wgc_ingress`` (4)  3,446        5,954        2,344
+``wgc_arrival``      2,219        3,025        878
+``wgc_config``       1,280        1,663        362
+``wgc_ahb``          271          455          181
+top level            62           96           30
+clock tree           0            1,220        1,220
+not attributed       0            34           32
+**total**            **64,584**   **94,411**   **27,100**
+==================== ============ ============ ==========================
+
+Most of the growth from synthesis to layout is hold buffers. Every endpoint
+keeps at least 5 ps of hold at FF, and the ports' minimum delays are 0 ps,
+so the queues' wide data paths and the ingress inputs take most of them.
 
 Outline
 -------
@@ -571,8 +590,9 @@ routes only.
 
 Each bank channel holds its two banks' bin tables, launch queues, chunk lists
 and read and write sides. The flow puts a placement blockage with a maximum
-density of 65% over every channel, and the arrival queues and read data
-registers stand in the band beside their pair. A bank synthesized alone has
+density of 65% over every channel during global placement, and each bank's
+arrival queue and read data register stand in the bank's box beside its
+macro (bus plan, section Station regions). A bank synthesized alone has
 453 um2 of cells (733.5 um2 with its macro, run 001), against 1,273 um2 of
 channel (37.89 x 33.6 um) for two banks. The floorplan check of run 003
 passed, with every channel at or under 65%.
@@ -584,8 +604,10 @@ the pin placer orders the pins inside it:
 ======= ========================================================== =====
 edge    pins (y or x range in um from the core origin)             count
 ======= ========================================================== =====
-west    ingress ports, ``scan_in``, ``scan_en``, ``scan_mode``:     330
-        y 43.0 to 94.7 (between the node tables)
+west    ingress ports 0, 1, 2 and 3: y 82.7 to 94.7, 70.7 to     330
+        82.7, 55.0 to 67.0 and 43.0 to 55.0; ``scan_in``,
+        ``scan_en``, ``scan_mode``: y 67.0 to 70.7 (all between
+        the node tables)
 east    ``cpl_*`` y 29.0 to 37.0 (just above the shared store);    373
         lanes y 38.0 to 104.1; ``scan_out`` y 104.1 to 137.7
         (beside the north row)
@@ -707,8 +729,9 @@ The macro clock figure takes 2.69 pJ a clock pulse on each pin, banks at 0.25
 reads and 0.25 writes a cycle, and node tables at one lookup a cycle.
 
 This is about 3.0 W/mm2 over the die. Ungated, the macro clocks alone would
-add about 82 mW. The figure is replaced by the power run on the first routed
-layout (``signoff run --only power,ir``), which has not been made yet.
+add about 82 mW. The sign-off power run on the routed layout, with the
+activity of the workload run, measured 93.5 mW (run 025), of which the macros take most, which replaces
+this estimate.
 
 The block is fed from the package's bumps on a 25 um column pitch, centred on
 the die: 11 columns at die x = 14.86 + 25 k (k = 0 to 10), even k for VDD and
@@ -736,8 +759,8 @@ VSS bump on average, and about 15 mA at a VSS bump over a macro row
 The expected static drop is therefore about 7.5 mV per rail, 1.1% of 0.7 V,
 against the limit of 3% (21 mV). All figures are estimates that rest on the
 typical-only SRAM models and on an assumed M8 and M9 sheet resistance. The
-sign-off IR run on the routed layout (run 014) measured 14.1 mV, 2.02%,
-with the power of the workload (92.5 mW, of which 78.3 mW in the macros).
+sign-off IR run on the final layout (run 025) measured 14.4 mV, 2.05%, on
+VSS and 12.8 mV, 1.83%, on VDD, with the power of the workload (93.5 mW).
 Our sheet estimate was low by about half, mostly because the real current
 crowds towards the macro rows; the measured figure is still an estimate
 for the same reason as above.
@@ -770,7 +793,8 @@ single node, 3 and 4 bins (sweep)   1.000 records per  at least 0.99
 =================================== ================== ============================
 
 The sweep figures are from ``scripts/bins_sweep.sh`` on the RTL and bench of
-commit aa95d2f. The whole sign-off run 014 (same commit) repeated every
-bench run on the synthesized and the final netlist, from three random
-starts and from all ones, with the same figures. With ``BINS_PER_BANK`` set
+commit aa95d2f. The whole sign-off runs 014 (same commit) and 025 (commit
+1026093, same RTL and bench, final layout with every station in its box)
+repeated every bench run on the synthesized and the final netlist, from
+three random starts and from all ones, with the same figures. With ``BINS_PER_BANK`` set
 to 4 on a copy of that RTL, the workload gives 3.983 records per cycle.

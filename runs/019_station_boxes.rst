@@ -32,7 +32,7 @@ run change                                       place WNS  route      ECO stage
                                                             overflow
 023 registers laid out in their boxes, no         -57.9      +12.9,     +52.6,
     regions for them                                        -8.9       +13.8
-024 as 023, 2 um inside the boxes, wires over     (as 023)   -47.6,     +16.6,
+024 as 023, 2 um inside the boxes, wires over     -125.9     -47.6,     +16.6,
     60 um buffered, smaller scan enable leaves              -8.0       +15.0
 === ============================================ ========== ========== ==========
 

@@ -33,6 +33,17 @@ run commit                           stage      WNS (ps) TNS   hold     overflow
 012 d427fb3                          sign-off   +67.8    0     +2.6     n/a      0     n/a    81,589 55%
 013 174188a                          sign-off   +40.9    0     +4.2     n/a      0     n/a    n/a    n/a
 014 aa95d2f                          sign-off   +57.0    0     +2.7     n/a      0     n/a    84,098 56%
+015 cb10705 with changes             layout chk +63.4    0     +6.6     n/a      n/a   n/a    n/a    n/a
+016 cb10705 with changes             layout chk +34.7    0     +7.1     n/a      n/a   n/a    n/a    n/a
+017 cb10705 with changes             layout chk +43.7    0     +13.0    n/a      n/a   n/a    n/a    n/a
+018 0a843aa with changes             ECO, GDS   +44.6    0     +3.1     203      0     n/a    n/a    n/a
+019 0a843aa with changes (record)    ECO        -139.3   n/a   +1.7     2,127    1,106 n/a    n/a    n/a
+020 58f91a8 with changes (record)    route      -95.1    n/a   -5.0     n/a      370   n/a    n/a    59%
+021 58f91a8 with changes (record)    route      -425.6   n/a   -300.0   n/a      n/a   n/a    n/a    n/a
+022 58f91a8 with changes (record)    route      n/a      n/a   n/a      stopped  n/a   n/a    n/a    n/a
+023 58f91a8 with changes (record)    ECO, GDS   +52.6    0     +13.8    6,087    0     n/a    n/a    n/a
+024 1026093 (record)                 ECO, GDS   +16.6    0     +15.0    7,036    0     21,873 94,411 58%
+025 1026093                          sign-off   +31.8    0     +14.5     n/a      0     n/a    94,411 58%
 === ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -61,3 +72,15 @@ Runs 012 to 014 are whole sign-off runs (records 012_first_signoff,
 sign-off's own, at SS and FF on its extracted parasitics, and their DRC
 column counts markers beyond those that stock blocks break. Run 014 gave
 SIGNOFF PASS, and wgc_route.png is now drawn from its layout.
+
+Runs 015 to 017 (record 015_hold_margin) are layout checks (``make
+layout-check``: sign-off's slack, electrical and clocks checks) of the hold
+margin. Run 018 is the route and ECO stages with the trunk layers, in its
+own build folder on the clock-stage layout of run 014; its figures are the
+ECO stage's own (bus plan, section Trunks and layers). Runs 019 to 024
+(record 019_station_boxes) put every station into its box; their figures
+are the flow's own, and 020 to 022 were stopped at the route stage. Run 024
+is the final layout, built by ``make gds`` at 8 threads and again at 6
+with the same DEF. Run 025 is the whole sign-off of run 024's layout
+(record 025_signoff), and wgc_route.png is drawn from it.
+
