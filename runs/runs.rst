@@ -44,6 +44,7 @@ run commit                           stage      WNS (ps) TNS   hold     overflow
 023 58f91a8 with changes (record)    ECO, GDS   +52.6    0     +13.8    6,087    0     n/a    n/a    n/a
 024 1026093 (record)                 ECO, GDS   +16.6    0     +15.0    7,036    0     21,873 94,411 58%
 025 1026093                          sign-off   +31.8    0     +14.5     n/a      0     n/a    94,411 58%
+026 08ae1e6 (record, release)      sign-off   +31.8    0     +14.5    n/a      0     n/a    94,411 58%
 === ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -82,5 +83,6 @@ ECO stage's own (bus plan, section Trunks and layers). Runs 019 to 024
 are the flow's own, and 020 to 022 were stopped at the route stage. Run 024
 is the final layout, built by ``make gds`` at 8 threads and again at 6
 with the same DEF. Run 025 is the whole sign-off of run 024's layout
-(record 025_signoff), and wgc_route.png is drawn from it.
+(record 025_signoff), and wgc_route.png is drawn from it. Run 026 is
+release 1.0 from a clean clone (record 026_release).
 
