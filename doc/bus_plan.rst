@@ -77,10 +77,10 @@ in the south row. The counts are registers on the routed layout of run
      - 35%
    * - ``trunk_station`` (region)
      - 3
-     - (125.7, 71.85) to (149.7, 83.85)
+     - (125.7, 71.85) to (149.7, 88.1)
      - station slots, bank numbers and valid bits; mid-die credit registers
      - 389
-     - 50%
+     - 37%
    * - ``bank_0`` to ``bank_7``
      - 4, F+3
      - (x0, 89.1) to (x0 + 27.305, 137.7)
@@ -180,6 +180,14 @@ Boxes changed from the first plan
   um2 of rows against the 1,400 um2 that its registers need at half density.
 * The AHB slave stands in the lookup channel between the north node tables,
   below its pins, since the bank boxes cover the channel of pair 0.
+* The trunk station reaches up to y 88.1, 1 um short of the north bank
+  boxes, in place of 83.85. At 12 um tall its 389 registers covered half
+  of the box, and every one of them has its data input and output on a
+  held trunk net. The trunk wires that end there and pass over it took
+  every M4 track across the box (about 250 of them), so a register's pin
+  found no free M4 beside it and its wire ran up to 4.1 um on M3 to the
+  box's edge (run 024). With the box 16.25 um tall no held trunk net leaves
+  the planned layers for more than 0.6 um (run 028).
 
 Trunks and layers
 =================
