@@ -59,7 +59,7 @@ STATION_VARIABLES := PORT_INSTANCE BANK_INSTANCE PORT_REGISTER_PATTERNS WEST_ARR
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all tools-check kit synth floorplan place clock route eco gds signoff layout-check equiv early check-floorplan ci picture bench clean FORCE \
+.PHONY: all tools-check kit synth floorplan place clock route repeat eco gds signoff layout-check equiv early check-floorplan ci picture bench clean FORCE \
   handoff handoff-views handoff-copy model-check
 .DELETE_ON_ERROR:
 
@@ -116,7 +116,7 @@ $(BUILD)/$(1).def: $(BUILD)/$(1).sum | kit
 	@mkdir -p $(BUILD)/logs
 	NETLIST=$(BUILD)/synth.v $$(PNR_RUN) flow/$(DESIGN)/$(or $(3),$(1)).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
 	@! grep -E '$$(PNR_SDC_MISS)' $(BUILD)/logs/$(1).log
-	@grep -E '^(outline|macros|region|scan|clock|route|eco|CHECK)|^(wns|tns|worst slack|Design area)' $(BUILD)/logs/$(1).log || true
+	@grep -E '^(outline|macros|region|scan|clock|route|repeat|trunk_repeaters|eco|CHECK)|^(wns|tns|worst slack|Design area)' $(BUILD)/logs/$(1).log || true
 endef
 
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth.v))
@@ -124,7 +124,8 @@ $(eval $(call layout_stage,pdn,$(BUILD)/floorplan.def))
 $(eval $(call layout_stage,place,$(BUILD)/pdn.def))
 $(eval $(call layout_stage,clock,$(BUILD)/place.def))
 $(eval $(call layout_stage,route,$(BUILD)/clock.def $(BUILD)/trunk_nets.txt $(PNR_NET_LAYERS_HOOK)))
-$(eval $(call layout_stage,final,$(BUILD)/route.def $(PNR_NET_LAYERS_HOOK),eco))
+$(eval $(call layout_stage,repeat,$(BUILD)/route.def scripts/trunk_repeaters.py scripts/check_bus_plan.py $(PNR_NET_LAYERS_HOOK)))
+$(eval $(call layout_stage,final,$(BUILD)/repeat.def $(PNR_NET_LAYERS_HOOK),eco))
 
 # Trunk nets that routing holds to the bus plan's layers, from the clock-stage layout
 $(BUILD)/trunk_nets.txt: $(BUILD)/clock.def scripts/trunk_nets.py scripts/check_bus_plan.py
@@ -134,6 +135,7 @@ floorplan: $(BUILD)/pdn.def
 place: $(BUILD)/place.def
 clock: $(BUILD)/clock.def
 route: $(BUILD)/route.def
+repeat: $(BUILD)/repeat.def
 eco: $(BUILD)/final.def
 
 # GDS of the final layout

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-stage_load route
+stage_load repeat
 set block [ord::get_db_block]
 
 # The routed database goes out unchanged first, because extraction drops the router's

@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+"""Repeaters for routed trunk nets that come near the bus plan's longest unbuffered segment."""
+
+import argparse
+import contextlib
+import glob
+import heapq
+import io
+import os
+import sys
+
+import check_bus_plan as plan
+
+# A net is split once its path reaches MARGIN of its limit, so that the new routes keep
+# room below it. The repeater goes where the path's share is halved, moved along the path
+# as far as PART_TARGET allows when that point lies over a macro or a station region.
+MARGIN = 0.9
+PART_TARGET = 0.75
+STEP_UM = 0.5
+MACRO_HALO_UM = 2.0
+
+
+def measure(layout, masters):
+    """Every trunk net of the check's four trunks with its farthest-sink result."""
+    patterns = plan.station_patterns(os.path.join(plan.ROOT, "Makefile"))
+    with contextlib.redirect_stdout(io.StringIO()):
+        members = plan.check_stations(layout, masters, patterns)
+    graph = plan.build_graph(layout, masters)
+    results = {}
+    for trunk, source, sink in plan.TRUNKS:
+        sources = members[source] if isinstance(source, str) else plan.matching(layout, source)
+        sinks = members[sink] if isinstance(sink, str) else plan.matching(layout, sink)
+        nets = plan.trunk_nets(layout, masters, graph, sources, sinks)
+        if not sources or not sinks or not nets:
+            sys.exit(f"trunk_repeaters: {trunk}: {len(sources)} source and {len(sinks)} sink registers, "
+                     f"{len(nets)} nets")
+        for net in sorted(nets):
+            result = plan.farthest_sink(layout, masters, net, layout.routes.get(net, ""))
+            if result is None or "open" in result:
+                sys.exit(f"trunk_repeaters: {trunk}: {net} not measured "
+                         f"({result['open'] if result else 'no driver, sink or wire'})")
+            result["share"] = plan.segment_share(result["layers"])
+            results[net] = (trunk, result)
+    return results
+
+
+def routed_tree(layout, masters, net):
+    """Shortest routed paths from the driver: the route graph, the landing nodes of each
+    pin, and the predecessor of every node reached."""
+    segments, vias = plan.wires(layout.routes.get(net, ""))
+    edges = plan.route_graph(segments, vias)
+    connections = [(owner, pin) for owner, pin in layout.connections[net] if owner != "PIN"]
+    landings = {}
+    for connection in connections:
+        landings[connection] = plan.pin_nodes(edges, plan.pin_rects(layout, masters, *connection))[0]
+        for a, b in zip(landings[connection], landings[connection][1:]):
+            edges[a].append((b, 0))
+            edges[b].append((a, 0))
+    driver = [c for c in connections
+              if masters[layout.components[c[0]][0]].directions.get(c[1], "").startswith("OUTPUT")][0]
+    distance = {node: 0 for node in landings[driver]}
+    previous = {}
+    queue = [(0, node) for node in landings[driver]]
+    while queue:
+        length, node = heapq.heappop(queue)
+        if length > distance[node]:
+            continue
+        for other, step in edges[node]:
+            if length + step < distance.get(other, float("inf")):
+                distance[other] = length + step
+                previous[other] = node
+                heapq.heappush(queue, (length + step, other))
+    return driver, landings, distance, previous
+
+
+def chain(end, previous):
+    nodes = [end]
+    while nodes[-1] in previous:
+        nodes.append(previous[nodes[-1]])
+    return nodes[::-1]
+
+
+def keep_out(layout, masters):
+    """Boxes where no repeater may go: macros with a halo, and the station regions."""
+    boxes = list(layout.regions.values())
+    for name, (master, *_) in layout.components.items():
+        if masters[master].cls == "BLOCK":
+            x0, y0, x1, y1 = plan.footprint(layout, masters, name)
+            boxes.append((x0 - MACRO_HALO_UM, y0 - MACRO_HALO_UM, x1 + MACRO_HALO_UM, y1 + MACRO_HALO_UM))
+    return boxes
+
+
+def blocked(layout, boxes, point):
+    x, y = point[0] / layout.units, point[1] / layout.units
+    core = layout.core
+    if not (core[0] + 1 < x < core[2] - 1 and core[1] + 1 < y < core[3] - 1):
+        return True
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes)
+
+
+def split(layout, masters, boxes, net, result):
+    """Repeater point on the path to the farthest sink and the loads behind it."""
+    driver, landings, distance, previous = routed_tree(layout, masters, net)
+    end = min((n for n in landings[result["sink"]] if n in distance), key=lambda n: distance[n])
+    path = chain(end, previous)
+
+    # Points along the path, each with the share behind it and the next node
+    points = []
+    share = 0.0
+    for before, node in zip(path, path[1:]):
+        if before[0] != node[0]:
+            continue
+        length = (abs(node[1] - before[1]) + abs(node[2] - before[2])) / layout.units
+        limit = plan.SEGMENT_LIMIT_UM.get(node[0], plan.LOWER_LIMIT_UM)
+        steps = max(1, int(length / STEP_UM))
+        for k in range(1, steps + 1):
+            t = k / steps
+            point = (before[1] + t * (node[1] - before[1]), before[2] + t * (node[2] - before[2]))
+            points.append((share + t * length / limit, point, node))
+        share += length / limit
+    if abs(share - result["share"]) > 1e-6:
+        sys.exit(f"trunk_repeaters: {net}: path share {share:.4f} differs from the check's {result['share']:.4f}")
+
+    free = [p for p in points if max(p[0], share - p[0]) <= PART_TARGET and not blocked(layout, boxes, p[1])]
+    if not free:
+        free = [p for p in points if not blocked(layout, boxes, p[1])]
+    if not free:
+        return None
+    ahead, point, node = min(free, key=lambda p: abs(p[0] - share / 2))
+
+    # Loads whose own shortest path passes the point move behind the repeater
+    behind = []
+    for connection, nodes in landings.items():
+        if connection == driver:
+            continue
+        reached = [n for n in nodes if n in distance]
+        if reached and node in chain(min(reached, key=lambda n: distance[n]), previous):
+            behind.append(connection)
+    return {"point": point, "ahead": ahead, "behind_share": share - ahead, "loads": behind}
+
+
+def odb_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="trunk nets near their segment limit, and where to split them")
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--plan", help="write the repeaters to this file, one Tcl list a line")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(
+        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
+    args = parser.parse_args()
+
+    lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))) + \
+        [os.path.join(args.platform, "lef", f"{m}.lef") for m in (plan.BANK, plan.TABLE, plan.SHARED)]
+    missing = [path for path in lefs if not os.path.exists(path)]
+    if len(lefs) < 4 or missing:
+        sys.exit(f"trunk_repeaters: LEF missing under {args.platform}: {missing}")
+    masters = plan.read_lefs(lefs)
+    layout = plan.Layout(args.layout)
+    results = measure(layout, masters)
+    boxes = keep_out(layout, masters)
+    x0, y0 = layout.core[:2]
+
+    near = sorted((net for net, (_, r) in results.items() if r["share"] > MARGIN),
+                  key=lambda net: -results[net][1]["share"])
+    over = [net for net in near if results[net][1]["share"] > 1.0]
+    highest = max(results, key=lambda net: results[net][1]["share"])
+    print(f"trunk_repeaters: {args.layout}: {len(results)} trunk nets, {len(near)} over "
+          f"{100 * MARGIN:.0f}% of their limit, {len(over)} over it; highest "
+          f"{100 * results[highest][1]['share']:.1f}% on {highest}")
+
+    entries = []
+    unsplit = 0
+    for net in near:
+        trunk, result = results[net]
+        text = (f"  {trunk:14} {net:14} {100 * result['share']:4.0f}% {result['length']:6.1f} um to "
+                f"{result['sink'][0]}/{result['sink'][1]}")
+        if not args.plan:
+            print(text)
+            continue
+        cut = split(layout, masters, boxes, net, result)
+        if cut is None or not cut["loads"]:
+            unsplit += 1
+            print(f"{text}, no place for a repeater on its path")
+            continue
+        x, y = (value / layout.units for value in cut["point"])
+        print(f"{text}, repeater at ({x - x0:.1f}, {y - y0:.1f}) after {100 * cut['ahead']:.0f}%, "
+              f"{100 * cut['behind_share']:.0f}% and {len(cut['loads'])} loads behind it")
+        pins = [f"{odb_name(owner)}/{pin}" for owner, pin in cut["loads"]]
+        entries.append(" ".join(["{" + odb_name(net) + "}", f"{x:.3f}", f"{y:.3f}"] + ["{" + p + "}" for p in pins]))
+
+    if args.plan:
+        with open(args.plan, "w") as out:
+            out.write(f"# Trunk repeaters for {args.layout}, written by scripts/trunk_repeaters.py\n")
+            out.write("".join(f"{entry}\n" for entry in entries))
+        print(f"trunk_repeaters: {len(entries)} repeaters written to {args.plan}, {unsplit} nets left unsplit")
+        return 0
+    return 1 if over else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
