@@ -18,6 +18,10 @@ MARGIN = 0.9
 PART_TARGET = 0.75
 STEP_UM = 0.5
 MACRO_HALO_UM = 2.0
+# A held net that leaves the planned layers for longer than the plan allows is routed
+# again, with every net whose M3 to M5 wire passes within this distance beyond the run,
+# so that the router can give its pin a track on M4 or M5.
+JOG_WINDOW_UM = 1.0
 
 
 def measure(layout, masters):
@@ -27,6 +31,7 @@ def measure(layout, masters):
         members = plan.check_stations(layout, masters, patterns)
     graph = plan.build_graph(layout, masters)
     results = {}
+    unmeasured = []
     for trunk, source, sink in plan.TRUNKS:
         sources = members[source] if isinstance(source, str) else plan.matching(layout, source)
         sinks = members[sink] if isinstance(sink, str) else plan.matching(layout, sink)
@@ -36,11 +41,18 @@ def measure(layout, masters):
                      f"{len(nets)} nets")
         for net in sorted(nets):
             result = plan.farthest_sink(layout, masters, net, layout.routes.get(net, ""))
-            if result is None or "open" in result:
-                sys.exit(f"trunk_repeaters: {trunk}: {net} not measured "
-                         f"({result['open'] if result else 'no driver, sink or wire'})")
+            if result is None:
+                sys.exit(f"trunk_repeaters: {trunk}: {net} has no driver, sink or wire")
+            if "open" in result:
+                # The route stage's detailed route may leave a few opens for the next round
+                # to close; such a net is measured by the check on the final layout.
+                unmeasured.append(f"{net} ({result['open']})")
+                continue
             result["share"] = plan.segment_share(result["layers"])
             results[net] = (trunk, result)
+    if unmeasured:
+        print(f"trunk_repeaters: {len(unmeasured)} trunk nets open in this route, not measured: "
+              + ", ".join(unmeasured[:5]) + (" and more" if len(unmeasured) > 5 else ""))
     return results
 
 
@@ -139,6 +151,41 @@ def split(layout, masters, boxes, net, result):
     return {"point": point, "ahead": ahead, "behind_share": share - ahead, "loads": behind}
 
 
+def jogs(layout, masters):
+    """Held trunk nets with wire off the planned layers beyond the plan's allowance, and
+    the nets whose M3 to M5 wires pass near each such run."""
+    patterns = plan.station_patterns(os.path.join(plan.ROOT, "Makefile"))
+    with contextlib.redirect_stdout(io.StringIO()):
+        members = plan.check_stations(layout, masters, patterns)
+    graph = plan.build_graph(layout, masters)
+    windows = []
+    found = []
+    for trunk, source, sink in plan.TRUNKS:
+        sources = members[source] if isinstance(source, str) else plan.matching(layout, source)
+        sinks = members[sink] if isinstance(sink, str) else plan.matching(layout, sink)
+        for net in sorted(plan.trunk_nets(layout, masters, graph, sources, sinks)):
+            if plan.net_span(layout, masters, net) <= plan.LOCAL_SPAN_UM:
+                continue
+            segments, _ = plan.wires(layout.routes.get(net, ""))
+            for length, layers, point in plan.off_plan_runs(layout, masters, net, segments):
+                if length > plan.JOG_UM:
+                    reach = (length + JOG_WINDOW_UM) * layout.units
+                    windows.append((point[0] - reach, point[1] - reach, point[0] + reach, point[1] + reach))
+                    found.append((net, length, point))
+    neighbours = set()
+    if windows:
+        for net, routing in layout.routes.items():
+            segments, _ = plan.wires(routing)
+            for layer, a, b in segments:
+                if layer not in ("M3", "M4", "M5"):
+                    continue
+                if any(max(a[0], b[0]) >= x0 and min(a[0], b[0]) <= x1 and max(a[1], b[1]) >= y0
+                       and min(a[1], b[1]) <= y1 for x0, y0, x1, y1 in windows):
+                    neighbours.add(net)
+                    break
+    return found, neighbours
+
+
 def odb_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
@@ -147,6 +194,8 @@ def main():
     parser = argparse.ArgumentParser(description="trunk nets near their segment limit, and where to split them")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--plan", help="write the repeaters to this file, one Tcl list a line")
+    parser.add_argument("--reroute", help="write the held nets off the planned layers, and their neighbours, "
+                        "to this file, one net a line")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
     args = parser.parse_args()
@@ -189,6 +238,17 @@ def main():
               f"{100 * cut['behind_share']:.0f}% and {len(cut['loads'])} loads behind it")
         pins = [f"{odb_name(owner)}/{pin}" for owner, pin in cut["loads"]]
         entries.append(" ".join(["{" + odb_name(net) + "}", f"{x:.3f}", f"{y:.3f}"] + ["{" + p + "}" for p in pins]))
+
+    if args.reroute:
+        found, neighbours = jogs(layout, masters)
+        for net, length, point in found:
+            print(f"  {net:14} {length:.2f} um off the planned layers at "
+                  f"({point[0] / layout.units - x0:.2f}, {point[1] / layout.units - y0:.2f})")
+        with open(args.reroute, "w") as out:
+            out.write(f"# Nets to route again for {args.layout}, written by scripts/trunk_repeaters.py\n")
+            out.write("".join(f"{odb_name(net)}\n" for net in sorted(neighbours)))
+        print(f"trunk_repeaters: {len(found)} held nets off the planned layers, "
+              f"{len(neighbours)} nets to route again written to {args.reroute}")
 
     if args.plan:
         with open(args.plan, "w") as out:

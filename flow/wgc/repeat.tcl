@@ -9,7 +9,8 @@ source $::env(PNR_NET_LAYERS_HOOK)
 # Split points on the routed paths
 # The measure is the bus plan check's own, on the route stage's DEF.
 set plan_file $::build/repeat_plan.txt
-puts [exec python3 scripts/trunk_repeaters.py --def $::build/route.def --plan $plan_file]
+set reroute_file $::build/repeat_reroute.txt
+puts [exec python3 scripts/trunk_repeaters.py --def $::build/route.def --plan $plan_file --reroute $reroute_file]
 set repeaters {}
 set plan [open $plan_file]
 foreach line [split [read $plan] \n] {
@@ -18,7 +19,23 @@ foreach line [split [read $plan] \n] {
 }
 close $plan
 
-if {[llength $repeaters]} {
+# Held nets off the planned layers, with the signal nets around them, are routed again
+# in the same round. Clock nets keep their wires.
+set reroutes {}
+set reroute [open $reroute_file]
+foreach name [split [read $reroute] \n] {
+  if {$name eq "" || [string match #* $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "repeat: net $name is not in the design"
+  }
+  if {[$net getSigType] eq "SIGNAL"} {
+    lappend reroutes $net
+  }
+}
+close $reroute
+
+if {[llength $repeaters] || [llength $reroutes]} {
   remove_fillers
   global_route -start_incremental
 
@@ -72,7 +89,8 @@ if {[llength $repeaters]} {
   }
 
   # Route the split nets again
-  foreach net $changed_nets {
+  puts "repeat: [llength $reroutes] nets routed again around wire off the planned layers"
+  foreach net [concat $changed_nets $reroutes] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -83,7 +101,7 @@ if {[llength $repeaters]} {
   place_fillers
   check_placement
 } else {
-  puts "repeat: no trunk net near its limit"
+  puts "repeat: no trunk net near its limit or off the planned layers"
 }
 
 puts "repeat: trunk layers on [net_layers_count] nets"
