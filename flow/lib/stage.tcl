@@ -31,6 +31,39 @@ proc instances_of {master_name} {
   return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
 }
 
+# Slew, load and wire length repair, with the scan enable free
+# The functional mode holds scan_en constant, so the timer gives its tree no edges and
+# repair merged its leaves unseen, up to 51 scan enable pins behind an INVx2 with a 476 ps
+# edge at SS in sign-off (run 030). The enable's case is lifted while this repair runs.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 60
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Station registers back in their boxes
+# Repair moves cells along late paths and off sagging rails, and took bank registers up to
+# 13 um out of their boxes (run 031). Each register that the placement stage laid out in a
+# box carries that box, and one found outside goes back to the nearest point 2 um inside it
+# before the legalizer runs.
+proc stations_home {} {
+  set margin [dbu 2.0]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set property [odb::dbStringProperty_find $inst station_box]
+    if {$property eq "NULL"} continue
+    lassign [$property getValue] x0 y0 x1 y1
+    set box [$inst getBBox]
+    if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} continue
+    set x [expr {min(max([$box xMin], $x0 + $margin), $x1 - $margin - [$box getDX])}]
+    set y [expr {min(max([$box yMin], $y0 + $margin), $y1 - $margin - [$box getDY])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "stations: $moved registers moved back into their boxes"
+  return $moved
+}
+
 proc snap {value grid} {
   expr {round(floor($value / $grid + 1e-6)) * $grid}
 }

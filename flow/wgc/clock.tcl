@@ -74,8 +74,9 @@ report_clock_skew -clock fabric_clk
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 60
+repair_electrical
 repair_timing -setup -hold -setup_margin 10 -hold_margin 5
+stations_home
 detailed_placement
 check_placement
 

@@ -14,8 +14,10 @@ stage_save final
 extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
+unset_case_analysis [get_ports scan_en]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
   + [sta::max_fanout_violation_count]}]
+set_case_analysis 0 [get_ports scan_en]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, load and fanout misses" $setup_slack $hold_slack $limit_misses]
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
@@ -39,9 +41,10 @@ if {$setup_slack < 0 || $hold_slack < $hold_target || $limit_misses > 0} {
   # Repair on extracted parasitics, then route the changed nets again
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 60
+  repair_electrical
   repair_timing -setup -hold -setup_margin 5 -hold_margin 15
-  repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 60
+  repair_electrical
+  stations_home
   detailed_placement
   check_placement
   global_route -end_incremental

@@ -111,6 +111,7 @@ proc station_box {name box patterns} {
       set snapped [expr {$core_x + round(($x - $core_x) / $site) * $site}]
       $inst setLocation [dbu $snapped] [dbu $y]
       $inst setPlacementStatus LOCKED
+      odb::dbStringProperty_create $inst station_box [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
     }
   }
   if {$placed < [llength $order]} {
@@ -182,7 +183,7 @@ foreach blockage [$block getBlockages] {
 buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
-repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 60
+repair_electrical
 detailed_placement
 check_placement
 
