@@ -151,7 +151,7 @@ def split(layout, masters, boxes, net, result):
     return {"point": point, "ahead": ahead, "behind_share": share - ahead, "loads": behind}
 
 
-def jogs(layout, masters):
+def jogs(layout, masters, window):
     """Held trunk nets with wire off the planned layers beyond the plan's allowance, and
     the nets whose M3 to M5 wires pass near each such run."""
     patterns = plan.station_patterns(os.path.join(plan.ROOT, "Makefile"))
@@ -169,7 +169,7 @@ def jogs(layout, masters):
             segments, _ = plan.wires(layout.routes.get(net, ""))
             for length, layers, point in plan.off_plan_runs(layout, masters, net, segments):
                 if length > plan.JOG_UM:
-                    reach = (length + JOG_WINDOW_UM) * layout.units
+                    reach = (length + window) * layout.units
                     windows.append((point[0] - reach, point[1] - reach, point[0] + reach, point[1] + reach))
                     found.append((net, length, point))
     neighbours = set()
@@ -196,6 +196,8 @@ def main():
     parser.add_argument("--plan", help="write the repeaters to this file, one Tcl list a line")
     parser.add_argument("--reroute", help="write the held nets off the planned layers, and their neighbours, "
                         "to this file, one net a line")
+    parser.add_argument("--window", type=float, default=JOG_WINDOW_UM,
+                        help="um beyond a run off the planned layers within which nets are routed again")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
     args = parser.parse_args()
@@ -240,7 +242,7 @@ def main():
         entries.append(" ".join(["{" + odb_name(net) + "}", f"{x:.3f}", f"{y:.3f}"] + ["{" + p + "}" for p in pins]))
 
     if args.reroute:
-        found, neighbours = jogs(layout, masters)
+        found, neighbours = jogs(layout, masters, args.window)
         for net, length, point in found:
             print(f"  {net:14} {length:.2f} um off the planned layers at "
                   f"({point[0] / layout.units - x0:.2f}, {point[1] / layout.units - y0:.2f})")

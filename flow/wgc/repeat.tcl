@@ -21,19 +21,23 @@ close $plan
 
 # Held nets off the planned layers, with the signal nets around them, are routed again
 # in the same round. Clock nets keep their wires.
-set reroutes {}
-set reroute [open $reroute_file]
-foreach name [split [read $reroute] \n] {
-  if {$name eq "" || [string match #* $name]} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "repeat: net $name is not in the design"
+proc read_reroutes {path} {
+  set nets {}
+  set file [open $path]
+  foreach name [split [read $file] \n] {
+    if {$name eq "" || [string match #* $name]} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "repeat: net $name is not in the design"
+    }
+    if {[$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
   }
-  if {[$net getSigType] eq "SIGNAL"} {
-    lappend reroutes $net
-  }
+  close $file
+  return $nets
 }
-close $reroute
+set reroutes [read_reroutes $reroute_file]
 
 if {[llength $repeaters] || [llength $reroutes]} {
   remove_fillers
