@@ -59,7 +59,7 @@ STATION_VARIABLES := PORT_INSTANCE BANK_INSTANCE PORT_REGISTER_PATTERNS WEST_ARR
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all tools-check kit synth floorplan place clock route repeat eco gds signoff layout-check equiv early check-floorplan ci picture bench clean FORCE \
+.PHONY: all tools-check kit synth floorplan place clock route repeat eco gds signoff layout-check equiv early check-floorplan ci picture maps bench clean FORCE \
   handoff handoff-views handoff-copy model-check
 .DELETE_ON_ERROR:
 
@@ -320,6 +320,13 @@ picture: $(BUILD)/$(PICTURE_STAGE).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$(BUILD)/picture.png \
 	  openroad -exit -no_init -no_splash flow/$(DESIGN)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	magick $(BUILD)/picture.png -colors 16 -strip $(PICTURE)
+
+# Held trunk nets alone, and the route stage's global-route congestion, of the final layout
+maps: $(BUILD)/final.def $(BUILD)/route_congestion.rpt
+	python3 scripts/layout_maps.py --def $(BUILD)/final.def --congestion $(BUILD)/route_congestion.rpt \
+	  --trunks-png $(BUILD)/trunks.png --congestion-png $(BUILD)/congestion.png
+	magick $(BUILD)/trunks.png -colors 16 -strip runs/$(DESIGN)_trunks.png
+	magick $(BUILD)/congestion.png -colors 16 -strip runs/$(DESIGN)_congestion.png
 
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench
