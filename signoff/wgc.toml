@@ -128,7 +128,7 @@ needs = ["build/wgc/final.v"]
 [[fault]]
 name = "station_moved"
 build = "python3 tests/faults/station_moved_def.py build/wgc/final.def build/wgc/final_moved.def && mv build/wgc/final_moved.def build/wgc/final.def"
-command = "python3 scripts/check_bus_plan.py --def build/wgc/final.def --items 'region *,regions,station registers'"
+command = "python3 scripts/check_bus_plan.py --def build/wgc/final.def"
 says = "FAIL  region trunk_station"
 needs = ["build/wgc/final.def"]
 
@@ -142,6 +142,6 @@ needs = ["build/handoff/wgc_ss.lib", "build/handoff/wgc_ff.lib"]
 [[fault]]
 name = "trunk_layer"
 build = "python3 scripts/trunk_nets.py --def build/wgc/clock.def --trunk 'readout lanes' --out build/wgc/fault_nets.txt && python3 tests/faults/trunk_layer_def.py build/wgc/final.def build/wgc/fault_nets.txt build/wgc/final_layer.def && mv build/wgc/final_layer.def build/wgc/final.def"
-command = "python3 scripts/check_bus_plan.py --def build/wgc/final.def --items 'readout lanes layers'"
-says = "1 items failed among those judged (readout lanes layers)"
+command = "python3 scripts/check_bus_plan.py --def build/wgc/final.def"
+says = "FAIL  readout lanes layers"
 needs = ["build/wgc/final.def", "build/wgc/clock.def"]
