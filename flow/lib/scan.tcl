@@ -235,3 +235,182 @@ proc scan_buffer {block master root loads name} {
   $buffer setPlacementStatus PLACED
   return [$buffer findITerm A]
 }
+
+# Chain order after the clock tree
+# Placement order lets a chain hop between flops on different branches of the tree,
+# where hold at FF needs a buffer or two on most hops. Each chain keeps its flops and
+# its two ends, and in between it visits the branches of the tree from west to east.
+# Within a branch its leaf nets follow by rising clock arrival and within a leaf by
+# location, so that most hops stay on one leaf net and the hop out of a branch is
+# launched by its latest leaf.
+proc scan_reorder {chain_ports first_stage first_name second_name} {
+  set block [ord::get_db_block]
+  set moved 0
+  set removed 0
+  foreach ports $chain_ports {
+    lassign $ports scan_in scan_out
+    set flops [scan_chain_flops $scan_in $scan_out]
+
+    # units: a flop, or a synchronizer's first stage with its second stage
+    set units {}
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+      set inst [lindex $flops $index]
+      set members [list $inst]
+      if {[string match $first_stage [$inst getName]]} {
+        set second [lindex $flops [incr index]]
+        if {[$second getName] ne [string map [list $first_name $second_name] [$inst getName]]} {
+          error "scan: [$inst getName] is not followed by its second stage on $scan_out"
+        }
+        lappend members $second
+      }
+      lappend units $members
+    }
+    set first [lindex $units 0]
+    set last [lindex $units end]
+
+    # branches, leaf nets and arrivals of the inner units
+    set branches [dict create]
+    foreach members [lrange $units 1 end-1] {
+      set clock_pin [[lindex $members 0] findITerm CLK]
+      set leaf [$clock_pin getNet]
+      set branch $leaf
+      if {[$leaf getFirstOutput] ne "NULL"} {
+        set branch [[[[$leaf getFirstOutput] getInst] findITerm [scan_clock_input $leaf]] getNet]
+      }
+      lassign [[lindex $members 0] getLocation] x y
+      dict lappend branches [$branch getName] [list [$leaf getName] $x $members]
+    }
+    set arrival [dict create]
+    set branch_order {}
+    dict for {branch entries} $branches {
+      set sum 0
+      foreach entry $entries {
+        set leaf [lindex $entry 0]
+        if {![dict exists $arrival $leaf]} {
+          set pin [get_pins "[[lindex $entry 2 0] getName]/CLK"]
+          dict set arrival $leaf [get_property $pin arrival_max_rise]
+        }
+        incr sum [lindex $entry 1]
+      }
+      lappend branch_order [list $branch [expr {$sum / [llength $entries]}]]
+    }
+
+    set order [list $first]
+    foreach item [lsort -integer -index 1 $branch_order] {
+      set entries [dict get $branches [lindex $item 0]]
+      set keyed [lmap entry $entries {list [dict get $arrival [lindex $entry 0]] [lindex $entry 0] [lindex $entry 1] [lindex $entry 2]}]
+      foreach entry [lsort -real -index 0 [lsort -dictionary -index 1 [lsort -integer -index 2 $keyed]]] {
+        lappend order [lindex $entry 3]
+      }
+    }
+    lappend order $last
+    set before [lsort [lmap members $units {[lindex $members 0] getName}]]
+    if {[lsort [lmap members $order {[lindex $members 0] getName}]] ne $before} {
+      error "scan: the new order of $scan_out lost a flop"
+    }
+
+    # scan inputs onto their new predecessors
+    set previous [lindex $first end]
+    foreach members [lrange $order 1 end] {
+      set head [lindex $members 0]
+      set source [[$previous findITerm QN] getNet]
+      set si [$head findITerm SI]
+      if {[$si getNet] ne $source} {
+        set old [$si getNet]
+        $si disconnect
+        $si connect $source
+        incr moved
+        incr removed [scan_drop_idle_buffers $old]
+      }
+      set previous [lindex $members end]
+    }
+  }
+  puts "scan: chains reordered along the clock tree, $moved scan inputs moved, $removed idle buffers removed"
+}
+
+# Clock input pin name of a leaf net's driver (a clock buffer or a clock gate)
+proc scan_clock_input {net} {
+  set master [[[$net getFirstOutput] getInst] getMaster]
+  expr {[string match ICG* [$master getName]] ? "CLK" : "A"}
+}
+
+# Flops of one chain in shift order, followed from its scan input
+proc scan_chain_flops {scan_in scan_out} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $scan_in] getNet]
+  set flops {}
+  set out_net [[$block findBTerm $scan_out] getNet]
+  for {set count 0} {$count < 5000} {incr count} {
+    set next [scan_next_input $net]
+    if {$next eq "NULL"} {
+      if {![scan_reaches $net $out_net]} {
+        error "scan: chain of $scan_in ends before $scan_out"
+      }
+      return $flops
+    }
+    set inst [$next getInst]
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  error "scan: chain of $scan_in does not end"
+}
+
+# The scan input behind a net, through buffers and pairs of inverters, which the
+# repairs after stitching may have put between two flops
+proc scan_next_input {net {inverted 0} {depth 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+      if {!$inverted} {
+        lappend found $iterm
+      }
+    } elseif {[regexp {^(BUF|INV)} $master_name kind] && $depth < 16} {
+      set behind [scan_next_input [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind eq "INV")}] [expr {$depth + 1}]]
+      if {$behind ne "NULL"} {
+        lappend found $behind
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    error "scan: [$net getName] reaches [llength $found] scan inputs"
+  }
+  expr {[llength $found] ? [lindex $found 0] : "NULL"}
+}
+
+proc scan_reaches {net target {depth 0}} {
+  if {$net eq $target} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $depth < 16
+        && [scan_reaches [[$inst findITerm Y] getNet] $target [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Buffers and inverters left driving nothing once a scan input has moved, back towards
+# the flop
+proc scan_drop_idle_buffers {net} {
+  set removed 0
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads]} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}

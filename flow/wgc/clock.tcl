@@ -67,6 +67,14 @@ foreach gate $macro_gates {
 set ::clock_tree_built 1
 stage_read_constraints
 estimate_parasitics -placement
+
+# Scan chains along the tree, before hold repair sees their hops
+set chain_ports {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  lappend chain_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+scan_reorder $chain_ports *stage1* stage1 stage2
+estimate_parasitics -placement
 report_clock_latency -clock core_clk
 report_clock_latency -clock fabric_clk
 report_clock_skew -clock core_clk
