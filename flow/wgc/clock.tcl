@@ -61,6 +61,24 @@ foreach gate $macro_gates {
   $clock_pin connect $clock_net
 }
 
+# Scan enable tree
+# The functional mode holds scan_en at 0, so timing repair reads the enable tree as a
+# constant and may take out or shrink its cells. That once left an inverter driving 16
+# SE and buffer pins with 460 ps edges in sign-off. The tree's cells are kept, and
+# design repair may still buffer its nets.
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set enable_cells 0
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    incr enable_cells
+    lappend enable_nets [[$inst findITerm Y] getNet]
+  }
+}
+puts "clock: $enable_cells cells of the scan enable tree kept"
+
 # Timing repair behind the tree
 # Port budgets count from the registers' mean clock arrival once the tree stands, so the
 # constraints are read again.
