@@ -30,17 +30,17 @@ if {!$held_nets} {
   error "no net of the routed database carries its trunk layers"
 }
 
-# The block keeps 5 ps of hold at FF for a top's flat timing. On input ports this
-# extraction read up to 3.5 ps more hold than sign-off (run 015), since the port
-# budgets count from a mean clock arrival that moves with the extracted tree, so a
-# round starts below 12 ps.
-set hold_target 12.0
+# The block keeps 5 ps of hold at FF for a top's flat timing. On the worst endpoints of
+# run 025 sign-off read 0.1 to 2.1 ps less hold than this extraction, so a round starts
+# below 8 ps and repairs to 8 ps. Input ports carry their own flow margin in the
+# constraints, for the reference register that sign-off picks.
+set hold_target 8.0
 if {$setup_slack < 0 || $hold_slack < $hold_target || $limit_misses > 0} {
   # Repair on extracted parasitics, then route the changed nets again
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 60
-  repair_timing -setup -hold -setup_margin 5 -hold_margin 15
+  repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_target
   repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 60
   detailed_placement
   check_placement

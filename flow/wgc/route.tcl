@@ -37,10 +37,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on global routes
-# Hold is repaired to 15 ps, so that every endpoint keeps 5 ps at FF in sign-off with
-# room for the few ps that a top's flat timing reads worse than the block alone.
+# Hold is repaired to 10 ps, 2 ps over the ECO stage's aim. Extraction reads some
+# endpoints a few ps worse than these estimates, and the ECO round takes those.
 repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 60
-repair_timing -setup -hold -setup_margin 5 -hold_margin 15
+repair_timing -setup -hold -setup_margin 5 -hold_margin 10
 # Timing repair may take out a buffer that cut a long wire, so long wires are cut again.
 repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 60
 detailed_placement
