@@ -41,14 +41,14 @@ clock_tree_synthesis -max_slew 60 -max_skew 40
 # Macro clock pins back on their gated nets
 # The tree hangs each macro gate on a leaf net beside registers, so the gate's own delay
 # would clock the macro about 75 ps after the register mean, and every macro input would
-# need hold buffers. Each gate moves two levels up the tree instead, which clocks the
-# macros a little ahead of the mean. The macro inputs had 84 ps of setup slack or more
-# to give, and the hold buffers fell from about 8,900 to 7,000.
+# need hold buffers. Each gate moves three levels up the tree instead, which clocks the
+# macros about 25 ps ahead of the mean at FF. The macro inputs keep over 90 ps of setup
+# slack at SS, and this stage's hold buffers fell from 4,256 at two levels to 2,747.
 foreach entry $macro_clock_pins {
   lassign $entry iterm net
   $iterm connect $net
 }
-set levels_up 2
+set levels_up 3
 foreach gate $macro_gates {
   set clock_pin [$gate findITerm CLK]
   set clock_net [$clock_pin getNet]
@@ -61,11 +61,37 @@ foreach gate $macro_gates {
   $clock_pin connect $clock_net
 }
 
+# Scan enable tree
+# The functional mode holds scan_en at 0, so timing repair reads the enable tree as a
+# constant and may take out or shrink its cells. That once left an inverter driving 16
+# SE and buffer pins with 460 ps edges in sign-off. The tree's cells are kept, and
+# design repair may still buffer its nets.
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set enable_cells 0
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    incr enable_cells
+    lappend enable_nets [[$inst findITerm Y] getNet]
+  }
+}
+puts "clock: $enable_cells cells of the scan enable tree kept"
+
 # Timing repair behind the tree
 # Port budgets count from the registers' mean clock arrival once the tree stands, so the
 # constraints are read again.
 set ::clock_tree_built 1
 stage_read_constraints
+estimate_parasitics -placement
+
+# Scan chains along the tree, before hold repair sees their hops
+set chain_ports {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  lappend chain_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+scan_reorder $chain_ports *stage1* stage1 stage2
 estimate_parasitics -placement
 report_clock_latency -clock core_clk
 report_clock_latency -clock fabric_clk
