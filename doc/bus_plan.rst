@@ -183,10 +183,10 @@ Boxes changed from the first plan
 * The trunk station reaches up to y 88.1, 1 um short of the north bank
   boxes, in place of 83.85. At 12 um tall its 389 registers covered half
   of the box, and every one of them has its data input and output on a
-  held trunk net. The trunk wires that end there and pass over it took
-  every M4 track across the box (about 250 of them), so a register's pin
-  found no free M4 beside it and its wire ran up to 4.1 um on M3 to the
-  box's edge (run 024). With the box 16.25 um tall no held trunk net leaves
+  held trunk net. The trunk wires that end there and pass over it filled
+  M4 across the box (63 of the 88 tracks beside one pin carried other
+  nets' wires), so a register's pin found no free M4 beside it and its
+  wire ran up to 4.1 um on M3 to the box's edge (run 024). With the box 16.25 um tall no held trunk net leaves
   the planned layers for more than 0.6 um (run 028).
 
 Trunks and layers
