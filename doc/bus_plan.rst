@@ -47,7 +47,7 @@ Boxes are in um from the core origin. Bank ``j = 2k + h`` of the north row
 stands in pair ``k`` on its west (``h`` = 0) or east half, with
 ``x0 = 29.96 + 56.77 k + 27.305 h``, and bank ``8 + j`` takes the same place
 in the south row. The counts are registers on the routed layout of run
-024, and the share is their cell area over the box.
+033, and the share is their cell area over the box.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,7 @@ in the south row. The counts are registers on the routed layout of run
      - (165.4, 48.6) to (215.4, 89.1)
      - every register of the shared input but the completion input
      - 1,904
-     - 34%
+     - 35%
    * - ``lane_queues``
      - none
      - (215.4, 48.6) to (260.4, 89.1)
@@ -186,8 +186,9 @@ Boxes changed from the first plan
   held trunk net. The trunk wires that end there and pass over it filled
   M4 across the box (63 of the 88 tracks beside one pin carried other
   nets' wires), so a register's pin found no free M4 beside it and its
-  wire ran up to 4.1 um on M3 to the box's edge (run 024). With the box 16.25 um tall no held trunk net leaves
-  the planned layers for more than 0.6 um (run 028).
+  wire ran up to 4.1 um on M3 to the box's edge (run 024). With the box
+  16.25 um tall no held trunk net leaves the planned layers for more than
+  0.6 um (runs 028 and 033).
 
 Trunks and layers
 =================
@@ -290,11 +291,18 @@ trunks no longer take M2 there. The detailed router still closes it. The
 slack figures are the ECO stage's own, on the flow's extraction. They are
 not sign-off figures.
 
-With every station in its box (run 024) the trunks are longer and the band
-is more crowded, and the check fails on the layer rule: held trunk nets of
-the two arrival trunks step off the planned layers in jogs of up to 4.2 um
-on M2 and M3, against the 1 um allowance. This stands open in the
-sign-off's pending list with the segment misses below.
+With every station in its box (run 024) the trunks were longer and the
+band more crowded, and held nets of the two arrival trunks stepped off the
+planned layers in jogs of up to 4.2 um on M2 and M3. The worst stood in the
+trunk station, whose registers covered half of a 12 um tall box while the
+trunk wires that end there or pass over it filled M4 across it. The box is
+now 16.25 um tall (section Boxes changed from the first plan). The repeat
+stage (section Longest unbuffered segment) also routes again any held net
+that still leaves the planned layers beyond the allowance, together with
+the nets whose M3 to M5 wires pass within 1 um of that run. On the final
+layout (run 033) held nets keep 99.6 to 99.9% of their horizontal length
+on M4 and M6 and 99.2 to 99.3% of their vertical length on M5 and M7, and
+the longest run off the planned layers beyond pin access is 0.49 um.
 
 The band's 70.5 um hold about 1,470 M4 tracks (0.048 um pitch) and 1,100 M6
 tracks (0.064 um pitch), about 2,400 once the M6 power straps are taken out.
@@ -354,12 +362,35 @@ driver to the farthest sink and adds up the share of the limit that each
 layer's length takes (wire on M1 to M3 counts at the 100 um of M4). A net
 over 100% fails. In run 018 the longest trunk segments are 88 to 122 um,
 and none takes more than 91% of its limit. In run 024, with every station in its box
-and wires over 60 um buffered, three trunks have segments over their limits,
-the longest 170 um (126%) on the trunk from the readout station to the
-lanes, with 122 um of it on M7. These nets are held to M4 to M7 and detour
-around the crowded middle of the band, so the routed wire is far longer
-than the 60 um that repair allows on its estimate. This stands open in the
-sign-off's pending list.
+and wires over 60 um buffered, three trunks had segments over their
+limits, the longest 170 um (126%) on the trunk from the readout station to
+the lanes, with 122 um of it on M7.
+
+Every one of those nets was a detour of the router, not a register at the
+far end of a tall box. Driver and farthest sink stood 15 to 57 um apart,
+and the routed path was 2.3 to 6.7 times that, leaving the band to the
+north or south, some of it as far as the core's edge. The global router's
+overflow lies in one column, x 180 to 220 um, from the south to the north
+edge of the core (``runs/wgc_congestion.png``). The macros of banks 5 and 6
+(and 13 and 14) stand side by side there, so in the bank rows only M6
+crosses that column, and inside the band M6 was 92% full at x 195 um, 422
+of its crossings held trunk nets (run 024). A held net that meets the full
+column goes round it.
+
+A repeat stage between routing and the ECO stage therefore measures every
+trunk net of the route stage's DEF with the check's own functions, and puts
+a BUFx4 on each path at 90% of its limit or more, where the path's share is
+halved and clear of macros and station regions. The buffer drives the loads
+beyond that point, its net takes the trunk layers, only the new cells are
+legalized, and the split nets are routed again. The stage fails if a trunk
+net is still over its limit. In run 033 it put in 79 repeaters, and the
+longest trunk paths of the final layout take 72% (west arrival), 81%
+(station to banks), 87% (banks to readout station) and 83% (readout
+station to lanes) of their limits. The detours stay, each with a repeater
+on it; moving the bank macros of pairs 2 and 3 apart or the shared input's
+box off the column would remove them, and was not tried
+(record 027_trunks). ``runs/wgc_trunks.png`` draws the held trunk
+nets of the final layout by layer.
 
 Trunk budgets
 =============

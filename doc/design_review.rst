@@ -16,12 +16,15 @@ commit e7d2585 and again at aa95d2f: ``workload``, ``single_node``,
 ``latency``, ``backpressure``, ``broadcast``, ``table_write``,
 ``age_partial``, ``reset_core``, ``reset_fabric``, ``reset_both`` and
 ``reset_random``. The whole sign-off runs 014 (commit aa95d2f, SIGNOFF
-PASS) and 025 (commit 1026093, the final layout) repeated every run on the
+PASS), 025 (commit 1026093) and 041 (commit 5a6b6f9, the final layout)
+repeated every run on the
 synthesized and the final netlist from three random starts and from all
 ones, judged power and IR drop on the routed layout, and planted the
 design's faults, among them two extra trunk stations that the latency run
 must fail. Rows 21 to 28 are the closure of the layout against the bus
-plan, the outline and the hold margin, and of the records.
+plan, the outline and the hold margin, and of the records. Rows 29 to 33
+close the trunks and recover the hold buffers, with the whole sign-off runs
+040 and 041 on the layout of run 033.
 
 .. list-table::
    :header-rows: 1
@@ -310,9 +313,9 @@ plan, the outline and the hold margin, and of the records.
        left 411 router markers (bus plan, section Trunks and layers).
      - bus-plan check, layer items; fault ``trunk_layer`` (an M6 run moved to
        M2)
-     - run 018 passed (99.4 to 99.9% of held horizontal length on plan). Open
-       in run 025: jogs of up to 4.2 um on the arrival trunks, listed in
-       ``signoff/pending``
+     - run 018 passed (99.4 to 99.9% of held horizontal length on plan).
+       Run 025 failed on jogs of up to 4.2 um on the arrival trunks; closed
+       by row 30
    * - 23
      - Most stations had no box in placement and no check
      - The ports, the west arrival region, the banks' arrival and read data
@@ -337,9 +340,11 @@ plan, the outline and the hold margin, and of the records.
      - Hold is repaired to 15 ps on global routes and again on extracted
        parasitics below 12 ps, and the flow asks every data input for 5 ps
        more, since sign-off picks the port budgets' reference register at
-       each corner alone (runs 015 to 017).
+       each corner alone (runs 015 to 017). The targets were lowered to the
+       measured need in row 31.
      - sign-off slack, hold at FF, at least +5 ps on every endpoint
-     - passed in run 025: +14.5 ps at FF, ports +19.8 ps or more
+     - passed in run 025: +14.5 ps at FF, ports +19.8 ps or more; passed
+       again in runs 040 and 041 (+8.8 ps) with the targets of row 31
    * - 25
      - No committed sign-off path
      - The records gave slack figures but no path, so a reader could not see
@@ -378,3 +383,66 @@ plan, the outline and the hold margin, and of the records.
        synthesized and as placed, with the reason for the difference.
      - ``scripts/size_by_unit.py`` on the netlists of run 024
      - done
+   * - 29
+     - Trunk segments over their limits
+     - 25 held trunk nets of run 024 had a routed path over the plan's
+       segment limit, the worst 170.0 um (126%, 122 um on M7). Each was a
+       detour of the router around the full column at x 180 to 220 um, where
+       the macros of banks 5 and 6 leave only M6 across the bank rows; driver
+       and farthest sink stood 15 to 57 um apart.
+     - high
+     - A repeat stage after routing measures every trunk net's routed path
+       as the check does and puts a repeater on each path at 90% of its
+       limit or more, then routes the split nets again (runs 027 to 030).
+       Two global-route settings that gave the router more room made the
+       detours longer and were left out. The detours themselves stay.
+     - bus-plan check, segment items; the stage fails on a net still over
+     - passed in run 033 (79 repeaters, longest path 87% of its limit)
+   * - 30
+     - Held trunk wire off the planned layers
+     - Three runs of held arrival-trunk wire left M4 to M7 for up to 4.2 um
+       (run 024). In the trunk station 63 of the 88 M4 tracks beside one
+       register pin carried other nets' trunk wires, so the pin's wire ran
+       on M3 to the box's edge.
+     - medium
+     - The trunk station is 16.25 um tall in place of 12 (37% full). The
+       repeat stage routes again any held net still off the planned layers
+       beyond the allowance, with the nets around it; more rounds with a
+       wider neighbourhood did not converge and were left out (run 032).
+     - bus-plan check, layer items; fault ``trunk_layer``
+     - passed in run 033 (longest run off the plan 0.49 um)
+   * - 31
+     - Three times the hold margin that the block needs, in 16,219 buffers
+     - Sign-off read +14.5 ps at FF against the +5 ps aim, with hold
+       buffers 17% of the placed cells. 72% of them padded scan hops between
+       two clock leaf nets, since the chains were stitched before the tree
+       was built; most others padded macro inputs and ingress ports.
+     - medium
+     - The chains are stitched again along the tree after it is built, the
+       macro clock gates hang three levels up the tree, and the hold targets
+       follow the measured flow-to-sign-off difference of 0.1 to 2.1 ps: 10
+       ps on global routes, 8 ps on extracted parasitics (runs 033 to 039).
+     - sign-off slack, hold at FF, at least +5 ps on every endpoint; scan
+       flush on the final netlist
+     - passed in runs 040 and 041: +8.8 ps at FF on every endpoint, with
+       3,370 hold buffers in run 033
+   * - 32
+     - Scan enable tree unseen by repair
+     - The functional mode holds scan_en constant, so repair saw no edges on
+       its tree and merged its leaves: sign-off found 51 scan enable pins
+       behind an INVx2 with a 476 ps edge (run 030).
+     - medium
+     - Slew, load and wire repair runs with the enable's case lifted, and the
+       tree's cells are kept through timing repair.
+     - sign-off electrical, slew in both modes
+     - passed in runs 033, 040 and 041
+   * - 33
+     - Station registers moved out of their boxes by repair
+     - With the taller trunk station, timing repair in the clock stage moved
+       bank and lane grant registers up to 13 um out of their boxes (run
+       031).
+     - medium
+     - Each register laid out in a box carries that box, and one found
+       outside goes back 2 um inside before each legalization after repair.
+     - bus-plan check, station items; fault ``station_moved``
+     - passed in run 033

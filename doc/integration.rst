@@ -9,8 +9,8 @@ gives bursts to the workgroup dispatcher on its east edge, and its AHB-Lite
 slave sits on the north edge. Every rule below is stated in full, with the
 exact cycle counts, in the interface specification. The pin lists in
 ``handoff/`` give every pin with its layer, position, clock and budget, and
-the figures below come from the final layout (run 024, judged by the sign-off run 025, commit 1026093)
-unless another run is named.
+the figures below come from the final layout (run 033, commit e59a592,
+judged by the sign-off run 041) unless another run is named.
 
 Placing the block
 =================
@@ -93,23 +93,26 @@ is the room that the top has for hold on its side of the pin:
 ================ ============= ============= ============================
 port group       hold at FF    setup at SS   worst hold at
 ================ ============= ============= ============================
-ingress inputs   +17.7 ps      +31.4 ps      ``in_node[0]``
-ingress ready    +38.0 ps      +189.7 ps     ``in_ready[1]``
-lane ready       +25.7 ps      +76.3 ps      ``lane_ready[1]``
-lane outputs     +47.4 ps      +299.0 ps     ``lane_record[49]``
-completions      +26.2 ps      +437.3 ps     ``cpl_valid``
-AHB inputs       +18.7 ps      +990.2 ps     ``ahb_haddr[5]``
-AHB outputs      +64.8 ps      +1,023.3 ps   ``ahb_hresp``
-scan inputs      +19.9 ps      +688.5 ps     ``scan_in[31]``
-scan outputs     +41.9 ps      +879.7 ps     ``scan_out[30]``
+ingress inputs   +9.9 ps       +70.5 ps      ``in_valid[0]``
+ingress ready    +54.4 ps      +127.7 ps     ``in_ready[2]``
+lane ready       +22.9 ps      +107.7 ps     ``lane_ready[3]``
+lane outputs     +48.5 ps      +280.8 ps     ``lane_record[184]``
+completions      +24.9 ps      +432.9 ps     ``cpl_group[7]``
+AHB inputs       +14.1 ps      +1,006.6 ps   ``ahb_hwdata[18]``
+AHB outputs      +63.2 ps      +1,070.0 ps   ``ahb_hrdata[7]``
+scan inputs      +10.6 ps      +742.2 ps     ``scan_in[5]``
+scan outputs     +48.1 ps      +853.7 ps     ``scan_out[24]``
 ================ ============= ============= ============================
 
 These are the hand-off's own port timing (``port_slacks_func.txt``), with
 both corners loaded in one session, in which the budgets' reference
 register is chosen over both corners. Sign-off chooses it at each corner
-alone, and in run 025 read the input groups' hold at FF between +19.8 ps
-(AHB inputs) and +26.5 ps (completions), and the outputs' at +59.5 ps or
-more (``runs/025_signoff_excerpts.txt``).
+alone, and in run 041 read the input groups' hold at FF between +10.2 ps
+(ingress inputs) and +25.0 ps (completions), and the outputs' at +64.1 ps
+or more (``runs/041_signoff_excerpts.txt``). The flow repairs hold to the
+block's measured need plus a few ps (record 033_hold_buffers), so these
+margins are smaller than release 1.0's, which carried 16,219 hold buffers;
+each still covers the 4 to 6 ps below.
 
 Hold inside a block has been seen to read 4 to 6 ps worse under a top's flat
 timing than alone, which is why the block keeps at least 5 ps everywhere.
@@ -135,17 +138,20 @@ pins, on the final layout with its extracted parasitics and 5% OCV
 =========== ====== ======== ========== ========== ============ ======
 clock       corner sinks    early min  late max   mid spread   skew
 =========== ====== ======== ========== ========== ============ ======
-core_clk    SS     flops    229.0 ps   314.9 ps   248.8-293.0  44.2
-core_clk    SS     SRAMs    227.1 ps   294.5 ps   244.6-273.2  28.6
-fabric_clk  SS     flops    64.0 ps    82.1 ps    71.2-74.9    3.7
-core_clk    FF     flops    143.7 ps   197.1 ps   155.4-182.2  26.8
-core_clk    FF     SRAMs    143.2 ps   185.5 ps   153.6-172.3  18.7
-fabric_clk  FF     flops    39.6 ps    51.6 ps    43.7-47.1    3.4
+core_clk    SS     flops    215.8 ps   306.1 ps   236.2-282.8  46.6
+core_clk    SS     SRAMs    181.0 ps   264.0 ps   194.6-245.8  51.2
+fabric_clk  SS     flops    87.2 ps    108.3 ps   95.9-99.4    3.5
+core_clk    FF     flops    129.4 ps   191.9 ps   140.5-178.2  37.7
+core_clk    FF     SRAMs    115.7 ps   166.7 ps   124.3-155.0  30.7
+fabric_clk  FF     flops    52.8 ps    66.3 ps    57.6-61.1    3.5
 =========== ====== ======== ========== ========== ============ ======
 
 Early and late arrivals carry the 5% derate; mid is their mean, and the
 skew is the spread of mid, in ps. The core clock reaches 23,133 flops and
-38 SRAM clock pins, the fabric clock 94 flops.
+38 SRAM clock pins, the fabric clock 94 flops. The SRAM clock gates hang
+three levels up the register tree, so the SRAMs are clocked about 40 ps
+ahead of the flops' mean at SS, which their data inputs need for hold and
+their 90 ps of setup slack allows.
 
 The Liberty models give the same clock-tree arcs, with the top's derate
 applied (section Hand-off).
@@ -170,16 +176,18 @@ at the first edge after a reset pin falls. ``scan_en`` is 0 in functional
 mode. There are 32 chains, 31 on ``core_clk`` (``scan_in[30:0]``,
 ``scan_out[30:0]``, about 750 flops each) and one on ``fabric_clk`` (index
 31, about 90 flops). Both clocks shift at 100 MHz. Inputs are on the west
-edge and outputs on the east edge, with 3.0 ns budgets in shift mode. Five
+edge and outputs on the east edge, with 3.0 ns budgets in shift mode. Three
 chains invert from ``scan_in`` to ``scan_out``, and the chains hold 94 to 748
-flops (scan flush check, run 025).
+flops (scan flush check, run 040). Within each chain the flops follow the
+clock tree, branch by branch and leaf by leaf, so a tester's pattern order
+comes from the chain lists of the final netlist, not from placement.
 
 Power
 =====
 
 With the activity of the workload run (all four ports at 3.97 records per
-cycle, the block's full rate), the block draws 93.5 mW at TT (run 025), or
-134 mA per rail at 0.7 V; eight copies draw about 750 mW. No run drives the
+cycle, the block's full rate), the block draws 93.1 mW at TT (run 041), or
+133 mA per rail at 0.7 V; eight copies draw about 745 mW. No run drives the
 block harder: the workload keeps every port and lane busy, so this is also
 the full-load figure. The figure rests on the macros' stated power and
 their typical-only Liberty, and is an estimate.
@@ -188,7 +196,7 @@ The block is fed from bumps at a 50 um pitch per rail over its area (a
 20 um pad each, 11 columns at die x = 14.86 + 25 k with even k for VDD and
 odd k for VSS, in rows at die y = 21.01, 71.01 and 121.01; the
 specification and plan, section Power). Its static drop limit is 3% per
-rail within the block. Run 025 measured 2.05% (14.4 mV) on VSS at node
+rail within the block. Run 041 measured 2.04% (14.3 mV) on VSS at node
 table 0 and 1.83% (12.8 mV) on VDD at bank 8, so the block uses about two
 thirds of the 3%, and the chip's grid and package must keep their own drop
 to the copy's bumps under the remaining 1% (7 mV), or the chip must budget

@@ -476,9 +476,10 @@ Planned size
 ------------
 
 The design's planned size is that of ``BINS_PER_BANK`` = 2: 64,584
-synthesized cells (11,312.6 um2) and 94,411 cells as placed in the final
-layout (15,575.5 um2, without the 119,836 tap, fill and decap cells), both
-at commit 1026093 (run 024). This is above the requirements' estimate of
+synthesized cells (11,312.6 um2) and 81,043 cells as placed in the final
+layout (14,595.1 um2, without the 122,822 tap, fill and decap cells), the
+synthesized figures at commit 1026093 (run 024) and the placed ones at
+commit e59a592 (run 033). This is above the requirements' estimate of
 about 50,000 cells, because the credit loops need more storage than the
 estimate assumed: each bank's arrival queue (6 entries of 87 bits) covers
 its 5-cycle credit loop, and the lane output queues (four lanes of seven
@@ -492,22 +493,25 @@ registers it feeds first:
 unit                 synthesized  placed       of the placed: buffers and
                      cells        cells        inverters on repair paths
 ==================== ============ ============ ==========================
-``wgc_bank`` (16)    40,736       58,481       15,836
-``wgc_launch``       11,940       17,330       4,794
-``wgc_shared_input`` 4,630        6,153        1,423
-``wgc_ingress`` (4)  3,446        5,954        2,344
-``wgc_arrival``      2,219        3,025        878
-``wgc_config``       1,280        1,663        362
-``wgc_ahb``          271          455          181
-top level            62           96           30
-clock tree           0            1,220        1,220
+``wgc_bank`` (16)    40,736       49,153       6,494
+``wgc_launch``       11,940       15,684       3,039
+``wgc_shared_input`` 4,630        5,366        693
+``wgc_ingress`` (4)  3,446        4,822        1,222
+``wgc_arrival``      2,219        2,879        744
+``wgc_config``       1,280        1,520        229
+``wgc_ahb``          271          411          138
+top level            62           86           20
+clock tree           0            1,088        1,088
 not attributed       0            34           32
-**total**            **64,584**   **94,411**   **27,100**
+**total**            **64,584**   **81,043**   **13,699**
 ==================== ============ ============ ==========================
 
-Most of the growth from synthesis to layout is hold buffers. Every endpoint
-keeps at least 5 ps of hold at FF, and the ports' minimum delays are 0 ps,
-so the queues' wide data paths and the ingress inputs take most of them.
+The growth from synthesis to layout is repair buffers, the clock tree and
+the 79 trunk repeaters. Run 024 placed 94,411 cells, 16,219 of them hold
+buffers; stitching the scan chains along the clock tree and repairing hold
+to the measured need (record 033_hold_buffers) left 3,370
+hold buffers in run 033, while every endpoint keeps at least 5 ps of hold
+at FF.
 
 Outline
 -------
@@ -730,8 +734,9 @@ reads and 0.25 writes a cycle, and node tables at one lookup a cycle.
 
 This is about 3.0 W/mm2 over the die. Ungated, the macro clocks alone would
 add about 82 mW. The sign-off power run on the routed layout, with the
-activity of the workload run, measured 93.5 mW (run 025), of which the macros take most, which replaces
-this estimate.
+activity of the workload run, measured 93.1 mW on the final layout (run
+041), 78.3 mW of it in the macros, which replaces this estimate. Run 025
+measured 93.5 mW on the layout before the hold buffers were cut.
 
 The block is fed from the package's bumps on a 25 um column pitch, centred on
 the die: 11 columns at die x = 14.86 + 25 k (k = 0 to 10), even k for VDD and
@@ -759,8 +764,8 @@ VSS bump on average, and about 15 mA at a VSS bump over a macro row
 The expected static drop is therefore about 7.5 mV per rail, 1.1% of 0.7 V,
 against the limit of 3% (21 mV). All figures are estimates that rest on the
 typical-only SRAM models and on an assumed M8 and M9 sheet resistance. The
-sign-off IR run on the final layout (run 025) measured 14.4 mV, 2.05%, on
-VSS and 12.8 mV, 1.83%, on VDD, with the power of the workload (93.5 mW).
+sign-off IR run on the final layout (run 041) measured 14.3 mV, 2.04%, on
+VSS and 12.8 mV, 1.83%, on VDD, with the power of the workload (93.1 mW).
 Our sheet estimate was low by about half, mostly because the real current
 crowds towards the macro rows; the measured figure is still an estimate
 for the same reason as above.

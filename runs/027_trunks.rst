@@ -1,4 +1,4 @@
-027 to 030: trunk segments and layers
+027 to 032: trunk segments and layers
 ====================================
 
 Run 024's layout failed the bus-plan check in two ways. 25 held trunk nets
@@ -106,6 +106,29 @@ route again::
 The bus-plan check passed on run 030's final DEF with no item failed, the
 longest path at 90% of its limit (114.7 um on ``net12591``, readout lanes)
 and the longest run off the planned layers 0.62 um.
+
+Runs 031 and 032
+----------------
+
+Sign-off's electrical check on run 030 (``--only slack,electrical``)
+failed on 211 scan enable pins, the worst at 476 ps against the 320 ps
+limit: an INVx2 drove 51 scan enable pins of bank 14. The functional mode
+that the flow times holds ``scan_en`` constant, so repair saw no edges on
+the enable tree and had merged its leaves in the placement stage. Run 031
+kept the leaves' buffers and nets from repair; the merged nets were gone,
+but five pins of long leaves stayed at 342 ps, and repair moved bank and
+lane grant registers up to 13 um out of their boxes in the clock stage (the
+check failed five station items). Run 032 put those registers back into
+their boxes before each legalization after repair, and tried two more
+rounds of the repeat stage's reroute with wider neighbourhoods: the held
+nets off the planned layers went from 10 to 6 and then 7, so the rounds
+were left out.
+
+The flow now lifts the enable's case while slew, load and wire repair runs,
+keeps the tree's cells through timing repair (record 033_hold_buffers), and
+brings station registers back into their boxes. Run 033 passed the
+bus-plan check with every item, and sign-off's slack and electrical checks
+(setup +71.2 ps, hold +8.8 ps, no slew miss).
 
 What stays open
 ---------------

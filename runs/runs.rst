@@ -45,6 +45,21 @@ run commit                           stage      WNS (ps) TNS   hold     overflow
 024 1026093 (record)                 ECO, GDS   +16.6    0     +15.0    7,036    0     21,873 94,411 58%
 025 1026093                          sign-off   +31.8    0     +14.5     n/a      0     n/a    94,411 58%
 026 08ae1e6 (record, release)      sign-off   +31.8    0     +14.5    n/a      0     n/a    94,411 58%
+027 f73e46e with changes (record)    ECO, GDS   +6.4     0     +15.1    699      0     21,681 n/a    57%
+028 f73e46e with changes (record)    ECO, GDS   +24.0    0     +15.0    6,583    0     21,799 n/a    57%
+029 6298750 with changes (record)    ECO, GDS   +13.7    0     +13.8    327      0     21,723 n/a    57%
+030 a3f9663 (record)                 ECO, GDS   +23.9    0     +15.0    6,583    0     n/a    n/a    n/a
+031 a3f9663 with changes (record)    ECO, GDS   +29.8    0     +14.9    7,802    0     21,865 n/a    58%
+032 a3f9663 with changes (record)    ECO, GDS   +29.7    0     +15.0    n/a      0     n/a    n/a    n/a
+033 e59a592 (records)                ECO, GDS   +58.5    0     +9.1     6,617    0     20,892 81,043 55%
+034 f73e46e with changes (record)    sign-off   n/a      n/a   n/a      n/a      n/a   n/a    n/a    n/a
+035 f73e46e with changes (record)    route      -60.9    n/a   n/a      8,029    n/a   n/a    n/a    n/a
+036 f73e46e with changes (record)    sign-off   n/a      n/a   n/a      n/a      n/a   n/a    n/a    n/a
+037 b732fa0 (record)                 sign-off   +52.5    0     +10.2    6,922    0     n/a    83,322 n/a
+038 b732fa0 with changes (record)    route      stopped  n/a   n/a      n/a      n/a   n/a    n/a    n/a
+039 b732fa0 with changes (record)    route      stopped  n/a   n/a      n/a      n/a   n/a    n/a    n/a
+040 5a6b6f9 (record)                 sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
+041 5a6b6f9 (record)                 sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
 === ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -86,3 +101,22 @@ with the same DEF. Run 025 is the whole sign-off of run 024's layout
 (record 025_signoff), and wgc_route.png is drawn from it. Run 026 is
 release 1.0 from a clean clone (record 026_release).
 
+Runs 027 to 032 (record 027_trunks) close the trunk items of the bus plan:
+two global-route settings, the taller trunk station, the repeat stage, and
+the two fixes that the next runs needed (scan enable edges, station
+registers back in their boxes). Their figures are the flow's own, and run
+030's overflow is that of run 028's route stage, which it shares. Runs 034
+to 039 (record 033_hold_buffers) were built from run 024's databases in a
+build folder of their own at 4 threads; 034, 036 and 037 are sign-off runs
+with ``--only slack,electrical`` (034 and 036 failed electrical), and 035,
+038 and 039 were stopped at the route stage. Run 033 is the layout of the
+trunk and hold changes together, at 8 threads, and ``runs/wgc_trunks.png``
+and ``runs/wgc_congestion.png`` are drawn from it by ``make maps``, and
+``runs/wgc_route.png`` by ``make picture``.
+
+Runs 040 and 041 (record 040_signoff) are the whole sign-off of run 033's
+layout: 040 by ``make signoff``, which failed only on the missing recorded
+figures, and 041 with ``--record``, which gave SIGNOFF PASS and wrote
+``runs/signoff.csv``. From run 033 on the cell column counts placed cells
+without taps, fill and decaps (``scripts/size_by_unit.py``), and the area
+column of 040 and 041 is sign-off's cell area.
