@@ -110,6 +110,32 @@ had three. In run 033 the clock stage added 2,502 buffers, the route stage
 868 and the ECO stage none (its extracted hold was 9.1 ps, over the 8 ps
 that starts a round), for 81,064 placed cells with 79 trunk repeaters.
 
+Before and after
+----------------
+
+Run 024's layout against run 033's, with sign-off's figures from runs 025
+and 041:
+
+==================================== ================ ================
+figure                               run 024 (025)    run 033 (041)
+==================================== ================ ================
+hold buffers (BUFx2, BUFx4)          16,219           3,370
+                                     (13,453, 2,762)  (2,440, 930)
+placed cells, no fill, taps, decaps  94,432           81,064
+cell area (sign-off)                 15,575.5 um2     14,595.1 um2
+power at the workload, TT            93.5 mW          93.1 mW
+setup slack, SS                      +31.8 ps         +71.2 ps
+hold slack, FF                       +14.5 ps         +8.8 ps
+hold at the ports, FF                +19.8 ps         +10.2 ps
+global-route overflow, all / band    7,036 / 6,028    6,617 / 6,077
+==================================== ================ ================
+
+The band is y 35 to 107 um; overflow is over the adjusted capacity after the
+route stage's repair. Run 033's placed cells include its 79 trunk
+repeaters. The overflow in the band did not fall: it lies in the column at
+x 180 to 220 um, on the horizontal layers that the trunks cross there
+(record 027_trunks), while a hold buffer adds only a short local wire.
+
 What stays open
 ---------------
 
