@@ -60,6 +60,7 @@ run commit                           stage      WNS (ps) TNS   hold     overflow
 039 b732fa0 with changes (record)    route      stopped  n/a   n/a      n/a      n/a   n/a    n/a    n/a
 040 5a6b6f9 (record)                 sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
 041 5a6b6f9 (record)                 sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
+042 567a04a (record, release)      sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
 === ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -120,3 +121,5 @@ figures, and 041 with ``--record``, which gave SIGNOFF PASS and wrote
 ``runs/signoff.csv``. From run 033 on the cell column counts placed cells
 without taps, fill and decaps (``scripts/size_by_unit.py``), and the area
 column of 040 and 041 is sign-off's cell area.
+
+Run 042 is release 1.1 from a clean clone (record 042_release).

@@ -68,15 +68,19 @@ least +10.2 ps, against the block's aim of +5 ps.
   every trunk path that reaches 90% of its limit (79 in run 033), so the
   segments pass, but the detours and their buffers stay; moving those
   macros apart or the shared input's box off the column was not tried
-  (bus plan, section Longest unbuffered segment).
+  (bus plan, section Longest unbuffered segment). The route stage's global
+  route still ends 6,617 tracks over its adjusted capacity (25% held back
+  on M2 to M7), though no edge is over its real capacity and the detailed
+  router ends with no marker; two settings that gave the global router more
+  room made the detours longer (record 027_trunks).
 - Trunk nets of 20 um or less are not held to their layers, because holding
   them left 411 router markers (bus plan, section Trunks and layers). The
   rule for longer ones held in run 033 with 0.49 um to spare on a 1 um
   allowance, so a layout change can bring a jog back; the check would then
   fail.
-- About 1,450 hold buffers still pad scan hops across clock leaves, and the
-  ingress port registers keep about 8 ps more hold in the flow than they
-  need (record 033_hold_buffers).
+- In run 037 about 1,450 hold buffers still padded scan hops across clock
+  leaves, and the ingress port registers kept about 8 ps more hold in the
+  flow than they need (record 033_hold_buffers).
 - IR drop and power rest on the macros' stated full-load power and their
   typical-only Liberty, and are estimates.
 - The workload figure, 3.968 records per cycle, is close to its bound of
@@ -89,10 +93,15 @@ least +10.2 ps, against the block's aim of +5 ps.
 The outline at freeze is a die of 279.72 x 142.02 um with a core of
 275.40 x 137.70 um, and the flow writes it as fixed figures.
 
-**Release 1.0** was commit 08ae1e6 (run 026): sign-off passed, but the
-bus-plan script failed on the trunks, so it was not signed off as a whole.
-Release 1.1 is built from a clean clone of the commit that follows these
-runs (record 042_release).
+**Release 1.1** is commit 567a04a (run 042), **signed off**. From a clean
+clone with an empty build folder, `make signoff` rebuilt the same layout
+byte for byte and gave SIGNOFF PASS (31 checks) with every own check
+passing, the bus-plan script included; `make handoff` built the hand-off,
+and `signoff run signoff/wgc.toml --release` gave SIGNOFF PASS (31 checks
+passed; frozen, antenna and levels not applicable). Both latencies measured
+5 edges on the final netlist (bounds 6 and 7), and `signoff/pending` is
+empty. Release 1.0 (commit 08ae1e6, run 026) passed sign-off but failed the
+bus-plan script on the trunks, so it was not signed off as a whole.
 
 ## Hand-off
 
