@@ -48,13 +48,12 @@ export TRUNK_STATION_PATTERNS ?= u_arrival.g_station*.entry_q* u_arrival.g_stati
 export BANK_REGISTER_PATTERNS ?= u_queue.g_entry*.entry_q* u_queue.head_* u_queue.count* u_queue.write_index* read_*
 export LANE_GRANT_PATTERNS ?= u_launch.issue_* u_launch.read_* u_launch.lane_* u_launch.bank_busy* u_launch.u_arbiter.* u_launch.burst_* u_launch.launch_number* u_launch.granted_* u_launch.wait_*
 export READOUT_STATION_PATTERNS ?= u_launch.gen_readout*.u_readout.station_*
-export LANE_QUEUE_PATTERNS ?= u_launch.gen_queue*.u_queue.gen_slot*.held* u_launch.gen_queue*.u_queue.count* u_launch.gen_queue*.u_queue.*_pointer* u_launch.gen_queue*.u_queue.taken*
 export LANE_OUTPUT_PATTERNS ?= u_launch.gen_queue*.u_queue.lane_*
 export SHARED_INPUT_PATTERNS ?= u_shared_input.allocated* u_shared_input.arrival_* u_shared_input.cpl_error* u_shared_input.credit_return* u_shared_input.free_count* u_shared_input.gen_counter*.held* u_shared_input.gen_queue*.held* u_shared_input.generation* u_shared_input.launch* u_shared_input.queue_* u_shared_input.read_*
 export COMPLETION_INPUT_PATTERNS ?= u_shared_input.cpl_valid_q* u_shared_input.cpl_group_q*
 export AHB_SLAVE_PATTERNS ?= u_ahb.fabric_in_reset* u_ahb.h* u_ahb.rdata_shown* u_ahb.request_* u_ahb.reset_history* u_ahb.state* u_ahb.u_*_sync.stage*
 STATION_VARIABLES := PORT_INSTANCE BANK_INSTANCE PORT_REGISTER_PATTERNS WEST_ARRIVAL_PATTERNS TRUNK_STATION_PATTERNS \
-  BANK_REGISTER_PATTERNS LANE_GRANT_PATTERNS READOUT_STATION_PATTERNS LANE_QUEUE_PATTERNS LANE_OUTPUT_PATTERNS \
+  BANK_REGISTER_PATTERNS LANE_GRANT_PATTERNS READOUT_STATION_PATTERNS LANE_OUTPUT_PATTERNS \
   SHARED_INPUT_PATTERNS COMPLETION_INPUT_PATTERNS AHB_SLAVE_PATTERNS
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)

@@ -4,9 +4,11 @@ Bus plan
 
 Every record crosses the die twice: from the west pins to its bank on the
 arrival trunk, and from its bank to the east pins on the readout trunk. Each
-crossing is split by one station in the middle of the die, so that every
-bank sees the same number of stations and the latency does not depend on the
-bank. This page gives where each station is placed, which of these places
+crossing is split by one station, so that every bank sees the same number of
+stations and the latency does not depend on the bank. The trunk station
+stands in the middle of the band. The readout station stands east of it,
+under the macros of banks 5 and 6, so that the trunk to the lanes does not
+run beside the other trunks through the middle of the band. This page gives where each station is placed, which of these places
 the layout flow enforces, which layers the trunks use and the longest
 unbuffered wire. The pipeline edges are those of the specification and plan,
 section Pipeline and latency.
@@ -103,34 +105,28 @@ in the south row. The counts are registers on the routed layout of run
      - 33%
    * - ``readout_station`` (region)
      - F+4
-     - (125.7, 59.85) to (149.7, 71.85)
+     - (194.0, 59.85) to (218.0, 71.85)
      - ``station_*`` of each lane's readout
      - 332
      - 42%
    * - ``shared_input``
      - none
-     - (165.4, 48.6) to (215.4, 89.1)
+     - (220.0, 48.6) to (266.4, 89.1)
      - every register of the shared input but the completion input
      - 1,904
-     - 35%
-   * - ``lane_queues``
-     - none
-     - (215.4, 48.6) to (260.4, 89.1)
-     - slots, pointers, counts and ``taken`` flags of the lane output queues
-     - 2,008
-     - 40%
+     - 37%
    * - ``lane_output`` (region)
      - F+5
-     - (260.4, 38.0) to (275.4, 104.1)
+     - (266.4, 38.0) to (275.4, 104.1)
      - ``lane_*`` of each lane output queue
      - 328
-     - 12%
+     - 20%
    * - ``completion_input`` (region)
      - none
-     - (260.4, 28.0) to (275.4, 38.0)
+     - (266.4, 28.0) to (275.4, 38.0)
      - ``cpl_valid_q``, ``cpl_group_q`` of the shared input
      - 9
-     - 3%
+     - 4%
    * - ``ahb_slave``
      - none
      - (11.44, 107.7) to (17.44, 137.7)
@@ -141,7 +137,8 @@ in the south row. The counts are registers on the routed layout of run
 Some registers have no station and are placed freely: the configuration
 unit (386 registers), the two reset synchronizers, the trace flag of the
 launch unit, the readout select of each lane (one cycle ahead of the
-readout station) and, in each bank, the bin table, the chunk list and the
+readout station), the slots, pointers, counts and ``taken`` flags of the
+lane output queues (2,008 registers) and, in each bank, the bin table, the chunk list and the
 burst registers. The configuration registers serve all four node tables,
 the AHB crossing and the trace events of every bank and lane, and have no
 latency bound. A bank's other registers stand in its channel beside the
@@ -174,10 +171,27 @@ Boxes changed from the first plan
 * The planned lane grant box, (125.7, 47.85) to (149.7, 59.85), overlapped
   the boxes of banks 11 and 12. It stands directly below the readout
   station, 36 um wide.
-* The lane queues, about 2,000 registers, and the shared input, about 1,900,
-  have boxes in the band west of the lane output registers. The shared input
-  does not fit beside its store, whose free surroundings hold about 1,000
-  um2 of rows against the 1,400 um2 that its registers need at half density.
+* The shared input, about 1,900 registers, has a box at the east end of the
+  band, (220.0, 48.6) to (266.4, 89.1), above its store. Until run 045 it
+  stood at x 165.4 to 215.4, across the macros of banks 5 and 6, with the lane
+  queues east of it. Its own nets then took about 700 of the horizontal
+  tracks at x 195 um in the band, on top of the three trunks, and the global
+  route overflowed in a column there from the south to the north core edge
+  (record 043_floorplan).
+* The lane output queues, about 2,000 registers, have no box. With a box of
+  their own they also took 300 to 500 tracks at their middle wherever they
+  stood, and the band east of the middle has no room for both boxes. Placed
+  freely, their registers stand in the channels of banks 6, 7, 14 and 15 and
+  in the north-east corner, between the readout station and the lane
+  outputs (run 045).
+* The readout station stands at x 194.0 to 218.0 in place of 125.7 to 149.7,
+  under the macros of banks 5 and 6. The trunk from it to the lanes then
+  starts east of the middle and no longer runs beside the arrival and readout
+  trunks from x 150 to 195 um.
+* The lane output and completion input regions are 9 um wide in place of
+  15 um. The lane output registers covered 12% of the wider strip, and the
+  room is given to the shared input's box. They stay within 9 um of the
+  east pins.
 * The AHB slave stands in the lookup channel between the north node tables,
   below its pins, since the bank boxes cover the channel of pair 0.
 * The trunk station reaches up to y 88.1, 1 um short of the north bank
@@ -304,11 +318,24 @@ layout (run 033) held nets keep 99.6 to 99.9% of their horizontal length
 on M4 and M6 and 99.2 to 99.3% of their vertical length on M5 and M7, and
 the longest run off the planned layers beyond pin access is 0.49 um.
 
-The band's 70.5 um hold about 1,470 M4 tracks (0.048 um pitch) and 1,100 M6
-tracks (0.064 um pitch), about 2,400 once the M6 power straps are taken out.
-The busiest cut is just east of the middle, where the arrival trunk (372),
-the east half of the readout trunk (256), the trunk to the lanes (332) and
-the control wires (120) cross it: about 1,080 tracks, or 45%.
+The band's 70.5 um hold 1,469 M4 tracks (0.048 um pitch) and 1,102 M6
+tracks (0.064 um pitch), of which 986 are free of the M6 power straps. The
+global router uses 75% of each. The table gives the routed wires that cross
+the band's busiest vertical cut on each layer, counted by
+``scripts/cut_demand.py`` on the route stage's DEF (record 043_floorplan
+has the count by source and by bank row).
+
+======= ============================ ============================
+layer   run 033 (before)             run 045 (this plan)
+======= ============================ ============================
+M2      576 at x 180 (37% of free)   542 at x 125 (35%)
+M4      1,094 at x 190 (75%)         991 at x 120 (67%)
+M6      864 at x 195 (88%)           848 at x 130 (86%)
+======= ============================ ============================
+
+The busiest M6 cut is now in the trunk station, where the arrival trunk
+comes in from the west region and leaves again to the west banks, so that
+it crosses twice (880 of the 1,839 M4 and M6 wires there).
 
 Longest unbuffered segment
 ==========================
@@ -370,12 +397,18 @@ Every one of those nets was a detour of the router, not a register at the
 far end of a tall box. Driver and farthest sink stood 15 to 57 um apart,
 and the routed path was 2.3 to 6.7 times that, leaving the band to the
 north or south, some of it as far as the core's edge. The global router's
-overflow lies in one column, x 180 to 220 um, from the south to the north
-edge of the core (``runs/wgc_congestion.png``). The macros of banks 5 and 6
-(and 13 and 14) stand side by side there, so in the bank rows only M6
-crosses that column, and inside the band M6 was 92% full at x 195 um, 422
-of its crossings held trunk nets (run 024). A held net that meets the full
-column goes round it.
+overflow lay in one column, x 180 to 220 um, from the south to the north
+edge of the core. The macros of banks 5 and 6 (and 13 and 14) stand side by
+side there, so in the bank rows only M6 crosses that column, and inside the
+band M6 was 92% full at x 195 um, 422 of its crossings held trunk nets
+(run 024). A held net that met the full column went round it. The shared
+input's box stood across that column, and its own nets took about 700 of
+the band's tracks there. With the box at the east end, the lane queues
+placed freely and the readout station east of the middle (section Boxes
+changed from the first plan), the column is clear, and the route stage's
+global route ends 1,666 tracks over the adjusted capacity in place of 6,617
+(run 045). The rest lies in the shared input's box and in the band strips of
+banks 2, 3, 10 and 11 beside the trunk station (``runs/wgc_congestion.png``).
 
 A repeat stage between routing and the ECO stage therefore measures every
 trunk net of the route stage's DEF with the check's own functions, and puts
@@ -383,13 +416,13 @@ a BUFx4 on each path at 90% of its limit or more, where the path's share is
 halved and clear of macros and station regions. The buffer drives the loads
 beyond that point, its net takes the trunk layers, only the new cells are
 legalized, and the split nets are routed again. The stage fails if a trunk
-net is still over its limit. In run 033 it put in 79 repeaters, and the
-longest trunk paths of the final layout take 72% (west arrival), 81%
-(station to banks), 87% (banks to readout station) and 83% (readout
-station to lanes) of their limits. The detours stay, each with a repeater
-on it; moving the bank macros of pairs 2 and 3 apart or the shared input's
-box off the column would remove them, and was not tried
-(record 027_trunks). ``runs/wgc_trunks.png`` draws the held trunk
+net is still over its limit. In run 033 it put in 79 repeaters. With the
+column clear, one trunk net was over its limit after the route stage in
+run 045 (103.6%), and the stage put in 6 repeaters. The longest trunk paths
+of that layout take 87% (west arrival), 71% (station to banks), 90% (banks
+to readout station) and 59% (readout station to lanes) of their limits.
+The aim of no net over its limit before the repeat stage is not met, and
+the stage stays as a guard. ``runs/wgc_trunks.png`` draws the held trunk
 nets of the final layout by layer.
 
 Trunk budgets
@@ -407,17 +440,17 @@ item (ps)                            west lookup  station to   bank to      read
                                      to station   farthest     readout      station to
                                                   bank         station      east lane
 ==================================== ============ ============ ============ ============
-distance (horizontal + vertical, um) 134.7 + 41.9 129.2 + 62.3 129.2 + 56.3 149.7 + 44.3
-segments (M6 + M7)                   1 + 1        1 + 1        1 + 1        2 + 1
+distance (horizontal + vertical, um) 134.7 + 41.9 129.2 + 62.3 188.0 + 77.9 81.4 + 44.3
+segments (M6 + M7)                   1 + 1        1 + 1        2 + 1        1 + 1
 clock to output                      100          100          100          100
 logic                                300          200          250          110
-horizontal wire                      69           67           67           99
-vertical wire                        40           45           43           41
-OCV                                  25           21           23           18
+horizontal wire                      69           67           124          42
+vertical wire                        40           45           59           41
+OCV                                  25           21           27           15
 setup                                55           55           55           55
 uncertainty                          40           40           40           40
-**total**                            **629**      **528**      **578**      **463**
-slack of 1,250                       621          722          672          787
+**total**                            **629**      **528**      **655**      **403**
+slack of 1,250                       621          722          595          847
 ==================================== ============ ============ ============ ============
 
 The logic on each path is the arbitration and credit check that make the
@@ -425,7 +458,10 @@ station's valid bits (six levels; the data bits have none), the bank's slot
 select (four levels), the readout AND-OR over 17 requesters (five levels), and
 the lane queue's bypass and hold muxes (two levels). Every trunk stage closes
 with more than half a cycle to spare in this estimate, so the spare edges of
-the pipeline are not spent.
+the pipeline are not spent. The readout station east of the middle makes
+the path from the west banks 59 um longer and the one to the lanes 68 um
+shorter. Wire delays of the longer segments are scaled by length from the
+one-segment figures.
 
 Placement (run 003, slow corner, ideal clocks, placement parasitics) measured
 less slack on the arrival trunk than this estimate, but still more than a

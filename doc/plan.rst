@@ -151,8 +151,9 @@ F+1   lane grant register (first read of the       middle of the die
       burst issued)
 F+2   record macro samples the read address        beside the bank
 F+3   bank read data register                      beside the bank
-F+4   readout station                              middle of the die
-F+5   lane output register; the record is at the   within 15 um of the east pins
+F+4   readout station                              east of the middle, x 194 to
+                                                   218 um
+F+5   lane output register; the record is at the   within 9 um of the east pins
       east port
 ===== ============================================ =============================
 
@@ -542,8 +543,8 @@ Floorplan
         |NT0 |  |NT1 | B0 [ch] B1  B2 [ch] B3  B4 [ch] B5  B6 [ch] B7         | scan  |
         |    |  |    +-------------------------------------------------------+ out   |
    west | port    west band         [trunk station]                  lane output | east
-   pins | regs    (lookup registers, [readout station]                 lanes 0-3  | pins
-        | p0-p3   arbiters)         arrival queues beside their banks            |
+   pins | regs    (lookup registers,            [readout station]      lanes 0-3  | pins
+        | p0-p3   arbiters)  arrival queues beside banks  [shared input]         |
         |    +--+----+----------------------------------------------------+ cpl   |
         |NT3 |  |NT2 | B8 [ch] B9 B10 [ch] B11 B12 [ch] B13 B14 [ch] B15  |SH |   |
         +----+--+----+----------------------------------------------------+---+---+
@@ -557,7 +558,12 @@ face a 10 um lookup channel. The port registers stand in the band between the
 two table pairs, beside the west pins. The shared store stands at the east
 end of the south row, 10 um from the east core edge, with its pins facing
 east to the completion and lane registers. The band between the rows is
-70.5 um high (y 33.6 to 104.1) and carries the two trunks.
+70.5 um high (y 33.6 to 104.1) and carries the two trunks. The trunk
+station stands in the middle of the band and the readout station east of it,
+under the macros of banks 5 and 6. The shared input's registers stand at the
+east end of the band above the store, and the lane output queues are placed
+freely between the readout station and the lane outputs (bus plan, section
+Station regions, which also gives the track use of the band).
 
 The bank pairs share out the span between the node tables and the shared
 store, with 2.16 um between neighbouring macros of different pairs. The pair

@@ -47,22 +47,21 @@ SOUTH_BANK_Y = (0.0, 48.6)
 STATION_BOXES = {
     "west_arrival": (17.0, 48.6, 48.0, 89.1),
     "trunk_station": (125.7, 71.85, 149.7, 88.1),
-    "readout_station": (125.7, 59.85, 149.7, 71.85),
+    "readout_station": (194.0, 59.85, 218.0, 71.85),
     "lane_grant": (119.7, 48.6, 155.7, 59.85),
-    "shared_input": (165.4, 48.6, 215.4, 89.1),
-    "lane_queues": (215.4, 48.6, 260.4, 89.1),
-    "lane_output": (260.4, 38.0, 275.4, 104.1),
-    "completion_input": (260.4, 28.0, 275.4, 38.0),
+    "shared_input": (220.0, 48.6, 266.4, 89.1),
+    "lane_output": (266.4, 38.0, 275.4, 104.1),
+    "completion_input": (266.4, 28.0, 275.4, 38.0),
     "ahb_slave": (11.44, 107.7, 17.44, 137.7),
 }
 # Stations that the flow holds in a placement region of their own; the others are laid
 # out in their boxes and have none.
 REGION_STATIONS = ("trunk_station", "readout_station", "lane_output", "completion_input")
 # Registers with no station: the configuration unit, the trace flag and the readout
-# select of the launch unit, the reset synchronizers and the banks' bin tables, bursts
-# and chunk lists
-FREE_PATTERNS = ["u_config.*", "u_launch.trace_lane*", "u_launch.gen_readout*.u_readout.select*", "u_core_reset.*",
-                 "u_fabric_reset.*", "g_bank*.u_bank.*"]
+# select of the launch unit, the lane output queues, the reset synchronizers and the
+# banks' bin tables, bursts and chunk lists
+FREE_PATTERNS = ["u_config.*", "u_launch.trace_lane*", "u_launch.gen_readout*.u_readout.select*",
+                 "u_launch.gen_queue*.u_queue.*", "u_core_reset.*", "u_fabric_reset.*", "g_bank*.u_bank.*"]
 REGISTER = re.compile(r"(SDF|DFF)")
 
 # Region, its Makefile variable, and for a port or a bank the variable of its instance
@@ -74,7 +73,6 @@ STATION_VARIABLES = (
     + [(f"bank_{bank}", "BANK_REGISTER_PATTERNS", "BANK_INSTANCE", bank) for bank in range(16)]
     + [("lane_grant", "LANE_GRANT_PATTERNS", None, None),
        ("readout_station", "READOUT_STATION_PATTERNS", None, None),
-       ("lane_queues", "LANE_QUEUE_PATTERNS", None, None),
        ("lane_output", "LANE_OUTPUT_PATTERNS", None, None),
        ("shared_input", "SHARED_INPUT_PATTERNS", None, None),
        ("completion_input", "COMPLETION_INPUT_PATTERNS", None, None),

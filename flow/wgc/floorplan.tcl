@@ -256,11 +256,13 @@ source $::build/pin_sides.tcl
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096
 
 # Station regions
-# Four stations are placement regions: the trunk and readout stations in the middle of
-# the die, placed by their offsets from the centre of the band, and the lane output and
+# Four stations are placement regions: the trunk station in the middle of the band, the
+# readout station east of it under the macros of banks 5 and 6, and the lane output and
 # completion input registers in their strip at the east edge. The placement stage lays
 # out every other station in its box.
-set east_strip 15.0
+# The readout station stands east of the middle so that the trunk to the lanes does not
+# run beside the arrival and readout trunks through the middle of the band.
+set east_strip 9.0
 set band_bottom [expr {$core_bottom + $bank_height}]
 set band_top [expr {$core_top - $bank_height}]
 set middle_x [expr {($core_left + $core_right) / 2.0}]
@@ -268,7 +270,7 @@ set middle_y [expr {($band_bottom + $band_top) / 2.0}]
 set shared_top [expr {$core_bottom + $shared_height}]
 set station_regions [list \
   trunk_station [list [expr {$middle_x - 12}] [expr {$middle_y + 3}] [expr {$middle_x + 12}] [expr {$middle_y + 19.25}]] $::env(TRUNK_STATION_PATTERNS) \
-  readout_station [list [expr {$middle_x - 12}] [expr {$middle_y - 9}] [expr {$middle_x + 12}] [expr {$middle_y + 3}]] $::env(READOUT_STATION_PATTERNS) \
+  readout_station [list [expr {$core_left + 194.0}] [expr {$middle_y - 9}] [expr {$core_left + 218.0}] [expr {$middle_y + 3}]] $::env(READOUT_STATION_PATTERNS) \
   lane_output [list [expr {$core_right - $east_strip}] [expr {$shared_top + 10}] $core_right $band_top] $::env(LANE_OUTPUT_PATTERNS) \
   completion_input [list [expr {$core_right - $east_strip}] $shared_top $core_right [expr {$shared_top + 10}]] $::env(COMPLETION_INPUT_PATTERNS)]
 foreach {name box patterns} $station_regions {

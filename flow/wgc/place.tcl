@@ -142,8 +142,7 @@ for {set bank 0} {$bank < 16} {incr bank} {
 }
 lappend stations \
   lane_grant {119.7 48.6 155.7 59.85} $::env(LANE_GRANT_PATTERNS) \
-  shared_input {165.4 48.6 215.4 89.1} $::env(SHARED_INPUT_PATTERNS) \
-  lane_queues {215.4 48.6 260.4 89.1} $::env(LANE_QUEUE_PATTERNS) \
+  shared_input {220.0 48.6 266.4 89.1} $::env(SHARED_INPUT_PATTERNS) \
   ahb_slave {11.44 107.7 17.44 137.7} $::env(AHB_SLAVE_PATTERNS)
 set station_members {}
 foreach {name box patterns} $stations {
