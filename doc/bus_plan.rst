@@ -148,8 +148,10 @@ Each port's 75 pins take a span of the west edge beside its box (port 0 at
 the top), and the scan inputs, ``scan_en`` and ``scan_mode`` take y 67.0 to
 70.7, between ports 1 and 2.
 
-The placement stage stops if a pattern matches no register or a box cannot
-hold its registers at half density. The bus-plan check fails on a register
+The placement stage fills a box at half density, at two thirds or four
+fifths where half density does not fit (the lane grant box takes two
+thirds), and stops if a pattern matches no register or a box cannot hold
+its registers at four fifths. The bus-plan check fails on a register
 outside its box, on a station region that the layout lacks or that differs
 from the table by more than 0.01 um, on a region that the table does not
 give, on a pattern that matches nothing, and on a register that is in no
@@ -169,8 +171,9 @@ Boxes changed from the first plan
   band strip or in the channel beside the macro. The first plan gave 20 um
   of band and 12 um of channel.
 * The planned lane grant box, (125.7, 47.85) to (149.7, 59.85), overlapped
-  the boxes of banks 11 and 12. It stands directly below the readout
-  station, 36 um wide.
+  the boxes of banks 11 and 12. It stands directly below the trunk
+  station's column, 36 um wide, where the readout station stood until run
+  045.
 * The shared input, about 1,900 registers, has a box at the east end of the
   band, (220.0, 48.6) to (266.4, 89.1), above its store. Until run 045 it
   stood at x 165.4 to 215.4, across the macros of banks 5 and 6, with the lane
@@ -181,9 +184,15 @@ Boxes changed from the first plan
 * The lane output queues, about 2,000 registers, have no box. With a box of
   their own they also took 300 to 500 tracks at their middle wherever they
   stood, and the band east of the middle has no room for both boxes. Placed
-  freely, their registers stand in the channels of banks 6, 7, 14 and 15 and
-  in the north-east corner, between the readout station and the lane
-  outputs (run 045).
+  freely, their registers stand between the readout station and the lane
+  outputs: in run 045, 1,080 in the band (194 of them inside the shared
+  input's box), 713 in the channel of pair 3 and the north-east corner of
+  the north row, and 215 in the south row. No channel exceeds 41% density.
+  Nothing bounds their wires any more; the longest ran 130 um from the
+  readout station to a slot and 90 um from a slot to a lane output register.
+* The shared input's box holds its own registers at 37% of its area, but
+  all placed cells cover 74% of it in run 045, and 268 of the 1,666 tracks
+  of global-route overflow lie in it.
 * The readout station stands at x 194.0 to 218.0 in place of 125.7 to 149.7,
   under the macros of banks 5 and 6. The trunk from it to the lanes then
   starts east of the middle and no longer runs beside the arrival and readout
@@ -191,7 +200,7 @@ Boxes changed from the first plan
 * The lane output and completion input regions are 9 um wide in place of
   15 um. The lane output registers covered 12% of the wider strip, and the
   room is given to the shared input's box. They stay within 9 um of the
-  east pins.
+  east core edge, about 11 um from the pins on the die edge.
 * The AHB slave stands in the lookup channel between the north node tables,
   below its pins, since the bank boxes cover the channel of pair 0.
 * The trunk station reaches up to y 88.1, 1 um short of the north bank
@@ -221,9 +230,11 @@ The arrival trunk carries four slots of 93 bits (record 64, node 8, limits or
 fan-out 14, trace 1, bank 4, broadcast 1, valid 1). From the station all four
 slots run past every bank, and each bank takes the slots addressed to it. The
 readout trunk joins every bank's read data register through a one-hot select
-that is registered in the middle of the die one cycle before the station.
-Planned as a distributed AND-OR, it is a 64-bit bus per lane in each half of
-the die, and the two halves meet at the readout station. The node, group,
+that is registered one cycle before the station (the select registers stand
+freely, at x 160 to 200 um in run 045). Planned as a distributed AND-OR, it
+is a 64-bit bus per lane on each side of the readout station, which takes
+the twelve banks west of it from one side and the four east banks and the
+shared input from the other. The node, group,
 last and trace fields come from the launch unit in the middle, so the trunk
 from the station to the lanes is 4 x 83 bits. Horizontal runs are in the band
 between the bank rows, and the vertical taps drop into the bank boxes.
@@ -435,23 +446,23 @@ on M7, each driven by a BUFx12f. The flop is an SDFHx1 (clock to output
 about 100 ps, setup 55 ps), and the logic is counted at about 50 ps a level
 (AO22x1 at SS). OCV is 5% of the data path.
 
-==================================== ============ ============ ============ ============
-item (ps)                            west lookup  station to   bank to      readout
-                                     to station   farthest     readout      station to
-                                                  bank         station      east lane
-==================================== ============ ============ ============ ============
-distance (horizontal + vertical, um) 134.7 + 41.9 129.2 + 62.3 188.0 + 77.9 81.4 + 44.3
-segments (M6 + M7)                   1 + 1        1 + 1        2 + 1        1 + 1
-clock to output                      100          100          100          100
-logic                                300          200          250          110
-horizontal wire                      69           67           124          42
-vertical wire                        40           45           59           41
-OCV                                  25           21           27           15
-setup                                55           55           55           55
-uncertainty                          40           40           40           40
-**total**                            **629**      **528**      **655**      **403**
-slack of 1,250                       621          722          595          847
-==================================== ============ ============ ============ ============
+==================================== ============ ============ ============ ============ ============
+item (ps)                            west lookup  station to   station to   bank to      readout
+                                     to station   farthest     shared       readout      station to
+                                                  bank         input        station      east lane
+==================================== ============ ============ ============ ============ ============
+distance (horizontal + vertical, um) 134.7 + 41.9 129.2 + 88.1 140.7 + 39.5 188.0 + 77.9 81.4 + 44.3
+segments (M6 + M7)                   1 + 1        1 + 1        2 + 1        2 + 1        1 + 1
+clock to output                      100          100          100          100          100
+logic                                300          200          200          250          110
+horizontal wire                      69           67           96           110          51
+vertical wire                        40           51           40           48           41
+OCV                                  25           21           22           25           15
+setup                                55           55           55           55           55
+uncertainty                          40           40           40           40           40
+**total**                            **629**      **534**      **553**      **628**      **412**
+slack of 1,250                       621          716          697          622          838
+==================================== ============ ============ ============ ============ ============
 
 The logic on each path is the arbitration and credit check that make the
 station's valid bits (six levels; the data bits have none), the bank's slot
@@ -460,8 +471,14 @@ the lane queue's bypass and hold muxes (two levels). Every trunk stage closes
 with more than half a cycle to spare in this estimate, so the spare edges of
 the pipeline are not spent. The readout station east of the middle makes
 the path from the west banks 59 um longer and the one to the lanes 68 um
-shorter. Wire delays of the longer segments are scaled by length from the
-one-segment figures.
+shorter. Each wire delay is the driver's Liberty delay into the wire plus
+the Elmore delay of its segments, with the values of section Longest
+unbuffered segment. The west column keeps the first plan's longer
+distances (132.7 + 39.5 um with the boxes as built). The trunk station to
+the shared input is not one of the check's trunks; its nets are judged
+where they share the branch to the banks. The readout select takes a
+further path, from its registers through the farthest bank's AND gate to
+the station (about 340 um), which is about 700 ps by the same method.
 
 Placement (run 003, slow corner, ideal clocks, placement parasitics) measured
 less slack on the arrival trunk than this estimate, but still more than a
@@ -474,8 +491,9 @@ The other long wires close in one cycle the same way. The bank launch
 requests to the lane grant register and the grants back to the banks run
 about 200 um, the bank credit returns about 190 um to the mid-die register
 and about 175 um on to the west counters, and the lane credit returns about
-205 um from the east queues to the launch unit with no register between
-(far corners of the boxes above, with the lane grant box standing for the
-launch unit).
+190 um from the lane queues' ``taken`` flags to the launch unit with no
+register between (far corners of the boxes above, with the lane grant box
+standing for the launch unit; the lane queues, which have no box, as placed
+in run 045).
 Each is a flop, a few levels of logic and two or three segments, at under
 500 ps.

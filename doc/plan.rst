@@ -48,7 +48,8 @@ chunks) takes its place. A later record of the same node opens a new bin.
 The launch unit in the middle of the die arbitrates round-robin over the 16
 banks and the shared input, assigns each launch to a free lane, and issues
 the reads of the burst one per cycle. The read data cross the readout trunk
-through a station in the middle to the lane output queues at the east pins.
+through a station east of the middle to the lane output queues, between it
+and the east pins.
 Bursts on one lane follow each other without a gap, because a lane takes its
 next burst in the cycle in which it issues the last read of the current one.
 
@@ -297,7 +298,7 @@ s+7   earliest read that spends the returned credit
 
 The loop is 7 cycles, so 7 credits stream one record per cycle while
 ``lane_ready`` stays high. The return wire from the east queue to the
-launch unit is about 205 um on the outline as built and closes in one cycle
+launch unit is about 190 um on the layout of run 045 and closes in one cycle
 (bus plan), so it has no mid-die register. A register on that path would lengthen the loop to 8 and
 the queue with it. When ``lane_ready`` falls, at most 7 records are in flight
 or queued for that lane, and the queue holds them all.

@@ -61,6 +61,17 @@ run commit                           stage      WNS (ps) TNS   hold     overflow
 040 5a6b6f9 (record)                 sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
 041 5a6b6f9 (record)                 sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
 042 567a04a (record, release)      sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
+043 b37a843 with changes (record)    route      -22.9    -93.7 +9.7     7,483    190   n/a    n/a    n/a
+044 b37a843 with changes (record)    route      +49.2    0     +0.2     5,426    341   n/a    n/a    n/a
+045 b37a843 with changes (record)    ECO        +48.2    0     +12.6    1,666    90    n/a    n/a    n/a
+046 b37a843 with changes (record)    route      +1.1     n/a   -23.6    4,448    180   n/a    n/a    n/a
+047 b37a843 with changes (record)    route      -115.0   n/a   +8.8     1,679    152   n/a    n/a    n/a
+048 b37a843 with changes (record)    route      +30.5    0     +9.2     2,626    138   n/a    n/a    n/a
+049 b37a843 with changes (record)    route      -92.6    n/a   +11.4    1,446    64    n/a    n/a    n/a
+050 b37a843 with changes (record)    clock      failed   n/a   n/a      n/a      n/a   n/a    n/a    n/a
+051 b37a843 with changes (record)    route      +10.4    0     +10.0    1,484    82    n/a    n/a    n/a
+052 b37a843 with changes (record)    route      +45.5    0     +9.7     1,666    90    n/a    n/a    n/a
+053 b37a843 with changes (record)    ECO        +45.6    0     +12.0    1,060    78    n/a    n/a    n/a
 === ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -123,3 +134,9 @@ without taps, fill and decaps (``scripts/size_by_unit.py``), and the area
 column of 040 and 041 is sign-off's cell area.
 
 Run 042 is release 1.1 from a clean clone (record 042_release).
+
+Runs 043 to 053 (record 043_floorplan) try floorplans that clear the
+global-route overflow column. Their figures other than those of 045 and 053
+are the route stage's after its repair, on global-route parasitics, since
+they were judged there; the DRC column is the route stage's own markers.
+Run 045's floorplan was adopted.

@@ -61,7 +61,9 @@ REGION_STATIONS = ("trunk_station", "readout_station", "lane_output", "completio
 # select of the launch unit, the lane output queues, the reset synchronizers and the
 # banks' bin tables, bursts and chunk lists
 FREE_PATTERNS = ["u_config.*", "u_launch.trace_lane*", "u_launch.gen_readout*.u_readout.select*",
-                 "u_launch.gen_queue*.u_queue.*", "u_core_reset.*", "u_fabric_reset.*", "g_bank*.u_bank.*"]
+                 "u_launch.gen_queue*.u_queue.gen_slot*.held*", "u_launch.gen_queue*.u_queue.count*",
+                 "u_launch.gen_queue*.u_queue.*_pointer*", "u_launch.gen_queue*.u_queue.taken*",
+                 "u_core_reset.*", "u_fabric_reset.*", "g_bank*.u_bank.*"]
 REGISTER = re.compile(r"(SDF|DFF)")
 
 # Region, its Makefile variable, and for a port or a bank the variable of its instance
