@@ -91,6 +91,8 @@ proc scan_stitch {domains first_stage first_name second_name} {
   set domain_of [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    # spare flops stay off the chains, their inputs tied
+    if {[string match spare_* [$inst getName]]} continue
     set domain [scan_clock_domain [$inst findITerm CLK]]
     if {![dict exists $domains $domain]} {
       error "scan: [$inst getName] is clocked from '$domain', which has no chains"

@@ -7,6 +7,23 @@ set block [ord::get_db_block]
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
+# Spare cell islands
+# Fixed before placement, so that the design is placed around them. NAND and NOR gates
+# and their AOI and OAI kin rest with their series stack off (inputs low under an NMOS
+# stack, high under a PMOS stack), which leaks least. The flops are on the clock tree,
+# so that a change can use one without a new clock branch.
+set spare_mix {
+  SDFHx1_ASAP7_75t_R   2 low
+  BUFx12f_ASAP7_75t_R  1 low
+  XOR2x2_ASAP7_75t_R   1 low
+  AOI21x1_ASAP7_75t_R  1 high
+  OAI21x1_ASAP7_75t_R  1 low
+  NAND2x1_ASAP7_75t_R  2 low
+  NOR2x1_ASAP7_75t_R   2 high
+  INVx2_ASAP7_75t_R    2 low
+}
+spare_islands $spare_mix TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R core_clk 25.0 25.0 2.0
+
 # Scan flops
 scan_swap scan_en
 global_connect
@@ -68,6 +85,22 @@ proc station_box {name box patterns} {
     set macro [$inst getBBox]
     lappend blocked [list [expr {[um [$macro xMin]] - $halo}] [expr {[um [$macro yMin]] - $halo}] \
       [expr {[um [$macro xMax]] + $halo}] [expr {[um [$macro yMax]] + $halo}]]
+  }
+  # spare islands, each as one box
+  set islands [dict create]
+  foreach inst [spare_instances] {
+    regexp {^spare_[0-9]+} [$inst getName] island
+    set cell [$inst getBBox]
+    set corners [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+    if {[dict exists $islands $island]} {
+      lassign [dict get $islands $island] ix0 iy0 ix1 iy1
+      set corners [list [expr {min($ix0, [$cell xMin])}] [expr {min($iy0, [$cell yMin])}] \
+        [expr {max($ix1, [$cell xMax])}] [expr {max($iy1, [$cell yMax])}]]
+    }
+    dict set islands $island $corners
+  }
+  dict for {island corners} $islands {
+    lappend blocked [lmap value $corners {um $value}]
   }
   set from_top [expr {$y1 - $core_y > 100.0}]
   set order [lsort -real -index 1 [lmap inst $members {

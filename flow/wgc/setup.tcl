@@ -5,6 +5,7 @@ set build $::env(BUILD_DIR)
 
 source [file join [file dirname [info script]] .. lib stage.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 
 # Layout views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
