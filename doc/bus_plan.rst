@@ -142,7 +142,9 @@ Some registers have no station and are placed freely: the configuration
 unit (386 registers), the two reset synchronizers, the trace flag of the
 launch unit, the readout select of each lane (one cycle ahead of the
 readout station) and, in each bank, the bin table, the chunk list and the
-burst registers. The configuration registers serve all four node tables,
+burst registers. The spare flops of the spare cell islands (``spare_*``)
+have no station either. They are fixed in their islands before placement
+and carry no data until a change uses them. The configuration registers serve all four node tables,
 the AHB crossing and the trace events of every bank and lane, and have no
 latency bound. A bank's other registers stand in its channel beside the
 box, where the fill loop keeps them close to the arrival register.

@@ -59,10 +59,10 @@ STATION_BOXES = {
 # out in their boxes and have none.
 REGION_STATIONS = ("trunk_station", "readout_station", "lane_output", "completion_input")
 # Registers with no station: the configuration unit, the trace flag and the readout
-# select of the launch unit, the reset synchronizers and the banks' bin tables, bursts
-# and chunk lists
+# select of the launch unit, the reset synchronizers, the banks' bin tables, bursts
+# and chunk lists, and the spare flops of the spare cell islands
 FREE_PATTERNS = ["u_config.*", "u_launch.trace_lane*", "u_launch.gen_readout*.u_readout.select*", "u_core_reset.*",
-                 "u_fabric_reset.*", "g_bank*.u_bank.*"]
+                 "u_fabric_reset.*", "g_bank*.u_bank.*", "spare_*"]
 REGISTER = re.compile(r"(SDF|DFF)")
 
 # Region, its Makefile variable, and for a port or a bank the variable of its instance

@@ -27,6 +27,11 @@ CHAIN_FLOPS = 1000
 # scan_en counts as buffered when its port drives no more loads than one leaf buffer of the tree
 PORT_FANOUT = 24
 SIGNAL_TOP_LAYER = 7
+# Spare cell islands: every row point within reach of one, sampled every step along each row
+SPARE_PREFIX = "spare_"
+SPARE_REACH_UM = 25.0
+SPARE_STEP_UM = 1.0
+PHYSICAL_ONLY = re.compile(r"(TAPCELL|FILLER|DECAP)")
 EDGE_UM = 1.0
 ROW_UM = 0.27
 FLUSH_UM = ROW_UM
@@ -119,6 +124,7 @@ class Design:
         self.components = {}
         self.pins = {}
         self.blockages = []
+        self.regions = {}
         self.nets = {}
         self.special_layers = set()
         self.net_layers = set()
@@ -150,6 +156,9 @@ class Design:
             if "- PLACEMENT" in statement and "DENSITY" not in statement and "PARTIAL" not in statement:
                 for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
                     self.blockages.append([int(value) / self.units for value in rect])
+        for name, *box in re.findall(r"^\s*- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                     self.section(text, "REGIONS"), re.M):
+            self.regions[name] = [int(value) / self.units for value in box]
         for statement in self.section(text, "SPECIALNETS").split(";"):
             self.special_layers.update(re.findall(r"(?:ROUTED|NEW|\+ RECT|\+ POLYGON) (M\d+)", statement))
         for statement in self.section(text, "NETS").split(";"):
@@ -485,18 +494,25 @@ def check_scan(design, masters):
     longest = max(chains, key=lambda c: c[1]) if chains else ("none", 0, "")
     if longest[1] > CHAIN_FLOPS:
         problems.append(f"{longest[0]} holds {longest[1]} flops, over {CHAIN_FLOPS}")
-    off_chain = [n for n in flops if n not in on_chain and master_of(n).startswith("SDF")]
+    spares = [n for n in flops if n.startswith(SPARE_PREFIX)]
+    off_chain = [n for n in flops if n not in on_chain and master_of(n).startswith("SDF") and n not in spares]
     if off_chain:
         problems.append(f"{len(off_chain)} scan flops on no chain (first {off_chain[0]})")
+    chained_spares = [n for n in spares if n in on_chain]
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops on a chain (first {chained_spares[0]})")
     per_domain = {}
     for _, count, clock in chains:
         per_domain[clock] = per_domain.get(clock, 0) + 1
     report(not problems, "scan chains",
            f"{len(chains)} chains ({', '.join(f'{v} on {k}' for k, v in sorted(per_domain.items()))}), "
-           f"longest {longest[1]} flops (limit {CHAIN_FLOPS})" + "".join(f"; {p}" for p in problems[:6]))
+           f"longest {longest[1]} flops (limit {CHAIN_FLOPS}), {len(spares)} spare flops apart"
+           + "".join(f"; {p}" for p in problems[:6]))
 
     # scan_en reaches every scan enable through buffers, or inverters in pairs
-    enables = {(n, "SE") for n, c in design.components.items() if c[0].startswith(("SDF", "ICG"))}
+    # a spare flop's enable is tied low inside its island, so scan_en reaching it is a fault
+    enables = {(n, "SE") for n, c in design.components.items()
+               if c[0].startswith(("SDF", "ICG")) and not n.startswith(SPARE_PREFIX)}
     root = pin_net.get(("PIN", "scan_en"))
     problems = []
     reached, buffers, depth = set(), 0, 0
@@ -527,6 +543,74 @@ def check_scan(design, masters):
     report(not problems, "scan enable",
            f"{len(reached)} of {len(enables)} enables behind {buffers} buffers in {max(depth - 1, 0)} levels, "
            f"port fanout {len(loads.get(root, []))}" + "".join(f"; {p}" for p in problems[:6]))
+
+
+def check_spares(design, masters):
+    islands = {}
+    for name, (master, status, x, y, _) in design.components.items():
+        match = re.match(rf"{SPARE_PREFIX}(\d+)_", name)
+        if match:
+            islands.setdefault(int(match.group(1)), []).append(name)
+    if not islands:
+        report(False, "spare cells", f"no instance named {SPARE_PREFIX}*")
+        return
+    problems = []
+
+    # the same mix in every island, ties included
+    mixes = {number: sorted(design.components[name][0] for name in names) for number, names in islands.items()}
+    first = min(mixes)
+    odd = [number for number, mix in mixes.items() if mix != mixes[first]]
+    if odd:
+        problems.append(f"{len(odd)} islands differ from island {first} (first {odd[0]})")
+    if not any(m.startswith("TIEHI") for m in mixes[first]) or not any(m.startswith("TIELO") for m in mixes[first]):
+        problems.append(f"island {first} has no TIEHI or no TIELO")
+
+    # fixed, clear of the station regions and the macro halos
+    macros = [box_of(design, masters, n) for n, c in design.components.items()
+              if masters[c[0]].cls.startswith("BLOCK") and c[2] is not None]
+    boxes = {}
+    for number, names in islands.items():
+        for name in names:
+            status = design.components[name][1]
+            if status != "FIXED":
+                problems.append(f"{name} is {status or 'unplaced'}, not FIXED")
+                continue
+            cell = box_of(design, masters, name)
+            for region, box in design.regions.items():
+                if cell[0] < box[2] and box[0] < cell[2] and cell[1] < box[3] and box[1] < cell[3]:
+                    problems.append(f"{name} stands in region {region}")
+            if any(gap(cell, macro) < HALO_UM - 1e-6 for macro in macros):
+                problems.append(f"{name} stands in a macro halo")
+            old = boxes.get(number, cell)
+            boxes[number] = (min(old[0], cell[0]), min(old[1], cell[1]), max(old[2], cell[2]), max(old[3], cell[3]))
+    centres = [((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for b in boxes.values()]
+
+    # reach from every row point to the nearest island centre
+    worst, worst_at = 0.0, None
+    for x0, y0, x1, y1 in row_boxes(design):
+        y = (y0 + y1) / 2
+        near = [c for c in centres if abs(c[1] - y) <= SPARE_REACH_UM * 2]
+        if not near:
+            worst, worst_at = float("inf"), (x0, y)
+            continue
+        steps = int((x1 - x0) / SPARE_STEP_UM)
+        for x in [x0 + SPARE_STEP_UM * k for k in range(steps + 1)] + [x1]:
+            distance = min(((cx - x) ** 2 + (cy - y) ** 2) ** 0.5 for cx, cy in near)
+            if distance > worst:
+                worst, worst_at = distance, (x, y)
+    if worst > SPARE_REACH_UM:
+        problems.append(f"the row point ({worst_at[0]:.1f}, {worst_at[1]:.1f}) is {worst:.1f} um from the nearest island")
+
+    spare_count = sum(len(names) for names in islands.values())
+    placed = sum(1 for name, c in design.components.items()
+                 if not masters[c[0]].cls.startswith("BLOCK") and not PHYSICAL_ONLY.match(c[0])
+                 and not name.startswith(SPARE_PREFIX))
+    kinds = ", ".join(f"{count} {master.split('_')[0]}" for master, count in
+                      sorted({m: mixes[first].count(m) for m in mixes[first]}.items()))
+    report(not problems, "spare cells",
+           f"{spare_count} in {len(islands)} islands of {len(mixes[first])} ({kinds}), "
+           f"{100.0 * spare_count / placed:.2f}% of the {placed} other placed cells; farthest row point "
+           f"{worst:.1f} um from an island (limit {SPARE_REACH_UM:.0f} um)" + "".join(f"; {p}" for p in problems[:6]))
 
 
 def check_layers(design, flow_dir):
@@ -602,7 +686,7 @@ def main():
         not_evaluated("utilization", f"{args.build}/floorplan.def is missing", False)
 
     design = load(args.stage) if args.stage == "place" else floorplan
-    later = ("channel density", "scan chains", "scan enable")
+    later = ("channel density", "scan chains", "scan enable", "spare cells")
     if design is None:
         for item in ("outline", "die aspect", "macro placement", "macro orientation", "halos", "pin sides", "routing layers") + later:
             not_evaluated(item, f"{args.build}/{args.stage}.def is missing", False)
@@ -619,6 +703,7 @@ def main():
         if args.stage == "place":
             check_channels(design, masters, core, north, south)
             check_scan(design, masters)
+            check_spares(design, masters)
         else:
             for item in later:
                 not_evaluated(item, "needs the placed design with its chains stitched, and --stage floorplan was given", True)

@@ -67,7 +67,10 @@ for chain in range(chains):
         else:
             stop = f"{driver[net]} ({master})"
     print(chain, flops, inversions % 2, stop or "a loop")
-print("scan_flops", sum(master.startswith("SDF") for master, _ in cells.values()))
+# spare flops stand apart: their scan inputs are tied inside their islands
+spares = [name for name, (master, _) in cells.items() if master.startswith("SDF") and name.startswith("spare_")]
+print("scan_flops", sum(master.startswith("SDF") for master, _ in cells.values()) - len(spares))
+print("spare_flops", len(spares))
 EOF
 
 # Shift simulation
@@ -100,6 +103,7 @@ if [ "$(grep -c '^[0-9]' "$out/chains.txt")" != "$chains" ]; then
 else
   mismatches=$(awk -v limit="$chain_flops" '
     FNR == NR && $1 == "scan_flops" { total = $2; next }
+    FNR == NR && $1 == "spare_flops" { next }
     FNR == NR { chain = $1; flops[chain] = $2; parity[chain] = $3; wired += $2; $1 = $2 = $3 = ""; stop[chain] = substr($0, 4); next }
     /^chain [0-9]+: length/ { sub(":", "", $2); length_of[$2] = $4; inversion_of[$2] = $6 }
     END {
@@ -116,12 +120,13 @@ else
       if (wired != total)
         printf "      %d scan flops in the netlist, %d of them on the chains\n", total, wired
     }' "$out/chains.txt" "$out/flush.log" 2>/dev/null)
-  wired=$(awk '/^[0-9]/ {n += $2} /^scan_flops/ {total = $2} END {print n " of " total}' "$out/chains.txt")
+  wired=$(awk '/^[0-9]/ {n += $2} /^scan_flops/ {total = $2} /^spare_flops/ {spares = $2}
+    END {print n " of " total " scan flops on the chains, " spares " spare flops apart"}' "$out/chains.txt")
   if [ -z "$mismatches" ]; then
-    echo "PASS  chain wiring        every chain runs from its scan_in to its scan_out, and shifts in as many cycles as it has flops ($wired scan flops on the chains)"
+    echo "PASS  chain wiring        every chain runs from its scan_in to its scan_out, and shifts in as many cycles as it has flops ($wired)"
   else
     failed=1
-    echo "FAIL  chain wiring        $(printf '%s\n' "$mismatches" | wc -l) differences from the wiring ($wired scan flops on the chains):"
+    echo "FAIL  chain wiring        $(printf '%s\n' "$mismatches" | wc -l) differences from the wiring ($wired):"
     printf '%s\n' "$mismatches" | head -8
   fi
 fi

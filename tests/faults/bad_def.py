@@ -6,7 +6,7 @@ import re
 import sys
 
 KINDS = ("utilization", "aspect", "macro_moved", "macro_flipped", "halo", "pin_moved",
-         "channel", "scan_cut", "enable_cut", "pin_layer")
+         "channel", "scan_cut", "enable_cut", "pin_layer", "spares_thinned", "spare_in_region")
 
 # Bank macro size from its LEF, in DEF units
 BANK_WIDTH = 8360
@@ -58,6 +58,14 @@ def break_def(kind, text, stage):
         return crowd_channel(text)
     if kind == "scan_cut" and stage == "place":
         return re.sub(r" \( PIN scan_out\\?\[5\\?\] \)", "", text, count=1)
+    if kind == "spares_thinned" and stage == "place":
+        # every second island gone, as if the grid pitch had doubled
+        lines = re.sub(r" \( spare_\d*[13579]_\S+ \w+ \)", "", text).split("\n")
+        return "\n".join(line for line in lines
+                         if not re.match(r"\s*- spare_\d*[13579]_\S+ \w+ \+ FIXED", line))
+    if kind == "spare_in_region" and stage == "place":
+        x, y = re.search(r"^\s*- trunk_station \( (-?\d+) (-?\d+) \)", text, re.M).groups()
+        return re.sub(r"(- spare_00_sdfh_0 \w+ \+ FIXED \( )-?\d+ -?\d+", rf"\g<1>{int(x) + 1080} {int(y) + 1080}", text, count=1)
     if kind == "enable_cut" and stage == "place":
         return re.sub(r" \( \S+ SE \)", "", text, count=1)
     return text
