@@ -59,7 +59,7 @@ STATION_VARIABLES := PORT_INSTANCE BANK_INSTANCE PORT_REGISTER_PATTERNS WEST_ARR
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all tools-check kit synth floorplan place clock route repeat eco gds signoff layout-check equiv early check-floorplan ci picture maps bench clean FORCE \
+.PHONY: all tools-check kit synth floorplan place clock route repeat eco gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
   handoff handoff-views handoff-copy model-check
 .DELETE_ON_ERROR:
 
@@ -327,6 +327,11 @@ maps: $(BUILD)/final.def $(BUILD)/route_congestion.rpt
 	  --trunks-png $(BUILD)/trunks.png --congestion-png $(BUILD)/congestion.png
 	magick $(BUILD)/trunks.png -colors 16 -strip runs/$(DESIGN)_trunks.png
 	magick $(BUILD)/congestion.png -colors 16 -strip runs/$(DESIGN)_congestion.png
+
+# Spare cell islands over the placement, each with its reach
+spares-picture: $(BUILD)/place.def
+	python3 scripts/layout_maps.py --def $(BUILD)/place.def --spares-png $(BUILD)/spares.png
+	magick $(BUILD)/spares.png -colors 16 -strip runs/$(DESIGN)_spares.png
 
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pictures of the routed wgc block: the held trunk nets alone, and the global-route congestion."""
+"""Pictures of the wgc block: the held trunk nets alone, the global-route congestion, and the spare cell islands."""
 
 import argparse
 import glob
@@ -18,6 +18,11 @@ LAYER_COLOURS = {"M4": (60, 120, 255), "M5": (255, 70, 70), "M6": (40, 220, 230)
 OFF_PLAN = (150, 140, 60)
 MACRO = (70, 70, 70)
 BOX = (235, 235, 235)
+CELL = (40, 60, 90)
+REGION = (120, 200, 120)
+ISLAND = (255, 200, 0)
+REACH = (200, 80, 40)
+SPARE_REACH_UM = 25.0
 
 
 def write_png(path, image):
@@ -118,12 +123,45 @@ def congestion_picture(report, layout, masters, canvas):
     return len(found), sum(heat.values())
 
 
+def spares_picture(layout, masters, canvas):
+    floor_plan(canvas, layout, masters)
+    islands = {}
+    for name, (master, x, y, orient) in layout.components.items():
+        view = masters[master]
+        if view.cls == "BLOCK" or re.match(r"(TAPCELL|FILLER|DECAP)", master):
+            continue
+        box = plan.footprint(layout, masters, name)
+        match = re.match(r"spare_(\d+)_", name)
+        if match:
+            old = islands.get(match.group(1), box)
+            islands[match.group(1)] = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
+        else:
+            canvas.fill(box, CELL)
+    for box in layout.regions.values():
+        canvas.outline(box, REGION)
+    # Each island's reach is drawn as a circle, and the island itself at least 2 um across.
+    angles = numpy.linspace(0.0, 2.0 * numpy.pi, 720)
+    for box in islands.values():
+        cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        for angle in angles:
+            x, y = cx + SPARE_REACH_UM * numpy.cos(angle), cy + SPARE_REACH_UM * numpy.sin(angle)
+            column, row = canvas.pixel(x, y)
+            if 0 <= row < canvas.image.shape[0] and 0 <= column < canvas.image.shape[1]:
+                canvas.image[row, column] = REACH
+    for box in islands.values():
+        cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        half_x, half_y = max((box[2] - box[0]) / 2, 1.0), max((box[3] - box[1]) / 2, 1.0)
+        canvas.fill((cx - half_x, cy - half_y, cx + half_x, cy + half_y), ISLAND)
+    return len(islands)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", default=os.path.join(plan.ROOT, "build", "wgc", "final.def"))
     parser.add_argument("--congestion", help="global-route congestion report of the route stage")
     parser.add_argument("--trunks-png", help="picture of the held trunk nets")
     parser.add_argument("--congestion-png", help="picture of the congested gcell edges")
+    parser.add_argument("--spares-png", help="picture of the spare cell islands over the placement")
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     args = parser.parse_args()
@@ -146,6 +184,13 @@ def main():
         edges, overflow = congestion_picture(args.congestion, layout, masters, canvas)
         write_png(args.congestion_png, canvas.image)
         print(f"{args.congestion_png}: {edges} congested gcell edges, {overflow} tracks over")
+    if args.spares_png:
+        canvas = Canvas(layout, args.scale)
+        count = spares_picture(layout, masters, canvas)
+        if not count:
+            sys.exit("no spare cell island found")
+        write_png(args.spares_png, canvas.image)
+        print(f"{args.spares_png}: {count} spare cell islands")
 
 
 if __name__ == "__main__":
