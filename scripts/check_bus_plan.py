@@ -58,12 +58,12 @@ STATION_BOXES = {
 # out in their boxes and have none.
 REGION_STATIONS = ("trunk_station", "readout_station", "lane_output", "completion_input")
 # Registers with no station: the configuration unit, the trace flag and the readout
-# select of the launch unit, the lane output queues, the reset synchronizers and the
-# banks' bin tables, bursts and chunk lists
+# select of the launch unit, the lane output queues, the reset synchronizers, the banks'
+# bin tables, bursts and chunk lists, and the spare flops of the spare cell islands
 FREE_PATTERNS = ["u_config.*", "u_launch.trace_lane*", "u_launch.gen_readout*.u_readout.select*",
                  "u_launch.gen_queue*.u_queue.gen_slot*.held*", "u_launch.gen_queue*.u_queue.count*",
                  "u_launch.gen_queue*.u_queue.*_pointer*", "u_launch.gen_queue*.u_queue.taken*",
-                 "u_core_reset.*", "u_fabric_reset.*", "g_bank*.u_bank.*"]
+                 "u_core_reset.*", "u_fabric_reset.*", "g_bank*.u_bank.*", "spare_*"]
 REGISTER = re.compile(r"(SDF|DFF)")
 
 # Region, its Makefile variable, and for a port or a bank the variable of its instance
