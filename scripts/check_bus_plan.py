@@ -46,7 +46,7 @@ NORTH_BANK_Y = (89.1, 137.7)
 SOUTH_BANK_Y = (0.0, 48.6)
 STATION_BOXES = {
     "west_arrival": (17.0, 48.6, 48.0, 89.1),
-    "trunk_station": (125.7, 71.85, 149.7, 88.1),
+    "trunk_station": (125.7, 59.85, 149.7, 88.1),
     "readout_station": (194.0, 59.85, 218.0, 71.85),
     "lane_grant": (119.7, 48.6, 155.7, 59.85),
     "shared_input": (220.0, 48.6, 266.4, 89.1),

@@ -269,7 +269,7 @@ set middle_x [expr {($core_left + $core_right) / 2.0}]
 set middle_y [expr {($band_bottom + $band_top) / 2.0}]
 set shared_top [expr {$core_bottom + $shared_height}]
 set station_regions [list \
-  trunk_station [list [expr {$middle_x - 12}] [expr {$middle_y + 3}] [expr {$middle_x + 12}] [expr {$middle_y + 19.25}]] $::env(TRUNK_STATION_PATTERNS) \
+  trunk_station [list [expr {$middle_x - 12}] [expr {$middle_y - 9}] [expr {$middle_x + 12}] [expr {$middle_y + 19.25}]] $::env(TRUNK_STATION_PATTERNS) \
   readout_station [list [expr {$core_left + 194.0}] [expr {$middle_y - 9}] [expr {$core_left + 218.0}] [expr {$middle_y + 3}]] $::env(READOUT_STATION_PATTERNS) \
   lane_output [list [expr {$core_right - $east_strip}] [expr {$shared_top + 10}] $core_right $band_top] $::env(LANE_OUTPUT_PATTERNS) \
   completion_input [list [expr {$core_right - $east_strip}] $shared_top $core_right [expr {$shared_top + 10}]] $::env(COMPLETION_INPUT_PATTERNS)]
