@@ -39,6 +39,9 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
 reason = "the slave takes word transfers only, so the byte address and the burst, protection and lock attributes have no effect; HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike"
 
+# Spare cells (spare_*) need no entry: their tied inputs and open outputs are no finding of
+# the structure check, and an entry naming them fails as matching nothing (run 043s).
+
 # Hand-off views, committed and rebuilt by make handoff-views
 
 [[rebuilt]]
@@ -102,6 +105,13 @@ name = "macro_flipped"
 build = "python3 tests/faults/bad_def.py macro_flipped build/wgc build/fault_def && cp build/fault_def/*.def build/wgc/"
 command = "python3 scripts/check_floorplan.py --build build/wgc"
 says = "FAIL  macro orientation"
+needs = ["build/wgc/floorplan.def", "build/wgc/pdn.def", "build/wgc/place.def"]
+
+[[fault]]
+name = "spares_thinned"
+build = "python3 tests/faults/bad_def.py spares_thinned build/wgc build/fault_def && cp build/fault_def/*.def build/wgc/"
+command = "python3 scripts/check_floorplan.py --build build/wgc"
+says = "FAIL  spare cells"
 needs = ["build/wgc/floorplan.def", "build/wgc/pdn.def", "build/wgc/place.def"]
 
 [[fault]]
