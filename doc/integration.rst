@@ -182,6 +182,53 @@ flops (scan flush check, run 040). Within each chain the flops follow the
 clock tree, branch by branch and leaf by leaf, so a tester's pattern order
 comes from the chain lists of the final netlist, not from placement.
 
+Spare cells and metal-only changes
+==================================
+
+The block carries 66 islands of spare cells over its standard-cell rows
+(specification and plan, section Spare cells), so that a logic fix after
+tape-out changes only metal and via masks. Each island holds two scan flops
+(SDFHx1), a BUFx12f, an XOR2, an AOI21, an OAI21, two NAND2, two NOR2, two
+inverters and a TIEHI and a TIELO cell, and no point of a row is more than
+25 um from an island (20.5 um at most in run 043s). ``runs/wgc_spares.png``
+shows them. Every spare cell is named ``spare_NN_KIND_COPY`` and its island's
+tie nets ``spare_NN_high`` and ``spare_NN_low``, so a script finds them by
+name. The spare flops are clocked from the ``core_clk`` tree, and every other
+input rests on a tie net.
+
+A metal-only change is made as an ECO script on the released database, and
+it goes as follows.
+
+#. Map the fix to cells of the mix. A fix that needs a cell which no island
+   holds, or more cells than the islands within reach can give, is not a
+   metal-only change.
+#. Take the island nearest to the logic it joins. For a fix between two
+   places, such as a new gate on a long net, take the island nearest to the
+   middle, and use its BUFx12f where the new wire is long. The buffer drives
+   100 um of M4 in 68 ps at SS.
+#. Untie the inputs that the fix uses from their tie net (``spare_NN_low`` or
+   ``spare_NN_high``) and connect them and the outputs to the design's nets.
+   Inputs that the fix does not use stay tied. A spare flop used as a
+   register keeps its clock pin on the tree, and its ``SE`` and ``SI`` stay
+   tied low, so it joins no scan chain.
+#. Clear dont_touch on the cells and nets that the fix uses, and leave the
+   rest of the island as it is.
+#. Route only the changed nets, incrementally (global route with
+   ``-start_incremental`` and ``-end_incremental``, the changed nets' wires
+   removed, detailed route). No cell is added, moved or resized, so the
+   base layers stay as they were.
+#. Sign the result off with a configuration of its own under the same limits.
+   Its ``[frozen]`` table keeps the placement and the base layers and lists
+   the spare cells that the fix uses in ``except`` by name
+   (``spare_07_nand2_1``, or ``spare_07*`` for a whole island), with a
+   reason.
+
+The timing of a path through a spare cell depends on the new routes, which
+sign-off extracts again, and a spare flop's setup and hold are judged like
+those of any register. A spare flop that a fix uses stays off the scan
+chains, so the register it adds is not tested by scan. The chains and their
+lengths are unchanged by any fix.
+
 Power
 =====
 

@@ -513,6 +513,9 @@ to the measured need (record 033_hold_buffers) left 3,370
 hold buffers in run 033, while every endpoint keeps at least 5 ps of hold
 at FF.
 
+The spare cells (section Spare cells) are not part of the planned size.
+``scripts/size_by_unit.py`` and the floorplan check count them apart.
+
 Outline
 -------
 
@@ -689,7 +692,90 @@ split by y into 31 horizontal bands of equal count and stitched in order of x
 within a band, so each chain runs from its ``scan_in`` pin on the west edge to
 its ``scan_out`` pin on the east edge. ``scan_mode`` bypasses the reset
 synchronizers and ``scan_en`` enables every clock gate. The scan ports stand
-in the RTL with the outputs tied low until the chains are stitched.
+in the RTL with the outputs tied low until the chains are stitched. The
+spare flops (next section) are scan flops too, but they stay off the chains,
+with their scan enable and scan input tied low in their island.
+
+Spare cells
+===========
+
+The block carries islands of spare cells, so that a logic change after
+tape-out can be made in the metal and via layers alone. The place stage puts
+them on the rows after the taps and before the first global placement, and
+fixes them, so the design is placed around them. Every spare cell and tie
+net is named ``spare_NN_...``, where NN numbers the island from west to east
+(``spare_07_nand2_1``, ``spare_07_low``). Integration notes, section Spare
+cells and metal-only changes, tells how a change uses them.
+
+Each island holds the same mix, in three rows of 2.48 um:
+
+===================== ========== ======== ========== ==============================
+cell                  per island in all   area per   rest state of the inputs
+                                 islands  island
+                                          (um2)
+===================== ========== ======== ========== ==============================
+SDFHx1_ASAP7_75t_R    2          132      0.729      D, SI and SE low; clock from
+                                                     the ``core_clk`` tree
+BUFx12f_ASAP7_75t_R   1          66       0.262      low
+XOR2x2_ASAP7_75t_R    1          66       0.160      low
+AOI21x1_ASAP7_75t_R   1          66       0.117      high
+OAI21x1_ASAP7_75t_R   1          66       0.117      low
+NAND2x1_ASAP7_75t_R   2          132      0.175      low
+NOR2x1_ASAP7_75t_R    2          132      0.175      high
+INVx2_ASAP7_75t_R     2          132      0.117      low
+TIEHIx1_ASAP7_75t_R   1          66       0.044      drives the high inputs
+TIELOx1_ASAP7_75t_R   1          66       0.044      drives the low inputs
+**total**             **14**     **924**  **1.939**  128.0 um2 in all islands
+===================== ========== ======== ========== ==============================
+
+The counts are those of the trial layout run 043s. The mix covers the usual
+small fixes: a gate of each common kind, inverters, a buffer and two flops.
+The buffer can drive a 100 um trunk segment on M4 (68 ps into the next
+buffer, bus plan, section Longest unbuffered segment). The flops are the
+scan type that the design uses, and their clock pins hang on the clock tree
+like any register, so a change that uses one needs no new clock branch. The
+inputs of a NAND or an OAI gate rest low and those of a NOR or an AOI gate
+high, so that their series transistors are off, which leaks least. Outputs
+are left open. The cells are RVT, because they idle.
+
+The islands start on a 25 um grid over the core. Each moves to the nearest
+spot of the rows that holds it, at least one site clear of the taps and of
+every cell already placed, outside the station regions and outside the 2 um
+halo of every macro. Islands whose spots fall within 12.5 um of an earlier
+one are dropped, and islands are then added at the row point farthest from
+any, until no point of a row is more than 25 um from the centre of an
+island. The stage stops if an island finds no room within that distance.
+The station boxes lay out their registers around the islands. Everything is
+found in the database, so the islands follow the floorplan that the stage
+reads. In run 043s the grid gave all 66 islands, and the farthest row point
+was 20.5 um from an island (the floorplan check samples every row each
+1 um). The registers of the lane queues, whose box is the fullest, then
+took all 135 rows of their box instead of 134.
+
+The spare cells and their tie nets are kept from repair, resizing and the
+ECO round (dont_touch). The scan stitch leaves the spare flops out, and the
+clock tree builder connects them to its leaves. The floorplan check fails
+if an island lacks a cell of the mix, a spare is not fixed or stands in a
+region or a halo, a spare flop is on a chain, or a row point is more than
+25 um from an island.
+
+The 924 spare cells are 1.12% of the 82,272 other placed cells of run 043s.
+Utilization, cells, taps and macros over the core:
+
+======================== ================= ===============
+stage                    without the       with the
+                         spare cells       spare cells
+======================== ================= ===============
+floorplan (starting)     46.0%             46.3%
+final layout, run 043s   55.3%             55.6%
+======================== ================= ===============
+
+Run 043s was a trial layout of the spare cells at four threads, on the
+floorplan of run 033. The same flow without them, also at four threads,
+gave run 033's layout again, so record 043s_spares compares the two. With
+the islands the route stage overflowed more and the ECO round had to
+repair, and the bus-plan check failed its layer rule on six short jogs of
+the arrival trunk (at most 2.93 um against the allowed 1 um).
 
 Power
 =====

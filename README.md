@@ -135,6 +135,7 @@ tools is in tools/. Layouts repeat exactly at the Makefile's thread count
 | `make ci` | the layout part of CI: place, equiv, early and the floorplan check |
 | `make gds` | clock tree, routing, trunk repeaters, ECO and the GDS |
 | `make maps` | pictures of the held trunk nets and of the route stage's congestion |
+| `make spares-picture` | the spare cell islands and their 25 um reach over the placement |
 | `make signoff` | rebuilds everything from a clean checkout, builds the hand-off views, runs the whole sign-off and the own checks, and builds the hand-off |
 | `make handoff` | the hand-off of the last sign-off run |
 | `bash .ci/run` | CI: tools, lock, design, bench, coverage and mutants, then `make ci` |
