@@ -61,6 +61,7 @@ run commit                           stage      WNS (ps) TNS   hold     overflow
 040 5a6b6f9 (record)                 sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
 041 5a6b6f9 (record)                 sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
 042 567a04a (record, release)      sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
+043s bcd7822 (record)              ECO, GDS   +51.1    0     +13.6    8,144    0     14,785 83,196 56%
 === ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -123,3 +124,9 @@ without taps, fill and decaps (``scripts/size_by_unit.py``), and the area
 column of 040 and 041 is sign-off's cell area.
 
 Run 042 is release 1.1 from a clean clone (record 042_release).
+
+Run 043s (record 043s_spares) is a trial layout with the spare cell islands,
+at four threads on run 033's floorplan. Its WNS and hold are those of
+sign-off's timing checks (``--only timing``), its area and cells are
+sign-off's placement figures with the 924 spare cells included, and
+``runs/wgc_spares.png`` is drawn from it by ``make spares-picture``.
