@@ -72,6 +72,7 @@ run commit                           stage      WNS (ps) TNS   hold     overflow
 051 b37a843 with changes (record)    route      +10.4    0     +10.0    1,484    82    n/a    n/a    n/a
 052 b37a843 with changes (record)    route      +45.5    0     +9.7     1,666    90    n/a    n/a    n/a
 053 b37a843 with changes (record)    ECO        +45.6    0     +12.0    1,060    78    n/a    n/a    n/a
+043s bcd7822 (record)              ECO, GDS   +51.1    0     +13.6    8,144    0     14,785 83,196 56%
 === ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -140,3 +141,9 @@ global-route overflow column. Their figures other than those of 045 and 053
 are the route stage's after its repair, on global-route parasitics, since
 they were judged there; the DRC column is the route stage's own markers.
 Run 045's floorplan was adopted.
+
+Run 043s (record 043s_spares) is a trial layout with the spare cell islands,
+built alongside runs 043 to 053 at four threads on run 033's floorplan. Its WNS and hold are those of
+sign-off's timing checks (``--only timing``), its area and cells are
+sign-off's placement figures with the 924 spare cells included, and
+``runs/wgc_spares.png`` is drawn from it by ``make spares-picture``.
