@@ -41,51 +41,51 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} [get_ports {ahb_haddr[*] a
 # Each budget counts from the clock's arrival at the reference pin, a register clock pin
 # near the mean arrival of the tree at both corners, as the block was signed off.
 set_input_delay 0.0000 -clock [get_clocks {fabric_clk}] -add_delay -reference_pin [get_pins \
-    {u_ahb.hrdata[2]$_SDFF_PP0_/CLK}] [get_ports {ahb_haddr[*] ahb_hburst[*] ahb_hmastlock \
+    {u_ahb.request_wdata[8]$_SDFF_PP0_/CLK}] [get_ports {ahb_haddr[*] ahb_hburst[*] ahb_hmastlock \
     ahb_hprot[*] ahb_hready ahb_hsel ahb_hsize[*] ahb_htrans[*] ahb_hwdata[*] ahb_hwrite \
     fabric_rst_n}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay -reference_pin [get_pins \
-    {g_bank[13].u_bank.u_queue.g_entry[5].entry_q[21]$_DFF_P_/CLK}] [get_ports {core_rst_n \
+    {g_bank[14].u_bank.u_queue.g_entry[0].entry_q[77]$_DFF_P_/CLK}] [get_ports {core_rst_n \
     cpl_group[*] cpl_valid in_node[*] in_record[*] in_valid[*] lane_ready[*] scan_en scan_mode}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins \
-    {g_bank[13].u_bank.u_queue.g_entry[5].entry_q[21]$_DFF_P_/CLK}] [get_ports {scan_in[0] \
+    {g_bank[14].u_bank.u_queue.g_entry[0].entry_q[77]$_DFF_P_/CLK}] [get_ports {scan_in[0] \
     scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] \
     scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] \
     scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] \
     scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30]}]
 set_input_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins \
-    {g_bank[13].u_bank.u_queue.g_entry[5].entry_q[21]$_DFF_P_/CLK}] [get_ports {scan_in[0] \
+    {g_bank[14].u_bank.u_queue.g_entry[0].entry_q[77]$_DFF_P_/CLK}] [get_ports {scan_in[0] \
     scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] \
     scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] \
     scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] \
     scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30]}]
 set_input_delay 0.0000 -clock [get_clocks {fabric_clk}] -min -add_delay -reference_pin [get_pins \
-    {u_ahb.hrdata[2]$_SDFF_PP0_/CLK}] [get_ports {scan_in[31]}]
+    {u_ahb.request_wdata[8]$_SDFF_PP0_/CLK}] [get_ports {scan_in[31]}]
 set_input_delay 3000.0000 -clock [get_clocks {fabric_clk}] -max -add_delay -reference_pin [get_pins \
-    {u_ahb.hrdata[2]$_SDFF_PP0_/CLK}] [get_ports {scan_in[31]}]
+    {u_ahb.request_wdata[8]$_SDFF_PP0_/CLK}] [get_ports {scan_in[31]}]
 set_output_delay 0.0000 -clock [get_clocks {fabric_clk}] -add_delay -reference_pin [get_pins \
-    {u_ahb.hrdata[2]$_SDFF_PP0_/CLK}] [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+    {u_ahb.request_wdata[8]$_SDFF_PP0_/CLK}] [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay -reference_pin [get_pins \
-    {g_bank[13].u_bank.u_queue.g_entry[5].entry_q[21]$_DFF_P_/CLK}] [get_ports {in_ready[*] \
+    {g_bank[14].u_bank.u_queue.g_entry[0].entry_q[77]$_DFF_P_/CLK}] [get_ports {in_ready[*] \
     lane_group[*] lane_last[*] lane_node[*] lane_record[*] lane_valid[*]}]
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins \
-    {g_bank[13].u_bank.u_queue.g_entry[5].entry_q[21]$_DFF_P_/CLK}] [get_ports {scan_out[0] \
+    {g_bank[14].u_bank.u_queue.g_entry[0].entry_q[77]$_DFF_P_/CLK}] [get_ports {scan_out[0] \
     scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] \
     scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] \
     scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] \
     scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] \
     scan_out[30]}]
 set_output_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins \
-    {g_bank[13].u_bank.u_queue.g_entry[5].entry_q[21]$_DFF_P_/CLK}] [get_ports {scan_out[0] \
+    {g_bank[14].u_bank.u_queue.g_entry[0].entry_q[77]$_DFF_P_/CLK}] [get_ports {scan_out[0] \
     scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] \
     scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] \
     scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] \
     scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] \
     scan_out[30]}]
 set_output_delay 0.0000 -clock [get_clocks {fabric_clk}] -min -add_delay -reference_pin [get_pins \
-    {u_ahb.hrdata[2]$_SDFF_PP0_/CLK}] [get_ports {scan_out[31]}]
+    {u_ahb.request_wdata[8]$_SDFF_PP0_/CLK}] [get_ports {scan_out[31]}]
 set_output_delay 3000.0000 -clock [get_clocks {fabric_clk}] -max -add_delay -reference_pin [get_pins \
-    {u_ahb.hrdata[2]$_SDFF_PP0_/CLK}] [get_ports {scan_out[31]}]
+    {u_ahb.request_wdata[8]$_SDFF_PP0_/CLK}] [get_ports {scan_out[31]}]
 
 # Exceptions
 # AHB crossing, a toggle handshake with held data: only the wire and logic delay matters, so
