@@ -478,7 +478,7 @@ def check_scan(design, masters):
             if master.startswith("SDF"):
                 members.append(source[0])
                 net = pin_net.get((source[0], "SI"))
-            elif re.match(r"(BUF|INV|HB)", master):
+            elif re.match(r"(BUF|INV|CKINV|HB)", master):
                 net = pin_net.get((source[0], "A"))
             else:
                 break

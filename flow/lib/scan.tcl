@@ -358,7 +358,8 @@ proc scan_chain_flops {scan_in scan_out} {
 }
 
 # The scan input behind a net, through buffers and pairs of inverters, which the
-# repairs after stitching may have put between two flops
+# repairs after stitching may have put between two flops. Repair also picks the clock
+# inverters (CKINVDC) for data, so they count as inverters here.
 proc scan_next_input {net {inverted 0} {depth 0}} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -369,8 +370,8 @@ proc scan_next_input {net {inverted 0} {depth 0}} {
       if {!$inverted} {
         lappend found $iterm
       }
-    } elseif {[regexp {^(BUF|INV)} $master_name kind] && $depth < 16} {
-      set behind [scan_next_input [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind eq "INV")}] [expr {$depth + 1}]]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master_name kind] && $depth < 16} {
+      set behind [scan_next_input [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind ne "BUF")}] [expr {$depth + 1}]]
       if {$behind ne "NULL"} {
         lappend found $behind
       }
@@ -389,7 +390,7 @@ proc scan_reaches {net target {depth 0}} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $depth < 16
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] && $depth < 16
         && [scan_reaches [[$inst findITerm Y] getNet] $target [expr {$depth + 1}]]} {
       return 1
     }
@@ -407,7 +408,7 @@ proc scan_drop_idle_buffers {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} break
     set input [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
