@@ -36,7 +36,18 @@ foreach entry $macro_clock_pins {
 # slew aim is tighter than the libraries' own, for the clock-pin slew limit at typical.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set_cts_config -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers
+
+# The spare flops are free while the tree is built: the tree builder moves their clock
+# pins onto its leaves, and OpenROAD's stops on a dont_touch flop (ODB-0370).
+set spare_flops [spare_instances 1]
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
 clock_tree_synthesis -max_slew 60 -max_skew 40
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
+puts "clock: [llength $spare_flops] spare flops on the tree"
 
 # Macro clock pins back on their gated nets
 # The tree hangs each macro gate on a leaf net beside registers, so the gate's own delay
