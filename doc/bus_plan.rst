@@ -49,7 +49,7 @@ Boxes are in um from the core origin. Bank ``j = 2k + h`` of the north row
 stands in pair ``k`` on its west (``h`` = 0) or east half, with
 ``x0 = 29.96 + 56.77 k + 27.305 h``, and bank ``8 + j`` takes the same place
 in the south row. The counts are registers on the routed layout of run
-033, and the share is their cell area over the box.
+055, and the share is their cell area over the box.
 
 .. list-table::
    :header-rows: 1
@@ -79,10 +79,10 @@ in the south row. The counts are registers on the routed layout of run
      - 35%
    * - ``trunk_station`` (region)
      - 3
-     - (125.7, 71.85) to (149.7, 88.1)
+     - (125.7, 59.85) to (149.7, 88.1)
      - station slots, bank numbers and valid bits; mid-die credit registers
      - 389
-     - 37%
+     - 21%
    * - ``bank_0`` to ``bank_7``
      - 4, F+3
      - (x0, 89.1) to (x0 + 27.305, 137.7)
@@ -213,8 +213,13 @@ Boxes changed from the first plan
   M4 across the box (63 of the 88 tracks beside one pin carried other
   nets' wires), so a register's pin found no free M4 beside it and its
   wire ran up to 4.1 um on M3 to the box's edge (run 024). With the box
-  16.25 um tall no held trunk net leaves the planned layers for more than
-  0.6 um (runs 028 and 033).
+  16.25 um tall no held trunk net left the planned layers for more than
+  0.6 um (runs 028 and 033). From run 055 the box also takes the readout
+  station's old place below it and is 28.25 um tall, down to the lane grant
+  box. With the readout station moved east, a held arrival net still ran
+  3.52 um on M2 and M3 in the 16.25 um box after the repeat stage's
+  reroute (run 054); over the taller box the registers cover 21% of it,
+  and no held net leaves the planned layers for more than 0.36 um.
 
 Trunks and layers
 =================
@@ -324,13 +329,14 @@ band more crowded, and held nets of the two arrival trunks stepped off the
 planned layers in jogs of up to 4.2 um on M2 and M3. The worst stood in the
 trunk station, whose registers covered half of a 12 um tall box while the
 trunk wires that end there or pass over it filled M4 across it. The box is
-now 16.25 um tall (section Boxes changed from the first plan). The repeat
+now 28.25 um tall (section Boxes changed from the first plan). The repeat
 stage (section Longest unbuffered segment) also routes again any held net
 that still leaves the planned layers beyond the allowance, together with
 the nets whose M3 to M5 wires pass within 1 um of that run. On the final
-layout (run 033) held nets keep 99.6 to 99.9% of their horizontal length
-on M4 and M6 and 99.2 to 99.3% of their vertical length on M5 and M7, and
-the longest run off the planned layers beyond pin access is 0.49 um.
+layout (run 055) held nets keep 99.6 to 99.9% of their horizontal length
+on M4 and M6 and 98.3 to 99.6% of their vertical length on M5 and M7, and
+the longest run off the planned layers beyond pin access is 0.36 um
+(0.49 um in run 033).
 
 The band's 70.5 um hold 1,469 M4 tracks (0.048 um pitch) and 1,102 M6
 tracks (0.064 um pitch), of which 986 are free of the M6 power straps. The
@@ -340,16 +346,16 @@ the band's busiest vertical cut on each layer, counted by
 has the count by source and by bank row).
 
 ======= ============================ ============================
-layer   run 033 (before)             run 045 (this plan)
+layer   run 033 (before)             run 055 (this plan)
 ======= ============================ ============================
-M2      576 at x 180 (37% of free)   542 at x 125 (35%)
-M4      1,094 at x 190 (75%)         991 at x 120 (67%)
-M6      864 at x 195 (88%)           848 at x 130 (86%)
+M2      576 at x 180 (37% of free)   500 at x 120 (32%)
+M4      1,094 at x 190 (75%)         989 at x 120 (67%)
+M6      864 at x 195 (88%)           815 at x 130 (83%)
 ======= ============================ ============================
 
-The busiest M6 cut is now in the trunk station, where the arrival trunk
+The busiest cuts are now in the trunk station, where the arrival trunk
 comes in from the west region and leaves again to the west banks, so that
-it crosses twice (880 of the 1,839 M4 and M6 wires there).
+it crosses twice (844 of the 1,674 M4 and M6 wires at x 130 um).
 
 Longest unbuffered segment
 ==========================
@@ -419,10 +425,11 @@ band M6 was 92% full at x 195 um, 422 of its crossings held trunk nets
 input's box stood across that column, and its own nets took about 700 of
 the band's tracks there. With the box at the east end, the lane queues
 placed freely and the readout station east of the middle (section Boxes
-changed from the first plan), the column is clear, and the route stage's
-global route ends 1,666 tracks over the adjusted capacity in place of 6,617
-(run 045). The rest lies in the shared input's box and in the band strips of
-banks 2, 3, 10 and 11 beside the trunk station (``runs/wgc_congestion.png``).
+changed from the first plan), the column is clear. The route stage's
+global route ends 2,606 tracks over the adjusted capacity in run 055 in
+place of 6,617 (1,666 in run 045), and the rest lies in the shared input's
+box and in the band strips of banks 2, 3, 10 and 11 beside the trunk
+station (``runs/wgc_congestion.png``). The aim of no overflow is not met.
 
 A repeat stage between routing and the ECO stage therefore measures every
 trunk net of the route stage's DEF with the check's own functions, and puts
@@ -431,12 +438,11 @@ halved and clear of macros and station regions. The buffer drives the loads
 beyond that point, its net takes the trunk layers, only the new cells are
 legalized, and the split nets are routed again. The stage fails if a trunk
 net is still over its limit. In run 033 it put in 79 repeaters. With the
-column clear, one trunk net was over its limit after the route stage in
-run 045 (103.6%), and the stage put in 6 repeaters. The longest trunk paths
-of that layout take 87% (west arrival), 71% (station to banks), 90% (banks
-to readout station) and 59% (readout station to lanes) of their limits.
-The aim of no net over its limit before the repeat stage is not met, and
-the stage stays as a guard. ``runs/wgc_trunks.png`` draws the held trunk
+column clear, no trunk net was over its limit after the route stage in run
+055 (the highest at 90.3%), and the stage put in one repeater, on that
+path. The longest trunk paths of the final layout take 74% (west arrival),
+71% (station to banks), 89% (banks to readout station) and 70% (readout
+station to lanes) of their limits. The stage stays as a guard. ``runs/wgc_trunks.png`` draws the held trunk
 nets of the final layout by layer.
 
 Trunk budgets

@@ -24,7 +24,13 @@ design's faults, among them two extra trunk stations that the latency run
 must fail. Rows 21 to 28 are the closure of the layout against the bus
 plan, the outline and the hold margin, and of the records. Rows 29 to 33
 close the trunks and recover the hold buffers, with the whole sign-off runs
-040 and 041 on the layout of run 033.
+040 and 041 on the layout of run 033. Rows 34 to 40 clear the congested
+column and add the spare cells for release 1.2, rows 41 and 42 account for
+figures that moved, and row 43 is the release. The revised floorplan and
+bus plan (commit abcfe8a) were read by a reviewer who had no part in them,
+with the requirements, after the trial runs 043 to 053 and before the
+first layout of the adopted plan (run 054); that reading gave rows 35 to
+38, and the plan was corrected at commit 8957c49.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +334,9 @@ close the trunks and recover the hold buffers, with the whole sign-off runs
        registers are laid out in their boxes by the placement stage and
        locked while the rest is placed (runs 019 to 024). The plan's boxes
        that proved wrong were changed with their reasons (bus plan, section
-       Station regions). Each port has its own span of west pins.
+       Station regions). Each port has its own span of west pins. From run
+       045 the lane output queues, which have no station edge, are placed
+       freely again (row 34).
      - bus-plan check, one item per station; fault ``station_moved``
      - passed in run 025, every register inside its box; both latencies
        unchanged at 5 edges on the final netlist
@@ -446,3 +454,117 @@ close the trunks and recover the hold buffers, with the whole sign-off runs
        outside goes back 2 um inside before each legalization after repair.
      - bus-plan check, station items; fault ``station_moved``
      - passed in run 033
+   * - 34
+     - The global route overflowed in one column
+     - The route stage's global route of run 033 ended 6,617 tracks over the
+       adjusted capacity, nearly all at x 180 to 220 um from the south to the
+       north core edge; held trunk nets detoured round it (79 repeaters), and
+       a metal-only change there would find no tracks. The shared input's box
+       stood across the column, and its own nets took about 700 of the band's
+       tracks at x 195 um on top of the three trunks (record 043_floorplan).
+     - high
+     - The shared input's box moves to the east end above its store, the lane
+       output queues lose their box, the readout station moves east under the
+       macros of banks 5 and 6, the east strip narrows to 9 um, and the trunk
+       station box reaches down to the lane grant box (runs 043 to 055).
+     - the route stage's global route and detailed route; bus-plan check
+     - partly open: the column is clear, but the global route of run 055
+       still ends 2,606 tracks over the adjusted capacity (in the shared
+       input's box and beside the trunk station) and the route stage's
+       detailed route ends with 98 markers, which the later stages close;
+       three floorplans (043, 044, 045) did not reach the aim of none
+   * - 35
+     - Trunk budget figures stale after the move
+     - The bus plan's budget for the banks-to-readout-station path scaled its
+       wire delays by length, which overstated them (124 and 59 ps against
+       110 and 48 ps by the plan's own method), understated the path to the
+       lanes (42 against 51 ps), kept the first plan's bank boxes for the
+       station-to-bank path, and left out the trunk station to the shared
+       input (140.7 + 39.5 um, two M6 segments).
+     - low
+     - The table was recomputed with the plan's method and gained the
+       shared input's column; the readout select's path is stated.
+     - bus plan, section Trunk budgets; sign-off slack
+     - closed at commit 8957c49; sign-off setup in run 056
+   * - 36
+     - Plan text left at the old places
+     - The bus plan still said the lane queues stood in the pair 3 channels
+       only (1,080 of their 2,008 registers stood in the band in run 045),
+       that the lane grant box stood below the readout station, that the
+       readout select was registered in the middle of the die, and that the
+       lane outputs stood within 9 um of the pins (the strip is 9 um from the
+       core edge, about 11 um from the pins); the specification kept the
+       205 um lane credit return of the queues' old box.
+     - low
+     - Each passage was corrected, with run 045's figures.
+     - reading of doc/plan.rst and doc/bus_plan.rst
+     - closed at commit 8957c49. Two RTL header comments
+       (``wgc_launch_readout.sv``, ``wgc_launch_queue.sv``) still place the
+       readout station in the middle and the queues at the east pins; the
+       RTL is frozen, so they stay as written.
+   * - 37
+     - The check's free pattern also matched the lane output registers
+     - With the lane queues free, the pattern ``u_launch.gen_queue*.u_queue.*``
+       also covered the lane output registers of the ``lane_output`` region,
+       so a register that its station pattern missed would count as free
+       instead of failing.
+     - low
+     - The free patterns name only the queues' slots, counts, pointers and
+       ``taken`` flags.
+     - bus-plan check, station registers
+     - passed in run 055
+   * - 38
+     - The plan departs from the first floorplan
+     - The architecture's first floorplan puts the readout station in the
+       middle and the lane output queues at the east pins; the revised plan
+       does neither, and the station boxes of row 23 lose the lane queues.
+     - low
+     - The specification's floorplan and pipeline tables and the bus plan
+       give the new places with their reasons; every station keeps its edge
+       and every bank its station count, so the latencies are unchanged.
+     - bench latency on RTL; latencies on the final netlist
+     - passed in run 056 (5 edges on both paths)
+   * - 39
+     - No spare cells for a change after tape-out
+     - The block had no spare cells, so any logic fix after tape-out would
+       need every mask.
+     - medium
+     - 66 islands of 14 spare cells (924 cells, 1.20% of the other placed
+       cells in run 055) are fixed on the rows before global placement, no
+       row point more than 25 um from one (18.2 um at most), inputs tied,
+       outputs open, every cell and tie net named ``spare_*``; the
+       integration notes give the metal-only procedure.
+     - floorplan check, spare cells item; fault ``spares_thinned``; sign-off
+       logic and scan flush with the spares
+     - passed in runs 055 and 056
+   * - 40
+     - The clock stage's scan reorder can leave a chain short
+     - With the trunk station at x 88 to 112 um (run 050) the clock stage
+       stopped: the reorder along the tree left chain 15 ending before its
+       scan output.
+     - low
+     - None; that floorplan was not taken, and no other run met it.
+     - clock stage's own check of every chain
+     - open (weakness of the reorder script)
+   * - 41
+     - Hold buffers rose with the new layout
+     - Run 055 has 4,262 hold buffers against 3,370 in run 033. The ingress
+       port records took 5.0 buffers an input (262 chains) against 2.7 (249),
+       938 more in all, because the tree reaches the ingress port registers
+       20 ps later at FF (189.8 against 169.6 ps on average, while the mean of
+       all clock pins moved 4.9 ps); the other hold buffers fell by 46.
+     - low
+     - None in this release; the cause is recorded (record 054_layout).
+     - sign-off slack, hold at FF
+     - open; hold passes (run 056)
+   * - 42
+     - Port skew rose without a stated cause
+     - Sign-off's port skew rose from 8.2 ps (run 025) to 19.8 ps (run 041)
+       and the integration notes did not say why.
+     - low
+     - Traced: run 041's farthest port register was the completion input
+       register, which run 033's tree reached through two BUFx4 (18 ps after
+       the mean at SS). The integration notes' clock section gives this and
+       run 056's figure.
+     - sign-off clocks, port skew
+     - passed in run 056 (10.8 ps of 62.5 ps)

@@ -9,8 +9,8 @@ gives bursts to the workgroup dispatcher on its east edge, and its AHB-Lite
 slave sits on the north edge. Every rule below is stated in full, with the
 exact cycle counts, in the interface specification. The pin lists in
 ``handoff/`` give every pin with its layer, position, clock and budget, and
-the figures below come from the final layout (run 033, commit e59a592,
-judged by the sign-off run 041) unless another run is named.
+the figures below come from the final layout of release 1.2 (run 055,
+judged by the sign-off run 056) unless another run is named.
 
 Placing the block
 =================
@@ -93,23 +93,23 @@ is the room that the top has for hold on its side of the pin:
 ================ ============= ============= ============================
 port group       hold at FF    setup at SS   worst hold at
 ================ ============= ============= ============================
-ingress inputs   +9.9 ps       +70.5 ps      ``in_valid[0]``
-ingress ready    +54.4 ps      +127.7 ps     ``in_ready[2]``
-lane ready       +22.9 ps      +107.7 ps     ``lane_ready[3]``
-lane outputs     +48.5 ps      +280.8 ps     ``lane_record[184]``
-completions      +24.9 ps      +432.9 ps     ``cpl_group[7]``
-AHB inputs       +14.1 ps      +1,006.6 ps   ``ahb_hwdata[18]``
-AHB outputs      +63.2 ps      +1,070.0 ps   ``ahb_hrdata[7]``
-scan inputs      +10.6 ps      +742.2 ps     ``scan_in[5]``
-scan outputs     +48.1 ps      +853.7 ps     ``scan_out[24]``
+ingress inputs   +8.8 ps       +92.2 ps      ``in_node[26]``
+ingress ready    +43.1 ps      +137.9 ps     ``in_ready[3]``
+lane ready       +11.2 ps      +125.0 ps     ``lane_ready[3]``
+lane outputs     +40.9 ps      +252.7 ps     ``lane_record[250]``
+completions      +11.2 ps      +479.3 ps     ``cpl_group[5]``
+AHB inputs       +17.5 ps      +999.5 ps     ``ahb_haddr[2]``
+AHB outputs      +56.8 ps      +1,044.9 ps   ``ahb_hrdata[0]``
+scan inputs      +18.6 ps      +725.1 ps     ``scan_in[15]``
+scan outputs     +41.9 ps      +823.9 ps     ``scan_out[26]``
 ================ ============= ============= ============================
 
 These are the hand-off's own port timing (``port_slacks_func.txt``), with
 both corners loaded in one session, in which the budgets' reference
 register is chosen over both corners. Sign-off chooses it at each corner
-alone, and in run 041 read the input groups' hold at FF between +10.2 ps
-(ingress inputs) and +25.0 ps (completions), and the outputs' at +64.1 ps
-or more (``runs/041_signoff_excerpts.txt``). The flow repairs hold to the
+alone, and in run 056 read the input groups' hold at FF between +10.3 ps
+(ingress inputs) and +20.1 ps (scan inputs), and the outputs' at +58.5 ps
+or more (``runs/056_signoff_excerpts.txt``). The flow repairs hold to the
 block's measured need plus a few ps (record 033_hold_buffers), so these
 margins are smaller than release 1.0's, which carried 16,219 hold buffers;
 each still covers the 4 to 6 ps below.
@@ -138,20 +138,33 @@ pins, on the final layout with its extracted parasitics and 5% OCV
 =========== ====== ======== ========== ========== ============ ======
 clock       corner sinks    early min  late max   mid spread   skew
 =========== ====== ======== ========== ========== ============ ======
-core_clk    SS     flops    215.8 ps   306.1 ps   236.2-282.8  46.6
-core_clk    SS     SRAMs    181.0 ps   264.0 ps   194.6-245.8  51.2
-fabric_clk  SS     flops    87.2 ps    108.3 ps   95.9-99.4    3.5
-core_clk    FF     flops    129.4 ps   191.9 ps   140.5-178.2  37.7
-core_clk    FF     SRAMs    115.7 ps   166.7 ps   124.3-155.0  30.7
-fabric_clk  FF     flops    52.8 ps    66.3 ps    57.6-61.1    3.5
+core_clk    SS     flops    231.5 ps   315.1 ps   252.5-292.4  39.9
+core_clk    SS     SRAMs    201.4 ps   266.6 ps   215.8-248.2  32.4
+fabric_clk  SS     flops    65.6 ps    83.6 ps    72.4-76.5    4.1
+core_clk    FF     flops    140.9 ps   198.7 ps   152.9-184.5  31.6
+core_clk    FF     SRAMs    124.5 ps   174.3 ps   133.7-161.9  28.2
+fabric_clk  FF     flops    39.2 ps    51.2 ps    42.9-47.0    4.1
 =========== ====== ======== ========== ========== ============ ======
 
 Early and late arrivals carry the 5% derate; mid is their mean, and the
-skew is the spread of mid, in ps. The core clock reaches 23,133 flops and
-38 SRAM clock pins, the fabric clock 94 flops. The SRAM clock gates hang
-three levels up the register tree, so the SRAMs are clocked about 40 ps
-ahead of the flops' mean at SS, which their data inputs need for hold and
-their 90 ps of setup slack allows.
+skew is the spread of mid, in ps. The core clock reaches 23,265 flops
+(132 of them spare flops) and 38 SRAM clock pins, the fabric clock 94
+flops. The SRAM clock gates hang three levels up the register tree, so the
+SRAMs are clocked about 40 ps ahead of the flops' mean at SS, which their
+data inputs need for hold and their 90 ps of setup slack allows.
+
+Sign-off's port skew, the farthest port register from the mean register
+arrival, is 10.8 ps in run 056 against a bound of 62.5 ps. It was 8.2 ps
+in run 025 and rose to 19.8 ps in run 041. In run 041 the farthest port
+register was the completion input register ``cpl_valid_q`` in the
+south-east corner, which the rebuilt tree of run 033 reached through a
+BUFx4 with a single load and a BUFx4 leaf with twelve, where run 024's
+tree used BUFx8 leaves; it came 18 ps after the mean at SS. On the revised
+floorplan the tree is built again, and the farthest port register is a
+lane queue count register at +10.6 ps. The ingress port registers, which
+run 033's tree reached 10.6 ps ahead of the mean at FF, now come 4.7 ps
+after it, which is why their inputs carry more hold buffers (record
+054_layout).
 
 The Liberty models give the same clock-tree arcs, with the top's derate
 applied (section Hand-off).
@@ -176,10 +189,10 @@ at the first edge after a reset pin falls. ``scan_en`` is 0 in functional
 mode. There are 32 chains, 31 on ``core_clk`` (``scan_in[30:0]``,
 ``scan_out[30:0]``, about 750 flops each) and one on ``fabric_clk`` (index
 31, about 90 flops). Both clocks shift at 100 MHz. Inputs are on the west
-edge and outputs on the east edge, with 3.0 ns budgets in shift mode. Three
-chains invert from ``scan_in`` to ``scan_out``, and the chains hold 94 to 748
-flops (scan flush check, run 040). Within each chain the flops follow the
-clock tree, branch by branch and leaf by leaf, so a tester's pattern order
+edge and outputs on the east edge, with 3.0 ns budgets in shift mode. Five
+chains invert from ``scan_in`` to ``scan_out``, and the chains hold 94 to
+749 flops (scan flush check, run 055); the 132 spare flops are on no
+chain. Within each chain the flops follow the clock tree, branch by branch and leaf by leaf, so a tester's pattern order
 comes from the chain lists of the final netlist, not from placement.
 
 Spare cells and metal-only changes
@@ -190,7 +203,7 @@ The block carries 66 islands of spare cells over its standard-cell rows
 tape-out changes only metal and via masks. Each island holds two scan flops
 (SDFHx1), a BUFx12f, an XOR2, an AOI21, an OAI21, two NAND2, two NOR2, two
 inverters and a TIEHI and a TIELO cell, and no point of a row is more than
-25 um from an island (20.5 um at most in run 043s). ``runs/wgc_spares.png``
+25 um from an island (18.2 um at most in run 055). ``runs/wgc_spares.png``
 shows them. Every spare cell is named ``spare_NN_KIND_COPY`` and its island's
 tie nets ``spare_NN_high`` and ``spare_NN_low``, so a script finds them by
 name. The spare flops are clocked from the ``core_clk`` tree, and every other
@@ -233,8 +246,8 @@ Power
 =====
 
 With the activity of the workload run (all four ports at 3.97 records per
-cycle, the block's full rate), the block draws 93.1 mW at TT (run 041), or
-133 mA per rail at 0.7 V; eight copies draw about 745 mW. No run drives the
+cycle, the block's full rate), the block draws 93.4 mW at TT (run 056), or
+133 mA per rail at 0.7 V; eight copies draw about 747 mW. No run drives the
 block harder: the workload keeps every port and lane busy, so this is also
 the full-load figure. The figure rests on the macros' stated power and
 their typical-only Liberty, and is an estimate.
@@ -243,8 +256,8 @@ The block is fed from bumps at a 50 um pitch per rail over its area (a
 20 um pad each, 11 columns at die x = 14.86 + 25 k with even k for VDD and
 odd k for VSS, in rows at die y = 21.01, 71.01 and 121.01; the
 specification and plan, section Power). Its static drop limit is 3% per
-rail within the block. Run 041 measured 2.04% (14.3 mV) on VSS at node
-table 0 and 1.83% (12.8 mV) on VDD at bank 8, so the block uses about two
+rail within the block. Run 056 measured 2.05% (14.3 mV) on VSS at node
+table 0 and 1.84% (12.8 mV) on VDD at bank 8, so the block uses about two
 thirds of the 3%, and the chip's grid and package must keep their own drop
 to the copy's bumps under the remaining 1% (7 mV), or the chip must budget
 the sum against its own limit.
@@ -265,7 +278,8 @@ file                                  what it is
 ``wgc_physical.v``, ``wgc.v``         final netlist with scan, and the same
                                       without fill, decap and tap cells
 ``wgc_ss.spef``, ``wgc_ff.spef``      parasitics by the sign-off extraction
-                                      rules (one rule set, so the two are alike)
+                                      rules; the kit has one set of RC rules,
+                                      so the two files are equal byte for byte
 ``wgc.lef`` (committed)               abstract: size, signal pins as placed,
                                       M8 and M9 straps as supply pins, M1 to M7
                                       blocked

@@ -154,7 +154,7 @@ F+2   record macro samples the read address        beside the bank
 F+3   bank read data register                      beside the bank
 F+4   readout station                              east of the middle, x 194 to
                                                    218 um
-F+5   lane output register; the record is at the   within 9 um of the east pins
+F+5   lane output register; the record is at the   within 9 um of the east core edge
       east port
 ===== ============================================ =============================
 
@@ -478,10 +478,10 @@ Planned size
 ------------
 
 The design's planned size is that of ``BINS_PER_BANK`` = 2: 64,584
-synthesized cells (11,312.6 um2) and 81,043 cells as placed in the final
-layout (14,595.1 um2, without the 122,822 tap, fill and decap cells), the
-synthesized figures at commit 1026093 (run 024) and the placed ones at
-commit e59a592 (run 033). This is above the requirements' estimate of
+synthesized cells (11,312.6 um2) and 81,656 cells as placed in the final
+layout (14,694.7 um2, without the 118,448 tap, fill and decap cells and the
+924 spare cells), the synthesized figures at commit 1026093 (run 024) and
+the placed ones of run 055 (release 1.2). This is above the requirements' estimate of
 about 50,000 cells, because the credit loops need more storage than the
 estimate assumed: each bank's arrival queue (6 entries of 87 bits) covers
 its 5-cycle credit loop, and the lane output queues (four lanes of seven
@@ -495,25 +495,29 @@ registers it feeds first:
 unit                 synthesized  placed       of the placed: buffers and
                      cells        cells        inverters on repair paths
 ==================== ============ ============ ==========================
-``wgc_bank`` (16)    40,736       49,153       6,494
-``wgc_launch``       11,940       15,684       3,039
-``wgc_shared_input`` 4,630        5,366        693
-``wgc_ingress`` (4)  3,446        4,822        1,222
-``wgc_arrival``      2,219        2,879        744
-``wgc_config``       1,280        1,520        229
-``wgc_ahb``          271          411          138
-top level            62           86           20
-clock tree           0            1,088        1,088
+``wgc_bank`` (16)    40,736       48,981       6,259
+``wgc_launch``       11,940       15,590       3,304
+``wgc_shared_input`` 4,630        5,106        407
+``wgc_ingress`` (4)  3,446        5,821        2,228
+``wgc_arrival``      2,219        2,880        771
+``wgc_config``       1,280        1,553        247
+``wgc_ahb``          271          418          141
+top level            62           92           23
+clock tree           0            1,181        1,181
 not attributed       0            34           32
-**total**            **64,584**   **81,043**   **13,699**
+**total**            **64,584**   **81,656**   **14,593**
 ==================== ============ ============ ==========================
 
 The growth from synthesis to layout is repair buffers, the clock tree and
-the 79 trunk repeaters. Run 024 placed 94,411 cells, 16,219 of them hold
-buffers; stitching the scan chains along the clock tree and repairing hold
-to the measured need (record 033_hold_buffers) left 3,370
-hold buffers in run 033, while every endpoint keeps at least 5 ps of hold
-at FF.
+the trunk repeaters (79 in run 033, one in run 055). Run 024 placed 94,411
+cells, 16,219 of them hold buffers; stitching the scan chains along the
+clock tree and repairing hold to the measured need (record
+033_hold_buffers) left 3,370 hold buffers in run 033, while every endpoint
+keeps at least 5 ps of hold at FF. Run 055 has 4,262. The ingress inputs
+take 938 more, because on the revised floorplan the tree reaches their port
+registers 20 ps later at FF (189.8 against 169.6 ps on average, while the
+mean of all clock pins moved 4.9 ps), and the others 46 fewer (record
+054_layout).
 
 The spare cells (section Spare cells) are not part of the planned size.
 ``scripts/size_by_unit.py`` and the floorplan check count them apart.
@@ -618,17 +622,17 @@ the pin placer orders the pins inside it:
 ======= ========================================================== =====
 edge    pins (y or x range in um from the core origin)             count
 ======= ========================================================== =====
-west    ingress ports 0, 1, 2 and 3: y 82.7 to 94.7, 70.7 to     330
-        82.7, 55.0 to 67.0 and 43.0 to 55.0; ``scan_in``,
-        ``scan_en``, ``scan_mode``: y 67.0 to 70.7 (all between
-        the node tables)
+west    ingress ports 0, 1, 2 and 3: y 82.7 to 94.7, 70.7 to       330
+        82.7, 55.0 to 67.0 and 43.0 to 55.0; ``scan_in``,         
+        ``scan_en``, ``scan_mode``: y 67.0 to 70.7 (all between   
+        the node tables)                                          
 east    ``cpl_*`` y 29.0 to 37.0 (just above the shared store);    373
-        lanes y 38.0 to 104.1; ``scan_out`` y 104.1 to 137.7
-        (beside the north row)
-north   AHB-Lite, ``fabric_clk``, ``fabric_rst_n``: x 0 to 91.8     96
-        (the west third)
-south   ``core_clk``, ``core_rst_n``: x 110.0 to 118.0 (the middle 2
-        of the channel of south pair 1)
+        lanes y 38.0 to 104.1; ``scan_out`` y 104.1 to 137.7      
+        (beside the north row)                                    
+north   AHB-Lite, ``fabric_clk``, ``fabric_rst_n``: x 0 to 91.8    96
+        (the west third)                                          
+south   ``core_clk``, ``core_rst_n``: x 110.0 to 118.0 (the        2
+        middle of the channel of south pair 1)                    
 ======= ========================================================== =====
 
 Port budgets and clock insertion delay
@@ -735,7 +739,7 @@ TIELOx1_ASAP7_75t_R   1          66       0.044      drives the low inputs
 **total**             **14**     **924**  **1.939**  128.0 um2 in all islands
 ===================== ========== ======== ========== ==============================
 
-The counts are those of the trial layout run 043s. The mix covers the usual
+The counts are those of the final layout, run 055. The mix covers the usual
 small fixes: a gate of each common kind, inverters, a buffer and two flops.
 The buffer can drive a 100 um trunk segment on M4 (68 ps into the next
 buffer, bus plan, section Longest unbuffered segment). The flops are the
@@ -754,35 +758,39 @@ any, until no point of a row is more than 25 um from the centre of an
 island. The stage stops if an island finds no room within that distance.
 The station boxes lay out their registers around the islands. Everything is
 found in the database, so the islands follow the floorplan that the stage
-reads. In run 043s the grid gave all 66 islands, and the farthest row point
-was 20.5 um from an island (the floorplan check samples every row each
-1 um). The registers of the lane queues, whose box is the fullest, then
-took all 135 rows of their box instead of 134.
+reads. In run 055 the grid gave all 66 islands, and the farthest row point
+was 18.2 um from an island (the floorplan check samples every row each
+1 um). Every station box still held its registers at half density, the
+lane grant box at two thirds as before.
 
 The spare cells and their tie nets are kept from repair, resizing and the
-ECO round (dont_touch). The scan stitch leaves the spare flops out, and the
-clock tree builder connects them to its leaves. The floorplan check fails
+ECO round (dont_touch). The scan stitch leaves the spare flops out. The
+clock stage frees them while the tree is built, because the tree builder
+moves their clock pins onto its leaves, and keeps them again after it. The
+floorplan check fails
 if an island lacks a cell of the mix, a spare is not fixed or stands in a
 region or a halo, a spare flop is on a chain, or a row point is more than
 25 um from an island.
 
-The 924 spare cells are 1.12% of the 82,272 other placed cells of run 043s.
-Utilization, cells, taps and macros over the core:
+The 924 spare cells are 1.20% of the 76,697 other cells that the place
+stage placed, and 1.13% of the 81,656 placed cells of the final layout of
+run 055 (taps, fill and decaps aside). Utilization, cells, taps and macros
+over the core:
 
 ======================== ================= ===============
 stage                    without the       with the
                          spare cells       spare cells
 ======================== ================= ===============
 floorplan (starting)     46.0%             46.3%
-final layout, run 043s   55.3%             55.6%
+final layout, run 055    55.4%             55.7%
 ======================== ================= ===============
 
 Run 043s was a trial layout of the spare cells at four threads, on the
-floorplan of run 033. The same flow without them, also at four threads,
-gave run 033's layout again, so record 043s_spares compares the two. With
-the islands the route stage overflowed more and the ECO round had to
-repair, and the bus-plan check failed its layer rule on six short jogs of
-the arrival trunk (at most 2.93 um against the allowed 1 um).
+floorplan of run 033 (record 043s_spares). There the islands cost the route
+stage more overflow and the bus-plan check failed its layer rule on six
+short jogs of the arrival trunk (at most 2.93 um). On the revised floorplan
+(run 055) the check passes, with 0.36 um the longest run off the planned
+layers.
 
 Power
 =====

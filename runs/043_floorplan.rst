@@ -145,12 +145,11 @@ run change                                             overflow   setup,    rout
     station at x 188 to 212                            2,626      +9.2
 049 045 with the trunk station at x 52 to 76           1,004 /    -92.6,    64       no
                                                        1,446      +11.4
-050 045 with the trunk station at x 88 to 112          clock stage failed        no
+050 045 with the trunk station at x 88 to 112          clock      stage     n/a      no
+                                                       stage      failed
 051 045 with the M6 straps at 10.8 um pitch            1,679 /    +10.4,    82       no
                                                        1,484      +10.0
-052 045 with routability-driven global placement       as 045 (the placer never  no
-                                                       reached its congestion
-                                                       check)
+052 045 with routability-driven global placement       as 045     as 045    90       no
 053 045 with a 55% density limit over the shared       2,081 /    +14.8,    78       no
     input's box during global placement                1,060      +7.0
 === ================================================== ========== ========= ======== =======
@@ -166,11 +165,15 @@ queues no box: the placer put their registers in the channels of banks 6,
 the lane outputs, and the column cleared. Moving the trunk station west
 (run 049) removed the arrival trunk's double crossing of the middle but cost
 93 ps of setup on the arrival trunk to the east banks; run 050 stopped in
-the clock stage, whose scan reorder left chain 15 short of its output (a
-weakness of the reorder script, not met on any other floorplan). Thinner M6
+the clock stage, whose chain walk reported chain 15 ending before its
+scan output. The same stop met the spare cells' trial on this floorplan:
+repair had put a clock inverter (CKINVDCx16) on a scan hop, which the walk
+did not take for an inverter; it does from commit d5a78f5. Thinner M6
 straps (runs 046 and 051) and a density limit over the shared input (run
 053) moved the overflow around without removing it; run 053 also failed
 the bus-plan check (port registers outside their boxes, jogs over 1 um).
+Routability-driven placement (run 052) changed nothing, since the placer
+never reached its congestion check.
 
 Run 045, same cuts (the rows' M4 and the band's M2 are omitted; none
 exceeds 45%)::

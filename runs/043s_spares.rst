@@ -27,12 +27,23 @@ Spare flops through the clock tree
 ----------------------------------
 
 A dont_touch spare flop has been seen to stop a tree builder with ODB-0370.
-Here the spare flops were dont_touch from the place stage on, and the
-clock stage ran without an error. The tree builder took them as sinks
-(23,303 on ``core_clk``) and hung them on its leaf nets, for example
-``spare_00_sdfh_0`` on ``clknet_leaf_254_core_clk``. Connecting a tie net to
-a cell that is already dont_touch fails with ODB-0369, so the place stage
-sets dont_touch only after the islands are wired.
+In run 043s the spare flops were dont_touch from the place stage on, and
+the clock stage ran without an error: our layout tool's tree builder took
+them as sinks (23,303 on ``core_clk``) and hung them on its leaf nets, for
+example ``spare_00_sdfh_0`` on ``clknet_leaf_254_core_clk``. OpenROAD's own
+``clock_tree_synthesis`` on the same placed DEF, with dont_touch set on the
+132 spare flops, stopped at once::
+
+   [ERROR ODB-0370] Attempt to disconnect term CLK of dont_touch instance spare_00_sdfh_0
+
+The clock stage therefore frees the spare flops while the tree is built
+and sets dont_touch again right after it. OpenROAD's tree builder then ran
+and hung ``spare_00_sdfh_0`` on ``clknet_7_35__leaf_core_clk_regs``, and our
+layout tool's flow rebuilt with this change gave the same placed, clock,
+final DEF and final netlist as run 043s, byte for byte, so every result
+below stands for it too. Connecting a tie net to a cell that is already dont_touch fails with
+ODB-0369, so the place stage sets dont_touch only after the islands are
+wired.
 
 Before and after
 ----------------
@@ -64,8 +75,42 @@ The jog stands 3 um west of the trunk station region, and no island is
 within 15 um of it, so it comes from the changed placement and routing
 around the islands rather than from an island in the way. Record
 040_signoff noted that this rule held in run 033 with 0.49 um to spare
-against its 1 um allowance, and that another layout might fail it. Islands kept further from the station regions were not tried here,
-because the floorplan of the stations is changing.
+against its 1 um allowance, and that another layout might fail it. Keeping the islands 5 um clear of the station regions did not help. On
+the same floorplan it gave 67 islands (farthest row point 24.5 um), a route
+stage overflow of 7,953 tracks and four jogs over 1 um, the longest
+7.30 um, so that margin is not in the flow.
+
+The floorplan with the shared input at the east end and the lane queues
+placed freely (commit 8957c49, record 043_floorplan) was tried as well,
+with this branch's changes applied to a copy of it, from the same netlist
+at four threads:
+
+=================================== ============== ============== ==============
+figure                              without        with islands   islands 5 um
+                                    islands                       from regions
+=================================== ============== ============== ==============
+islands, farthest row point         none           66, 17.9 um    66, 19.7 um
+route stage overflow (tracks)       1,666          2,176          1,907
+nets routed again in repeat stage   0              4,775          3,872
+ECO stage setup / hold after round  +48.2 / +12.6  +27.8 / +11.0  +28.0 / +12.3
+bus-plan check                      pass           FAIL, jog      FAIL, jog
+                                                   3.52 um        13.40 um
+=================================== ============== ============== ==============
+
+Every station box held its registers there too, and the floorplan check
+passed. The run with the margin first stopped in the clock stage
+(``scan: chain of scan_in[10] ends before scan_out[10]``): repair had put a
+CKINVDCx16 on a scan hop, which the chain walk did not take for an
+inverter. With that mended it passed the clock stage, the floorplan check
+and the scan flush.
+
+So on both floorplans the islands cost the arrival trunk its layer rule,
+with jogs in and beside the trunk station, and the cause lies in the
+placement and routing around the islands rather than in one island. The
+jog of the second floorplan stood in the trunk station. With the trunk
+station's box reaching down to the lane grant box (28.25 um tall, run 055,
+record 054_layout) the check passes with the islands in place, the longest
+run off the planned layers 0.36 um.
 
 Results
 -------

@@ -43,8 +43,8 @@ run commit                           stage      WNS (ps) TNS   hold     overflow
 022 58f91a8 with changes (record)    route      n/a      n/a   n/a      stopped  n/a   n/a    n/a    n/a
 023 58f91a8 with changes (record)    ECO, GDS   +52.6    0     +13.8    6,087    0     n/a    n/a    n/a
 024 1026093 (record)                 ECO, GDS   +16.6    0     +15.0    7,036    0     21,873 94,411 58%
-025 1026093                          sign-off   +31.8    0     +14.5     n/a      0     n/a    94,411 58%
-026 08ae1e6 (record, release)      sign-off   +31.8    0     +14.5    n/a      0     n/a    94,411 58%
+025 1026093                          sign-off   +31.8    0     +14.5    n/a      0     n/a    94,411 58%
+026 08ae1e6 (record, release)        sign-off   +31.8    0     +14.5    n/a      0     n/a    94,411 58%
 027 f73e46e with changes (record)    ECO, GDS   +6.4     0     +15.1    699      0     21,681 n/a    57%
 028 f73e46e with changes (record)    ECO, GDS   +24.0    0     +15.0    6,583    0     21,799 n/a    57%
 029 6298750 with changes (record)    ECO, GDS   +13.7    0     +13.8    327      0     21,723 n/a    57%
@@ -60,7 +60,7 @@ run commit                           stage      WNS (ps) TNS   hold     overflow
 039 b732fa0 with changes (record)    route      stopped  n/a   n/a      n/a      n/a   n/a    n/a    n/a
 040 5a6b6f9 (record)                 sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
 041 5a6b6f9 (record)                 sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
-042 567a04a (record, release)      sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
+042 567a04a (record, release)        sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
 043 b37a843 with changes (record)    route      -22.9    -93.7 +9.7     7,483    190   n/a    n/a    n/a
 044 b37a843 with changes (record)    route      +49.2    0     +0.2     5,426    341   n/a    n/a    n/a
 045 b37a843 with changes (record)    ECO        +48.2    0     +12.6    1,666    90    n/a    n/a    n/a
@@ -72,7 +72,10 @@ run commit                           stage      WNS (ps) TNS   hold     overflow
 051 b37a843 with changes (record)    route      +10.4    0     +10.0    1,484    82    n/a    n/a    n/a
 052 b37a843 with changes (record)    route      +45.5    0     +9.7     1,666    90    n/a    n/a    n/a
 053 b37a843 with changes (record)    ECO        +45.6    0     +12.0    1,060    78    n/a    n/a    n/a
-043s bcd7822 (record)              ECO, GDS   +51.1    0     +13.6    8,144    0     14,785 83,196 56%
+054 798eaa1 (record)                 ECO, GDS   +27.8    0     +11.0    2,176    131   n/a    n/a    n/a
+055 cd55db0 (record)                 ECO, GDS   +86.7    0     +9.7     2,606    98    21,120 81,656 56%
+056 cd55db0 (record)                 sign-off   +92.5    0     +9.4     n/a      0     14,823 82,580 56%
+S01 bcd7822 (record 043s_spares)     ECO, GDS   +51.1    0     +13.6    8,144    0     14,785 83,196 56%
 === ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -142,8 +145,15 @@ are the route stage's after its repair, on global-route parasitics, since
 they were judged there; the DRC column is the route stage's own markers.
 Run 045's floorplan was adopted.
 
-Run 043s (record 043s_spares) is a trial layout with the spare cell islands,
+Run S01 (record 043s_spares, where it is called run 043s) is a trial layout with the spare cell islands,
 built alongside runs 043 to 053 at four threads on run 033's floorplan. Its WNS and hold are those of
 sign-off's timing checks (``--only timing``), its area and cells are
 sign-off's placement figures with the 924 spare cells included, and
 ``runs/wgc_spares.png`` is drawn from it by ``make spares-picture``.
+
+Runs 054 and 055 (record 054_layout) are the adopted floorplan with the
+spare cells at 8 threads; run 055, with the taller trunk station box, is
+the layout of release 1.2, and run 056 its whole sign-off with
+``--record``, which wrote ``runs/signoff.csv``. The cell column of 055
+leaves out the 924 spare cells, and that of 056 is sign-off's placed
+cells, which include them.

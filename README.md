@@ -7,80 +7,97 @@ of one node. A full or aged bin launches on one of four lanes to the
 dispatcher. Records of broadcasting nodes go to a shared input store and live
 there until every thread group that reads them has completed. Node tables and
 limits are written over AHB-Lite on the fabric clock. The block is flat in
-ASAP7 at 800 MHz, with 64,584 synthesized cells (81,043 placed, with the
-clock tree, repair buffers and trunk repeaters) and 21 SRAM macros.
+ASAP7 at 800 MHz, with 64,584 synthesized cells (81,656 placed, with the
+clock tree, repair buffers and one trunk repeater), 924 spare cells in 66
+islands for metal-only changes, and 21 SRAM macros.
 
 ![routed layout](runs/wgc_route.png)
 
 ## Targets and results
 
-Every figure below comes from run 041 (commit 5a6b6f9): the whole sign-off
-run, with `--record`, of the routed layout of run 033 (commit e59a592),
-which gave SIGNOFF PASS, and from the project's own checks on the same
-layout in run 040.
+Every figure below comes from run 056: the whole sign-off run, with
+`--record`, of the routed layout of run 055 (commit cd55db0, the same
+final DEF as the flow at this commit builds), which gave SIGNOFF PASS, and
+from the project's own checks on the same layout.
 Records of each run are in [runs/](runs/runs.rst), with excerpts of the
 sign-off reports in
-[runs/041_signoff_excerpts.txt](runs/041_signoff_excerpts.txt).
+[runs/056_signoff_excerpts.txt](runs/056_signoff_excerpts.txt).
 
 | target (specification) | limit | measured | by |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, 40 ps uncertainty | 800 MHz, slack >= 0 | +71.2 ps | sign-off slack |
-| hold at FF, 10 ps uncertainty, every endpoint and port | slack >= 0 (block aim +5 ps) | +8.8 ps (ports +10.2 ps or more) | sign-off slack |
+| core clock, setup at SS with 5% OCV, 40 ps uncertainty | 800 MHz, slack >= 0 | +92.5 ps | sign-off slack |
+| hold at FF, 10 ps uncertainty, every endpoint and port | slack >= 0 (block aim +5 ps) | +9.4 ps (inputs +10.3 ps or more) | sign-off slack |
 | fabric clock, asynchronous | 400 MHz | met | sign-off slack |
 | scan shift mode, both clocks | 100 MHz | met | sign-off slack |
-| port budgets (ingress 810 ps, lanes 625 ps, completions 500 ps, AHB 1.1 ns) | as stated | met, port skew 19.8 ps | sign-off sdc, slack, clocks |
-| clock slew at the registers, TT | <= 60 ps | 45.6 ps | sign-off clocks |
-| static IR drop per rail | <= 3% | 2.04% (14.3 mV) VSS, 1.83% VDD, estimate | sign-off ir |
+| port budgets (ingress 810 ps, lanes 625 ps, completions 500 ps, AHB 1.1 ns) | as stated | met, port skew 10.8 ps | sign-off sdc, slack, clocks |
+| clock slew at the registers, TT | <= 60 ps | 40.3 ps | sign-off clocks |
+| static IR drop per rail | <= 3% | 2.05% (14.3 mV) VSS, 1.84% VDD, estimate | sign-off ir |
 | SLVT share of cells | <= 35% | 0.0% | scripts/check_slvt.py |
 | throughput, arrivals over all banks | >= 3.96 records/cycle | 3.968 | bench workload |
 | throughput, one node (limits 1, 2, 32) | >= 0.99 records/cycle | 1.000 | bench single_node |
 | ingress port register to fill-level update | <= 6 edges | 5 (RTL and netlists) | bench latency, gatesim |
 | bin full to first record at the east port | <= 7 edges | 5 (RTL and netlists) | bench latency, gatesim |
-| starting utilization with SRAMs | 46% | 46.0% (55% final) | scripts/check_floorplan.py |
+| starting utilization with SRAMs | 46% | 46.0% (46.3% with the spare cells; 55.7% final) | scripts/check_floorplan.py |
 | outline, fixed at RTL freeze | die 279.72 x 142.02 um | die 279.72 x 142.02 um, core 275.40 x 137.70 um | sign-off goal die_area_um2, floorplan check |
 | signals on M1 to M7, M8 and M9 power only | as stated | met | sign-off routing |
 | DRC, LVS, router markers | none | 0 beyond stock, pass, 0 | sign-off drc, lvs, routing |
-| bus plan: every station in its box | plan | 29 stations, every register inside | scripts/check_bus_plan.py |
-| bus plan: held trunks on their layers | plan, jogs <= 1 um | 99.6 to 99.9% of horizontal and 99.2 to 99.3% of vertical length on plan, longest jog 0.49 um | scripts/check_bus_plan.py |
-| bus plan: longest unbuffered trunk segment | 100 um on M4/M5, 140 um on M6/M7 | at most 87% of its limit (79 repeaters) | scripts/check_bus_plan.py |
-| scan chains, at most about 1,000 flops | 32 chains | 748 flops longest, flush passes | scripts/check_scan_flush.sh |
+| bus plan: every station in its box | plan | 28 stations, every register inside | scripts/check_bus_plan.py |
+| bus plan: held trunks on their layers | plan, jogs <= 1 um | 99.6 to 99.9% of horizontal and 98.3 to 99.6% of vertical length on plan, longest jog 0.36 um | scripts/check_bus_plan.py |
+| bus plan: longest unbuffered trunk segment | 100 um on M4/M5, 140 um on M6/M7 | at most 89% of its limit (1 repeater) | scripts/check_bus_plan.py |
+| spare cells within reach of every row | about 25 um | 18.2 um, 924 cells (1.2%) | scripts/check_floorplan.py |
+| scan chains, at most about 1,000 flops | 32 chains | 749 flops longest, flush passes | scripts/check_scan_flush.sh |
 | no control output unknown after reset | none | none | scripts/check_reset_x.sh |
 | size against the planned 64,584 cells (estimate about 50,000) | planned size | 64,584 synthesized | sign-off size |
-| power at the workload, TT | reported | 93.1 mW (78.3 mW in the macros), estimate | sign-off power |
+| power at the workload, TT | reported | 93.4 mW (78.3 mW in the macros), estimate | sign-off power |
 
 The SRAM views are typical only, so every timing and power figure that
 passes through a macro is an estimate. The planned size is stated per unit,
-with its reason, in the specification, section Planned size.
+with its reason, in the specification, section Planned size; the spare
+cells are not part of it.
 
 ## Status
 
-**Signed off on the final layout.** Run 041 gave SIGNOFF PASS on the layout
-of run 033, and the project's floorplan, SLVT, four-state reset, scan flush
-and bus-plan scripts all pass on it (run 040); `signoff/pending` is empty.
-Both latency bounds are met on the RTL and on the synthesized and final
-netlists. Every endpoint keeps at least +8.8 ps of hold at FF, ports at
-least +10.2 ps, against the block's aim of +5 ps.
+**Signed off on the final layout.** Run 056 gave SIGNOFF PASS on the layout
+of run 055, and the project's floorplan (spare cells included), SLVT,
+four-state reset, scan flush and bus-plan scripts all pass on it;
+`signoff/pending` is empty. Both latency bounds are met on the RTL and on
+the synthesized and final netlists. Every endpoint keeps at least +9.4 ps
+of hold at FF, inputs at least +10.3 ps, against the block's aim of +5 ps.
+
+The floorplan changed for this layout (record
+[043_floorplan](runs/043_floorplan.rst) and
+[054_layout](runs/054_layout.rst)): the shared input's box moved to the
+east end of the band above its store, the lane output queues are placed
+freely, the readout station moved east under the macros of banks 5 and 6,
+the trunk station's box reaches down to the lane grant box, and the east
+strip is 9 um wide. This cleared the global-route overflow column at x 180
+to 220 um, took the trunk repeaters from 79 to 1 and the route stage's
+markers from 450 to 98. The spare cell islands were added in the same
+layout (specification, section Spare cells; integration notes, section
+Spare cells and metal-only changes).
 
 **Open and weak points.**
-- The held trunk nets still detour around one full column of the global
-  route, x 180 to 220 um, where the macros of banks 5 and 6 (and 13 and 14)
-  leave only M6 across the bank rows. A repeat stage puts a repeater on
-  every trunk path that reaches 90% of its limit (79 in run 033), so the
-  segments pass, but the detours and their buffers stay; moving those
-  macros apart or the shared input's box off the column was not tried
-  (bus plan, section Longest unbuffered segment). The route stage's global
-  route still ends 6,617 tracks over its adjusted capacity (25% held back
-  on M2 to M7), though no edge is over its real capacity and the detailed
-  router ends with no marker; two settings that gave the global router more
-  room made the detours longer (record 027_trunks).
+- The route stage's global route still ends 2,606 tracks over its adjusted
+  capacity (25% held back on M2 to M7), against the aim of none, in the
+  shared input's box and beside the trunk station, where the arrival trunk
+  crosses the middle twice; no edge is over its real capacity. Its own
+  detailed route stops at 98 markers, which the repeat and ECO stages'
+  routes close. Three floorplans and eight variants did not reach the aim
+  (record 043_floorplan, bus plan, section Longest unbuffered segment).
+  The repeat stage stays as a guard and put one repeater in.
+- The hold buffers rose from 3,370 to 4,262: the rebuilt tree reaches the
+  ingress port registers 20 ps later at FF, and their inputs took 938 more
+  (record 054_layout). They were not recovered.
 - Trunk nets of 20 um or less are not held to their layers, because holding
   them left 411 router markers (bus plan, section Trunks and layers). The
-  rule for longer ones held in run 033 with 0.49 um to spare on a 1 um
-  allowance, so a layout change can bring a jog back; the check would then
-  fail.
-- In run 037 about 1,450 hold buffers still padded scan hops across clock
-  leaves, and the ingress port registers kept about 8 ps more hold in the
-  flow than they need (record 033_hold_buffers).
+  rule for longer ones held with 0.36 um of a 1 um allowance, and the
+  islands broke it on two earlier layouts (record 043s_spares), so a layout
+  change can bring a jog back; the check would then fail.
+- No ECO that uses a spare cell has been run. The lane output queues have
+  no box, so nothing bounds their wires but timing.
+- Two RTL header comments (the launch readout and the lane queue) still
+  place the readout station in the middle and the queues at the east pins;
+  the RTL is frozen, so they stay.
 - IR drop and power rest on the macros' stated full-load power and their
   typical-only Liberty, and are estimates.
 - The workload figure, 3.968 records per cycle, is close to its bound of
@@ -93,15 +110,11 @@ least +10.2 ps, against the block's aim of +5 ps.
 The outline at freeze is a die of 279.72 x 142.02 um with a core of
 275.40 x 137.70 um, and the flow writes it as fixed figures.
 
-**Release 1.1** is commit 567a04a (run 042), **signed off**. From a clean
-clone with an empty build folder, `make signoff` rebuilt the same layout
-byte for byte and gave SIGNOFF PASS (31 checks) with every own check
-passing, the bus-plan script included; `make handoff` built the hand-off,
-and `signoff run signoff/wgc.toml --release` gave SIGNOFF PASS (31 checks
-passed; frozen, antenna and levels not applicable). Both latencies measured
-5 edges on the final netlist (bounds 6 and 7), and `signoff/pending` is
-empty. Release 1.0 (commit 08ae1e6, run 026) passed sign-off but failed the
-bus-plan script on the trunks, so it was not signed off as a whole.
+**Release 1.1** is commit 567a04a (run 042), **signed off**, with the
+floorplan of run 033 and no spare cells, and it rebuilds from that commit:
+a clean clone of it gave the same final DEF and SIGNOFF PASS. Release 1.0
+(commit 08ae1e6, run 026) passed sign-off but failed the bus-plan script on
+the trunks, so it was not signed off as a whole.
 
 ## Hand-off
 
