@@ -568,3 +568,16 @@ first layout of the adopted plan (run 054); that reading gave rows 35 to
        run 056's figure.
      - sign-off clocks, port skew
      - passed in run 056 (10.8 ps of 62.5 ps)
+   * - 43
+     - Release 1.2 from a clean clone
+     - The layout changed (floorplan and spare cells), so the committed
+       hand-off views, ``runs/signoff.csv`` and the release had to be made
+       again from committed files alone.
+     - medium
+     - Hand-off views rebuilt from run 055 and committed, ``runs/signoff.csv``
+       renewed by run 056, and release 1.2 built from a clean clone of
+       commit 409ca21 with an empty build folder: ``make signoff``,
+       ``make handoff``, ``signoff run --release``.
+     - sign-off, every check, with record and rebuilt; own checks
+     - passed in run 057 (SIGNOFF PASS twice, final DEF equal to run 055's,
+       latencies 5 and 5 on the final netlist)

@@ -75,6 +75,7 @@ run commit                           stage      WNS (ps) TNS   hold     overflow
 054 798eaa1 (record)                 ECO, GDS   +27.8    0     +11.0    2,176    131   n/a    n/a    n/a
 055 cd55db0 (record)                 ECO, GDS   +86.7    0     +9.7     2,606    98    21,120 81,656 56%
 056 cd55db0 (record)                 sign-off   +92.5    0     +9.4     n/a      0     14,823 82,580 56%
+057 409ca21 (record, release)        sign-off   +92.5    0     +9.4     n/a      0     14,823 82,580 56%
 S01 bcd7822 (record 043s_spares)     ECO, GDS   +51.1    0     +13.6    8,144    0     14,785 83,196 56%
 === ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
@@ -157,3 +158,5 @@ the layout of release 1.2, and run 056 its whole sign-off with
 ``--record``, which wrote ``runs/signoff.csv``. The cell column of 055
 leaves out the 924 spare cells, and that of 056 is sign-off's placed
 cells, which include them.
+
+Run 057 is release 1.2 from a clean clone (record 057_release).

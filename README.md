@@ -110,6 +110,17 @@ Spare cells and metal-only changes).
 The outline at freeze is a die of 279.72 x 142.02 um with a core of
 275.40 x 137.70 um, and the flow writes it as fixed figures.
 
+**Release 1.2** is commit 409ca21 (run 057), **signed off**. From a clean
+clone with an empty build folder, `make signoff` rebuilt the layout of run
+055 byte for byte and gave SIGNOFF PASS (31 checks) with every own check
+passing, the spare cells and the bus plan included; `make handoff` built
+the hand-off (32 files, model check passed), and `signoff run
+signoff/wgc.toml --release` gave SIGNOFF PASS (31 checks passed; frozen,
+antenna and levels not applicable). Both latencies measured 5 edges on the
+final netlist (bounds 6 and 7), and `signoff/pending` is empty. The figures
+above are those of this release (record
+[057_release](runs/057_release.rst)).
+
 **Release 1.1** is commit 567a04a (run 042), **signed off**, with the
 floorplan of run 033 and no spare cells, and it rebuilds from that commit:
 a clean clone of it gave the same final DEF and SIGNOFF PASS. Release 1.0
