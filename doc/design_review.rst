@@ -30,7 +30,12 @@ figures that moved, and row 43 is the release. The revised floorplan and
 bus plan (commit abcfe8a) were read by a reviewer who had no part in them,
 with the requirements, after the trial runs 043 to 053 and before the
 first layout of the adopted plan (run 054); that reading gave rows 35 to
-38, and the plan was corrected at commit 8957c49.
+38, and the plan was corrected at commit 8957c49. The drain control of
+revision 2 (interface specification and plan, sections Revision 2) was read
+in the same way before its RTL, model and bench patches were written, with
+the planned RTL change and the RTL of release 1.2; that reading worked the
+cases of rows 44 to 51 by hand, and the text was corrected before the
+patches.
 
 .. list-table::
    :header-rows: 1
@@ -581,3 +586,74 @@ first layout of the adopted plan (run 054); that reading gave rows 35 to
      - sign-off, every check, with record and rebuilt; own checks
      - passed in run 057 (SIGNOFF PASS twice, final DEF equal to run 055's,
        latencies 5 and 5 on the final netlist)
+   * - 44
+     - Eviction rows of the drain revision promise an order that the RTL does not give
+     - ``BINS_PER_BANK`` = 2, ``DRAIN`` = 1, bins A (older) and B open, a record of new node X with
+       limit 1 at the head. The eviction closes A, X opens and closes full a cycle later, ahead of
+       B's drain close. With age limits, or with no free chunk, X also opens later than "a cycle
+       later".
+     - medium
+     - The interface text now says that X opens once a chunk is free and closes after the bank's
+       other bins unless it fills or reaches its age limit first. The RTL was right.
+     - ``drain``: eviction at 12 offsets around the write
+     - passed on the patched RTL (orders A, B, X or A, X, B when X fills)
+   * - 45
+     - The drain bound's condition lets records in flight break it
+     - Four limit-1 records of new nodes accepted at W-4 to W-1, lanes busy: their full closes take
+       bank b's close slot and fill its launch queue, so bin B is still open when the data phase
+       ends.
+     - medium
+     - The bound now holds with no coalescing record in the block (none accepted and not yet in a
+       bin), and the text says what records in flight do.
+     - ``drain``: 36 trials, each after 20 idle edges
+     - passed on the patched RTL (``drain_cycles`` -4, bound 0)
+   * - 46
+     - The drain bound rests on the clock ratio
+     - With both clocks at 400 MHz and four bins a bank, the last close (W+4) can follow the end of
+       the data phase (just after W+3).
+     - low
+     - The derivation now counts ``BINS_PER_BANK`` (2) closes and says that the margin rests on the
+       specified clocks.
+     - reading only
+     - fixed in the text
+   * - 47
+     - The drain figure's sign and the plan's margin were stated the wrong way round
+     - "Is 0" read as a value to be seen, while every close comes before the end of the data
+       phase; the plan said "two core edges after the last close at the latest".
+     - low
+     - The bound is "at most 0" and the expected figure is given; the plan says "at least four
+       core edges after the last close".
+     - ``drain``: ``FIGURE drain_cycles``
+     - passed on the patched RTL (-4)
+   * - 48
+     - "Closes stop at the edge after the write" was ambiguous
+     - A write that clears ``DRAIN`` at W: a drain close can still occur at W itself.
+     - low
+     - The row now says that a drain close can occur at the write's edge and none from the next.
+     - ``drain``: 12 set and clear writes during traffic
+     - passed on the patched RTL
+   * - 49
+     - "Most of its bursts hold one record" is wrong for a streaming node
+     - A node that sends a record every cycle while ``DRAIN`` = 1 gets bursts of two.
+     - low
+     - The text gives one or two records, and two for such a node.
+     - ``drain``: traffic with every port busy
+     - passed on the patched RTL
+   * - 50
+     - Register accesses during the node-table clear do not wait
+     - The link serves a register access at once; only node-table accesses wait for
+       ``table_ready``. Three places of the documents said that every access waits.
+     - low
+     - The interface and the plan now say that node-table accesses wait and register accesses are
+       served at once. No test writes ``CONTROL`` during the clear.
+     - reading only
+     - fixed in the text; untested
+   * - 51
+     - The drain register was planned off the scan chains
+     - The integration notes keep a spare flop used as a register off the chains, so ``DRAIN`` and
+       the gates it feeds would be untested by scan.
+     - low
+     - The change puts the register on the nearest chain with metal only (one hop cut, its scan
+       enable from the neighbour's leaf), and the scan flush runs on the revision's netlist.
+     - scan flush on the revision's final netlist
+     - see the revision's run record

@@ -323,8 +323,9 @@ transfers, and cycles without ``ahb_hsel``, get OKAY with no wait state.
   then ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 1. ``ahb_hrdata`` is 0.
 * While the core or the slave itself is in reset, as seen by the fabric
   (section Resets), every NONSEQ or SEQ transfer gets ERROR.
-* During the node-table clear after a core reset, an access waits until the
-  clear is done and then completes.
+* During the node-table clear after a core reset, a node-table access waits
+  until the clear is done and then completes. Register accesses are served
+  at once.
 
 Register map
 ============
@@ -486,8 +487,8 @@ Core reset, as seen at the ports:
   served normally. An access that is waiting when the core reset arrives gets
   ERROR or completes normally, never both and never twice. A write cut by a
   core reset may be lost whatever its response, and it is never performed
-  after the reset. Later transfers wait for the node-table clear and are then
-  served.
+  after the reset. Later node-table transfers wait for the node-table clear
+  and are then served, and register transfers are served at once.
 
 Fabric reset, as seen at the ports:
 
@@ -555,8 +556,9 @@ Where requests meet
      - ERROR
    * - AHB write whose data edge comes after ``fabric_rst_n`` falls
      - never performed
-   * - AHB access during the node-table clear
-     - waits until the clear is done, then served
+   * - AHB node-table access during the node-table clear
+     - waits until the clear is done, then served; a register access is
+       served at once
    * - arming the trace while an earlier traced record is in flight
      - only records accepted after the arming are tagged; captures restart
    * - more than 64 broadcast records exported and unreleased
@@ -564,3 +566,117 @@ Where requests meet
    * - completion of a group launched before a core reset, sent after
        ``core_rst_n`` rises
      - forbidden to the dispatcher; it would release a new entry early
+
+Revision 2: drain control
+=========================
+
+Revision 2 is made from the layout of revision 1 by a metal-only change
+(specification and plan, section Revision 2). Everything above holds for
+both revisions, except for these points:
+
+* ``ID`` reads 0x57474302 in revision 2, so software can tell the two
+  apart.
+* A register ``CONTROL`` is added at 0x414, which is unmapped in revision 1.
+* While ``CONTROL[0]`` (``DRAIN``) is 1, every open bin is due to close, as
+  if its age had reached its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 14 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x414
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``DRAIN``; [31:1] read 0 and ignore writes
+
+``CONTROL`` is reset by the core reset, like every other register, and the
+fabric reset leaves it alone. A write of ``CONTROL`` follows the rules of
+section Resets: cut by a reset it is done once or not at all. Addresses
+0x418 and 0x41C stay unmapped.
+
+Drain close
+-----------
+
+The close causes of section Bursts keep their order, and a bank still closes
+at most one bin a cycle: full, then eviction, then age or drain, then early
+close. While ``DRAIN`` is 1, a bank that has an open bin and no full or
+eviction close in a cycle closes one bin in that cycle. A bin past its own
+age limit goes first, the lowest entry first as before, and otherwise the
+oldest open bin closes. A close waits while the bank's launch queue is full.
+The queue holds five closed bins.
+
+Records are still accepted while ``DRAIN`` is 1. A bin that opens then
+closes at the first edge at which it is the oldest open bin of its bank, the
+queue has room and no other close takes the cycle. It closes with the
+records that reached it before, which are one or two when nothing else is
+closing (a node that sends one record a cycle gets bursts of two). Broadcast records and records of
+disabled nodes are not affected. A drain close is not a full close: the
+trace captures it as a close with ``TRACE_STATUS[4]`` = 0, and the launch
+latency is not measured on it.
+
+Drain bound
+-----------
+
+A write of ``CONTROL`` is performed at one core edge, at which ``DRAIN``
+takes the new value. The banks act on it from the next edge on. Take a write
+of ``DRAIN`` = 1 with no coalescing record in the block (none accepted and
+not yet in a bin), ``lane_ready`` held at 1 and at most one closed bin
+waiting in each bank's launch queue. A bank holds at most
+``BINS_PER_BANK`` open bins (2 in this build) and closes one at each edge,
+so every bin that was open has closed by the second core edge after the
+write. The write's data phase ends more than three fabric periods after the
+write, because the acknowledge crosses two synchronizer stages and the
+slave's ready register on the fabric clock. At the specified clocks that is
+after the sixth core edge. The drain figure counts the core edges from the
+end of the data phase to the close of the last of these bins, negative when
+the close comes first. Its bound is 0, so every such bin has closed when the
+write's data phase ends. By the count above the figure is -4 or less.
+
+Records still in flight can take a bank's close slot and queue entries
+first, one each, and with more closed bins waiting a close waits for one of
+the bank's bursts to be granted a lane. The drain then takes as long as the
+lanes need to carry those bursts. Software that drains before saving a context should set
+``DRAIN``, wait for the lanes to go idle, and clear ``DRAIN`` again once the
+records that are still to come have been sent.
+
+Where requests meet with DRAIN
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - ``DRAIN`` set in the cycle in which a bin fills
+     - the bin closes full; the bank's next drain close is a cycle later
+   * - ``DRAIN`` set in the cycle of an eviction
+     - the eviction closes the oldest bin; the drain closes the others in
+       the following cycles. The evicting record opens its bin in the freed
+       entry once a chunk is free, and that bin closes after the bank's
+       other bins unless it fills or reaches its age limit first
+   * - ``DRAIN`` set in the cycle of an early close
+     - the bin closes once, as an early close or as a drain close (order
+       free); nothing differs at the ports
+   * - ``DRAIN`` cleared while bins are closing
+     - a drain close can still occur at the write's edge, and none from the
+       next edge on; bins still open stay open and close by the usual
+       causes
+   * - core reset with ``DRAIN`` at 1, or during a write of ``CONTROL``
+     - ``CONTROL`` reads 0 after the reset; the write is done once or not at
+       all
+   * - fabric reset during a write of ``CONTROL``
+     - the write is done only if ``fabric_rst_n`` was high at its data edge
+   * - ``DRAIN`` at 1 with the age ticks stopped (``AGE_TICK`` = 0)
+     - bins close by the drain all the same
+   * - ``DRAIN`` at 1, every bin of a bank open and a record of a new node
+       arriving
+     - the oldest bin is evicted and the record opens its bin once a chunk
+       is free; that bin closes by the drain after the bank's other bins
+       unless it fills or reaches its age limit first

@@ -450,7 +450,8 @@ Node-table clear
 After ``rst`` falls, the core writes 0 (disabled) to all 256 entries of all
 four node-table copies, one entry per cycle in all four copies at once, which
 takes 256 core cycles. ``in_ready`` stays low until the clear is done, and
-AHB accesses that reach the core during the clear wait. ``STATUS[0]`` reads 1
+node-table accesses that reach the core during the clear wait. Register
+accesses are served at once. ``STATUS[0]`` reads 1
 once the clear is done.
 
 Sizes and margins
@@ -870,6 +871,44 @@ VSS and 12.8 mV, 1.83%, on VDD, with the power of the workload (93.1 mW).
 Our sheet estimate was low by about half, mostly because the real current
 crowds towards the macro rows; the measured figure is still an estimate
 for the same reason as above.
+
+Revision 2: drain control
+=========================
+
+A bin whose node has age limit 0 closes only when it fills or is evicted, so
+at the end of a work graph, or before the chip saves a context, it can wait
+without bound. Revision 2 adds a register ``CONTROL`` at 0x414 whose bit
+``DRAIN`` makes every open bin due to close, and ``ID`` reads 0x57474302
+(interface specification, section Revision 2: drain control). It is made as
+a metal-only change on the routed database of revision 1 (release 1.2), with
+spare cells and the metal and via layers alone, and signed off on its own.
+
+In the RTL, ``DRAIN`` is a register of the core configuration unit, reset by
+the core reset and written like ``AGE_TICK``. Each bank takes it beside its
+early-close term: a bank with an open bin closes one when no full, eviction
+or age close takes the cycle and either the early-close condition holds or
+``DRAIN`` is 1. The early close and the drain close both pick the oldest
+open bin, so the two causes need no order between them, and an age close
+still goes first. The path from the register to the 16 banks is a
+single-cycle path like any other.
+
+The bound follows from the launch queue and the AHB crossing. A bank holds
+at most ``BINS_PER_BANK`` open bins (2), and its launch queue holds five
+closed bins (a head register and four slots), so with at most one closed bin
+waiting and no coalescing record in flight, the bank closes one bin at each
+of the two edges after the write. The write sets
+``DRAIN`` at the same core edge at which the acknowledge toggle flips. The
+toggle reaches the slave through two synchronizer stages on the fabric
+clock, the slave raises ``ahb_hreadyout`` at the next fabric edge, and the
+data phase ends at the fabric edge after that. The first of these fabric
+edges comes after the core edge, so the data phase ends more than three
+fabric periods, six core periods, after the write, and at least four core
+edges after the last close. The margin rests on the ratio of the clocks: with
+four bins a bank and equal clocks it would be gone.
+
+The RTL, model and bench changes are patches in ``eco/drain/``, which make
+applies to a copy of the sources. The sources of revision 1 are not edited,
+so make still rebuilds release 1.2's layout from them.
 
 Verification
 ============
