@@ -1,0 +1,544 @@
+--- a/design.json
++++ b/design.json
+@@ -70,7 +70,8 @@
+       "+test=reset_core +seed=8",
+       "+test=reset_fabric +seed=9",
+       "+test=reset_both +seed=10",
+-      "+test=reset_random +seed=11"
++      "+test=reset_random +seed=11",
++      "+test=drain +seed=12"
+     ]
+   },
+   "spec": "doc/plan.rst",
+--- a/model/wgc_model_pkg.sv
++++ b/model/wgc_model_pkg.sv
+@@ -19,6 +19,7 @@
+   localparam logic [11:0] ADDR_STATUS = 12'h408;
+   localparam logic [11:0] ADDR_CPL_ERRORS = 12'h40C;
+   localparam logic [11:0] ADDR_DROPPED = 12'h410;
++  localparam logic [11:0] ADDR_CONTROL = 12'h414;
+   localparam logic [11:0] ADDR_TRACE_CTRL = 12'h420;
+   localparam logic [11:0] ADDR_TRACE_STATUS = 12'h424;
+   localparam logic [11:0] ADDR_TRACE_INGRESS = 12'h428;
+@@ -27,7 +28,7 @@
+   localparam logic [11:0] ADDR_TRACE_LANE = 12'h434;
+   localparam logic [11:0] ADDR_CYCLE = 12'h438;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h5747_4301;
++  localparam logic [31:0] ID_VALUE = 32'h5747_4302;
+   localparam logic [31:0] AGE_TICK_RESET = 32'h0000_0040;
+ 
+   function automatic int bank_of(int node);
+@@ -114,6 +115,7 @@
+     int dropped_max;
+     int cpl_errors;
+     logic [31:0] trace_ctrl;
++    logic [31:0] control;
+ 
+     // accepted records by port and node, and by key
+     wgc_record expected[PORTS * NODES][$];
+@@ -177,6 +179,7 @@
+       dropped_max = 0;
+       cpl_errors = 0;
+       trace_ctrl = '0;
++      control = '0;
+       for (int q = 0; q < PORTS * NODES; q++) begin
+         expected[q].delete();
+         broadcast_this_cycle[q] = 0;
+@@ -543,6 +546,7 @@
+           ADDR_AGE_TICK: value = age_tick;
+           ADDR_STATUS: value = {17'd0, 7'(free_entries()), 7'd0, 1'b1};
+           ADDR_CPL_ERRORS: value = cpl_errors;
++          ADDR_CONTROL: value = control;
+           ADDR_TRACE_CTRL: begin
+             value = trace_ctrl;
+             mask = 32'h0000_01FF;
+@@ -567,6 +571,7 @@
+           dropped_max = 0;
+         end
+         ADDR_TRACE_CTRL: trace_ctrl = data;
++        ADDR_CONTROL: control = data & 32'h0000_0001;
+         default: ;
+       endcase
+     endfunction
+--- a/tb/wgc_tb.sv
++++ b/tb/wgc_tb.sv
+@@ -459,6 +459,23 @@
+     completions.delete(chosen);
+   endfunction
+ 
++  // Time of each recent core edge, by the bench's cycle count
++  realtime edge_time[64];
++  longint edge_cycle[64] = '{default: -1};
++
++  always @(posedge core_clk) begin
++    edge_time[cycle % 64] = $realtime;
++    edge_cycle[cycle % 64] = cycle;
++  end
++
++  // Last core edge at or before a time; an edge at the same instant counts as before it
++  function automatic longint edge_before(realtime at);
++    for (longint c = cycle; c >= 0 && c > cycle - 64; c--) begin
++      if (edge_cycle[c % 64] == c && edge_time[c % 64] <= at + 0.001) return c;
++    end
++    return -1;
++  endfunction
++
+   // Waiting in the core domain
+   task automatic core_wait(int cycles);
+     repeat (cycles) @(negedge core_clk);
+@@ -1629,6 +1646,446 @@
+     finish_run();
+   endtask
+ 
++  // Drain control
++
++  task automatic wait_launched(int timeout);
++    for (int i = 0; i < timeout && model.pending_records() != 0; i++) core_wait(1);
++  endtask
++
++  function automatic int bursts_of(int node, output int length, output longint index);
++    int count = 0;
++    length = -1;
++    index = -1;
++    foreach (model.burst_log[i]) begin
++      if (model.burst_log[i].node == node) begin
++        count++;
++        length = model.burst_log[i].records.size();
++        index = model.burst_log[i].index;
++      end
++    end
++    return count;
++  endfunction
++
++  // Each node launched exactly one burst, of the given length, since the log was cleared
++  function automatic void expect_one_burst(string what, int node, int length);
++    int seen;
++    longint index;
++    int count = bursts_of(node, seen, index);
++    if (count != 1 || seen != length) begin
++      fail($sformatf("%s: node %0d launched %0d bursts (last of %0d records), expected one of %0d", what, node, count,
++                     seen, length));
++    end
++  endfunction
++
++  function automatic longint launch_index(int node);
++    int length;
++    longint index;
++    void'(bursts_of(node, length, index));
++    return index;
++  endfunction
++
++  task automatic write_control(logic [31:0] value);
++    ahb_write(ADDR_CONTROL, value);
++    ahb_check(ADDR_CONTROL);
++  endtask
++
++  // CONTROL and the words around it
++  task automatic drain_registers();
++    ahb_check(ADDR_ID);
++    ahb_check(ADDR_CONTROL);
++    write_control(32'h1);
++    write_control(32'h0);
++    write_control(32'hFFFF_FFFF);
++    write_control(32'hFFFF_FFFE);
++    write_control(32'h8000_0001);
++    ahb_write(ADDR_DROPPED, 32'h1);
++    ahb_check(ADDR_CONTROL);
++    ahb_write(ADDR_CONTROL, 32'h0);
++    for (int i = 0; i < 2; i++) begin
++      logic [11:0] address = (i == 0) ? 12'h418 : 12'h41C;
++      ahb_write(address, 32'hFFFF_FFFF);
++      ahb_check(address);
++      ahb_check(ADDR_CONTROL);
++    end
++    ahb_check(ADDR_ID);
++  endtask
++
++  // Drain bound: banks hold one or two open bins, nothing is in flight and the lanes are idle.
++  // The youngest bin of a two-bin bank closes last; its close is traced and counted in core
++  // edges from the end of the CONTROL write's data phase.
++  task automatic drain_bound(int trials, output int worst);
++    int pool[16][$];
++    int limit_of[256];
++
++    worst = -1000;
++    for (int bank = 0; bank < 16; bank++) begin
++      for (int i = 0; i < 6; i++) begin
++        int node = node_of_bank(bank, i);
++        int limit = random_range(2, 32);
++        int age = chance(50) ? 0 : random_range(100, 255);
++        set_node(node, MODE_COALESCE, limit, age, 0);
++        limit_of[node] = limit;
++        pool[bank].push_back(node);
++      end
++    end
++    ahb_write(ADDR_AGE_TICK, 32'd64);
++    lane_ready_pct = 100;
++    model.keep_log = 1;
++
++    for (int trial = 0; trial < trials; trial++) begin
++      int banks[$];
++      int older[$];
++      int younger[$];
++      int fill_of[256];
++      int traced = -1;
++      int traced_port = trial % 4;
++      int total = 0;
++      int slot = 0;
++      longint key;
++      longint end_edge;
++      longint close_edge;
++      logic [31:0] status;
++      logic [31:0] ingress;
++      logic [31:0] close;
++      int figure;
++
++      for (int bank = 0; bank < 16; bank++) banks.push_back(bank);
++      banks.shuffle();
++      repeat (16 - random_range(1, 16)) void'(banks.pop_back());
++      foreach (banks[i]) begin
++        int choice[$];
++        choice = pool[banks[i]];
++        choice.shuffle();
++        older.push_back(choice[0]);
++        if (i == 0 || chance(50)) younger.push_back(choice[1]);
++      end
++      foreach (older[i]) fill_of[older[i]] = random_range(1, limit_of[older[i]] - 1);
++      foreach (younger[i]) fill_of[younger[i]] = random_range(1, limit_of[younger[i]] - 1);
++      traced = younger[random_range(0, younger.size() - 1)];
++      model.burst_log.delete();
++
++      // older bins, then the trace, then the younger bins
++      foreach (older[i]) begin
++        repeat (fill_of[older[i]]) port_queue[slot++ % 4].push_back(older[i]);
++        total += fill_of[older[i]];
++      end
++      wait_sources_idle(1000);
++      core_wait(2);
++      ahb_write(ADDR_TRACE_CTRL, 32'h100 | traced);
++      key = record_key(make_record(traced_port, model.epoch, traced, 0, port_seq[traced_port]));
++      repeat (fill_of[traced]) port_queue[traced_port].push_back(traced);
++      total += fill_of[traced];
++      foreach (younger[i]) begin
++        if (younger[i] == traced) continue;
++        repeat (fill_of[younger[i]]) port_queue[slot++ % 4].push_back(younger[i]);
++        total += fill_of[younger[i]];
++      end
++      wait_sources_idle(1000);
++      core_wait(20);
++      ahb_read(ADDR_TRACE_STATUS, status);
++      if (model.pending_records() != total || model.burst_log.size() != 0 || status[4:0] != 5'h03) begin
++        fail($sformatf("drain trial %0d: before the write %0d of %0d records wait, %0d bursts, TRACE_STATUS %02h", trial,
++                       model.pending_records(), total, model.burst_log.size(), status[4:0]));
++      end
++
++      // set DRAIN and count from the end of the write's data phase
++      ahb_write(ADDR_CONTROL, 32'h1);
++      end_edge = edge_before(ahb_complete_time);
++      wait_launched(500);
++      ahb_read(ADDR_TRACE_STATUS, status);
++      ahb_read(ADDR_TRACE_INGRESS, ingress);
++      ahb_read(ADDR_TRACE_CLOSE, close);
++      ahb_write(ADDR_CONTROL, 32'h0);
++      if (model.pending_records() != 0) begin
++        fail($sformatf("drain trial %0d: %0d records still wait after DRAIN was set", trial, model.pending_records()));
++        worst = 1000;
++        continue;
++      end
++      if (!status[2] || status[4] || !accept_cycle_of.exists(key) || end_edge < 0) begin
++        fail($sformatf("drain trial %0d: TRACE_STATUS %02h, traced record seen %0d, data phase edge %0d", trial,
++                       status[4:0], accept_cycle_of.exists(key), end_edge));
++        worst = 1000;
++        continue;
++      end
++      close_edge = longint'(close) - (longint'(ingress) - accept_cycle_of[key]);
++      figure = int'(close_edge - end_edge);
++      if (figure > worst) worst = figure;
++      $display("drain trial %0d: %0d banks, %0d open bins, %0d records; node %0d closed %0d edges from the end of the write",
++               trial, older.size(), older.size() + younger.size(), total, traced, figure);
++      foreach (older[i]) expect_one_burst($sformatf("drain trial %0d", trial), older[i], fill_of[older[i]]);
++      foreach (younger[i]) expect_one_burst($sformatf("drain trial %0d", trial), younger[i], fill_of[younger[i]]);
++    end
++    model.keep_log = 0;
++  endtask
++
++  // Bins of age limit 0, and of age limit 1 with the age ticks stopped, wait until DRAIN is set
++  task automatic drain_idle_bins();
++    int nodes[4];
++    int fills[4];
++    int total = 0;
++    ahb_write(ADDR_AGE_TICK, 32'd0);
++    model.keep_log = 1;
++    model.burst_log.delete();
++    foreach (nodes[i]) begin
++      nodes[i] = node_of_bank(3 * i + 1, 9);
++      fills[i] = random_range(1, 15);
++      set_node(nodes[i], MODE_COALESCE, 16, (i < 2) ? 0 : 1, 0);
++      repeat (fills[i]) port_queue[i].push_back(nodes[i]);
++      total += fills[i];
++    end
++    wait_sources_idle(200);
++    core_wait(300);
++    if (model.pending_records() != total) begin
++      fail($sformatf("idle bins: %0d of %0d records launched with DRAIN at 0", total - model.pending_records(), total));
++    end
++    write_control(32'h1);
++    wait_launched(200);
++    foreach (nodes[i]) expect_one_burst("idle bins", nodes[i], fills[i]);
++    write_control(32'h0);
++    ahb_write(ADDR_AGE_TICK, 32'd64);
++    model.keep_log = 0;
++  endtask
++
++  // Eviction pending: both bins of a bank open and a record of a third node arriving around the
++  // CONTROL write. The oldest bin goes first; a third node that does not fill its bin closes last.
++  task automatic drain_eviction();
++    int bank = 6;
++    int older = node_of_bank(bank, 1);
++    int younger = node_of_bank(bank, 2);
++    int late[2];
++    late[0] = node_of_bank(bank, 3);
++    late[1] = node_of_bank(bank, 4);
++    set_node(older, MODE_COALESCE, 32, 0, 0);
++    set_node(younger, MODE_COALESCE, 32, 0, 0);
++    set_node(late[0], MODE_COALESCE, 32, 0, 0);
++    set_node(late[1], MODE_COALESCE, 1, 0, 0);
++    model.keep_log = 1;
++    for (int delay = 0; delay < 24; delay++) begin
++      int third = late[delay % 2];
++      model.burst_log.delete();
++      repeat (3) port_queue[0].push_back(older);
++      wait_sources_idle(100);
++      repeat (2) port_queue[1].push_back(younger);
++      wait_sources_idle(100);
++      core_wait(10);
++      fork
++        ahb_write(ADDR_CONTROL, 32'h1);
++        begin
++          core_wait(delay / 2);
++          port_queue[2 + delay % 2].push_back(third);
++        end
++      join
++      wait_sources_idle(100);
++      wait_launched(300);
++      expect_one_burst($sformatf("eviction %0d", delay), older, 3);
++      expect_one_burst($sformatf("eviction %0d", delay), younger, 2);
++      expect_one_burst($sformatf("eviction %0d", delay), third, 1);
++      if (launch_index(older) > launch_index(younger) || launch_index(older) > launch_index(third) ||
++          (delay % 2 == 0 && launch_index(younger) > launch_index(third))) begin
++        fail($sformatf("eviction %0d: launch numbers %0d %0d %0d for the older, younger and arriving node", delay,
++                       launch_index(older), launch_index(younger), launch_index(third)));
++      end
++      ahb_write(ADDR_CONTROL, 32'h0);
++    end
++    model.keep_log = 0;
++  endtask
++
++  // Storage full: one burst of the bank is held on a lane, another waits, and two open bins hold
++  // the other chunks, so no early close is allowed. DRAIN closes them with the lanes still held.
++  task automatic drain_storage_full();
++    int bank = 11;
++    int held = node_of_bank(bank, 4);
++    int waiting = node_of_bank(bank, 5);
++    int older = node_of_bank(bank, 6);
++    int younger = node_of_bank(bank, 7);
++    int late = node_of_bank(bank, 8);
++    bit shown;
++    logic [31:0] status;
++
++    set_node(held, MODE_COALESCE, 32, 0, 0);
++    set_node(waiting, MODE_COALESCE, 32, 0, 0);
++    set_node(older, MODE_COALESCE, 32, 0, 0);
++    set_node(younger, MODE_COALESCE, 32, 0, 0);
++    set_node(late, MODE_COALESCE, 32, 0, 0);
++    model.keep_log = 1;
++    model.burst_log.delete();
++    lane_ready_pct = 0;
++    repeat (32) port_queue[0].push_back(held);
++    wait_sources_idle(300);
++    shown = 0;
++    for (int i = 0; i < 200 && !shown; i++) begin
++      for (int k = 0; k < 4; k++) if (lane_valid[k] && lane_node[8*k+:8] == 8'(held)) shown = 1;
++      core_wait(1);
++    end
++    if (!shown) fail("storage full: the first burst never reached a lane");
++    repeat (32) port_queue[1].push_back(waiting);
++    repeat (31) port_queue[2].push_back(older);
++    wait_sources_idle(300);
++    ahb_write(ADDR_TRACE_CTRL, 32'h100 | younger);
++    repeat (31) port_queue[3].push_back(younger);
++    wait_sources_idle(300);
++    core_wait(100);
++    ahb_read(ADDR_TRACE_STATUS, status);
++    if (status[4:0] != 5'h03) fail($sformatf("storage full: TRACE_STATUS %02h before DRAIN, the bin must stay open", status[4:0]));
++
++    // with DRAIN set the open bins close while the lanes are still held; records of the bank that
++    // come after it wait for storage
++    write_control(32'h1);
++    core_wait(20);
++    ahb_read(ADDR_TRACE_STATUS, status);
++    if (status[4:0] != 5'h07) fail($sformatf("storage full: TRACE_STATUS %02h after DRAIN with the lanes held", status[4:0]));
++    port_queue[0].push_back(late);
++    repeat (3) port_queue[1].push_back(older);
++    core_wait(50);
++    lane_ready_pct = 100;
++    wait_sources_idle(500);
++    wait_launched(1000);
++    expect_one_burst("storage full", held, 32);
++    expect_one_burst("storage full", waiting, 32);
++    expect_one_burst("storage full", younger, 31);
++    expect_one_burst("storage full", late, 1);
++    begin
++      int full_bins = 0;
++      foreach (model.burst_log[i]) begin
++        if (model.burst_log[i].node == older && model.burst_log[i].records.size() == 31) full_bins++;
++      end
++      if (full_bins != 1) fail($sformatf("storage full: %0d bursts of the older bin's 31 records", full_bins));
++    end
++    write_control(32'h0);
++    model.keep_log = 0;
++  endtask
++
++  // Traffic on every port while DRAIN is set, held, and set and cleared again
++  task automatic drain_traffic();
++    real ingress_rate;
++    real lane_rate;
++    longint start[4];
++    src_nodes.delete();
++    for (int bank = 0; bank < 16; bank++) begin
++      for (int i = 0; i < 3; i++) begin
++        int node = node_of_bank(bank, 10 + i);
++        set_node(node, MODE_COALESCE, random_range(1, 32), (i == 0) ? 0 : random_range(2, 6), 0);
++        src_nodes.push_back(node);
++      end
++    end
++    ahb_write(ADDR_AGE_TICK, 32'd16);
++    src_valid_pct = 100;
++    lane_ready_pct = 100;
++    sources(1, -1);
++    core_wait(300);
++    write_control(32'h1);
++    foreach (start[p]) start[p] = accepted_port[p];
++    measure(1000, -1, ingress_rate, lane_rate);
++    $display("DRAIN at 1, every port busy: %0.3f records per cycle taken, %0.3f launched", ingress_rate, lane_rate);
++    foreach (start[p]) begin
++      if (accepted_port[p] == start[p]) fail($sformatf("port %0d took no record while DRAIN was 1", p));
++    end
++    lane_ready_pct = 70;
++    core_wait(800);
++    for (int i = 0; i < 12; i++) begin
++      core_wait(random_range(20, 250));
++      write_control({random32() & 32'hFFFF_FFFE, 1'(i % 2)});
++    end
++    lane_ready_pct = 100;
++    src_valid_pct = 100;
++    sources(0, 0);
++    wait_sources_idle(500);
++    write_control(32'h1);
++    wait_launched(3000);
++    if (model.pending_records() != 0) fail($sformatf("%0d records never launched after traffic with DRAIN", model.pending_records()));
++    write_control(32'h0);
++    src_nodes.delete();
++  endtask
++
++  // Core reset with DRAIN set and during CONTROL writes; afterwards bins close only by the usual causes
++  task automatic drain_core_reset();
++    int node = node_of_bank(13, 14);
++    logic [31:0] data;
++    logic [31:0] status;
++    int result;
++
++    reset_traffic_setup();
++    core_wait(200);
++    write_control(32'h1);
++    core_wait(random_range(50, 200));
++    reset_at_random_phase(1, 0, RESET_MIN_NS);
++    wait_ready();
++    after_core_reset();
++    ahb_check(ADDR_CONTROL);
++
++    // a write of CONTROL cut by a core reset is undone by it
++    for (int delay = 0; delay < 10; delay++) begin
++      fork
++        ahb_transfer(1, ADDR_CONTROL, 32'h1, 3'd2, data, result);
++        begin
++          repeat (delay) @(negedge fabric_clk);
++          #(fabric_period_ns * (0.1 + 0.3 * real'(random32() % 1000) / 1000.0));
++          pulse_reset(1, 0, RESET_MIN_NS);
++        end
++      join
++      ahb_idle();
++      wait_ready();
++      ahb_check(ADDR_CONTROL);
++    end
++
++    // and one cut by a fabric reset is done only if its data edge came first
++    for (int delay = 0; delay < 10; delay++) begin
++      fork
++        ahb_transfer(1, ADDR_CONTROL, 32'h1, 3'd2, data, result);
++        begin
++          repeat (delay) @(negedge fabric_clk);
++          #(fabric_period_ns * (0.1 + 0.3 * real'(random32() % 1000) / 1000.0));
++          pulse_reset(0, 1, RESET_MIN_NS);
++        end
++      join
++      ahb_idle();
++      ahb_read(ADDR_CONTROL, data);
++      if (result == 1 || (result == 0 && data != 32'h1) || (data & 32'hFFFF_FFFE) != 0) begin
++        fail($sformatf("CONTROL write cut by a fabric reset answered %0d, CONTROL reads %08h", result, data));
++      end
++      model.control = data;
++      write_control(32'h0);
++    end
++
++    // no drain after the reset: a bin short of its limit stays open, then closes full
++    set_node(node, MODE_COALESCE, 8, 0, 0);
++    model.keep_log = 1;
++    model.burst_log.delete();
++    ahb_write(ADDR_TRACE_CTRL, 32'h100 | node);
++    repeat (5) port_queue[0].push_back(node);
++    wait_sources_idle(100);
++    core_wait(300);
++    ahb_read(ADDR_TRACE_STATUS, status);
++    if (status[4:0] != 5'h03 || model.pending_records() != 5) begin
++      fail($sformatf("after the reset: TRACE_STATUS %02h, %0d of 5 records waiting", status[4:0], model.pending_records()));
++    end
++    repeat (3) port_queue[1].push_back(node);
++    wait_sources_idle(100);
++    wait_launched(200);
++    ahb_read(ADDR_TRACE_STATUS, status);
++    if (status[4:0] != 5'h1F) fail($sformatf("after the reset: TRACE_STATUS %02h, a full close expected", status[4:0]));
++    expect_one_burst("after the reset", node, 8);
++    model.keep_log = 0;
++  endtask
++
++  task automatic run_drain();
++    int worst;
++    watch_loads = 1;
++    drain_registers();
++    drain_bound(36, worst);
++    $display("FIGURE drain_cycles %0d", worst);
++    if (worst > 0) fail($sformatf("a bin was still open %0d edges after the CONTROL write's data phase", worst));
++    drain_idle_bins();
++    drain_eviction();
++    drain_storage_full();
++    drain_traffic();
++    drain_core_reset();
++
++    // bins of age limit 0 close at the end by the drain
++    ahb_write(ADDR_CONTROL, 32'h1);
++    finish_run();
++  endtask
++
+   // Watchdog
+   longint watchdog_cycles = 200000;
+   always @(negedge core_clk) begin
+@@ -1703,6 +2160,7 @@
+       "reset_fabric": run_reset(0, 1);
+       "reset_both": run_reset(1, 1);
+       "reset_random": run_reset_random();
++      "drain": run_drain();
+       default: begin
+         $display("unknown test %s", test_name);
+         $display("BENCH FAIL");
