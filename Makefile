@@ -58,7 +58,7 @@ STATION_VARIABLES := PORT_INSTANCE BANK_INSTANCE PORT_REGISTER_PATTERNS WEST_ARR
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all tools-check kit synth floorplan place clock route repeat eco gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
+.PHONY: all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-gds handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
   handoff handoff-views handoff-copy model-check
 .DELETE_ON_ERROR:
 
@@ -135,7 +135,7 @@ place: $(BUILD)/place.def
 clock: $(BUILD)/clock.def
 route: $(BUILD)/route.def
 repeat: $(BUILD)/repeat.def
-eco: $(BUILD)/final.def
+final: $(BUILD)/final.def
 
 # GDS of the final layout
 # The kit's cell layouts are merged into the routed DEF. The SRAM macros have no layout
@@ -153,6 +153,80 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/lib/gds.py
 	@tail -1 $(BUILD)/logs/gds.log
 
 gds: $(BUILD)/final.gds
+
+
+# Revision 2: the drain control, a metal-only change on release 1.2's routed database
+# The patches in eco/drain/ apply to a copy of the sources, so that release 1.2 still
+# rebuilds from the files above; the copy is synthesized again for the equivalence check.
+ECO_BUILD ?= build/wgc_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/drain/rtl.patch eco/drain/bench.patch
+ECO_EDITS := eco/drain/edits.tcl
+ECO_SCRIPTS := flow/wgc_eco/eco.tcl flow/wgc_eco/route.tcl flow/wgc_eco/write_odb.tcl flow/wgc_eco/views.tcl \
+  scripts/eco_route_def.py scripts/def_layer_diff.py
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+$(ECO_BUILD)/src.sum: FORCE
+	$(call stamp,$(ECO_PATCHES) $(RTL_FILES) tb/wgc_tb.sv model/wgc_model_pkg.sv design.json,)
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/src.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix $(ECO_SRC)
+
+eco-src: $(ECO_SRC)/design.json
+
+# Arrival times of the base layout and the spare-cell mapping that writes eco/drain/edits.tcl
+# (not part of the build: the edit list is committed)
+eco-arrivals: $(BUILD)/final.def
+	@mkdir -p $(ECO_BUILD)/map
+	ECO_BASE_ODB=$(BUILD)/final.odb ECO_ARRIVALS=$(ECO_BUILD)/map/arrivals.txt $(PNR_RUN) flow/wgc_eco/arrivals.tcl \
+	  > $(ECO_BUILD)/logs_arrivals.log 2>&1 || { tail -20 $(ECO_BUILD)/logs_arrivals.log; exit 1; }
+
+eco-map: eco-arrivals eco-synth
+	scripts/eco_map/run.sh
+
+eco-synth: $(ECO_SRC)/design.json
+	$(MAKE) BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/eco.sum: $(BUILD)/final.def FORCE
+	$(call stamp,$(BUILD)/final.odb $(BUILD)/final.def $(ECO_EDITS) $(ECO_SCRIPTS) $(FLOW_LIBS) flow/$(DESIGN)/setup.tcl tools/tools.mk,)
+
+# The edits, the route of the changed nets alone with every other wire held, the splice
+# into the base DEF and the database; then the layer comparison with the base.
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/eco.sum | kit
+	@mkdir -p $(ECO_BUILD)/logs
+	ECO_BASE_ODB=$(BUILD)/final.odb ECO_EDITS=$(ECO_EDITS) ECO_NETS=$(ECO_BUILD)/eco_nets.txt \
+	  ECO_PATCHED_DEF=$(ECO_BUILD)/patched.def $(PNR_RUN) flow/wgc_eco/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/eco.log; exit 1; }
+	python3 scripts/eco_route_def.py scratch --def $(ECO_BUILD)/patched.def --nets $(ECO_BUILD)/eco_nets.txt \
+	  --lef $(TECH_LEF) --out $(ECO_BUILD)/scratch.def
+	ECO_SCRATCH_DEF=$(ECO_BUILD)/scratch.def ECO_ROUTED_DEF=$(ECO_BUILD)/routed.def ECO_DRC_REPORT=$(ECO_BUILD)/route_drc.rpt \
+	  $(PNR_RUN) flow/wgc_eco/route.tcl > $(ECO_BUILD)/logs/route.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/route.log; exit 1; }
+	python3 scripts/eco_route_def.py splice --def $(ECO_BUILD)/patched.def --routed $(ECO_BUILD)/routed.def \
+	  --nets $(ECO_BUILD)/eco_nets.txt --out $(ECO_BUILD)/spliced.def
+	ECO_BASE_ODB=$(BUILD)/final.odb ECO_DEF=$(ECO_BUILD)/spliced.def ECO_NETS=$(ECO_BUILD)/eco_nets.txt \
+	  ECO_ODB=$(ECO_BUILD)/final.odb ECO_CHECK_DEF=$(ECO_BUILD)/final.def \
+	  $(PNR_RUN) flow/wgc_eco/write_odb.tcl > $(ECO_BUILD)/logs/write_odb.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/write_odb.log; exit 1; }
+	cmp $(ECO_BUILD)/spliced.def $(ECO_BUILD)/final.def
+	ECO_ODB=$(ECO_BUILD)/final.odb ECO_NETLIST=$(ECO_BUILD)/final.v $(PNR_RUN) flow/wgc_eco/views.tcl \
+	  > $(ECO_BUILD)/logs/views.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/views.log; exit 1; }
+	@grep -E '^eco' $(ECO_BUILD)/logs/views.log || true
+	python3 scripts/def_layer_diff.py --base $(BUILD)/final.def --eco $(ECO_BUILD)/final.def --lef $(TECH_LEF) \
+	  --nets $(ECO_BUILD)/eco_nets.txt --frozen M8,M9,V7,V8 > $(ECO_BUILD)/layers.txt || { cat $(ECO_BUILD)/layers.txt; exit 1; }
+	@tail -5 $(ECO_BUILD)/layers.txt
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/lib/gds.py
+	$(PYTHON) flow/lib/gds.py --def $(ECO_BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) --gds $(CELL_GDS) --empty '^(fakeram|fakeregfile)' --out $@ > $(ECO_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/logs/gds.log
+
+eco: eco-synth $(ECO_BUILD)/final.gds
+eco-gds: $(ECO_BUILD)/final.gds
 
 # Supply sources of the static drop analysis, one set of points for each bump
 signoff/$(DESIGN).bumps.toml: $(BUILD)/final.def scripts/bump_sources.py
@@ -172,28 +246,39 @@ signoff: $(BUILD)/final.gds
 	scripts/check_scan_flush.sh $(BUILD)/final.v || status=1; \
 	python3 scripts/check_bus_plan.py --def $(BUILD)/final.def || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) eco || exit 1; \
+	$(MAKE) handoff-eco-views || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT) || status=1; \
+	python3 scripts/check_floorplan.py --build $(BUILD) --layout $(ECO_BUILD)/final.def || status=1; \
+	python3 scripts/check_slvt.py $(ECO_BUILD)/final.def || status=1; \
+	scripts/check_reset_x.sh $(ECO_BUILD)/final.v || status=1; \
+	scripts/check_scan_flush.sh $(ECO_BUILD)/final.v || status=1; \
+	python3 scripts/check_bus_plan.py --def $(ECO_BUILD)/final.def || status=1; \
+	$(MAKE) handoff-eco || status=1; \
 	exit $$status
 
 # Hand-off views of the final layout
 # The views come from the layout alone, so that sign-off can compare the committed ones
 # with them; make handoff then adds the reports of the sign-off run on the same layout.
 HANDOFF ?= build/handoff
+# The layout whose views are built: the base by default, the ECO revision for build/handoff_eco
+HANDOFF_LAYOUT ?= $(BUILD)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_SCRIPTS := $(wildcard flow/handoff/*.tcl) scripts/handoff_lef.py scripts/handoff_sdc.py \
   scripts/pin_list.py scripts/check_model.py scripts/port_groups.py tools/handoff.mk tools/tools.mk
 HANDOFF_PINS := $(foreach list,export_crossbar dispatcher ahb scan clocks_resets,$(HANDOFF)/pins_$(list).csv)
 HANDOFF_VIEWS := $(HANDOFF)/wgc.lef $(HANDOFF)/wgc_ss.lib $(HANDOFF)/wgc_ff.lib \
   $(HANDOFF)/wgc_func.sdc $(HANDOFF)/wgc_shift.sdc $(HANDOFF_PINS)
-HANDOFF_RUN = HANDOFF_ODB=$(BUILD)/final.odb HANDOFF_SPEF=$(HANDOFF)/wgc_ss.spef HANDOFF_SDC=$(SDC) \
+HANDOFF_RUN = HANDOFF_ODB=$(HANDOFF_LAYOUT)/final.odb HANDOFF_SPEF=$(HANDOFF)/wgc_ss.spef HANDOFF_SDC=$(SDC) \
   HANDOFF_DIR=$(HANDOFF_WORK) $(PNR_RUN)
 
-$(HANDOFF_WORK)/views.sum: $(BUILD)/final.gds FORCE
-	$(call stamp,$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds $(SDC) $(HANDOFF_SCRIPTS),)
+$(HANDOFF_WORK)/views.sum: $(HANDOFF_LAYOUT)/final.gds FORCE
+	$(call stamp,$(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.gds $(SDC) $(HANDOFF_SCRIPTS),)
 
 # Parasitics, by the sign-off extraction's rules; ASAP7 has one set, so SS and FF are the same.
 $(HANDOFF)/wgc_ss.spef $(HANDOFF)/wgc_ff.spef &: $(HANDOFF_WORK)/views.sum
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_LEFS="$(CELL_LEFS)" HANDOFF_DEF=$(BUILD)/final.def HANDOFF_SPEF=$(HANDOFF)/wgc_ss.spef \
+	HANDOFF_LEFS="$(CELL_LEFS)" HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def HANDOFF_SPEF=$(HANDOFF)/wgc_ss.spef \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/handoff/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
 	cp $(HANDOFF)/wgc_ss.spef $(HANDOFF)/wgc_ff.spef
@@ -214,7 +299,7 @@ $(HANDOFF)/wgc_$(1).sdc: $(HANDOFF)/wgc_ss.spef scripts/handoff_sdc.py | kit
 	  HANDOFF_SDC_RAW=$(HANDOFF_WORK)/$(1)_raw.sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/$(1)_slacks.tsv \
 	  HANDOFF_CROSSINGS=$(HANDOFF)/crossing_paths_$(1).txt \
 	  $$(HANDOFF_RUN) flow/handoff/sdc.tcl > $(HANDOFF_WORK)/sdc_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$(1).log; exit 1; }
-	python3 scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/$(1)_raw.sdc --def $(BUILD)/final.def --mode $(1) \
+	python3 scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/$(1)_raw.sdc --def $(HANDOFF_LAYOUT)/final.def --mode $(1) \
 	  --out $(HANDOFF_WORK)/wgc_$(1).sdc
 	HANDOFF_MODE=$(1) HANDOFF_SS_LIBS="$(SS_LIBS) $(MACRO_LIBS)" HANDOFF_FF_LIBS="$(FF_LIBS) $(MACRO_LIBS)" \
 	  HANDOFF_SDC_IN=$(HANDOFF_WORK)/wgc_$(1).sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/$(1)_standalone_slacks.tsv \
@@ -232,15 +317,15 @@ $(HANDOFF)/wgc.lef $(HANDOFF)/wgc.v &: $(HANDOFF_WORK)/views.sum
 	@mkdir -p $(HANDOFF_WORK)
 	HANDOFF_LEF_RAW=$(HANDOFF_WORK)/abstract.lef HANDOFF_NETLIST=$(HANDOFF)/wgc.v $(HANDOFF_RUN) flow/handoff/abstract.tcl \
 	  > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
-	python3 scripts/handoff_lef.py --lef $(HANDOFF_WORK)/abstract.lef --def $(BUILD)/final.def --out $(HANDOFF)/wgc.lef
+	python3 scripts/handoff_lef.py --lef $(HANDOFF_WORK)/abstract.lef --def $(HANDOFF_LAYOUT)/final.def --out $(HANDOFF)/wgc.lef
 
 # GDS and the netlist with every placed cell, as built
 $(HANDOFF)/wgc.gds $(HANDOFF)/wgc_physical.v &: $(HANDOFF_WORK)/views.sum
-	cp $(BUILD)/final.gds $(HANDOFF)/wgc.gds
-	cp $(BUILD)/final.v $(HANDOFF)/wgc_physical.v
+	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF)/wgc.gds
+	cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF)/wgc_physical.v
 
 $(HANDOFF_PINS) &: $(HANDOFF)/wgc_func.sdc $(HANDOFF)/wgc_shift.sdc scripts/pin_list.py
-	python3 scripts/pin_list.py --def $(BUILD)/final.def --netlist $(BUILD)/final.v \
+	python3 scripts/pin_list.py --def $(HANDOFF_LAYOUT)/final.def --netlist $(HANDOFF_LAYOUT)/final.v \
 	  --sdc $(HANDOFF)/wgc_func.sdc $(HANDOFF)/wgc_shift.sdc --lef $(CELL_LEFS) --out $(HANDOFF)
 
 # Models against the block's own port timing and clock insertion
@@ -255,7 +340,7 @@ $(HANDOFF)/bus_plan.rst: doc/bus_plan.rst
 # The report goes into the hand-off whatever its verdict; make signoff judges it.
 $(HANDOFF)/bus_plan_check.txt: $(HANDOFF_WORK)/views.sum scripts/check_bus_plan.py
 	@mkdir -p $(HANDOFF_WORK)
-	python3 scripts/check_bus_plan.py --def $(BUILD)/final.def > $(HANDOFF_WORK)/bus_plan_check.log || true
+	python3 scripts/check_bus_plan.py --def $(HANDOFF_LAYOUT)/final.def > $(HANDOFF_WORK)/bus_plan_check.log || true
 	@grep -q ' bus plan ' $(HANDOFF_WORK)/bus_plan_check.log || { echo "bus plan check gave no verdict"; exit 1; }
 	cp $(HANDOFF_WORK)/bus_plan_check.log $@
 
@@ -264,7 +349,22 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF)/wgc.v $(HANDOFF)/wgc.gds $(HANDOFF)/w
 
 # The whole hand-off: the views, then the sign-off run's reports and the manifest
 handoff: handoff-views
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --layout $(BUILD)
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --layout $(HANDOFF_LAYOUT)
+
+# Hand-off of the ECO revision: the same views of its layout, and its sign-off's reports
+ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
+ECO_HANDOFF ?= build/handoff_eco
+handoff-eco-views: $(ECO_BUILD)/final.gds
+	$(MAKE) HANDOFF_LAYOUT=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) handoff-views
+
+handoff-eco: $(ECO_BUILD)/final.gds
+	$(MAKE) HANDOFF_LAYOUT=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) handoff
+
+# Built views of the ECO revision into handoff/eco/ for a commit
+handoff-eco-copy:
+	$(MAKE) HANDOFF_LAYOUT=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF) handoff-views
+	@mkdir -p handoff/eco
+	cp $(ECO_HANDOFF)/wgc_ss.lib $(ECO_HANDOFF)/wgc_ff.lib $(ECO_HANDOFF)/wgc_func.sdc $(ECO_HANDOFF)/wgc_shift.sdc handoff/eco/
 
 model-check:
 	python3 scripts/check_model.py --handoff $(HANDOFF)
@@ -336,7 +436,11 @@ bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench
 
 clean:
-	rm -rf build/$(DESIGN) build/kit build/signoff-bench build/signoff-early build/signoff-slack build/signoff/$(DESIGN) \
+	rm -rf build/$(DESIGN) build/$(DESIGN)_eco build/handoff_eco build/signoff/$(DESIGN)_eco build/kit build/signoff-bench build/signoff-early build/signoff-slack build/signoff/$(DESIGN) \
 	  build/handoff
 
 FORCE:
+
+# Any layout script with the flow's settings, for reports between runs
+run-script:
+	$(PNR_RUN) $(SCRIPT)

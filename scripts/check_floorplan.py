@@ -404,7 +404,8 @@ def check_channels(design, masters, core, north, south):
     used = [0.0] * len(channels)
     for name, (master, status, x, y, _) in design.components.items():
         view = masters[master]
-        if view.cls.startswith("BLOCK") or x is None:
+        # filler and decaps of a routed layout fill the rows and are no placement density
+        if view.cls.startswith("BLOCK") or x is None or re.match(r"(FILLER|DECAP)", master):
             continue
         cell = (x, y, x + view.width, y + view.height)
         for index, (_, box) in enumerate(channels):
@@ -417,6 +418,18 @@ def check_channels(design, masters, core, north, south):
     report(densities[worst] <= CHANNEL_DENSITY, "channel density",
            f"highest {densities[worst]:.1f}% beside {channels[worst][0]}, all: "
            + ", ".join(f"{d:.0f}" for d in densities) + f" % (limit {CHANNEL_DENSITY:.0f}%)")
+
+
+def spares_in_use(design):
+    """Spare cells that a metal-only change has connected to the design's nets."""
+    used = set()
+    for net, connections in design.nets.items():
+        if net.startswith(SPARE_PREFIX):
+            continue
+        for owner, pin in connections:
+            if owner != "PIN" and owner.startswith(SPARE_PREFIX) and pin != "CLK":
+                used.add(owner)
+    return used
 
 
 def check_scan(design, masters):
@@ -498,7 +511,8 @@ def check_scan(design, masters):
     off_chain = [n for n in flops if n not in on_chain and master_of(n).startswith("SDF") and n not in spares]
     if off_chain:
         problems.append(f"{len(off_chain)} scan flops on no chain (first {off_chain[0]})")
-    chained_spares = [n for n in spares if n in on_chain]
+    in_use = spares_in_use(design)
+    chained_spares = [n for n in spares if n in on_chain and n not in in_use]
     if chained_spares:
         problems.append(f"{len(chained_spares)} spare flops on a chain (first {chained_spares[0]})")
     per_domain = {}
@@ -506,13 +520,15 @@ def check_scan(design, masters):
         per_domain[clock] = per_domain.get(clock, 0) + 1
     report(not problems, "scan chains",
            f"{len(chains)} chains ({', '.join(f'{v} on {k}' for k, v in sorted(per_domain.items()))}), "
-           f"longest {longest[1]} flops (limit {CHAIN_FLOPS}), {len(spares)} spare flops apart"
+           f"longest {longest[1]} flops (limit {CHAIN_FLOPS}), {len(spares)} spare flops, "
+           f"{len([n for n in spares if n in on_chain])} of them in use on a chain"
            + "".join(f"; {p}" for p in problems[:6]))
 
     # scan_en reaches every scan enable through buffers, or inverters in pairs
     # a spare flop's enable is tied low inside its island, so scan_en reaching it is a fault
+    in_use = spares_in_use(design)
     enables = {(n, "SE") for n, c in design.components.items()
-               if c[0].startswith(("SDF", "ICG")) and not n.startswith(SPARE_PREFIX)}
+               if c[0].startswith(("SDF", "ICG")) and (not n.startswith(SPARE_PREFIX) or n in in_use)}
     root = pin_net.get(("PIN", "scan_en"))
     problems = []
     reached, buffers, depth = set(), 0, 0
@@ -601,6 +617,18 @@ def check_spares(design, masters):
     if worst > SPARE_REACH_UM:
         problems.append(f"the row point ({worst_at[0]:.1f}, {worst_at[1]:.1f}) is {worst:.1f} um from the nearest island")
 
+    in_use = spares_in_use(design)
+    untouched = [boxes[number] for number, names in islands.items()
+                 if number in boxes and not any(name in in_use for name in names)]
+    untouched_reach = 0.0
+    if in_use:
+        centres_free = [((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for b in untouched]
+        for x0, y0, x1, y1 in row_boxes(design):
+            y = (y0 + y1) / 2
+            steps = int((x1 - x0) / SPARE_STEP_UM)
+            for x in [x0 + SPARE_STEP_UM * k for k in range(steps + 1)] + [x1]:
+                distance = min((((cx - x) ** 2 + (cy - y) ** 2) ** 0.5 for cx, cy in centres_free), default=float("inf"))
+                untouched_reach = max(untouched_reach, distance)
     spare_count = sum(len(names) for names in islands.values())
     placed = sum(1 for name, c in design.components.items()
                  if not masters[c[0]].cls.startswith("BLOCK") and not PHYSICAL_ONLY.match(c[0])
@@ -610,7 +638,10 @@ def check_spares(design, masters):
     report(not problems, "spare cells",
            f"{spare_count} in {len(islands)} islands of {len(mixes[first])} ({kinds}), "
            f"{100.0 * spare_count / placed:.2f}% of the {placed} other placed cells; farthest row point "
-           f"{worst:.1f} um from an island (limit {SPARE_REACH_UM:.0f} um)" + "".join(f"; {p}" for p in problems[:6]))
+           f"{worst:.1f} um from an island (limit {SPARE_REACH_UM:.0f} um)"
+           + (f"; {len(in_use)} in use and {spare_count - len(in_use)} unused, {len(untouched)} islands untouched, "
+              f"farthest row point {untouched_reach:.1f} um from an untouched island" if in_use else "")
+           + "".join(f"; {p}" for p in problems[:6]))
 
 
 def check_layers(design, flow_dir):
@@ -656,6 +687,7 @@ def main():
     parser.add_argument("--flow", default=os.path.join(ROOT, "flow"))
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
+    parser.add_argument("--layout", help="placed or routed DEF to check in place of BUILD/place.def")
     parser.add_argument("--stage", choices=["floorplan", "place"], default="place",
                         help="last stage run; items of later stages are then excused")
     args = parser.parse_args()
@@ -685,7 +717,10 @@ def main():
     else:
         not_evaluated("utilization", f"{args.build}/floorplan.def is missing", False)
 
-    design = load(args.stage) if args.stage == "place" else floorplan
+    if args.layout:
+        design = Design(args.layout)
+    else:
+        design = load(args.stage) if args.stage == "place" else floorplan
     later = ("channel density", "scan chains", "scan enable", "spare cells")
     if design is None:
         for item in ("outline", "die aspect", "macro placement", "macro orientation", "halos", "pin sides", "routing layers") + later:

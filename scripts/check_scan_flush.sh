@@ -67,8 +67,10 @@ for chain in range(chains):
         else:
             stop = f"{driver[net]} ({master})"
     print(chain, flops, inversions % 2, stop or "a loop")
-# spare flops stand apart: their scan inputs are tied inside their islands
-spares = [name for name, (master, _) in cells.items() if master.startswith("SDF") and name.startswith("spare_")]
+# spare flops stand apart while their scan inputs are tied inside their islands; one that a
+# metal-only change has put on a chain counts as a scan flop
+spares = [name for name, (master, pins) in cells.items() if master.startswith("SDF") and name.startswith("spare_")
+          and pins.get("SI", "").startswith("spare_")]
 print("scan_flops", sum(master.startswith("SDF") for master, _ in cells.values()) - len(spares))
 print("spare_flops", len(spares))
 EOF

@@ -1,0 +1,17 @@
+# Netlist and timing of the ECO database
+# The extraction here is the flow's own; sign-off extracts again from the layout.
+
+source [file join [file dirname [info script]] .. wgc setup.tcl]
+set ::clock_tree_built 1
+
+read_db $::env(ECO_ODB)
+write_verilog $::env(ECO_NETLIST)
+setup_layers
+stage_read_constraints
+
+extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+puts [format "eco: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+report_checks -path_delay max -through [get_nets eco_drain_n*] -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -through [get_nets eco_drain_n] -format full_clock_expanded
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
