@@ -58,7 +58,7 @@ STATION_VARIABLES := PORT_INSTANCE BANK_INSTANCE PORT_REGISTER_PATTERNS WEST_ARR
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-gds handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
+.PHONY: all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-synth-raw eco-gds handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map eco-picture gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
   handoff handoff-views handoff-copy model-check
 .DELETE_ON_ERROR:
 
@@ -185,11 +185,17 @@ eco-arrivals: $(BUILD)/final.def
 	ECO_BASE_ODB=$(BUILD)/final.odb ECO_ARRIVALS=$(ECO_BUILD)/map/arrivals.txt $(PNR_RUN) flow/wgc_eco/arrivals.tcl \
 	  > $(ECO_BUILD)/logs_arrivals.log 2>&1 || { tail -20 $(ECO_BUILD)/logs_arrivals.log; exit 1; }
 
-eco-map: eco-arrivals eco-synth
+eco-map: eco-arrivals eco-synth-raw
 	scripts/eco_map/run.sh
 
-eco-synth: $(ECO_SRC)/design.json
+# The new register takes the name of the spare flop that implements it, so that
+# equivalence pairs the two by name.
+eco-synth-raw: $(ECO_SRC)/design.json
 	$(MAKE) BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" $(ECO_BUILD)/synth.v
+
+eco-synth: eco-synth-raw
+	python3 scripts/eco_register_names.py --edits $(ECO_EDITS) --netlist $(ECO_BUILD)/synth.v \
+	  --out $(ECO_BUILD)/synth_named.v
 
 $(ECO_BUILD)/eco.sum: $(BUILD)/final.def FORCE
 	$(call stamp,$(BUILD)/final.odb $(BUILD)/final.def $(ECO_EDITS) $(ECO_SCRIPTS) $(FLOW_LIBS) flow/$(DESIGN)/setup.tcl tools/tools.mk,)
@@ -431,6 +437,11 @@ maps: $(BUILD)/final.def $(BUILD)/route_congestion.rpt
 spares-picture: $(BUILD)/place.def
 	python3 scripts/layout_maps.py --def $(BUILD)/place.def --spares-png $(BUILD)/spares.png
 	magick $(BUILD)/spares.png -colors 16 -strip runs/$(DESIGN)_spares.png
+
+# The ECO's routed nets and its spare cells, used (white) and unused (yellow)
+eco-picture: $(ECO_BUILD)/final.def
+	python3 scripts/layout_maps.py --def $(ECO_BUILD)/final.def --eco-nets $(ECO_BUILD)/eco_nets.txt --eco-png $(ECO_BUILD)/eco.png
+	magick $(ECO_BUILD)/eco.png -colors 16 -strip runs/$(DESIGN)_eco_drain.png
 
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench

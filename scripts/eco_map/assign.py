@@ -78,9 +78,6 @@ for g, idx in sorted(groups.items()):
     for i in idx: edits[i] = (edits[i][0], edits[i][1], net)
 # the core reset as the register's neighbours see it: the copy of the reset net nearest to it
 fx, fy = pos[flop][1:3]
-nrst = '_052923_'
-edits = [(c, p_, nrst if n == 'NRST' else n) for c, p_, n in edits]
-print('reset net', nrst)
 pickle.dump((edits, used, moves), open('eco_edits.pkl', 'wb'))
 for c, t in used: print(c, pos[c][0], t)
 print(len(used), 'cells')

@@ -24,6 +24,8 @@ out = ['# Edit list of the drain-control change (revision 2) on release 1.2',
        '# loads that move onto the spare gates\' outputs']
 for old, new in moves:
     out.append(f'eco_move_loads {old} {new}')
+out += ['', '# registers of the patched RTL and the spare flops that implement them',
+        f'# register u_config.drain_request {flop}']
 out += ['', '# spare cells, each with the role it takes']
 roles = dict(used)
 last = None

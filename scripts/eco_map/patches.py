@@ -114,6 +114,7 @@ def bank_patch(b, k):
 
 def qn(inst): return F.insts[inst][1]['QN']
 link = 'u_config.u_link.'
+RESET = 'net7292'
 # core configuration: the drain register's write enable and next state
 # The enable is decoded from register outputs alone (state ACCESS, a write, out of reset,
 # the fabric not in reset, word 0x105), so that it is ready early in the cycle.
@@ -127,14 +128,17 @@ cfg = Patch('config', pos['u_config.u_link.access_address[0]$_SDFF_PP0_'][1:3])
 a105_lits = [('_027800_', 1), ('_036719_', 1)] + [(qn(link + f'access_address[{k}]$_SDFF_PP0_'), 0 if (0x105 >> k) & 1 else 1) for k in range(4)]
 a105, a105_pos = literal_and(cfg, a105_lits)
 if not a105_pos: a105 = cfg.gate('inv', [a105])
-# The core reset needs no term here: the next state below is 0 in reset anyway.
-w, w_pos = literal_and(cfg, [(a105, 1), ('_027766_', 1), (qn(link + 'access_write$_SDFF_PP0_'), 0), (qn(link + 'u_fabric_reset_sync.stage2$_DFF_P_'), 1)])
+# The core reset needs no term here: the next state below is 0 in reset anyway. A
+# fabric reset does not stop a register write that is under way (the sequencer's clear
+# acts on the next state only).
+w, w_pos = literal_and(cfg, [(a105, 1), ('_027766_', 1), (qn(link + 'access_write$_SDFF_PP0_'), 0)])
 wp = w if w_pos else cfg.gate('inv', [w])
 wn = cfg.gate('inv', [w]) if w_pos else w
 t1 = cfg.gate('nor2', [wp, DN + '_root'])         # !W & q, q from the root buffer of DRAIN
 t2 = cfg.gate('nor2', [wn, '_019990_'])           # W & wdata[0]
-dnext_n = cfg.gate('oai21', [t1, t2, 'NRST'])     # !(out of reset & (t1 | t2))
-dnext = cfg.gate('buf', [cfg.gate('inv', [dnext_n])])
+# core reset: a buffer of the reset tree below the scan-mode bypass, beside the unit
+hold = cfg.gate('nor2', [t1, t2])                 # !(t1 | t2)
+dnext = cfg.gate('buf', [cfg.gate('nor2', [RESET, hold])])
 cfgd = Patch('drain', None)
 # read data, bit 1: ID bit 1 is now 1
 rd = Patch('read', pos['u_config.u_link.acknowledge_rdata[0]$_DFF_P_'][1:3])
@@ -171,7 +175,6 @@ def apply(F, patches, moves, dn_driver):
             if kind == 'buf': cell = 'BUFx12f_ASAP7_75t_R'
             else: cell = {'nand2': 'NAND2x1_ASAP7_75t_R', 'nor2': 'NOR2x1_ASAP7_75t_R', 'inv': 'INVx2_ASAP7_75t_R',
                     'aoi21': 'AOI21x1_ASAP7_75t_R', 'oai21': 'OAI21x1_ASAP7_75t_R', 'xor2': 'XOR2x2_ASAP7_75t_R'}[kind]
-            ins = ['_052923_' if n == 'NRST' else n for n in ins]
             insts['sim_' + out] = (cell, dict(zip(KIND_PIN[kind], ins), Y=out))
     insts['sim_drain_flop'] = ('DFFHQNx1_ASAP7_75t_R', {'D': dnext, 'QN': DN})
     insts['sim_drain_root'] = ('BUFx12f_ASAP7_75t_R', {'A': DN, 'Y': DN + '_root'})
