@@ -210,37 +210,52 @@ name. The spare flops are clocked from the ``core_clk`` tree, and every other
 input rests on a tie net.
 
 A metal-only change is made as an ECO script on the released database, and
-it goes as follows.
+it goes as follows. Revision 2 (the drain control) was made this way, and
+the steps below are those that its run showed to work (run record
+058_eco_drain).
 
+#. Synthesize the changed RTL, from a patched copy of the sources, and find
+   where the change enters the routed netlist. No tool computes the patch.
+   Revision 2 compared the two netlists by simulation, register by register,
+   and chose in each bank a net whose loads could take a new value of the
+   form "net or DRAIN and a few existing nets", checked on fresh random
+   states and kept within the net's setup slack. Literals taken from nets
+   downstream of the patch point make loops, so they must be excluded.
 #. Map the fix to cells of the mix. A fix that needs a cell which no island
    holds, or more cells than the islands within reach can give, is not a
-   metal-only change.
-#. Take the island nearest to the logic it joins. For a fix between two
-   places, such as a new gate on a long net, take the island nearest to the
-   middle, and use its BUFx12f where the new wire is long. The buffer drives
-   100 um of M4 in 68 ps at SS.
+   metal-only change. Keep each patch in one island where it fits, and put
+   the latest-arriving input on the last gate.
+#. Take the island nearest to the logic it joins. For a signal that many
+   places need, such as a new control register, put the register in the
+   middle of its loads and drive them through the islands' BUFx12f, one
+   for each group. The buffer drives 100 um of M4 in 68 ps at SS.
 #. Untie the inputs that the fix uses from their tie net (``spare_NN_low`` or
-   ``spare_NN_high``) and connect them and the outputs to the design's nets.
-   Inputs that the fix does not use stay tied. A spare flop used as a
-   register keeps its clock pin on the tree, and its ``SE`` and ``SI`` stay
-   tied low, so it joins no scan chain.
+   ``spare_NN_high``), connect them and the outputs to the design's nets,
+   and move the loads of a patched net onto the new gate's output. Inputs
+   that the fix does not use stay tied. A spare flop used as a register
+   keeps its clock pin on the tree. It joins the nearest chain with metal
+   only: it takes over a neighbouring flop's scan input, its enable comes
+   from that flop's enable net, and its output feeds that flop's scan
+   input, so the chain grows by one flop.
 #. Clear dont_touch on the cells and nets that the fix uses, and leave the
    rest of the island as it is.
-#. Route only the changed nets, incrementally (global route with
-   ``-start_incremental`` and ``-end_incremental``, the changed nets' wires
-   removed, detailed route). No cell is added, moved or resized, so the
-   base layers stay as they were.
+#. Route only the changed nets. The router's incremental mode reroutes
+   neighbours and clock leaves too (a trial moved 69 other nets and changed
+   M1 to M7), so every other net is held as special wiring in a scratch DEF,
+   the non-default rules' wider spacing is kept by routing blockages, the
+   changed nets are routed on M2 to M5, and their wiring is spliced back
+   into the base DEF. M1 and V1 always change, since new pins are reached
+   through VIA12, and a changed net whose old wiring reached M6 or M7 loses
+   those shapes.
 #. Sign the result off with a configuration of its own under the same limits.
-   Its ``[frozen]`` table keeps the placement and the base layers and lists
-   the spare cells that the fix uses in ``except`` by name
-   (``spare_07_nand2_1``, or ``spare_07*`` for a whole island), with a
-   reason.
+   Its ``[frozen]`` table starts from the released DEF (sign-off's reader
+   cannot take the newer database), keeps the placement, base layers, pins,
+   outline, ports and clock tree and the layers M8, M9, V7 and V8, and lists
+   the spare cells that the fix uses in ``except`` by name, with a reason.
 
 The timing of a path through a spare cell depends on the new routes, which
 sign-off extracts again, and a spare flop's setup and hold are judged like
-those of any register. A spare flop that a fix uses stays off the scan
-chains, so the register it adds is not tested by scan. The chains and their
-lengths are unchanged by any fix.
+those of any register.
 
 Power
 =====

@@ -15,69 +15,69 @@ is that area over the core, and the cell count includes the 5,629 tap cells
 but no filler. The SRAM views are typical only, so every figure is an
 estimate.
 
-=== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
-run commit                           stage      WNS (ps) TNS   hold     overflow DRC   area   cells  util.
-                                                         (ps)  (ps)                    (um2)
-=== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
-001 35b5e76                          synthesis  +1 est.  n/a   n/a      n/a      n/a   17,328 64,549 n/a
-002 639ab5b                          placement  +120.3   0     -7.3     n/a      n/a   19,931 77,741 53%
-003 639ab5b with changes (record)    placement  +41.1    0     -12.3    n/a      n/a   19,971 78,015 53%
-004 639ab5b with SDC changes         early      n/a      n/a   n/a      n/a      n/a   n/a    n/a    n/a
-005 639ab5b with changes (record)    placement  +41.1    0     -12.3    n/a      n/a   19,971 78,015 53%
-006 3a98467 with changes (record)    clock      n/a      n/a   n/a      n/a      n/a   21,815 n/a    58%
-007 3a98467 with changes (record)    ECO, GDS   +57.0    0     +4.0     103      1,704 21,169 n/a    56%
-008 3a98467 with changes             ECO        +59.9    0     +5.2     n/a      1,732 21,023 n/a    55%
-009 3a98467 with changes (record)    ECO        +67.6    0     +5.5     n/a      227   21,105 n/a    56%
-010 3a98467 with changes (record)    ECO, GDS   +60.4    0     +5.1     55       0     21,194 88,877 56%
-011 3a98467 with changes             ECO, GDS   +59.9    0     +3.9     56       0     20,942 n/a    55%
-012 d427fb3                          sign-off   +67.8    0     +2.6     n/a      0     n/a    81,589 55%
-013 174188a                          sign-off   +40.9    0     +4.2     n/a      0     n/a    n/a    n/a
-014 aa95d2f                          sign-off   +57.0    0     +2.7     n/a      0     n/a    84,098 56%
-015 cb10705 with changes             layout chk +63.4    0     +6.6     n/a      n/a   n/a    n/a    n/a
-016 cb10705 with changes             layout chk +34.7    0     +7.1     n/a      n/a   n/a    n/a    n/a
-017 cb10705 with changes             layout chk +43.7    0     +13.0    n/a      n/a   n/a    n/a    n/a
-018 0a843aa with changes             ECO, GDS   +44.6    0     +3.1     203      0     n/a    n/a    n/a
-019 0a843aa with changes (record)    ECO        -139.3   n/a   +1.7     2,127    1,106 n/a    n/a    n/a
-020 58f91a8 with changes (record)    route      -95.1    n/a   -5.0     n/a      370   n/a    n/a    59%
-021 58f91a8 with changes (record)    route      -425.6   n/a   -300.0   n/a      n/a   n/a    n/a    n/a
-022 58f91a8 with changes (record)    route      n/a      n/a   n/a      stopped  n/a   n/a    n/a    n/a
-023 58f91a8 with changes (record)    ECO, GDS   +52.6    0     +13.8    6,087    0     n/a    n/a    n/a
-024 1026093 (record)                 ECO, GDS   +16.6    0     +15.0    7,036    0     21,873 94,411 58%
-025 1026093                          sign-off   +31.8    0     +14.5    n/a      0     n/a    94,411 58%
-026 08ae1e6 (record, release)        sign-off   +31.8    0     +14.5    n/a      0     n/a    94,411 58%
-027 f73e46e with changes (record)    ECO, GDS   +6.4     0     +15.1    699      0     21,681 n/a    57%
-028 f73e46e with changes (record)    ECO, GDS   +24.0    0     +15.0    6,583    0     21,799 n/a    57%
-029 6298750 with changes (record)    ECO, GDS   +13.7    0     +13.8    327      0     21,723 n/a    57%
-030 a3f9663 (record)                 ECO, GDS   +23.9    0     +15.0    6,583    0     n/a    n/a    n/a
-031 a3f9663 with changes (record)    ECO, GDS   +29.8    0     +14.9    7,802    0     21,865 n/a    58%
-032 a3f9663 with changes (record)    ECO, GDS   +29.7    0     +15.0    n/a      0     n/a    n/a    n/a
-033 e59a592 (records)                ECO, GDS   +58.5    0     +9.1     6,617    0     20,892 81,043 55%
-034 f73e46e with changes (record)    sign-off   n/a      n/a   n/a      n/a      n/a   n/a    n/a    n/a
-035 f73e46e with changes (record)    route      -60.9    n/a   n/a      8,029    n/a   n/a    n/a    n/a
-036 f73e46e with changes (record)    sign-off   n/a      n/a   n/a      n/a      n/a   n/a    n/a    n/a
-037 b732fa0 (record)                 sign-off   +52.5    0     +10.2    6,922    0     n/a    83,322 n/a
-038 b732fa0 with changes (record)    route      stopped  n/a   n/a      n/a      n/a   n/a    n/a    n/a
-039 b732fa0 with changes (record)    route      stopped  n/a   n/a      n/a      n/a   n/a    n/a    n/a
-040 5a6b6f9 (record)                 sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
-041 5a6b6f9 (record)                 sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
-042 567a04a (record, release)        sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
-043 b37a843 with changes (record)    route      -22.9    -93.7 +9.7     7,483    190   n/a    n/a    n/a
-044 b37a843 with changes (record)    route      +49.2    0     +0.2     5,426    341   n/a    n/a    n/a
-045 b37a843 with changes (record)    ECO        +48.2    0     +12.6    1,666    90    n/a    n/a    n/a
-046 b37a843 with changes (record)    route      +1.1     n/a   -23.6    4,448    180   n/a    n/a    n/a
-047 b37a843 with changes (record)    route      -115.0   n/a   +8.8     1,679    152   n/a    n/a    n/a
-048 b37a843 with changes (record)    route      +30.5    0     +9.2     2,626    138   n/a    n/a    n/a
-049 b37a843 with changes (record)    route      -92.6    n/a   +11.4    1,446    64    n/a    n/a    n/a
-050 b37a843 with changes (record)    clock      failed   n/a   n/a      n/a      n/a   n/a    n/a    n/a
-051 b37a843 with changes (record)    route      +10.4    0     +10.0    1,484    82    n/a    n/a    n/a
-052 b37a843 with changes (record)    route      +45.5    0     +9.7     1,666    90    n/a    n/a    n/a
-053 b37a843 with changes (record)    ECO        +45.6    0     +12.0    1,060    78    n/a    n/a    n/a
-054 798eaa1 (record)                 ECO, GDS   +27.8    0     +11.0    2,176    131   n/a    n/a    n/a
-055 cd55db0 (record)                 ECO, GDS   +86.7    0     +9.7     2,606    98    21,120 81,656 56%
-056 cd55db0 (record)                 sign-off   +92.5    0     +9.4     n/a      0     14,823 82,580 56%
-057 409ca21 (record, release)        sign-off   +92.5    0     +9.4     n/a      0     14,823 82,580 56%
-S01 bcd7822 (record 043s_spares)     ECO, GDS   +51.1    0     +13.6    8,144    0     14,785 83,196 56%
-=== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
+==== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
+run  commit                           stage      WNS (ps) TNS   hold     overflow DRC   area   cells  util.
+                                                          (ps)  (ps)                    (um2)
+==== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
+001  35b5e76                          synthesis  +1 est.  n/a   n/a      n/a      n/a   17,328 64,549 n/a
+002  639ab5b                          placement  +120.3   0     -7.3     n/a      n/a   19,931 77,741 53%
+003  639ab5b with changes (record)    placement  +41.1    0     -12.3    n/a      n/a   19,971 78,015 53%
+004  639ab5b with SDC changes         early      n/a      n/a   n/a      n/a      n/a   n/a    n/a    n/a
+005  639ab5b with changes (record)    placement  +41.1    0     -12.3    n/a      n/a   19,971 78,015 53%
+006  3a98467 with changes (record)    clock      n/a      n/a   n/a      n/a      n/a   21,815 n/a    58%
+007  3a98467 with changes (record)    ECO, GDS   +57.0    0     +4.0     103      1,704 21,169 n/a    56%
+008  3a98467 with changes             ECO        +59.9    0     +5.2     n/a      1,732 21,023 n/a    55%
+009  3a98467 with changes (record)    ECO        +67.6    0     +5.5     n/a      227   21,105 n/a    56%
+010  3a98467 with changes (record)    ECO, GDS   +60.4    0     +5.1     55       0     21,194 88,877 56%
+011  3a98467 with changes             ECO, GDS   +59.9    0     +3.9     56       0     20,942 n/a    55%
+012  d427fb3                          sign-off   +67.8    0     +2.6     n/a      0     n/a    81,589 55%
+013  174188a                          sign-off   +40.9    0     +4.2     n/a      0     n/a    n/a    n/a
+014  aa95d2f                          sign-off   +57.0    0     +2.7     n/a      0     n/a    84,098 56%
+015  cb10705 with changes             layout chk +63.4    0     +6.6     n/a      n/a   n/a    n/a    n/a
+016  cb10705 with changes             layout chk +34.7    0     +7.1     n/a      n/a   n/a    n/a    n/a
+017  cb10705 with changes             layout chk +43.7    0     +13.0    n/a      n/a   n/a    n/a    n/a
+018  0a843aa with changes             ECO, GDS   +44.6    0     +3.1     203      0     n/a    n/a    n/a
+019  0a843aa with changes (record)    ECO        -139.3   n/a   +1.7     2,127    1,106 n/a    n/a    n/a
+020  58f91a8 with changes (record)    route      -95.1    n/a   -5.0     n/a      370   n/a    n/a    59%
+021  58f91a8 with changes (record)    route      -425.6   n/a   -300.0   n/a      n/a   n/a    n/a    n/a
+022  58f91a8 with changes (record)    route      n/a      n/a   n/a      stopped  n/a   n/a    n/a    n/a
+023  58f91a8 with changes (record)    ECO, GDS   +52.6    0     +13.8    6,087    0     n/a    n/a    n/a
+024  1026093 (record)                 ECO, GDS   +16.6    0     +15.0    7,036    0     21,873 94,411 58%
+025  1026093                          sign-off   +31.8    0     +14.5    n/a      0     n/a    94,411 58%
+026  08ae1e6 (record, release)        sign-off   +31.8    0     +14.5    n/a      0     n/a    94,411 58%
+027  f73e46e with changes (record)    ECO, GDS   +6.4     0     +15.1    699      0     21,681 n/a    57%
+028  f73e46e with changes (record)    ECO, GDS   +24.0    0     +15.0    6,583    0     21,799 n/a    57%
+029  6298750 with changes (record)    ECO, GDS   +13.7    0     +13.8    327      0     21,723 n/a    57%
+030  a3f9663 (record)                 ECO, GDS   +23.9    0     +15.0    6,583    0     n/a    n/a    n/a
+031  a3f9663 with changes (record)    ECO, GDS   +29.8    0     +14.9    7,802    0     21,865 n/a    58%
+032  a3f9663 with changes (record)    ECO, GDS   +29.7    0     +15.0    n/a      0     n/a    n/a    n/a
+033  e59a592 (records)                ECO, GDS   +58.5    0     +9.1     6,617    0     20,892 81,043 55%
+034  f73e46e with changes (record)    sign-off   n/a      n/a   n/a      n/a      n/a   n/a    n/a    n/a
+035  f73e46e with changes (record)    route      -60.9    n/a   n/a      8,029    n/a   n/a    n/a    n/a
+036  f73e46e with changes (record)    sign-off   n/a      n/a   n/a      n/a      n/a   n/a    n/a    n/a
+037  b732fa0 (record)                 sign-off   +52.5    0     +10.2    6,922    0     n/a    83,322 n/a
+038  b732fa0 with changes (record)    route      stopped  n/a   n/a      n/a      n/a   n/a    n/a    n/a
+039  b732fa0 with changes (record)    route      stopped  n/a   n/a      n/a      n/a   n/a    n/a    n/a
+040  5a6b6f9 (record)                 sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
+041  5a6b6f9 (record)                 sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
+042  567a04a (record, release)        sign-off   +71.2    0     +8.8     n/a      0     14,595 81,043 55%
+043  b37a843 with changes (record)    route      -22.9    -93.7 +9.7     7,483    190   n/a    n/a    n/a
+044  b37a843 with changes (record)    route      +49.2    0     +0.2     5,426    341   n/a    n/a    n/a
+045  b37a843 with changes (record)    ECO        +48.2    0     +12.6    1,666    90    n/a    n/a    n/a
+046  b37a843 with changes (record)    route      +1.1     n/a   -23.6    4,448    180   n/a    n/a    n/a
+047  b37a843 with changes (record)    route      -115.0   n/a   +8.8     1,679    152   n/a    n/a    n/a
+048  b37a843 with changes (record)    route      +30.5    0     +9.2     2,626    138   n/a    n/a    n/a
+049  b37a843 with changes (record)    route      -92.6    n/a   +11.4    1,446    64    n/a    n/a    n/a
+050  b37a843 with changes (record)    clock      failed   n/a   n/a      n/a      n/a   n/a    n/a    n/a
+051  b37a843 with changes (record)    route      +10.4    0     +10.0    1,484    82    n/a    n/a    n/a
+052  b37a843 with changes (record)    route      +45.5    0     +9.7     1,666    90    n/a    n/a    n/a
+053  b37a843 with changes (record)    ECO        +45.6    0     +12.0    1,060    78    n/a    n/a    n/a
+054  798eaa1 (record)                 ECO, GDS   +27.8    0     +11.0    2,176    131   n/a    n/a    n/a
+055  cd55db0 (record)                 ECO, GDS   +86.7    0     +9.7     2,606    98    21,120 81,656 56%
+056  cd55db0 (record)                 sign-off   +92.5    0     +9.4     n/a      0     14,823 82,580 56%
+057  409ca21 (record, release)        sign-off   +92.5    0     +9.4     n/a      0     14,823 82,580 56%
+043s bcd7822 (record 043s_spares)     ECO, GDS   +51.1    0     +13.6    8,144    0     14,785 83,196 56%
+==== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
 003_station_regions, 004_early_port_budgets and 005_ci_from_empty. Run 001
@@ -146,7 +146,7 @@ are the route stage's after its repair, on global-route parasitics, since
 they were judged there; the DRC column is the route stage's own markers.
 Run 045's floorplan was adopted.
 
-Run S01 (record 043s_spares, where it is called run 043s) is a trial layout with the spare cell islands,
+Run 043s (record 043s_spares) is a trial layout with the spare cell islands,
 built alongside runs 043 to 053 at four threads on run 033's floorplan. Its WNS and hold are those of
 sign-off's timing checks (``--only timing``), its area and cells are
 sign-off's placement figures with the 924 spare cells included, and

@@ -23,6 +23,8 @@ REGION = (120, 200, 120)
 ISLAND = (255, 200, 0)
 REACH = (200, 80, 40)
 SPARE_REACH_UM = 25.0
+SPARE_USED = (255, 255, 255)
+ECO_LAYER_COLOURS = dict(LAYER_COLOURS, M1=(150, 140, 60), M2=(120, 255, 120), M3=(0, 190, 0))
 
 
 def write_png(path, image):
@@ -155,6 +157,34 @@ def spares_picture(layout, masters, canvas):
     return len(islands)
 
 
+def eco_picture(layout, masters, canvas, nets):
+    """The nets that a metal-only change routed, and its spare cells, used and unused."""
+    floor_plan(canvas, layout, masters)
+    for name, (master, x, y, orient) in layout.components.items():
+        view = masters[master]
+        if view.cls == "BLOCK" or re.match(r"(TAPCELL|FILLER|DECAP)", master) or name.startswith("spare_"):
+            continue
+        canvas.fill(plan.footprint(layout, masters, name), CELL)
+    for net in nets:
+        segments, _ = plan.wires(layout.routes.get(net, ""))
+        for layer, a, b in segments:
+            a = (a[0] / layout.units, a[1] / layout.units)
+            b = (b[0] / layout.units, b[1] / layout.units)
+            canvas.line(a, b, ECO_LAYER_COLOURS.get(layer, OFF_PLAN))
+    used = set()
+    for net, connections in layout.connections.items():
+        if not net.startswith("spare_"):
+            used |= {owner for owner, pin in connections if owner.startswith("spare_") and pin != "CLK"}
+    # unused spare cells first, so that the used ones stay visible on top
+    for in_use in (False, True):
+        for name in layout.components:
+            if name.startswith("spare_") and (name in used) == in_use:
+                box = plan.footprint(layout, masters, name)
+                cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+                canvas.fill((cx - 0.8, cy - 0.8, cx + 0.8, cy + 0.8), SPARE_USED if in_use else ISLAND)
+    return len(used)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", default=os.path.join(plan.ROOT, "build", "wgc", "final.def"))
@@ -162,6 +192,8 @@ def main():
     parser.add_argument("--trunks-png", help="picture of the held trunk nets")
     parser.add_argument("--congestion-png", help="picture of the congested gcell edges")
     parser.add_argument("--spares-png", help="picture of the spare cell islands over the placement")
+    parser.add_argument("--eco-png", help="picture of the nets that an ECO routed and its spare cells")
+    parser.add_argument("--eco-nets", help="the ECO's changed nets, one a line")
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     args = parser.parse_args()
@@ -184,6 +216,14 @@ def main():
         edges, overflow = congestion_picture(args.congestion, layout, masters, canvas)
         write_png(args.congestion_png, canvas.image)
         print(f"{args.congestion_png}: {edges} congested gcell edges, {overflow} tracks over")
+    if args.eco_png:
+        nets = [line.split()[0] for line in open(args.eco_nets) if line.strip()]
+        canvas = Canvas(layout, args.scale)
+        count = eco_picture(layout, masters, canvas, nets)
+        if not count:
+            sys.exit("no spare cell in use")
+        write_png(args.eco_png, canvas.image)
+        print(f"{args.eco_png}: {len(nets)} routed nets, {count} spare cells in use")
     if args.spares_png:
         canvas = Canvas(layout, args.scale)
         count = spares_picture(layout, masters, canvas)
