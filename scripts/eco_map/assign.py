@@ -76,6 +76,18 @@ for g, idx in sorted(groups.items()):
     net = f'{DN}_{g[0]}{g[1]}'
     edits.append((buf, 'A', DN + '_root')); edits.append((buf, 'Y', net))
     for i in idx: edits[i] = (edits[i][0], edits[i][1], net)
+# the far loads of the root (the register's own next state and the read-back, beside the
+# configuration unit) take the output of the nearest group buffer, which keeps the root short
+group_out = {}
+for cell, pin, net in edits:
+    if pin == 'Y' and net.startswith(DN + '_') and net != DN + '_root':
+        group_out[net] = pos[cell][1:3]
+tags = dict(used)
+for i, (cell, pin, net) in enumerate(edits):
+    if net == DN + '_root' and pin != 'Y' and tags.get(cell) in ('config', 'read'):
+        x, y = pos[cell][1:3]
+        near = min(group_out, key=lambda n: math.hypot(group_out[n][0] - x, group_out[n][1] - y))
+        edits[i] = (cell, pin, near)
 # the core reset as the register's neighbours see it: the copy of the reset net nearest to it
 fx, fy = pos[flop][1:3]
 pickle.dump((edits, used, moves), open('eco_edits.pkl', 'wb'))
