@@ -58,7 +58,7 @@ STATION_VARIABLES := PORT_INSTANCE BANK_INSTANCE PORT_REGISTER_PATTERNS WEST_ARR
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-synth-raw eco-gds handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map eco-picture gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
+.PHONY: all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-synth-raw eco-gds handoff-one handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map eco-picture gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
   handoff handoff-views handoff-copy model-check
 .DELETE_ON_ERROR:
 
@@ -251,7 +251,7 @@ signoff: $(BUILD)/final.gds
 	scripts/check_reset_x.sh $(BUILD)/final.v || status=1; \
 	scripts/check_scan_flush.sh $(BUILD)/final.v || status=1; \
 	python3 scripts/check_bus_plan.py --def $(BUILD)/final.def || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-one || status=1; \
 	$(MAKE) eco || exit 1; \
 	$(MAKE) handoff-eco-views || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT) || status=1; \
@@ -353,9 +353,12 @@ $(HANDOFF)/bus_plan_check.txt: $(HANDOFF_WORK)/views.sum scripts/check_bus_plan.
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF)/wgc.v $(HANDOFF)/wgc.gds $(HANDOFF)/wgc_physical.v \
   $(HANDOFF)/model_check.rpt $(HANDOFF)/bus_plan.rst $(HANDOFF)/bus_plan_check.txt
 
-# The whole hand-off: the views, then the sign-off run's reports and the manifest
-handoff: handoff-views
+# The whole hand-off of one layout: the views, then the sign-off run's reports and the manifest
+handoff-one: handoff-views
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --layout $(HANDOFF_LAYOUT)
+
+# Both hand-offs: release 1.2's layout, then the ECO revision's
+handoff: handoff-one handoff-eco
 
 # Hand-off of the ECO revision: the same views of its layout, and its sign-off's reports
 ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
@@ -364,7 +367,7 @@ handoff-eco-views: $(ECO_BUILD)/final.gds
 	$(MAKE) HANDOFF_LAYOUT=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) handoff-views
 
 handoff-eco: $(ECO_BUILD)/final.gds
-	$(MAKE) HANDOFF_LAYOUT=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) handoff
+	$(MAKE) HANDOFF_LAYOUT=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) handoff-one
 
 # Built views of the ECO revision into handoff/eco/ for a commit
 handoff-eco-copy:

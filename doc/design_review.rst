@@ -35,7 +35,8 @@ revision 2 (interface specification and plan, sections Revision 2) was read
 in the same way before its RTL, model and bench patches were written, with
 the planned RTL change and the RTL of release 1.2; that reading worked the
 cases of rows 44 to 51 by hand, and the text was corrected before the
-patches.
+patches. Rows 52 to 60 are the metal-only change itself and the faults
+that its runs 058 to 061 found.
 
 .. list-table::
    :header-rows: 1
@@ -657,3 +658,85 @@ patches.
        enable from the neighbour's leaf), and the scan flush runs on the revision's netlist.
      - scan flush on the revision's final netlist
      - see the revision's run record
+   * - 52
+     - The drain control as a change after tape-out
+     - A bin of a node with age limit 0 waits without bound at the end of a work graph, and no
+       register can empty the bins.
+     - high
+     - Revision 2: ``CONTROL`` at 0x414 with ``DRAIN``, ``ID`` 0x57474302, specified as a
+       revision of its own; RTL, model and bench changes as patches in ``eco/drain/`` to a copy.
+     - bench runs on the patched RTL, ``drain`` among them; gatesim on both netlists
+     - passed in run 061 (``drain_cycles`` -4, bound 0)
+   * - 53
+     - Mutants of the changed lines
+     - A bench that misses a broken decode, reset value, read-back, ID or bank input would pass
+       a wrong revision.
+     - medium
+     - Six mutants of the changed lines in ``eco/drain/mutants/``; ``scripts/eco_mutants.sh``
+       runs the bench on each.
+     - ``scripts/eco_mutants.sh``
+     - six of six killed; the AND mutant only by the ``drain`` run
+   * - 54
+     - No net of the routed netlist carries a bank's early-close term
+     - Synthesis merged the term into each bank's close logic, so "OR DRAIN into the term" has
+       no place to go, and the first choices of patch points found at 256 random states failed
+       fresh states in 12 of 16 banks and made 13 loops (run 058).
+     - high
+     - Patch points chosen by simulation against the netlist synthesized from the patched RTL,
+       at 1,024 states, with no literal downstream of the point and each literal earlier than
+       the point's slack allows, each checked on two fresh sets of states.
+     - sign-off equiv and rtl on the revision's final netlist
+     - passed in run 061
+   * - 55
+     - The drain register's next state
+     - Run 059: ``CONTROL`` read 0 after a write of 1 on the final netlist; the next state took a
+       net that only matched the core reset in simulation, and the write enable was cut by the
+       fabric reset, which does not stop a write under way.
+     - high
+     - Reset from the reset tree below the scan bypass; enable from the address, state and write
+       registers; the synthesized netlist names the register after its spare flop.
+     - gatesim ``drain`` on the final netlist; equiv
+     - passed in run 061
+   * - 56
+     - Timing and slew of the DRAIN distribution
+     - With the register beside the configuration unit, its SDFHx1 output drove the whole die
+       (1.84 ns slew, 806 ps short); later the root net's 425 um branch to that corner broke the
+       320 ps slew limit at three pins (run 060).
+     - high
+     - Register in the middle of the banks, a root buffer and one buffer for each of eight
+       groups, and the far loads on the nearest group buffer.
+     - sign-off slack and electrical
+     - passed in run 061
+   * - 57
+     - Only metal and via layers may change
+     - The router's incremental mode rerouted 69 other nets, 17 clock leaves among them, and
+       changed M1 to M7 on a trial edit.
+     - high
+     - Every other net held as special wiring in a scratch DEF, blockages for the clock's
+       spacing, the changed nets routed on M2 to M5 and spliced back; the frozen table keeps
+       placement, base layers, pins, outline, ports, clock tree and M8, M9, V7, V8.
+     - sign-off frozen and goals (cells added, removed, moved, resized 0); layer comparison
+     - passed in run 061; 13 masks change (M1 to M7, V1 to V6), M6, M7, V5 and V6 by removals
+   * - 58
+     - The drain register joins a scan chain with metal only
+     - A spare flop kept off the chains leaves ``DRAIN`` and the gates it feeds untested by scan.
+     - low
+     - The register takes a neighbour's scan input and enable; chain 11 grows to 747 flops.
+     - scan flush on the revision's final netlist
+     - passed on the layout of run 061
+   * - 59
+     - Make, CI and hand-off of the revision
+     - A revision that only builds by hand cannot be released.
+     - medium
+     - ``make eco`` builds it on release 1.2's database, ``make signoff`` builds and signs off
+       both, ``make handoff-eco`` gives its views (LEF and pin lists equal the base's, held by
+       ``[[rebuilt]]``), and CI runs its lock, design and bench.
+     - whole sign-off of both configurations from a clean clone
+     - see the release 1.3 record
+   * - 60
+     - One name for the spare-cell trial
+     - The runs table called it S01 and its record 043s.
+     - low
+     - The table calls it 043s.
+     - reading only
+     - fixed

@@ -910,10 +910,10 @@ The RTL, model and bench changes are patches in ``eco/drain/``, which make
 applies to a copy of the sources. The sources of revision 1 are not edited,
 so make still rebuilds release 1.2's layout from them.
 
-Revision 2's layout is release 1.2's with 120 of the 924 spare cells
-connected (45 inverters, 25 NOR2, 20 NAND2, 12 OAI21, 7 AOI21, 10 BUFx12f and
-one SDFHx1) in 28 of the 66 islands, and the changed nets routed again on M1
-to M5. No cell is added, removed, moved or resized. Synthesis merged each
+Revision 2's layout is release 1.2's with 119 of the 924 spare cells
+connected (44 inverters, 27 NOR2, 19 NAND2, 11 OAI21, 7 AOI21, 10 BUFx12f and
+one SDFHx1) in 27 of the 66 islands, and the changed nets routed again on M2
+to M5, with their pin vias on M1. No cell is added, removed, moved or resized. Synthesis merged each
 bank's early-close term into its close logic, so the change enters each bank
 at a net chosen by simulation against the netlist synthesized from the
 patched RTL: the net takes the form "net or DRAIN and up to four existing
@@ -925,7 +925,8 @@ Its write decode uses two existing address terms and sits beside the
 configuration unit, and its next state reaches it through a spare buffer.
 The read-back of ``CONTROL`` and the new ``ID`` bits are patched at or just before the data
 inputs of ``acknowledge_rdata[1:0]``. The register joins the scan chain of
-``g_bank[12].u_bank.trace_close`` with metal only. Integration notes,
+``g_bank[12].u_bank.trace_close`` with metal only, so chain 11 grows from 746
+to 747 flops. Integration notes,
 section Spare cells and metal-only changes, gives the procedure.
 
 Verification

@@ -77,6 +77,10 @@ run  commit                           stage      WNS (ps) TNS   hold     overflo
 056  cd55db0 (record)                 sign-off   +92.5    0     +9.4     n/a      0     14,823 82,580 56%
 057  409ca21 (record, release)        sign-off   +92.5    0     +9.4     n/a      0     14,823 82,580 56%
 043s bcd7822 (record 043s_spares)     ECO, GDS   +51.1    0     +13.6    8,144    0     14,785 83,196 56%
+058  09a5dad with changes (record)    sign-off   -232.6   -48k  n/a      n/a      0     14,823 82,580 56%
+059  93fbdf3 with changes (record)    sign-off   +43.3    0     +8.8     n/a      0     14,823 82,580 56%
+060  c2d8dc2 with changes (record)    sign-off   n/a      n/a   n/a      n/a      0     14,823 82,580 56%
+061  5640c56 with changes (record)    sign-off   +46.4    0     +9.4     n/a      0     14,823 82,580 56%
 ==== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -145,6 +149,13 @@ global-route overflow column. Their figures other than those of 045 and 053
 are the route stage's after its repair, on global-route parasitics, since
 they were judged there; the DRC column is the route stage's own markers.
 Run 045's floorplan was adopted.
+
+Runs 058 to 061 (record 058_eco_drain) are the sign-off runs of revision 2,
+the drain control made as a metal-only change on release 1.2's layout,
+under ``signoff/wgc_eco.toml``; their figures are sign-off's (WNS at SS,
+hold at FF), area and cells are the layout's, which the change leaves as
+they were. Run 060 was stopped after its electrical check failed, and run
+061 gave SIGNOFF PASS with ``--record``.
 
 Run 043s (record 043s_spares) is a trial layout with the spare cell islands,
 built alongside runs 043 to 053 at four threads on run 033's floorplan. Its WNS and hold are those of

@@ -16,3 +16,21 @@ wgc,setup_slack_ns,0.09249
 wgc,synth_cells,64584
 wgc,timed_endpoints,97852
 wgc,wire_length_um,1.00459e+06
+wgc_eco,bench_drain_cycles,-4
+wgc_eco,bench_ingress_latency_cycles,5
+wgc_eco,bench_launch_latency_cycles,5
+wgc_eco,bench_node_records_per_cycle,1
+wgc_eco,bench_records_per_cycle,3.968
+wgc_eco,cell_area_um2,14822.6
+wgc_eco,core_area_um2,37922.6
+wgc_eco,die_area_um2,39725.8
+wgc_eco,excepted_endpoints,6112
+wgc_eco,exceptions,20
+wgc_eco,hold_slack_ns,0.009395
+wgc_eco,max_delays_ns,13.75
+wgc_eco,period_ns,1.25
+wgc_eco,power_mw,93.3571
+wgc_eco,setup_slack_ns,0.046396
+wgc_eco,synth_cells,64400
+wgc_eco,timed_endpoints,97856
+wgc_eco,wire_length_um,1.00808e+06
