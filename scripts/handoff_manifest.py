@@ -23,8 +23,6 @@ REPORTS = [
     ("ir/VDD.voltage.csv", "reports/ir_VDD_voltage.csv", "Voltage"),
     ("ir/VSS.voltage.csv", "reports/ir_VSS_voltage.csv", "Voltage"),
 ]
-# Layout files that the sign-off run must have judged, by the name it records them under
-JUDGED = {"build/wgc/final.def": "final.def", "build/wgc/final.gds": "final.gds", "constraints/wgc.sdc": None}
 FIGURES = ["setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "clock_skew_ns", "port_skew_ns", "ir_drop_pct"]
 
 
@@ -66,7 +64,10 @@ def main():
     except (OSError, ValueError) as error:
         return fail(f"no readable sign-off report at {report_path} ({error})")
     inputs = report.get("inputs", {})
-    for recorded, name in JUDGED.items():
+    # the layout's files as the run records them, by their path from the project's root
+    layout = os.path.relpath(os.path.abspath(args.layout), ROOT) if os.path.isabs(args.layout) else args.layout
+    judged = {f"{layout}/final.def": "final.def", f"{layout}/final.gds": "final.gds", "constraints/wgc.sdc": None}
+    for recorded, name in judged.items():
         path = os.path.join(args.layout, name) if name else os.path.join(ROOT, recorded)
         if recorded not in inputs:
             return fail(f"the sign-off run records no {recorded}")
@@ -101,7 +102,7 @@ def main():
         "Hand-off of the wgc block",
         "",
         f"commit          {commit()}",
-        f"layout          {os.path.join(args.layout, 'final.def')} sha256 {inputs['build/wgc/final.def']}",
+        f"layout          {os.path.join(args.layout, 'final.def')} sha256 {inputs[layout + '/final.def']}",
         f"sign-off run    {os.path.realpath(args.signoff)}: {report.get('verdict', 'no verdict')}, "
         f"signoff {report.get('version', '?')}, report.json sha256 {sha256(report_path)}",
         "figures         " + ", ".join(f"{name} {figures[name]:.4g}" for name in FIGURES if name in figures),
