@@ -732,7 +732,7 @@ that its runs 058 to 061 found.
        both, ``make handoff-eco`` gives its views (LEF and pin lists equal the base's, held by
        ``[[rebuilt]]``), and CI runs its lock, design and bench.
      - whole sign-off of both configurations from a clean clone
-     - see the release 1.3 record
+     - passed in run 062 (release 1.3, SIGNOFF PASS on both)
    * - 60
      - One name for the spare-cell trial
      - The runs table called it S01 and its record 043s.

@@ -46,7 +46,8 @@ ID and ``CONTROL`` read-back          13     01, 04, 05, 10, 11
 **total**                             119    27 of 66 islands
 ===================================== ====== ==================================
 
-By kind they are 44 INVx2, 27 NOR2, 19 NAND2, 11 OAI21, 7 AOI21, 10 BUFx12f
+``eco/drain/edits.tcl`` names each of them with its function. By kind they
+are 44 INVx2, 27 NOR2, 19 NAND2, 11 OAI21, 7 AOI21, 10 BUFx12f
 and one SDFHx1; 805 spare cells stay unused, and 39 islands are untouched.
 The register stands in island
 26, in the middle of the banks; the first layout had it beside the

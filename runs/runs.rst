@@ -81,6 +81,7 @@ run  commit                           stage      WNS (ps) TNS   hold     overflo
 059  93fbdf3 with changes (record)    sign-off   +43.3    0     +8.8     n/a      0     14,823 82,580 56%
 060  c2d8dc2 with changes (record)    sign-off   n/a      n/a   n/a      n/a      0     14,823 82,580 56%
 061  5640c56 with changes (record)    sign-off   +46.4    0     +9.4     n/a      0     14,823 82,580 56%
+062  ed06815 (record, release)        sign-off   +46.4    0     +9.4     n/a      0     14,823 82,580 56%
 ==== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -155,7 +156,8 @@ the drain control made as a metal-only change on release 1.2's layout,
 under ``signoff/wgc_eco.toml``; their figures are sign-off's (WNS at SS,
 hold at FF), area and cells are the layout's, which the change leaves as
 they were. Run 060 was stopped after its electrical check failed, and run
-061 gave SIGNOFF PASS with ``--record``.
+061 gave SIGNOFF PASS with ``--record``. Run 062 is release 1.3 from clean
+clones (record 062_release); its figures are the revision's.
 
 Run 043s (record 043s_spares) is a trial layout with the spare cell islands,
 built alongside runs 043 to 053 at four threads on run 033's floorplan. Its WNS and hold are those of

@@ -81,7 +81,11 @@ cells are not part of it.
 
 ## Status
 
-**Signed off on the final layout.** Run 056 gave SIGNOFF PASS on the layout
+**Both layouts are signed off**: release 1.2's (run 056) and revision 2's
+(run 061), each with SIGNOFF PASS under its own configuration and every own
+check passing on it.
+
+**Release 1.2's layout.** Run 056 gave SIGNOFF PASS on the layout
 of run 055, and the project's floorplan (spare cells included), SLVT,
 four-state reset, scan flush and bus-plan scripts all pass on it;
 `signoff/pending` is empty. Both latency bounds are met on the RTL and on
@@ -149,6 +153,18 @@ plants no fault of its own.
 **RTL freeze** is declared at commit aa95d2f; the RTL has not changed since.
 The outline at freeze is a die of 279.72 x 142.02 um with a core of
 275.40 x 137.70 um, and the flow writes it as fixed figures.
+
+**Release 1.3** is commit ed06815 (run 062, record
+[062_release](runs/062_release.rst)): release 1.2's layout as the base and
+revision 2 made on it, **signed off**. From a clean clone with an empty
+build folder, `make signoff` rebuilt release 1.2's layout byte for byte,
+built revision 2 on it (final DEF equal to run 061's), and gave SIGNOFF
+PASS on both configurations (31 checks each) with every own check passing
+on both layouts; it took 66.6 minutes, and `make handoff` wrote both
+hand-offs. `signoff run --release` gave SIGNOFF PASS on both
+configurations in a first clone of the same commit, whose own `make
+signoff` had lost the revision's sign-off run to the kernel's memory limit
+while those release runs ran beside it. `signoff/pending` is empty.
 
 **Release 1.2** is commit 409ca21 (run 057), **signed off**. From a clean
 clone with an empty build folder, `make signoff` rebuilt the layout of run
