@@ -56,9 +56,16 @@ STATION_VARIABLES := PORT_INSTANCE BANK_INSTANCE PORT_REGISTER_PATTERNS WEST_ARR
   BANK_REGISTER_PATTERNS LANE_GRANT_PATTERNS READOUT_STATION_PATTERNS LANE_OUTPUT_PATTERNS \
   SHARED_INPUT_PATTERNS COMPLETION_INPUT_PATTERNS AHB_SLAVE_PATTERNS
 
+# Settings that a speed grade gives the layout stages; unset, each script keeps its own value
+FLOW_SETTINGS := FLOW_PORT_SKEW_PS FLOW_LATE_VT
+export $(FLOW_SETTINGS)
+
+# Thresholds that synthesis and the stages before the clock tree leave alone
+LATE_VT_CELLS = $(foreach vt,$(FLOW_LATE_VT),*_ASAP7_75t_$(vt))
+
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-synth-raw eco-gds handoff-one handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map eco-picture gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
+.PHONY: grade grade-src all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-synth-raw eco-gds handoff-one handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map eco-picture gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
   handoff handoff-views handoff-copy model-check
 .DELETE_ON_ERROR:
 
@@ -88,7 +95,7 @@ kit: $(foreach lib,$(KIT_LIBS),$(KIT)/$(lib).lib)
 
 # Synthesis
 $(BUILD)/synth.sum: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(DONT_USE) $(VT_TAGS) $(SYNTH_EFFORT))
+	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(DONT_USE) $(VT_TAGS) $(SYNTH_EFFORT)$(if $(LATE_VT_CELLS), $(LATE_VT_CELLS)))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum | kit
 	@mkdir -p $(BUILD)/synth
@@ -96,7 +103,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum | kit
 	SYNTH_OUT=$@ SYNTH_CELL_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	SYNTH_LEFS="$(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
-	SYNTH_DONT_USE="$(DONT_USE)" RTL_FILES="$(RTL_FILES)" SIGNOFF_SDC_DIR=/opt/signoff \
+	SYNTH_DONT_USE="$(DONT_USE) $(LATE_VT_CELLS)" RTL_FILES="$(RTL_FILES)" SIGNOFF_SDC_DIR=/opt/signoff \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(BUILD)/synth/stages SYNTH_REPORTS=$(BUILD)/synth \
 	$(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@! grep -E '$(SYNTH_SDC_MISS)' $(BUILD)/synth/synth.log
@@ -109,7 +116,7 @@ synth: $(BUILD)/synth.v
 # A third argument names the stage's script where it differs from its output.
 define layout_stage
 $(BUILD)/$(1).sum: $(2) FORCE
-	$$(call stamp,$(2) flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/$(or $(3),$(1)).tcl $(FLOW_LIBS) $(SDC) tools/tools.mk,$$(foreach variable,$(STATION_VARIABLES),$$($$(variable))) $(VT_TAGS) $(DONT_USE))
+	$$(call stamp,$(2) flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/$(or $(3),$(1)).tcl $(FLOW_LIBS) $(SDC) tools/tools.mk,$$(foreach variable,$(STATION_VARIABLES),$$($$(variable))) $(VT_TAGS) $(DONT_USE) $$(foreach variable,$(FLOW_SETTINGS),$$(variable)=$$($$(variable))))
 
 $(BUILD)/$(1).def: $(BUILD)/$(1).sum | kit
 	@mkdir -p $(BUILD)/logs
@@ -233,6 +240,43 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/lib/gds.py
 
 eco: eco-synth $(ECO_BUILD)/final.gds
 eco-gds: $(ECO_BUILD)/final.gds
+
+# The 1 GHz speed grade of revision 2
+# A new layout of revision 2's RTL through the same flow, driven by the grade's
+# constraints and settings into a folder of its own. Its copy of the sources takes
+# revision 2's patches first, then the grade's.
+GRADE_BUILD ?= build/wgc_1ghz
+GRADE_SRC := $(GRADE_BUILD)/src
+GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/grade_1ghz/*.patch))
+GRADE_RTL_FILES = $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+
+$(GRADE_BUILD)/src.sum: FORCE
+	$(call stamp,$(GRADE_PATCHES) $(RTL_FILES) tb/wgc_tb.sv model/wgc_model_pkg.sv design.json scripts/eco_design.py,)
+
+$(GRADE_SRC)/design.json: $(GRADE_BUILD)/src.sum
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	cp -r rtl tb model design.json $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -s -d $(GRADE_SRC) -p1 < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design $(GRADE_SRC)/design.json --prefix $(GRADE_SRC) \
+	  --clock core_clk=1.0 --sdc constraints/wgc_1ghz.sdc
+
+grade-src: $(GRADE_SRC)/design.json
+
+# Settings of the grade, by stage
+# SLVT cells join at the clock tree's timing repair, after synthesis and placement have
+# used LVT and RVT alone (the threshold plan in the grade's run record); the clock stage
+# reports port registers against 5% of 1 ns.
+GRADE_SETTINGS = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" SDC=constraints/wgc_1ghz.sdc \
+  VT_TAGS="$(GRADE_VT_TAGS)" FLOW_LATE_VT="$(GRADE_LATE_VT)" FLOW_PORT_SKEW_PS=50
+GRADE_VT_TAGS ?= L R SL
+GRADE_LATE_VT ?= SL
+
+# make grade builds the grade's GDS; make grade-STAGE runs one stage (grade-place, grade-route)
+grade: grade-src
+	$(MAKE) $(GRADE_SETTINGS) $(GRADE_BUILD)/final.gds
+
+grade-%: grade-src
+	$(MAKE) $(GRADE_SETTINGS) $*
 
 # Supply sources of the static drop analysis, one set of points for each bump
 signoff/$(DESIGN).bumps.toml: $(BUILD)/final.def scripts/bump_sources.py

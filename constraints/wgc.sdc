@@ -11,9 +11,17 @@ if {$mode ni {func shift}} {
   error "wgc.sdc: unknown mode $mode"
 }
 
+# Functional core period and core port budgets
+# A speed grade's constraints set these before they read this file.
+foreach {name value} {core_period 1250 ingress_budget 810 lane_budget 625 completion_budget 500} {
+  if {![info exists ::wgc_$name]} {
+    set ::wgc_$name $value
+  }
+}
+
 # Clocks
 if {$mode eq "func"} {
-  set core_period 1250
+  set core_period $::wgc_core_period
   set fabric_period 2500
 } else {
   set core_period 10000
@@ -84,19 +92,19 @@ set fabric_scan_out [get_ports {scan_out[31]}]
 
 if {$mode eq "func"} {
   # Ingress ports
-  set_input_delay {*}$core_outside -max 810 $ingress_inputs
+  set_input_delay {*}$core_outside -max $::wgc_ingress_budget $ingress_inputs
   set_input_delay {*}$core_outside -min 0 $ingress_inputs
-  set_output_delay {*}$core_outside -max 810 $ingress_outputs
+  set_output_delay {*}$core_outside -max $::wgc_ingress_budget $ingress_outputs
   set_output_delay {*}$core_outside -min 0 $ingress_outputs
 
   # Launch lanes
-  set_input_delay {*}$core_outside -max 625 $lane_inputs
+  set_input_delay {*}$core_outside -max $::wgc_lane_budget $lane_inputs
   set_input_delay {*}$core_outside -min 0 $lane_inputs
-  set_output_delay {*}$core_outside -max 625 $lane_outputs
+  set_output_delay {*}$core_outside -max $::wgc_lane_budget $lane_outputs
   set_output_delay {*}$core_outside -min 0 $lane_outputs
 
   # Completions
-  set_input_delay {*}$core_outside -max 500 $completion_inputs
+  set_input_delay {*}$core_outside -max $::wgc_completion_budget $completion_inputs
   set_input_delay {*}$core_outside -min 0 $completion_inputs
 
   # AHB-Lite slave

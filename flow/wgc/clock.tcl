@@ -122,9 +122,14 @@ report_clock_latency -clock core_clk
 report_clock_skew -clock core_clk
 report_clock_skew -clock fabric_clk
 
-# Port registers within 5% of the period of the mean arrival (62.5 ps on the core clock,
-# 125 ps on the fabric clock), the window that sign-off holds them to
-report_port_skew core_clk 62.5
+# Port registers within 5% of the period of the mean arrival (62.5 ps on the core clock
+# at 800 MHz, 50 ps at 1 GHz, 125 ps on the fabric clock), the window that sign-off
+# holds them to
+set port_window 62.5
+if {[info exists ::env(FLOW_PORT_SKEW_PS)] && $::env(FLOW_PORT_SKEW_PS) ne ""} {
+  set port_window $::env(FLOW_PORT_SKEW_PS)
+}
+report_port_skew core_clk $port_window
 report_port_skew fabric_clk 125.0
 
 report_worst_slack -max -digits 1

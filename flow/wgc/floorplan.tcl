@@ -1,6 +1,7 @@
 # Outline, macros, pins and station regions of the wgc block
 
 source [file join [file dirname [info script]] setup.tcl]
+bar_late_thresholds
 
 read_verilog $::env(NETLIST)
 link_design $::design_top

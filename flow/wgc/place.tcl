@@ -1,6 +1,7 @@
 # Taps, scan insertion and global placement of the wgc block
 
 source [file join [file dirname [info script]] setup.tcl]
+bar_late_thresholds
 stage_load pdn
 set block [ord::get_db_block]
 

@@ -32,6 +32,15 @@ foreach corner {slow fast} libs [list $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
 # Cells left to synthesis or to the scan swap
 set_dont_use $::env(FLOW_DONT_USE)
 
+# Thresholds kept for the clock tree's timing repair and later, where a speed grade names them
+proc bar_late_thresholds {} {
+  if {[info exists ::env(FLOW_LATE_VT)]} {
+    foreach vt $::env(FLOW_LATE_VT) {
+      set_dont_use *_ASAP7_75t_$vt
+    }
+  }
+}
+
 # Parasitics and routing layers, once the design is loaded
 # The kit's per-layer values, and M5 for clock wires, since the tree is routed there.
 proc setup_design {} {
