@@ -506,3 +506,112 @@ standing for the launch unit; the lane queues, which have no box, as placed
 in run 045).
 Each is a flop, a few levels of logic and two or three segments, at under
 500 ps.
+
+Speed grade: 1 GHz
+==================
+
+The 1 GHz grade is a new layout of revision 2 at a 1.0 ns core clock, in
+release 1.2's outline, pins, macro places and spare-cell islands
+(specification and plan, section Speed grade: 1 GHz). It has the same
+pipeline edges, stations, trunks and layers as the plan above. What the
+shorter cycle changes is the longest unbuffered segment and the trunk
+budgets, so we derive both again here, with the wire and buffer values of
+section Longest unbuffered segment.
+
+Longest unbuffered segment at 1 GHz
+-----------------------------------
+
+We allow a segment 8% of the cycle, as at 800 MHz, which is 80 ps at
+1.0 ns. Driven by a BUFx4f into another BUFx4f, a segment reaches 80 ps at
+these lengths:
+
+======= ======================== =========================== ============
+layer   length at 80 ps (BUFx4f) longest unbuffered segment  800 MHz
+======= ======================== =========================== ============
+M4      93 um                    80 um                       100 um
+M5      101 um                   80 um                       100 um
+M6      113 um                   100 um                      140 um
+M7      127 um                   100 um                      140 um
+======= ======================== =========================== ============
+
+We round as the 800 MHz limits do: each pair of layers (M4 with M5, M6 with
+M7) takes the shorter length of the two, rounded down to a multiple of
+20 um. At the limits a BUFx4f takes 71.5 ps on 80 um of M4 and 73.3 ps on
+100 um of M6, with an output slew of at most 72 ps. With BUFx12f the same
+limits give 58 ps on 80 um of M4 and 57 ps on 100 um of M6. Wire on M1 to
+M3 counts at the 80 um of M4.
+
+The bus-plan check holds a layout to these limits with ``--grade 1ghz``,
+and the repeat stage measures with them when its grade is given
+(``--grade 1ghz``, or ``FLOW_BUS_GRADE=1ghz`` in the environment). Its
+margin stays at 90% of the limit. The station boxes, the layer rule and
+every other rule of the check are the same for both grades. Release 1.2's
+final layout (run 055), whose repeat stage used the 800 MHz limits, fails
+the grade's limits on one trunk:
+
+=========================== ================= =================
+trunk                       800 MHz limits    1 GHz limits
+=========================== ================= =================
+west lookup to station      74%               94%
+station to banks            71%               94%
+banks to readout station    89%               116%, 15 nets over
+readout station to lanes    70%               93%
+=========================== ================= =================
+
+The shares are those of each trunk's path nearest to its limit, from the
+check on that layout with and without ``--grade 1ghz``. At the grade's
+limits 46 trunk nets of that layout stand at 90% or more, 37 of them on
+the readout trunk from the banks. Asked for a plan on that layout, the
+repeat stage finds a place for a repeater on each of the 46, where release
+1.2's stage placed one, so the grade's layout needs room for many more
+repeaters along the readout trunk.
+
+Trunk budgets at 1 GHz
+----------------------
+
+The paths are those of section Trunk budgets, between the far corners of
+the same boxes, with the horizontal part on M6 and the vertical part on M7
+in segments of at most 100 um, each driven by a BUFx12f. The flop, logic,
+OCV, setup and uncertainty are counted as there. The estimate uses RVT
+cells, as the 800 MHz one does.
+
+==================================== ============ ============ ============ ============ ============
+item (ps)                            west lookup  station to   station to   bank to      readout
+                                     to station   farthest     shared       readout      station to
+                                                  bank         input        station      east lane
+==================================== ============ ============ ============ ============ ============
+distance (horizontal + vertical, um) 134.7 + 41.9 129.2 + 88.1 140.7 + 39.5 188.0 + 77.9 81.4 + 44.3
+segments (M6 + M7)                   2 + 1        2 + 1        2 + 1        2 + 1        1 + 1
+clock to output                      100          100          100          100          100
+logic                                300          200          200          250          110
+horizontal wire                      94           93           96           110          51
+vertical wire                        40           51           40           48           41
+OCV                                  27           22           22           25           15
+setup                                55           55           55           55           55
+uncertainty                          40           40           40           40           40
+**total**                            **656**      **561**      **553**      **628**      **412**
+slack of 1,000                       344          439          447          372          588
+slack of 1,250 (800 MHz)             621          716          697          622          838
+==================================== ============ ============ ============ ============ ============
+
+Two trunks need a second horizontal segment, which adds about 25 ps each.
+Every trunk stage closes with at least a third of the cycle to spare in
+this estimate (not half, as at 800 MHz), so every box of section Station
+regions is kept and the spare edges are not spent. The readout select path
+(about 340 um) needs four segments in place of three and comes to about
+730 ps, and the other long wires of section Trunk budgets stay under 500 ps.
+
+The port boxes are kept too. The port register box reaches 15 um from the
+west pins and the lane output and completion boxes 9 um from the east core
+edge. 15 um of M4 adds about 10 ps to a BUFx2 into a flop, while the grade
+leaves 90 to 150 ps less inside the block at the core ports (specification
+and plan, section Speed grade: 1 GHz). Those paths must be closed by the cells
+between the pins and the port registers, since moving a box gains little.
+
+The estimate is kinder to the arrival trunk than placement was. In run 003
+placement measured 335.5 ps of slack from the lookup registers to the trunk
+station and 288.8 ps from the station to the banks at 1.25 ns, well under
+the estimate. The same paths at 1.0 ns would keep about 85 ps and 39 ps.
+These are the paths to watch in the grade's placement. If one of them cannot
+close, the ingress path has one spare edge for a station, which changes the
+grade's RTL and this plan.

@@ -292,9 +292,11 @@ file                                  what it is
 ``wgc.gds``                           merged GDS; the SRAMs are empty cells
 ``wgc_physical.v``, ``wgc.v``         final netlist with scan, and the same
                                       without fill, decap and tap cells
-``wgc_ss.spef``, ``wgc_ff.spef``      parasitics by the sign-off extraction
-                                      rules; the kit has one set of RC rules,
-                                      so the two files are equal byte for byte
+``wgc_ss.spef``, ``wgc_ff.spef``      parasitics by the sign-off extraction's
+                                      rules. The two files are byte for byte
+                                      the same, because the kit has one set of
+                                      RC rules, so the extraction gives one
+                                      result for both corners.
 ``wgc.lef`` (committed)               abstract: size, signal pins as placed,
                                       M8 and M9 straps as supply pins, M1 to M7
                                       blocked
@@ -317,3 +319,79 @@ with it, as any cell of the kit is used, so the top applies its own 5% cell
 derate to the model instances. The stand-alone constraints keep the port
 budgets' reference register (``-reference_pin``), so they need the block's
 netlist.
+
+Speed grade: 1 GHz
+==================
+
+The 1 GHz grade is revision 2 (the drain control) laid out again for a
+1.0 ns core clock, in the same die, core, macro places and spare-cell
+islands (specification and plan, section Speed grade: 1 GHz). It is a
+drop-in part for release 1.2 and revision 2. Its LEF has the same pin
+names, layers and shapes, and its pin lists have the same name, order,
+edge, layer and position columns, so a copy is placed and wired at the top
+exactly as an 800 MHz copy is. Only the pin lists' path columns (cells and
+delays from pin to register) are its own. What the block does at its ports
+is revision 2's (interface specification, section Speed grade: 1 GHz).
+The sections above on placing the block, the export crossbar, the
+dispatcher, test and spare cells hold for it, with the budgets below in
+place of their 800 MHz figures.
+
+The clocks and port budgets are these, counted as in section Port timing:
+
+=============================== ================= =================
+clock or port group             release 1.2,      1 GHz grade
+                                revision 2
+=============================== ================= =================
+``core_clk``                    800 MHz (1.25 ns) 1 GHz (1.0 ns)
+``fabric_clk``                  400 MHz           400 MHz
+both clocks, shift mode         100 MHz           100 MHz
+ingress inputs, ``in_ready``    810 ps            650 ps
+lane outputs, ``lane_ready``    625 ps            500 ps
+completion inputs               500 ps            400 ps
+AHB-Lite inputs and outputs     1.1 ns            1.1 ns
+scan inputs and outputs, shift  3.0 ns            3.0 ns
+port register skew, at most     62.5 ps           50 ps
+=============================== ================= =================
+
+The core budgets keep their shares of the period (65%, 50% and 40%), so the
+export crossbar's last station has 160 ps less than with an 800 MHz copy,
+and the dispatcher 125 ps less on the lanes and 100 ps less on the
+completions. The resets and their 40 ns minimum length
+are unchanged.
+
+The grade's hand-off is the same set of views as in section Hand-off, built
+from its own final layout into ``build/handoff_1ghz``:
+
+=================================== ======================================
+file                                for the grade
+=================================== ======================================
+``wgc.lef``                         release 1.2's committed abstract;
+                                    sign-off holds the grade's build
+                                    equal to it
+``wgc_ss.lib``, ``wgc_ff.lib``,     the grade's own, committed in
+``wgc_func.sdc``, ``wgc_shift.sdc`` ``handoff/1ghz/``
+``pins_*.csv``                      committed in ``handoff/1ghz/``, with
+                                    release 1.2's pin columns and the
+                                    grade's path columns
+``wgc.gds``, ``wgc.v``,             the grade's own, built only; the two
+``wgc_physical.v``,                 SPEF files are again byte for byte
+``wgc_ss.spef``, ``wgc_ff.spef``    the same
+``model_check.rpt``,                the grade's own, built only
+``clock_insertion.txt``,
+``port_slacks_*.txt``, timing and
+IR reports
+``bus_plan.rst``,                   the bus plan and its check on the
+``bus_plan_check.txt``              grade's layout at the grade's segment
+                                    limits (bus plan, section Speed
+                                    grade: 1 GHz)
+=================================== ======================================
+
+The grade's timing views, its hold slack at the inputs and its clock
+insertion delay are its own, and must be used in place of release 1.2's.
+Its layout, clock tree and hold buffers are new, so the tables of sections
+Port timing and Clocks and resets, and the power and drop figures of
+section Power, describe release 1.2 and not the grade. A chip that carries
+the grade loads the grade's Liberty, SDC and SPEF, adds the insertion delay
+of the grade's ``clock_insertion.txt`` to the budgets' reference, and
+takes the room for hold at each port group from the grade's
+``port_slacks_func.txt``.

@@ -680,3 +680,64 @@ Where requests meet with DRAIN
      - the oldest bin is evicted and the record opens its bin once a chunk
        is free; that bin closes by the drain after the bank's other bins
        unless it fills or reaches its age limit first
+
+Speed grade: 1 GHz
+==================
+
+The 1 GHz grade is revision 2 laid out anew for a 1.0 ns core clock
+(specification and plan, section Speed grade: 1 GHz). Everything above
+holds for it as for revision 2, section Revision 2: drain control included,
+except the core clock and the core port budgets. ``core_clk`` runs at 1 GHz
+(1.0 ns) in functional mode and at 100 MHz in shift mode. ``fabric_clk``,
+the resets and their minimum length of 40 ns are unchanged. The pins, their
+order, edges, layers and positions are release 1.2's, so the grade can
+replace either 800 MHz part. Only the paths inside the block differ, and
+with them the pin lists' columns of cells and delays from pin to register.
+
+Port budgets at 1 GHz (minimum delays 0 ps, BUFx2 driver and 10 fF load as
+before):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 9 9 18
+
+   * - ports
+     - clock
+     - input
+     - output
+     - share of the period
+   * - ingress: ``in_valid``, ``in_node`` and ``in_record`` in,
+       ``in_ready`` out
+     - ``core_clk``
+     - 650 ps
+     - 650 ps
+     - 65%
+   * - launch lanes: ``lane_ready`` in, ``lane_valid``, ``lane_record``,
+       ``lane_node``, ``lane_group`` and ``lane_last`` out
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+     - 50%
+   * - completions: ``cpl_valid`` and ``cpl_group`` in
+     - ``core_clk``
+     - 400 ps
+     - none
+     - 40%
+   * - AHB-Lite: every ``ahb_`` port
+     - ``fabric_clk``
+     - 1.1 ns
+     - 1.1 ns
+     - 44%, as before
+   * - scan, shift mode only: ``scan_in`` and ``scan_out``
+     - ``core_clk``, chain 31 ``fabric_clk``
+     - 3.0 ns
+     - 3.0 ns
+     - 30% of 10 ns, as before
+
+Every count in core edges or cycles is the same as at 800 MHz and takes 0.8
+times the time: the ingress and launch latencies (5 edges, bounds 6 and 7),
+the throughput in records per cycle, the ``in_ready`` window after core
+reset (256 to 270 edges), and the age ticks, so an age limit lasts 20% less
+at the same ``AGE_TICK``. The drain bound stays 0. The data phase of a
+``CONTROL`` write now ends after the seventh core edge after the write, so
+without records in flight the drain figure is -5 or less.

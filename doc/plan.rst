@@ -929,6 +929,138 @@ inputs of ``acknowledge_rdata[1:0]``. The register joins the scan chain of
 to 747 flops. Integration notes,
 section Spare cells and metal-only changes, gives the procedure.
 
+Speed grade: 1 GHz
+==================
+
+The 1 GHz grade serves the shader engines of the faster bin. It carries
+revision 2's function and RTL (section Revision 2: drain control) in a new
+layout for a 1.0 ns core clock, and it is a drop-in part for release 1.2 and
+revision 2: the outline, the pins and their order, edges, layers and
+positions are theirs (interface specification, section Speed grade: 1 GHz).
+The 800 MHz layouts stay as they are and are still built from the same
+sources. For the grade, make applies revision 2's patches to a copy of the
+sources, then any patches of the grade's own, and lays out that copy with
+the grade's constraints in a build folder of its own.
+
+Clocks and port budgets
+-----------------------
+
+================ ====== ================== ============================
+clock            mode   period             uncertainty (setup / hold)
+================ ====== ================== ============================
+``core_clk``     func   1.0 ns (1 GHz)     40 / 10 ps
+``fabric_clk``   func   2.5 ns (400 MHz)   75 / 10 ps
+both             shift  10 ns (100 MHz)    as in func
+================ ====== ================== ============================
+
+The OCV derates stay at 5% on cells and nets and 10% on the SRAM macros.
+The core port budgets keep their shares of the period, so the part of each
+port path inside the block shrinks with it:
+
+============================== ============== ======= ======= ===== ================
+port group                     clock          800 MHz 1 GHz   share left in the block
+                                                                    at 1 GHz
+============================== ============== ======= ======= ===== ================
+ingress inputs, ``in_ready``   ``core_clk``   810 ps  650 ps  65%   350 ps (was 440)
+lane outputs, ``lane_ready``   ``core_clk``   625 ps  500 ps  50%   500 ps (was 625)
+completion inputs              ``core_clk``   500 ps  400 ps  40%   600 ps (was 750)
+AHB-Lite inputs and outputs    ``fabric_clk`` 1.1 ns  1.1 ns  44%   1.4 ns
+scan inputs and outputs, shift the chain's    3.0 ns  3.0 ns  30%   7.0 ns
+                               clock
+============================== ============== ======= ======= ===== ================
+
+Release 1.2's layout kept +92.2 ps of setup at SS on the ingress inputs and
++125.0 ps on ``lane_ready`` (integration notes, section Port timing). The
+smaller inside share takes 90 ps and 125 ps of that away, so the new layout
+must shorten the paths from these pins to their first registers. Every port
+register must be clocked within 50 ps (5% of the period) of the block's mean
+register arrival, against 62.5 ps at 800 MHz. Release 1.2 had 10.8 ps
+(run 056).
+
+Limits
+------
+
+The grade's limits differ from the 800 MHz limits in these points:
+
+================================ ======================== ========================
+limit                            800 MHz                  1 GHz
+================================ ======================== ========================
+``core_clk`` period              1.25 ns                  1.0 ns
+core port budgets                810, 625 and 500 ps      650, 500 and 400 ps
+port register skew, 5% of period 62.5 ps                  50 ps
+macro full-load power            3 mW per 1R1W macro,     3.75 mW per 1R1W macro,
+                                 2 mW per 256x32 macro    2.5 mW per 256x32 macro
+                                 (59 mW in all)           (73.75 mW in all)
+synthesized cells, at most       150,000 (size setting    100,000 (size setting
+                                 100,000)                 66,667)
+================================ ======================== ========================
+
+The cell ceiling is twice the planned 50,000, because sign-off allows 1.5
+times the size setting. Release 1.2's netlist has 64,584 cells (run 024,
+section Planned size). Everything else stays: the fabric and shift clocks, the
+uncertainties and derates, the AHB-Lite and scan budgets, the BUFx2 driver
+and 10 fF load at every port, SLVT at most 35% of cells, a static drop of at
+most 3% per rail, at least 3.96 records per cycle spread over the banks and
+0.99 for one node, the ingress and launch latencies of at most 6 and 7
+edges, a drain figure of at most 0, the die of 279.72 x 142.02 um with
+release 1.2's core, and signals on M1 to M7 with M8 and M9 for power only.
+
+The throughput and latency limits count cycles and edges, so they hold at
+any clock, and a record takes the same number of edges as at 800 MHz. With
+revision 2's RTL the ingress and launch paths are 5 edges each (section
+Pipeline and latency). The latencies change only if the RTL does: should a
+trunk segment not close in 1.0 ns, a station may be added in the grade's
+copy of the RTL within the spare edges (one on the ingress path, two on the
+launch path), and the bus plan then says where. Other settings that count
+core cycles get shorter in time. An age limit lasts 20% less at the same
+``AGE_TICK``, so software that wants the same age in time writes an
+``AGE_TICK`` 1.25 times larger, and the node-table clear takes 256 ns. The
+reset chain of section Minimum reset length only gets shorter, so the 40 ns
+minimum stays (40 core and 16 fabric cycles).
+
+If all of the block's power scales with the clock like the macros', run
+056's 93.4 mW at TT becomes about 117 mW, and the static drop of 14.3 mV
+(2.05%) on VSS about 17.9 mV (2.6%) on the same grid and bumps, under the
+21 mV limit (estimate).
+
+Drain bound at 1 GHz
+--------------------
+
+Revision 2's drain bound rests on the ratio of the clocks, so we derive it
+again for 1.0 ns and 2.5 ns. The write of ``CONTROL`` sets ``DRAIN`` at a
+core edge W, the edge at which the acknowledge toggle flips. With no
+coalescing record in flight, a bank with two open bins and at most one
+closed bin waiting closes them at W+1 and W+2. None of this changes in
+edges. On the fabric side the toggle crosses
+two synchronizer stages, the slave raises ``ahb_hreadyout`` at the next
+fabric edge, and the data phase ends at the fabric edge after that. The
+first of these edges comes after W, so the data phase ends more than three
+fabric periods after the write. That is 7.5 ns, or 7.53 ns in the
+testbench, whose fabric clock runs at 2.51 ns to let the phase drift. At
+1.0 ns the end falls after core edge W+7, so the last core edge at or
+before it is W+7 or later, and the drain figure (interface specification,
+section Drain bound) is -5 or less:
+
+=========================================== ============== ==================
+figure                                      800 MHz        1 GHz
+=========================================== ============== ==================
+core periods in three fabric periods        6              7.5
+last drain close after the write            2 edges        2 edges
+drain figure, derived                       -4 or less     -5 or less
+drain figure, measured                      -4 (run 061)   -5 expected
+bound                                       0              0
+=========================================== ============== ==================
+
+The margin grows by one edge, because the fabric clock and the crossing stay
+as they are while the core edges come closer together. In the testbench
+the first fabric edge after the write falls anywhere in the 2.51 ns after
+it, so a trial's figure lies between -8 and -5. It is -5 when that edge
+comes within 0.47 ns of the write, and the testbench's 36 trials span the
+phases, so the figure it reports (the largest) should be -5. The testbench
+takes the core period from its ``+period_ns`` argument, which sign-off
+sets from the grade's own design description (1.0 ns). With four bins a
+bank the figure would be -3 or less.
+
 Verification
 ============
 
