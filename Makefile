@@ -57,7 +57,7 @@ STATION_VARIABLES := PORT_INSTANCE BANK_INSTANCE PORT_REGISTER_PATTERNS WEST_ARR
   SHARED_INPUT_PATTERNS COMPLETION_INPUT_PATTERNS AHB_SLAVE_PATTERNS
 
 # Settings that a speed grade gives the layout stages; unset, each script keeps its own value
-FLOW_SETTINGS := FLOW_PORT_SKEW_PS FLOW_LATE_VT
+FLOW_SETTINGS := FLOW_PORT_SKEW_PS FLOW_LATE_VT FLOW_BUS_GRADE
 export $(FLOW_SETTINGS)
 
 # Thresholds that synthesis and the stages before the clock tree leave alone
@@ -65,7 +65,7 @@ LATE_VT_CELLS = $(foreach vt,$(FLOW_LATE_VT),*_ASAP7_75t_$(vt))
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
-.PHONY: grade grade-src all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-synth-raw eco-gds handoff-one handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map eco-picture gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
+.PHONY: grade grade-src handoff-grade handoff-grade-views handoff-grade-copy all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-synth-raw eco-gds handoff-one handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map eco-picture gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
   handoff handoff-views handoff-copy model-check
 .DELETE_ON_ERROR:
 
@@ -265,9 +265,10 @@ grade-src: $(GRADE_SRC)/design.json
 # Settings of the grade, by stage
 # SLVT cells join at the clock tree's timing repair, after synthesis and placement have
 # used LVT and RVT alone (the threshold plan in the grade's run record); the clock stage
-# reports port registers against 5% of 1 ns.
+# reports port registers against 5% of 1 ns, and the repeat stage cuts trunks to the bus
+# plan's segment limits at 1 ns.
 GRADE_SETTINGS = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" SDC=constraints/wgc_1ghz.sdc \
-  VT_TAGS="$(GRADE_VT_TAGS)" FLOW_LATE_VT="$(GRADE_LATE_VT)" FLOW_PORT_SKEW_PS=50
+  VT_TAGS="$(GRADE_VT_TAGS)" FLOW_LATE_VT="$(GRADE_LATE_VT)" FLOW_PORT_SKEW_PS=50 FLOW_BUS_GRADE=1ghz
 GRADE_VT_TAGS ?= L R SL
 GRADE_LATE_VT ?= SL
 
@@ -305,6 +306,14 @@ signoff: $(BUILD)/final.gds
 	scripts/check_scan_flush.sh $(ECO_BUILD)/final.v || status=1; \
 	python3 scripts/check_bus_plan.py --def $(ECO_BUILD)/final.def || status=1; \
 	$(MAKE) handoff-eco || status=1; \
+	$(MAKE) handoff-grade-views || status=1; \
+	signoff run signoff/$(DESIGN)_1ghz.toml -j 8 --out $(GRADE_SIGNOFF_OUT) || status=1; \
+	python3 scripts/check_floorplan.py --build $(GRADE_BUILD) || status=1; \
+	python3 scripts/check_slvt.py $(GRADE_BUILD)/final.def || status=1; \
+	scripts/check_reset_x.sh $(GRADE_BUILD)/final.v || status=1; \
+	scripts/check_scan_flush.sh $(GRADE_BUILD)/final.v || status=1; \
+	python3 scripts/check_bus_plan.py $(GRADE_BUS_PLAN) --def $(GRADE_BUILD)/final.def || status=1; \
+	$(MAKE) handoff-grade || status=1; \
 	exit $$status
 
 # Hand-off views of the final layout
@@ -376,7 +385,7 @@ $(HANDOFF)/wgc.gds $(HANDOFF)/wgc_physical.v &: $(HANDOFF_WORK)/views.sum
 
 $(HANDOFF_PINS) &: $(HANDOFF)/wgc_func.sdc $(HANDOFF)/wgc_shift.sdc scripts/pin_list.py
 	python3 scripts/pin_list.py --def $(HANDOFF_LAYOUT)/final.def --netlist $(HANDOFF_LAYOUT)/final.v \
-	  --sdc $(HANDOFF)/wgc_func.sdc $(HANDOFF)/wgc_shift.sdc --lef $(CELL_LEFS) --out $(HANDOFF)
+	  --sdc $(HANDOFF)/wgc_func.sdc $(HANDOFF)/wgc_shift.sdc --lef $(CELL_LEFS) --out $(HANDOFF) $(PIN_OPTIONS)
 
 # Models against the block's own port timing and clock insertion
 $(HANDOFF)/model_check.rpt: $(HANDOFF)/wgc_ss.lib $(HANDOFF)/wgc_ff.lib scripts/check_model.py
@@ -390,7 +399,7 @@ $(HANDOFF)/bus_plan.rst: doc/bus_plan.rst
 # The report goes into the hand-off whatever its verdict; make signoff judges it.
 $(HANDOFF)/bus_plan_check.txt: $(HANDOFF_WORK)/views.sum scripts/check_bus_plan.py
 	@mkdir -p $(HANDOFF_WORK)
-	python3 scripts/check_bus_plan.py --def $(HANDOFF_LAYOUT)/final.def > $(HANDOFF_WORK)/bus_plan_check.log || true
+	python3 scripts/check_bus_plan.py $(BUS_PLAN_OPTIONS) --def $(HANDOFF_LAYOUT)/final.def > $(HANDOFF_WORK)/bus_plan_check.log || true
 	@grep -q ' bus plan ' $(HANDOFF_WORK)/bus_plan_check.log || { echo "bus plan check gave no verdict"; exit 1; }
 	cp $(HANDOFF_WORK)/bus_plan_check.log $@
 
@@ -401,8 +410,8 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF)/wgc.v $(HANDOFF)/wgc.gds $(HANDOFF)/w
 handoff-one: handoff-views
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --layout $(HANDOFF_LAYOUT)
 
-# Both hand-offs: release 1.2's layout, then the ECO revision's
-handoff: handoff-one handoff-eco
+# Every hand-off: release 1.2's layout, the ECO revision's and the 1 GHz grade's
+handoff: handoff-one handoff-eco handoff-grade
 
 # Hand-off of the ECO revision: the same views of its layout, and its sign-off's reports
 ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
@@ -418,6 +427,27 @@ handoff-eco-copy:
 	$(MAKE) HANDOFF_LAYOUT=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF) handoff-views
 	@mkdir -p handoff/eco
 	cp $(ECO_HANDOFF)/wgc_ss.lib $(ECO_HANDOFF)/wgc_ff.lib $(ECO_HANDOFF)/wgc_func.sdc $(ECO_HANDOFF)/wgc_shift.sdc handoff/eco/
+
+# Hand-off of the 1 GHz grade: the same views under its own constraints and thresholds.
+# Its pin lists must place every pin as release 1.2's committed lists do.
+GRADE_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_1ghz
+GRADE_HANDOFF ?= build/handoff_1ghz
+GRADE_HANDOFF_SETTINGS = HANDOFF_LAYOUT=$(GRADE_BUILD) HANDOFF=$(GRADE_HANDOFF) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) \
+  SDC=constraints/wgc_1ghz.sdc VT_TAGS="$(GRADE_VT_TAGS)" PIN_OPTIONS="--same-place-as handoff" \
+  BUS_PLAN_OPTIONS="$(GRADE_BUS_PLAN)"
+GRADE_BUS_PLAN := --grade 1ghz
+
+handoff-grade-views: grade
+	$(MAKE) $(GRADE_HANDOFF_SETTINGS) handoff-views
+
+handoff-grade: grade
+	$(MAKE) $(GRADE_HANDOFF_SETTINGS) handoff-one
+
+# Built views of the grade into handoff/1ghz/ for a commit
+handoff-grade-copy: handoff-grade-views
+	@mkdir -p handoff/1ghz
+	cp $(GRADE_HANDOFF)/wgc_ss.lib $(GRADE_HANDOFF)/wgc_ff.lib $(GRADE_HANDOFF)/wgc_func.sdc $(GRADE_HANDOFF)/wgc_shift.sdc \
+	  $(GRADE_HANDOFF)/pins_*.csv handoff/1ghz/
 
 model-check:
 	python3 scripts/check_model.py --handoff $(HANDOFF)
@@ -494,7 +524,8 @@ bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench
 
 clean:
-	rm -rf build/$(DESIGN) build/$(DESIGN)_eco build/handoff_eco build/signoff/$(DESIGN)_eco build/kit build/signoff-bench build/signoff-early build/signoff-slack build/signoff/$(DESIGN) \
+	rm -rf build/$(DESIGN) build/$(DESIGN)_eco build/handoff_eco build/signoff/$(DESIGN)_eco \
+	  build/$(DESIGN)_1ghz build/handoff_1ghz build/signoff/$(DESIGN)_1ghz build/kit build/signoff-bench build/signoff-early build/signoff-slack build/signoff/$(DESIGN) \
 	  build/handoff
 
 FORCE:

@@ -30,6 +30,11 @@ SEGMENT_LIMIT_UM = {"M4": 100.0, "M5": 100.0, "M6": 140.0, "M7": 140.0}
 # The plan gives no limit below M4, whose wires are thinner and slower, so they count at
 # the lowest limit that it gives.
 LOWER_LIMIT_UM = 100.0
+# Speed grades with segment limits of their own (bus plan, section Speed grade: 1 GHz).
+# The station boxes, layers and rules are those of the base plan.
+GRADE_SEGMENT_LIMIT_UM = {"1ghz": {"M4": 80.0, "M5": 80.0, "M6": 100.0, "M7": 100.0}}
+GRADE_LAYOUT = {"1ghz": os.path.join(ROOT, "build", "wgc_1ghz", "final.def")}
+grade = None
 
 BANK = "fakeregfile_128x64"
 TABLE = "fakeram7_256x32"
@@ -592,6 +597,13 @@ def farthest_sink(layout, masters, net, routing):
     return {"length": distance[worst[0]] / layout.units, "layers": layers, "sink": worst[1], "guessed": guessed}
 
 
+def use_grade(name):
+    global grade, LOWER_LIMIT_UM
+    grade = name
+    SEGMENT_LIMIT_UM.update(GRADE_SEGMENT_LIMIT_UM[name])
+    LOWER_LIMIT_UM = min(SEGMENT_LIMIT_UM.values())
+
+
 def segment_share(layers):
     return sum(length / SEGMENT_LIMIT_UM.get(layer, LOWER_LIMIT_UM) for layer, length in layers.items())
 
@@ -611,7 +623,7 @@ def check_trunks(layout, masters, members):
         unrouted = []
         held_count = 0
         runs = []
-        for net in nets:
+        for net in sorted(nets):
             segments, _ = wires(layout.routes.get(net, ""))
             if not segments:
                 unrouted.append(net)
@@ -692,19 +704,27 @@ def check_trunks(layout, masters, members):
                + "".join(f"; {p}" for p in problems))
     print(f"      {'layer rule':22} trunk nets spanning over {LOCAL_SPAN_UM:.0f} um stay on M4/M6 horizontal and M5/M7 "
           f"vertical, beyond {PIN_ACCESS_UM:.0f} um of their pins and jogs of {JOG_UM:.0f} um")
-    print(f"      {'segment limits':22} M4 and M5 {SEGMENT_LIMIT_UM['M4']:.0f} um, M6 and M7 {SEGMENT_LIMIT_UM['M6']:.0f} um, "
+    label = "segment limits" + (f" {grade}" if grade else "")
+    print(f"      {label:22} M4 and M5 {SEGMENT_LIMIT_UM['M4']:.0f} um, M6 and M7 {SEGMENT_LIMIT_UM['M6']:.0f} um, "
           f"M1 to M3 counted at {LOWER_LIMIT_UM:.0f} um; a path on several layers uses the sum of its shares")
 
 
 def main():
     parser = argparse.ArgumentParser(description="the routed design against the bus plan")
-    parser.add_argument("--def", dest="layout", default=os.path.join(ROOT, "build", "wgc", "final.def"))
+    parser.add_argument("--def", dest="layout", help="routed DEF (default: build/wgc/final.def, or the grade's "
+                        "final.def with --grade)")
+    parser.add_argument("--grade", choices=sorted(GRADE_SEGMENT_LIMIT_UM),
+                        help="hold the trunks to this speed grade's segment limits")
     parser.add_argument("--makefile", default=os.path.join(ROOT, "Makefile"))
     parser.add_argument("--items", help="comma-separated item names or patterns that decide the verdict "
                         "(default: every item); the others are printed only")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
     args = parser.parse_args()
+    if args.grade:
+        use_grade(args.grade)
+    if not args.layout:
+        args.layout = GRADE_LAYOUT[args.grade] if args.grade else os.path.join(ROOT, "build", "wgc", "final.def")
     if args.items:
         JUDGED[:] = [item.strip() for item in args.items.split(",") if item.strip()]
 
@@ -728,7 +748,8 @@ def main():
     members = check_stations(layout, masters, station_patterns(args.makefile))
     check_trunks(layout, masters, members)
     scope = "" if JUDGED == ["*"] else f" among those judged ({', '.join(JUDGED)})"
-    print(f"{'FAIL' if failures else 'PASS'}  {'bus plan':22} {failures} items failed{scope}")
+    label = "bus plan" + (f" {grade}" if grade else "")
+    print(f"{'FAIL' if failures else 'PASS'}  {label:22} {failures} items failed{scope}")
     return 1 if failures else 0
 
 

@@ -225,6 +225,8 @@ def main():
     parser.add_argument("--sdc", nargs=2, metavar=("FUNC", "SHIFT"), required=True, help="stand-alone SDC of each mode")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF views of the cells and macros")
     parser.add_argument("--out", required=True, help="folder for the lists")
+    parser.add_argument("--same-place-as", metavar="FOLDER",
+                        help="lists whose placement columns the new ones must equal (a drop-in layout)")
     args = parser.parse_args()
 
     pins = read_def_pins(args.def_file)
@@ -289,6 +291,29 @@ def main():
         print(f"FAIL  pin lists          {len(unlisted)} pins in no list, such as {unlisted[0]}")
         return 1
     print(f"PASS  pin lists          {len(pins)} pins in {len(LISTS)} lists")
+    if args.same_place_as:
+        return same_place(args.out, args.same_place_as)
+    return 0
+
+
+def same_place(folder, reference):
+    """Pin, direction, edge, layer and position columns, in order, equal to the reference lists."""
+    place_columns = COLUMNS[:6]
+    for file_name, _, _ in LISTS:
+        tables = []
+        for path in (os.path.join(folder, file_name), os.path.join(reference, file_name)):
+            with open(path, newline="") as file:
+                rows = list(csv.reader(line for line in file if not line.startswith("#")))
+            if rows[0][:6] != place_columns:
+                print(f"FAIL  pin places         {path} has columns {rows[0][:6]}")
+                return 1
+            tables.append([row[:6] for row in rows[1:]])
+        built, wanted = tables
+        if built != wanted:
+            differ = [row for row, other in zip(built, wanted) if row != other] or ["count"]
+            print(f"FAIL  pin places         {file_name}: {len(built)} pins against {len(wanted)}, first change {differ[0]}")
+            return 1
+    print(f"PASS  pin places         pin, edge, layer and position of every list equal those in {reference}")
     return 0
 
 

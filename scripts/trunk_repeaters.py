@@ -196,11 +196,19 @@ def main():
     parser.add_argument("--plan", help="write the repeaters to this file, one Tcl list a line")
     parser.add_argument("--reroute", help="write the held nets off the planned layers, and their neighbours, "
                         "to this file, one net a line")
+    # The grade's layout stages pass their grade in the environment
+    parser.add_argument("--grade", default=os.environ.get("FLOW_BUS_GRADE") or None,
+                        help="measure against this speed grade's segment limits "
+                        f"({', '.join(sorted(plan.GRADE_SEGMENT_LIMIT_UM))}; default: FLOW_BUS_GRADE, else the base plan)")
     parser.add_argument("--window", type=float, default=JOG_WINDOW_UM,
                         help="um beyond a run off the planned layers within which nets are routed again")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
     args = parser.parse_args()
+    if args.grade:
+        if args.grade not in plan.GRADE_SEGMENT_LIMIT_UM:
+            sys.exit(f"trunk_repeaters: no speed grade {args.grade}")
+        plan.use_grade(args.grade)
 
     lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))) + \
         [os.path.join(args.platform, "lef", f"{m}.lef") for m in (plan.BANK, plan.TABLE, plan.SHARED)]
@@ -217,7 +225,8 @@ def main():
                   key=lambda net: -results[net][1]["share"])
     over = [net for net in near if results[net][1]["share"] > 1.0]
     highest = max(results, key=lambda net: results[net][1]["share"])
-    print(f"trunk_repeaters: {args.layout}: {len(results)} trunk nets, {len(near)} over "
+    grade = f" at the {args.grade} limits" if args.grade else ""
+    print(f"trunk_repeaters: {args.layout}{grade}: {len(results)} trunk nets, {len(near)} over "
           f"{100 * MARGIN:.0f}% of their limit, {len(over)} over it; highest "
           f"{100 * results[highest][1]['share']:.1f}% on {highest}")
 
