@@ -152,12 +152,48 @@ untouched), SLVT 0.0%, four-state reset on the RTL and the final netlist,
 scan flush (chain 11 of 747 flops), bus plan (0 items failed).
 ``scripts/eco_mutants.sh`` killed the six mutants of the changed lines.
 
-The new paths: the worst setup path of the revision, +46.4 ps at SS, runs
-through a bank's close logic as before; the paths from the register to the
-banks had +212 ps on the flow's extraction, and the next state's path from
-the address registers +12 ps there (sign-off reports only the worst path of
-each group). Hold stays +9.4 ps at FF; the scan hop into the register's
-neighbour has +34 ps on the flow's extraction.
+The new paths: the paths from the register to the banks had +212 ps on the
+flow's extraction, and the next state's path from the address registers
++12 ps there (sign-off reports only the worst path of each group). Hold
+stays +9.4 ps at FF; the scan hop into the register's neighbour has +34 ps
+on the flow's extraction.
+
+The worst setup path of the revision, +46.4 ps at SS in run 061, is not a
+bank's close path. It lies in the configuration unit, from the link's state
+register ``u_config.u_link.state[1]`` through the register-write decode and
+the saturating adder of ``DROPPED`` to ``u_config.dropped[14]``::
+
+   Startpoint: u_config.u_link.state[1]$_SDFFE_PP0P_
+   Endpoint: u_config.dropped[14]$_SDFF_PP0_
+       2    9.4103    0.1282    0.1446    0.4635 v u_config.u_link.state[1]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
+       4   11.3231    0.1496    0.0919    0.6205 v _068399_/Y (NOR2x1_ASAP7_75t_R)
+                                          0.0464   slack (MET)
+
+In release 1.2 the same path had +200.3 ps, and the worst path into that
+register +164.8 ps (from ``access_address[4]``); the block's worst paths
+were the ingress inputs at +92.5 ps (run 056). The change hung two
+spare-cell inputs on nets of this path, far from their drivers:
+
+============ ======================== ======================= ============= ============= ===============
+net          driver                   added pin               its function  load, fF      driver's delay
+============ ======================== ======================= ============= ============= ===============
+``_023037_`` ``state[1]`` QN, SDFHx1  ``spare_11_inv_0/A``,   ``CONTROL``   0.59 to 9.41  84.0 to
+                                      64 um away              read-back                   144.6 ps
+``_027766_`` ``_068399_``, NOR2x1     ``spare_05_nand2_1/B``, write decode  3.80 to 11.32 43.6 to 91.8 ps
+                                      35 um away
+============ ======================== ======================= ============= ============= ===============
+
+The slower edges (slew from 28.6 to 128.2 ps and from 61.6 to 149.5 ps)
+slow the next gates as well, ``_068260_`` (INVx1) by 29.8 ps and
+``remap14881`` (AND3x2) by 12.9 ps. The path's data arrive 154.2 ps later
+in all (152.4 ps in these four gates and the flop, 1.4 ps of clock
+arrival), and its slack falls by 153.9 ps. The banks' close paths come
+next at +49.2 ps (``age_q`` to a burst slot gate of bank 3), where the
+worst path into the same gate had +207.1 ps in release 1.2. The figures
+of both layouts come from a timing script of our own, with the sign-off's
+libraries, constraints and SS extraction read from the output folders of
+runs 056 and 061; it gives the same worst slacks as sign-off, +92.5 and
++46.4 ps.
 
 Before and after
 ----------------
@@ -169,6 +205,7 @@ sign-off reports and the project's checks:
 figure                            run 056          run 061
 ================================= ================ ================
 setup slack at SS                 +92.5 ps         +46.4 ps
+setup, link state to ``DROPPED``  +200.3 ps        +46.4 ps
 hold slack at FF                  +9.4 ps          +9.4 ps
 hold at the ingress inputs, FF    +10.3 ps         +10.2 ps
 port skew                         10.8 ps          10.8 ps
@@ -206,12 +243,27 @@ What failed or stays open
   cells within reach.
 - The patch points rest on simulation for their choice; equivalence and the
   RTL check prove the result, and gatesim repeats every bench run on it.
-- Setup slack fell from +92.5 to +46.4 ps: the patches lengthen the banks'
-  close paths.
-- No test writes ``CONTROL`` during the node-table clear, and the drain
-  bound is measured only under its condition (no coalescing record in the
-  block, at most one closed bin waiting, the specified clocks).
-- The ECO configuration lists no ``[[fault]]`` of its own; the faults of
-  release 1.2 are planted in its configuration only.
+- Setup slack fell from +92.5 to +46.4 ps. The worst path is now the
+  configuration unit's, from the link state to ``DROPPED``, which the
+  loads of the ``CONTROL`` read-back and write decode slowed by 154 ps;
+  the bank patches bring the banks' close paths down to +49.2 ps.
+- In these runs no test wrote ``CONTROL`` during the node-table clear. The
+  drain run now does so after three core resets and checks that each
+  access is served while ``STATUS`` still reads 0x00004000, and that the
+  value holds after the clear. The check failed, as it should, on two
+  patched copies of the RTL: one that ignores a ``CONTROL`` write while
+  clearing (``CONTROL`` read 0, and a bin of age limit 0 stayed open),
+  and one whose link holds register accesses until the clear ends (the
+  accesses ended 301 to 337 edges after the reset, with ``STATUS`` at
+  0x00004001). The drain bound is measured only under its condition (no
+  coalescing record in the block, at most one closed bin waiting, the
+  specified clocks).
+- In these runs the ECO configuration listed no ``[[fault]]`` of its own.
+  It now plants four copies of the layout with a spare cell moved, a spare
+  cell resized, a shape added on M8 and a cell added, which the
+  ``frozen`` items ``placement``, ``base_layers`` and ``layer/M8`` catch.
+  The ``goals`` check cannot be a fault's target, so the goals on cells
+  are not planted. In the copy with an unconnected cell added, the
+  ``cells_added`` figure stayed 0 and only ``base_layers`` failed.
 - The ``record`` check wrote the revision's figures in this run and
   compared nothing; the next whole run compares them.

@@ -146,9 +146,15 @@ the placement, base layers, pins, outline, ports, clock tree and M8, M9,
 V7 and V8, and every own check passes on its layout. Open points of the
 revision: it changes 13 masks; M6, M7, V5 and V6 only lose shapes of
 nets that were routed again lower. After it, a row point can be 51.3 um
-from an untouched island. Setup slack fell to +46.4 ps. No test writes
-`CONTROL` during the node-table clear. The revision's configuration
-plants no fault of its own.
+from an untouched island. Setup slack fell to +46.4 ps (run 061) on a
+path of the configuration unit, from the link's state register to the
+`DROPPED` counter, which had +200.3 ps in release 1.2. The read-back and
+the write decode of `CONTROL` hung two spare-cell inputs on its nets and
+slowed it by 154 ps (record 058), and the banks' close paths follow at
++49.2 ps. The revision's configuration plants four faults of its own in
+copies of the layout (a spare cell moved or resized, a shape on M8, a cell
+added), and its drain run also writes `CONTROL` during the node-table
+clear.
 
 **RTL freeze** is declared at commit aa95d2f; the RTL has not changed since.
 The outline at freeze is a die of 279.72 x 142.02 um with a core of
