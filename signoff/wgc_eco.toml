@@ -39,6 +39,35 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Faults of the metal-only change: each copy of the ECO layout breaks an item of [frozen].
+# The goals on cells_added, cells_removed, cells_moved and cells_resized read the figures of
+# this check, but the goals check cannot be a fault's target, so the faults name the items.
+# An added cell without connections leaves cells_added at 0; only base_layers sees it.
+
+[[fault]]
+name = "eco_spare_moved"
+build = "python3 tests/faults/bad_def.py spare_moved build/wgc_eco build/fault_def && cp build/fault_def/final.def build/wgc_eco/"
+fails = "frozen:placement"
+needs = ["build/wgc/final.def", "build/wgc_eco/final.def"]
+
+[[fault]]
+name = "eco_spare_resized"
+build = "python3 tests/faults/bad_def.py spare_resized build/wgc_eco build/fault_def && cp build/fault_def/final.def build/wgc_eco/"
+fails = "frozen:base_layers"
+needs = ["build/wgc/final.def", "build/wgc_eco/final.def"]
+
+[[fault]]
+name = "eco_m8_shape"
+build = "python3 tests/faults/bad_def.py m8_shape build/wgc_eco build/fault_def && cp build/fault_def/final.def build/wgc_eco/"
+fails = "frozen:layer/M8"
+needs = ["build/wgc/final.def", "build/wgc_eco/final.def"]
+
+[[fault]]
+name = "eco_cell_added"
+build = "python3 tests/faults/bad_def.py cell_added build/wgc_eco build/fault_def && cp build/fault_def/final.def build/wgc_eco/"
+fails = "frozen:base_layers"
+needs = ["build/wgc/final.def", "build/wgc_eco/final.def"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wgc.sdc"]

@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
-"""deliberate test bug: writes a build folder whose DEF files break one floorplan or scan target."""
+"""deliberate test bug: writes a build folder whose DEF files break one floorplan, scan or frozen-layout target."""
 
 import os
 import re
 import sys
 
 KINDS = ("utilization", "aspect", "macro_moved", "macro_flipped", "halo", "pin_moved",
-         "channel", "scan_cut", "enable_cut", "pin_layer", "spares_thinned", "spare_in_region")
+         "channel", "scan_cut", "enable_cut", "pin_layer", "spares_thinned", "spare_in_region",
+         "spare_moved", "spare_resized", "m8_shape", "cell_added")
+
+# Changes to a routed layout that a metal-only change must not make; they act on final.def only
+ROUTED_KINDS = ("spare_moved", "spare_resized", "m8_shape", "cell_added")
 
 # Bank macro size from its LEF, in DEF units
 BANK_WIDTH = 8360
@@ -68,6 +72,22 @@ def break_def(kind, text, stage):
         return re.sub(r"(- spare_00_sdfh_0 \w+ \+ FIXED \( )-?\d+ -?\d+", rf"\g<1>{int(x) + 1080} {int(y) + 1080}", text, count=1)
     if kind == "enable_cut" and stage == "place":
         return re.sub(r" \( \S+ SE \)", "", text, count=1)
+    if kind == "spare_moved" and stage == "final":
+        # one unused spare inverter, two sites east
+        return re.sub(r"(- spare_02_inv_0 \w+ \+ FIXED \( )(-?\d+)", lambda m: f"{m.group(1)}{int(m.group(2)) + 108}", text, count=1)
+    if kind == "spare_resized" and stage == "final":
+        return re.sub(r"(- spare_02_inv_1 )INVx2_ASAP7_75t_R", r"\1INVx3_ASAP7_75t_R", text, count=1)
+    if kind == "m8_shape" and stage == "final":
+        # a short VDD stripe on M8 beside the first one of the mesh
+        return re.sub(r"^(\s*)NEW M8 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( -?\d+ -?\d+ \)$",
+                      lambda m: f"{m.group(0)}\n{m.group(1)}NEW M8 {m.group(2)} + SHAPE STRIPE ( {m.group(3)} {int(m.group(4)) - 5400} ) ( {int(m.group(3)) + 20000} {int(m.group(4)) - 5400} )",
+                      text, count=1, flags=re.M)
+    if kind == "cell_added" and stage == "final":
+        x, y, orient = re.search(r"- spare_02_inv_1 \w+ \+ FIXED \( (-?\d+) (-?\d+) \) (\w+)", text).groups()
+        count = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
+        text = re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {count + 1} ;", text, count=1, flags=re.M)
+        return text.replace("\nEND COMPONENTS",
+                            f"\n    - fault_added_inv INVx2_ASAP7_75t_R + PLACED ( {x} {int(y) + 1080} ) {orient} ;\nEND COMPONENTS", 1)
     return text
 
 
@@ -76,7 +96,7 @@ def main():
         sys.exit(f"usage: bad_def.py {{{'|'.join(KINDS)}}} GOOD_BUILD BAD_BUILD")
     kind, good, bad = sys.argv[1:]
     os.makedirs(bad, exist_ok=True)
-    for stage in ("floorplan", "place"):
+    for stage in ("final",) if kind in ROUTED_KINDS else ("floorplan", "place"):
         text = open(os.path.join(good, f"{stage}.def")).read()
         changed = break_def(kind, text, stage)
         with open(os.path.join(bad, f"{stage}.def"), "w") as out:
