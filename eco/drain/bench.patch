@@ -87,7 +87,7 @@
    // Waiting in the core domain
    task automatic core_wait(int cycles);
      repeat (cycles) @(negedge core_clk);
-@@ -1629,6 +1646,446 @@
+@@ -1629,6 +1646,494 @@
      finish_run();
    endtask
  
@@ -513,6 +513,53 @@
 +    model.keep_log = 0;
 +  endtask
 +
++  // CONTROL written during the node-table clear after a core reset. A register access is served at
++  // once, so each access completes and STATUS still shows the clear running. DRAIN keeps its value
++  // through the end of the clear and closes a bin of age limit 0.
++  task automatic drain_during_clear();
++    int node = node_of_bank(7, 15);
++    logic [31:0] status;
++    int start;
++
++    for (int trial = 0; trial < 3; trial++) begin
++      sources(0, 0);
++      wait_sources_idle(500);
++      reset_at_random_phase(1, 0, RESET_MIN_NS);
++
++      // past the fabric's view of the reset, well inside the clear
++      start = random_range(16, 60);
++      while (core_high_edges < start) @(negedge core_clk);
++      write_control(32'h1);
++      if (trial == 1) write_control(32'h0);
++      if (trial == 2) write_control(32'hFFFF_FFFF);
++      ahb_read(ADDR_STATUS, status);
++      $display("CONTROL during the clear, trial %0d: accesses from edge %0d to %0d after the reset, STATUS %08h", trial,
++               start, core_high_edges, status);
++      if (status != 32'h0000_4000 || core_high_edges >= READY_EARLIEST) begin
++        fail($sformatf("CONTROL during the clear: accesses from edge %0d done at edge %0d, STATUS %08h", start,
++                       core_high_edges, status));
++      end
++
++      wait_ready();
++      after_core_reset();
++      ahb_check(ADDR_CONTROL);
++    end
++
++    // DRAIN is 1 from the last trial
++    model.keep_log = 1;
++    model.burst_log.delete();
++    set_node(node, MODE_COALESCE, 16, 0, 0);
++    repeat (3) port_queue[2].push_back(node);
++    wait_sources_idle(100);
++    wait_launched(200);
++    if (model.pending_records() != 0) begin
++      fail($sformatf("CONTROL during the clear: %0d of 3 records of an age limit 0 node still wait with DRAIN at 1",
++                     model.pending_records()));
++    end
++    write_control(32'h0);
++    model.keep_log = 0;
++  endtask
++
 +  task automatic run_drain();
 +    int worst;
 +    watch_loads = 1;
@@ -525,6 +572,7 @@
 +    drain_storage_full();
 +    drain_traffic();
 +    drain_core_reset();
++    drain_during_clear();
 +
 +    // bins of age limit 0 close at the end by the drain
 +    ahb_write(ADDR_CONTROL, 32'h1);
@@ -534,7 +582,7 @@
    // Watchdog
    longint watchdog_cycles = 200000;
    always @(negedge core_clk) begin
-@@ -1703,6 +2160,7 @@
+@@ -1703,6 +2208,7 @@
        "reset_fabric": run_reset(0, 1);
        "reset_both": run_reset(1, 1);
        "reset_random": run_reset_random();
