@@ -25,6 +25,12 @@ REPORTS = [
 ]
 FIGURES = ["setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "clock_skew_ns", "port_skew_ns", "ir_drop_pct"]
 
+# Views handed over under two names that must be the same file, with the reason
+SAME_FILES = [
+    ("wgc_ss.spef", "wgc_ff.spef",
+     "the same extraction as {other}: the kit has one set of RC rules, so the SS and FF parasitics are equal"),
+]
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -97,6 +103,16 @@ def main():
             relative = os.path.relpath(path, args.handoff)
             if relative != "manifest.txt":
                 files.append((relative, os.path.getsize(path), sha256(path)))
+    digests = {name: digest for name, size, digest in files}
+    notes = {}
+    for first, second, reason in SAME_FILES:
+        if first not in digests and second not in digests:
+            continue
+        if digests.get(first) != digests.get(second):
+            return fail(f"{first} and {second} must be one extraction, but they differ or one is missing")
+        notes[first] = reason.format(other=second)
+        notes[second] = reason.format(other=first)
+
     figures = report.get("figures", {})
     lines = [
         "Hand-off of the wgc block",
@@ -111,7 +127,8 @@ def main():
         "",
         f"{'file':<34} {'bytes':>12}  sha256",
     ]
-    lines += [f"{name:<34} {size:>12}  {digest}" for name, size, digest in sorted(files)]
+    lines += [f"{name:<34} {size:>12}  {digest}" + (f"  {notes[name]}" if name in notes else "")
+              for name, size, digest in sorted(files)]
     with open(os.path.join(args.handoff, "manifest.txt"), "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines))
