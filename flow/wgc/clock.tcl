@@ -112,7 +112,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_electrical
-repair_timing -setup -hold -setup_margin 10 -hold_margin 5
+repair_setup_and_hold 10 5
 stations_home
 detailed_placement
 check_placement

@@ -42,7 +42,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_target || $limit_misses > 0} {
   remove_fillers
   global_route -start_incremental
   repair_electrical
-  repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_target
+  repair_setup_and_hold 5 $hold_target
   repair_electrical
   stations_home
   detailed_placement

@@ -40,7 +40,7 @@ report_worst_slack -min -digits 1
 # Hold is repaired to 10 ps, 2 ps over the ECO stage's aim. Extraction reads some
 # endpoints a few ps worse than these estimates, and the ECO round takes those.
 repair_electrical
-repair_timing -setup -hold -setup_margin 5 -hold_margin 10
+repair_setup_and_hold 5 10
 # Timing repair may take out a buffer that cut a long wire, so long wires are cut again.
 repair_electrical
 stations_home

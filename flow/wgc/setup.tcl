@@ -41,6 +41,22 @@ proc bar_late_thresholds {} {
   }
 }
 
+# Timing repair
+# Where a speed grade keeps thresholds for the late stages, setup is repaired with them
+# and hold without them, so that hold buffers stay in the slower thresholds.
+proc repair_setup_and_hold {setup_margin hold_margin} {
+  if {![info exists ::env(FLOW_LATE_VT)] || $::env(FLOW_LATE_VT) eq ""} {
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    return
+  }
+  repair_timing -setup -setup_margin $setup_margin
+  bar_late_thresholds
+  repair_timing -hold -hold_margin $hold_margin
+  foreach vt $::env(FLOW_LATE_VT) {
+    unset_dont_use *_ASAP7_75t_$vt
+  }
+}
+
 # Parasitics and routing layers, once the design is loaded
 # The kit's per-layer values, and M5 for clock wires, since the tree is routed there.
 proc setup_design {} {
@@ -48,9 +64,15 @@ proc setup_design {} {
   set_wire_rc -clock -layer M5
 }
 
-# Filler cells of both thresholds, so that every row is filled beside cells of either
+# Filler cells of every threshold in use, so that every row is filled beside cells of any
 proc place_fillers {} {
-  filler_placement {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L}
+  set fillers {}
+  foreach vt {R L SL} {
+    if {$vt in $::env(FLOW_VT_TAGS)} {
+      lappend fillers DECAP*_ASAP7_75t_$vt FILLER*_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
   global_connect
 }
 
