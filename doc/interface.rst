@@ -740,4 +740,5 @@ the throughput in records per cycle, the ``in_ready`` window after core
 reset (256 to 270 edges), and the age ticks, so an age limit lasts 20% less
 at the same ``AGE_TICK``. The drain bound stays 0. The data phase of a
 ``CONTROL`` write now ends after the seventh core edge after the write, so
-without records in flight the drain figure is -5 or less.
+without records in flight the drain figure is -5 or less (the testbench
+printed -6 at 1.0 ns in run 063).

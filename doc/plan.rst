@@ -1047,19 +1047,18 @@ figure                                      800 MHz        1 GHz
 core periods in three fabric periods        6              7.5
 last drain close after the write            2 edges        2 edges
 drain figure, derived                       -4 or less     -5 or less
-drain figure, measured                      -4 (run 061)   -5 expected
+drain figure, measured                      -4 (run 061)   -6 (run 063)
 bound                                       0              0
 =========================================== ============== ==================
 
 The margin grows by one edge, because the fabric clock and the crossing stay
-as they are while the core edges come closer together. In the testbench
-the first fabric edge after the write falls anywhere in the 2.51 ns after
-it, so a trial's figure lies between -8 and -5. It is -5 when that edge
-comes within 0.47 ns of the write, and the testbench's 36 trials span the
-phases, so the figure it reports (the largest) should be -5. The testbench
-takes the core period from its ``+period_ns`` argument, which sign-off
-sets from the grade's own design description (1.0 ns). With four bins a
-bank the figure would be -3 or less.
+as they are while the core edges come closer together. The count is a bound.
+Where the figure falls within it depends on the phase of the write against
+the fabric edges, and at 1.0 ns the testbench's 36 trials printed -6 as their
+largest figure (run 063), against -4 at 1.25 ns (run 061). The testbench
+takes the core period from its ``+period_ns`` argument, which sign-off sets
+from the grade's own design description (1.0 ns). With four bins a bank the
+figure would be -3 or less.
 
 Verification
 ============

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pictures of the wgc block: the held trunk nets alone, the global-route congestion, and the spare cell islands."""
+"""Pictures of the wgc block: the held trunk nets alone, the global-route congestion, the spare cell islands and the threshold map."""
 
 import argparse
 import glob
@@ -25,6 +25,7 @@ REACH = (200, 80, 40)
 SPARE_REACH_UM = 25.0
 SPARE_USED = (255, 255, 255)
 ECO_LAYER_COLOURS = dict(LAYER_COLOURS, M1=(150, 140, 60), M2=(120, 255, 120), M3=(0, 190, 0))
+VT_COLOURS = {"R": (40, 60, 90), "L": (60, 160, 255), "SL": (255, 60, 60)}
 
 
 def write_png(path, image):
@@ -185,6 +186,22 @@ def eco_picture(layout, masters, canvas, nets):
     return len(used)
 
 
+def vt_picture(layout, masters, canvas):
+    """Logic cells by threshold: RVT dark, LVT blue, SLVT red; fill, taps and decaps left out."""
+    floor_plan(canvas, layout, masters)
+    counts = {vt: 0 for vt in VT_COLOURS}
+    # RVT first, so that the faster thresholds stay visible on top
+    for vt in ("R", "L", "SL"):
+        for name, (master, x, y, orient) in layout.components.items():
+            if masters[master].cls == "BLOCK" or re.match(r"(TAPCELL|FILLER|DECAP)", master):
+                continue
+            if not master.endswith(f"_ASAP7_75t_{vt}"):
+                continue
+            canvas.fill(plan.footprint(layout, masters, name), VT_COLOURS[vt])
+            counts[vt] += 1
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", default=os.path.join(plan.ROOT, "build", "wgc", "final.def"))
@@ -194,6 +211,7 @@ def main():
     parser.add_argument("--spares-png", help="picture of the spare cell islands over the placement")
     parser.add_argument("--eco-png", help="picture of the nets that an ECO routed and its spare cells")
     parser.add_argument("--eco-nets", help="the ECO's changed nets, one a line")
+    parser.add_argument("--vt-png", help="picture of the logic cells by threshold")
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     args = parser.parse_args()
@@ -224,6 +242,13 @@ def main():
             sys.exit("no spare cell in use")
         write_png(args.eco_png, canvas.image)
         print(f"{args.eco_png}: {len(nets)} routed nets, {count} spare cells in use")
+    if args.vt_png:
+        canvas = Canvas(layout, args.scale)
+        counts = vt_picture(layout, masters, canvas)
+        if not sum(counts.values()):
+            sys.exit("no logic cell found")
+        write_png(args.vt_png, canvas.image)
+        print(f"{args.vt_png}: " + ", ".join(f"{vt}VT {count}" for vt, count in counts.items()) + " logic cells")
     if args.spares_png:
         canvas = Canvas(layout, args.scale)
         count = spares_picture(layout, masters, canvas)
