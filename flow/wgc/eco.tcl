@@ -37,12 +37,40 @@ if {!$held_nets} {
 # below 8 ps and repairs to 8 ps. Input ports carry their own flow margin in the
 # constraints, for the reference register that sign-off picks.
 set hold_target 8.0
+
+# Hold buffers on paths short of setup
+# The clock and route stages pad hold against estimated wires, and some of that padding
+# outlives its need once the wires are extracted. On the 1 GHz grade's first layout (run
+# 064) the ingress trace paths missed setup by up to 3 ps behind three hold buffers, on
+# which sign-off read +31 ps of hold. After the setup repair, the hold buffers on paths
+# still within 5 ps of missing setup go, and the hold repair puts back what the extracted
+# wires need.
+proc take_excess_hold_buffers {} {
+  set excess {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 5.0] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq ""} continue
+      set name [get_full_name $inst]
+      if {[regexp {^hold[0-9]+$} $name] && $name ni $excess} {
+        lappend excess $name
+      }
+    }
+  }
+  if {[llength $excess]} {
+    remove_buffers {*}$excess
+  }
+  puts "eco: [llength $excess] hold buffers taken off paths within 5 ps of missing setup"
+}
+
 if {$setup_slack < 0 || $hold_slack < $hold_target || $limit_misses > 0} {
   # Repair on extracted parasitics, then route the changed nets again
   remove_fillers
   global_route -start_incremental
+
+
   repair_electrical
-  repair_setup_and_hold 5 $hold_target
+  repair_setup_and_hold 5 $hold_target take_excess_hold_buffers
   repair_electrical
   stations_home
   detailed_placement

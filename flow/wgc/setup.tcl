@@ -44,16 +44,22 @@ proc bar_late_thresholds {} {
 # Timing repair
 # Where a speed grade keeps thresholds for the late stages, setup is repaired with them
 # and hold without them, so that hold buffers stay in the slower thresholds.
-proc repair_setup_and_hold {setup_margin hold_margin} {
-  if {![info exists ::env(FLOW_LATE_VT)] || $::env(FLOW_LATE_VT) eq ""} {
+# A step named by the caller runs between the two.
+proc repair_setup_and_hold {setup_margin hold_margin {between {}}} {
+  if {$between eq "" && (![info exists ::env(FLOW_LATE_VT)] || $::env(FLOW_LATE_VT) eq "")} {
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
     return
   }
   repair_timing -setup -setup_margin $setup_margin
+  if {$between ne ""} {
+    $between
+  }
   bar_late_thresholds
   repair_timing -hold -hold_margin $hold_margin
-  foreach vt $::env(FLOW_LATE_VT) {
-    unset_dont_use *_ASAP7_75t_$vt
+  if {[info exists ::env(FLOW_LATE_VT)]} {
+    foreach vt $::env(FLOW_LATE_VT) {
+      unset_dont_use *_ASAP7_75t_$vt
+    }
   }
 }
 
