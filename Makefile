@@ -57,7 +57,7 @@ STATION_VARIABLES := PORT_INSTANCE BANK_INSTANCE PORT_REGISTER_PATTERNS WEST_ARR
   SHARED_INPUT_PATTERNS COMPLETION_INPUT_PATTERNS AHB_SLAVE_PATTERNS
 
 # Settings that a speed grade gives the layout stages; unset, each script keeps its own value
-FLOW_SETTINGS := FLOW_PORT_SKEW_PS FLOW_LATE_VT FLOW_BUS_GRADE
+FLOW_SETTINGS := FLOW_PORT_SKEW_PS FLOW_LATE_VT FLOW_BUS_GRADE FLOW_PIN_LEF
 export $(FLOW_SETTINGS)
 
 # Thresholds that synthesis and the stages before the clock tree leave alone
@@ -116,7 +116,7 @@ synth: $(BUILD)/synth.v
 # A third argument names the stage's script where it differs from its output.
 define layout_stage
 $(BUILD)/$(1).sum: $(2) FORCE
-	$$(call stamp,$(2) flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/$(or $(3),$(1)).tcl $(FLOW_LIBS) $(SDC) tools/tools.mk,$$(foreach variable,$(STATION_VARIABLES),$$($$(variable))) $(VT_TAGS) $(DONT_USE) $$(foreach variable,$(FLOW_SETTINGS),$$(variable)=$$($$(variable))))
+	$$(call stamp,$(2) flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/$(or $(3),$(1)).tcl $(FLOW_LIBS) $(SDC) tools/tools.mk $(FLOW_PIN_LEF),$$(foreach variable,$(STATION_VARIABLES),$$($$(variable))) $(VT_TAGS) $(DONT_USE) $$(foreach variable,$(FLOW_SETTINGS),$$(variable)=$$($$(variable))))
 
 $(BUILD)/$(1).def: $(BUILD)/$(1).sum | kit
 	@mkdir -p $(BUILD)/logs
@@ -265,10 +265,11 @@ grade-src: $(GRADE_SRC)/design.json
 # Settings of the grade, by stage
 # SLVT cells join at the clock tree's timing repair, after synthesis and placement have
 # used LVT and RVT alone (the threshold plan in the grade's run record); the clock stage
-# reports port registers against 5% of 1 ns, and the repeat stage cuts trunks to the bus
-# plan's segment limits at 1 ns.
+# reports port registers against 5% of 1 ns, the repeat stage cuts trunks to the bus
+# plan's segment limits at 1 ns, and every pin stands where release 1.2's LEF has it.
 GRADE_SETTINGS = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" SDC=constraints/wgc_1ghz.sdc \
-  VT_TAGS="$(GRADE_VT_TAGS)" FLOW_LATE_VT="$(GRADE_LATE_VT)" FLOW_PORT_SKEW_PS=50 FLOW_BUS_GRADE=1ghz
+  VT_TAGS="$(GRADE_VT_TAGS)" FLOW_LATE_VT="$(GRADE_LATE_VT)" FLOW_PORT_SKEW_PS=50 FLOW_BUS_GRADE=1ghz \
+  FLOW_PIN_LEF=handoff/wgc.lef
 GRADE_VT_TAGS ?= L R SL
 GRADE_LATE_VT ?= SL
 

@@ -254,7 +254,7 @@ puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching $north_pins]}
 puts $pin_sides "set_io_pin_constraint -pin_names {[ports_matching $south_pins]} -region bottom:[expr {$clock_x - 4}]-[expr {$clock_x + 4}]"
 close $pin_sides
 source $::build/pin_sides.tcl
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096
+place_block_pins
 
 # Station regions
 # Four stations are placement regions: the trunk station in the middle of the band, the

@@ -195,7 +195,7 @@ global_connect
 
 # Pins again, now that the chains end where their last flops stand
 source $::build/pin_sides.tcl
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096
+place_block_pins
 
 # Timing-driven placement, around the station registers
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1

@@ -63,6 +63,50 @@ proc repair_setup_and_hold {setup_margin hold_margin {between {}}} {
   }
 }
 
+# Signal pins
+# A drop-in layout of the block (FLOW_PIN_LEF) puts every signal pin on the layer and
+# rectangle that the block's committed LEF gives it, in place of the pin placer.
+proc place_block_pins {} {
+  if {![info exists ::env(FLOW_PIN_LEF)] || $::env(FLOW_PIN_LEF) eq ""} {
+    place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096
+    return
+  }
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set lef [open $::env(FLOW_PIN_LEF)]
+  set pin ""
+  set placed 0
+  foreach line [split [read $lef] \n] {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set pin $name
+      set layer ""
+    } elseif {$pin ne "" && [regexp {LAYER (\S+) ;} $line -> name]} {
+      set layer $name
+    } elseif {$pin ne "" && $layer ne "" && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm ne "NULL" && [$bterm getSigType] eq "SIGNAL"} {
+        foreach bpin [$bterm getBPins] {
+          odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        set units [$block getDbUnitsPerMicron]
+        odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
+          expr {round($value * $units)}
+        }]
+        $bpin setPlacementStatus PLACED
+        incr placed
+      }
+      set pin ""
+    }
+  }
+  close $lef
+  set signals [llength [lsearch -all -exact [lmap bterm [$block getBTerms] {$bterm getSigType}] SIGNAL]]
+  if {$placed != $signals} {
+    error "pins: $placed of $signals signal pins found in $::env(FLOW_PIN_LEF)"
+  }
+  puts "pins: $placed signal pins placed as in $::env(FLOW_PIN_LEF)"
+}
+
 # Parasitics and routing layers, once the design is loaded
 # The kit's per-layer values, and M5 for clock wires, since the tree is routed there.
 proc setup_design {} {
