@@ -303,7 +303,7 @@ signoff: $(BUILD)/final.gds
 	signoff run signoff/$(DESIGN)_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT) || status=1; \
 	python3 scripts/check_floorplan.py --build $(BUILD) --layout $(ECO_BUILD)/final.def || status=1; \
 	python3 scripts/check_slvt.py $(ECO_BUILD)/final.def || status=1; \
-	scripts/check_reset_x.sh $(ECO_BUILD)/final.v || status=1; \
+	RESET_X_DESIGN=$(ECO_SRC)/design.json RESET_X_OUT=$(ECO_BUILD)/reset_x scripts/check_reset_x.sh $(ECO_BUILD)/final.v || status=1; \
 	scripts/check_scan_flush.sh $(ECO_BUILD)/final.v || status=1; \
 	python3 scripts/check_bus_plan.py --def $(ECO_BUILD)/final.def || status=1; \
 	$(MAKE) handoff-eco || status=1; \
@@ -311,7 +311,7 @@ signoff: $(BUILD)/final.gds
 	signoff run signoff/$(DESIGN)_1ghz.toml -j 8 --out $(GRADE_SIGNOFF_OUT) || status=1; \
 	python3 scripts/check_floorplan.py --build $(GRADE_BUILD) || status=1; \
 	python3 scripts/check_slvt.py $(GRADE_BUILD)/final.def || status=1; \
-	scripts/check_reset_x.sh $(GRADE_BUILD)/final.v || status=1; \
+	RESET_X_DESIGN=$(GRADE_SRC)/design.json RESET_X_OUT=$(GRADE_BUILD)/reset_x scripts/check_reset_x.sh $(GRADE_BUILD)/final.v || status=1; \
 	scripts/check_scan_flush.sh $(GRADE_BUILD)/final.v || status=1; \
 	python3 scripts/check_bus_plan.py $(GRADE_BUS_PLAN) --def $(GRADE_BUILD)/final.def || status=1; \
 	$(MAKE) handoff-grade || status=1; \

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Control outputs after both resets at their minimum length, on the RTL and optionally a netlist
-# usage: scripts/check_reset_x.sh [NETLIST.v]
+# usage: scripts/check_reset_x.sh [NETLIST.v]; RESET_X_DESIGN names a patched copy's design.json
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,7 +14,9 @@ mkdir -p "$out"
 # The RTL instantiates the kit's clock gate, so both runs take the kit's cell models.
 models=$(ls "$platform"/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v 2>/dev/null)
 [ -n "$models" ] || { echo "FAIL  reset_x  no cell models under $platform/verilog/stdcell"; exit 1; }
-rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') || exit 1
+design=${RESET_X_DESIGN:-design.json}
+[ -f "$design" ] || { echo "FAIL  reset_x  design description $design is missing"; exit 1; }
+rtl_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
 printf '%s\n' $models $rtl_files macros/*.sv tests/cases/reset_x_tb.sv > "$out/rtl.f"
 lists=rtl
 if [ -n "$netlist" ]; then
