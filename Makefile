@@ -65,7 +65,7 @@ LATE_VT_CELLS = $(foreach vt,$(FLOW_LATE_VT),*_ASAP7_75t_$(vt))
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
-.PHONY: grade grade-src handoff-grade handoff-grade-views handoff-grade-copy all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-synth-raw eco-gds handoff-one handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map eco-picture gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
+.PHONY: grade grade-src grade-pictures handoff-grade handoff-grade-views handoff-grade-copy all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-synth-raw eco-gds handoff-one handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map eco-picture gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
   handoff handoff-views handoff-copy model-check
 .DELETE_ON_ERROR:
 
@@ -520,6 +520,12 @@ spares-picture: $(BUILD)/place.def
 eco-picture: $(ECO_BUILD)/final.def
 	python3 scripts/layout_maps.py --def $(ECO_BUILD)/final.def --eco-nets $(ECO_BUILD)/eco_nets.txt --eco-png $(ECO_BUILD)/eco.png
 	magick $(ECO_BUILD)/eco.png -colors 16 -strip runs/$(DESIGN)_eco_drain.png
+
+# The grade's routed layout and its threshold map (RVT dark, LVT blue, SLVT red)
+grade-pictures: grade
+	$(MAKE) $(GRADE_SETTINGS) picture PICTURE_STAGE=final PICTURE=runs/$(DESIGN)_1ghz_route.png
+	python3 scripts/layout_maps.py --def $(GRADE_BUILD)/final.def --vt-png $(GRADE_BUILD)/vt.png
+	magick $(GRADE_BUILD)/vt.png -colors 16 -strip runs/$(DESIGN)_1ghz_vt.png
 
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench
