@@ -595,11 +595,15 @@ slack of 1,250 (800 MHz)             621          716          697          622 
 ==================================== ============ ============ ============ ============ ============
 
 Two trunks need a second horizontal segment, which adds about 25 ps each.
-Every trunk stage closes with at least a third of the cycle to spare in
-this estimate (not half, as at 800 MHz), so every box of section Station
-regions is kept and the spare edges are not spent. The readout select path
-(about 340 um) needs four segments in place of three and comes to about
-730 ps, and the other long wires of section Trunk budgets stay under 500 ps.
+The readout select path (about 340 um) needs four segments in place of three
+and comes to about 730 ps, and the other long wires of section Trunk budgets
+stay under 500 ps. The estimate counts a typical stage's logic, and it is
+kinder than the layouts. Release 1.2's worst arrival path, from
+``g_ingress[1].u_ingress.coal_valid`` to ``u_arrival.bank_credit[44]``, has
+1.02 ns from clock to data in its sign-off, nearly all of it in the grant
+count and adder, and would miss 1 ns by about 140 ps. The grade's layout
+closes it with synthesis at 1 ns and faster cells (record 063), so every box
+of section Station regions is kept and the spare edges are not spent.
 
 The port boxes are kept too. The port register box reaches 15 um from the
 west pins and the lane output and completion boxes 9 um from the east core

@@ -36,7 +36,12 @@ in the same way before its RTL, model and bench patches were written, with
 the planned RTL change and the RTL of release 1.2; that reading worked the
 cases of rows 44 to 51 by hand, and the text was corrected before the
 patches. Rows 52 to 60 are the metal-only change itself and the faults
-that its runs 058 to 061 found.
+that its runs 058 to 061 found. The 1 GHz speed grade (specification,
+interface specification, bus plan and integration notes, sections Speed
+grade: 1 GHz, and the threshold plan of record 063) was read in the same
+way before its first layout run, with the sign-off reports of release 1.2
+and revision 2; that reading gave rows 61 to 74. Rows 75 to 79 are
+corrections to revision 2 and its checks.
 
 .. list-table::
    :header-rows: 1
@@ -740,3 +745,160 @@ that its runs 058 to 061 found.
      - The table calls it 043s.
      - reading only
      - fixed
+   * - 61
+     - The worst arrival path rests on logic, not wire
+     - Release 1.2's ``g_ingress[1].u_ingress.coal_valid`` to ``u_arrival.bank_credit[44]``
+       has 1.02 ns from clock to data, mostly RVT x1 cells of the grant count and adder, and
+       its capture clock comes 58 ps early: -140 ps at 1 ns.
+     - high
+     - Synthesis at 1 ns, and timing repair with SLVT from the clock stage on; no RTL change
+       unless a report shows that these do not suffice.
+     - sign-off setup at SS on the grade
+     - passed in run 067 (no arrival path among the worst)
+   * - 62
+     - Ingress pin paths are caught between setup and hold
+     - ``in_node`` to ``port_trace`` and ``trace_load`` carry the trace compare and hold
+       buffers in 350 ps; faster cells need more hold padding.
+     - high
+     - Run 064 missed by 2.6 ps there at sign-off behind three hold buffers while sign-off read
+       +31 ps of hold on them. The ECO round now takes hold buffers off paths still within
+       5 ps of missing setup after its setup repair and repairs hold again on the extracted
+       wires; no RTL change was needed.
+     - sign-off setup and hold at the ingress inputs
+     - passed in run 067
+   * - 63
+     - Revision 2's configuration path is an ECO artefact
+     - ``u_config.u_link.state[1]`` to ``u_config.dropped[14]`` (1.11 ns) runs through the
+       revision's spare cells; the plan did not say that the grade synthesizes it anew.
+     - low
+     - The grade synthesizes revision 2's patched RTL, so the path is rebuilt; the record
+       says so.
+     - sign-off setup at SS on the grade
+     - passed in run 067
+   * - 64
+     - Other path groups miss at 1 ns by a rescale of release 1.2
+     - The launch arbiter (-136 ps), 27 macro inputs (about -92 ps) and 113 clock-gate enables
+       would miss if path delays stayed as they were.
+     - medium
+     - Synthesis at 1 ns and repair with SLVT; the macro clocks keep their place three levels
+       up the tree.
+     - sign-off setup at SS on the grade
+     - passed in run 067
+   * - 65
+     - Hold at FF with faster cells
+     - SLVT in the same repair call as hold could give fast hold buffers; nothing in the plan
+       bounded the hold buffers or their channel density.
+     - medium
+     - Setup is repaired with SLVT and hold without it, so hold buffers stay RVT or LVT; the
+       hold buffers are counted by cause in the record, and the channel density is checked.
+     - sign-off hold at FF; floorplan check (channel density)
+     - passed in run 067
+   * - 66
+     - No target for the port registers inside the 50 ps window
+     - The clock stage only reports the window; later repair could move a port register.
+     - low
+     - The clock stage reports against 50 ps, and sign-off's port skew item judges the
+       routed layout.
+     - sign-off clocks (port skew)
+     - passed in run 067
+   * - 67
+     - Static IR drop with the macros' power scaled to 1 GHz
+     - About 17.8 mV (2.55%) estimated against 21 mV, with about 3 mV of headroom.
+     - low
+     - None needed beyond the estimate; sign-off's drop analysis on the routed grade decides.
+     - sign-off ir
+     - passed in run 067
+   * - 68
+     - Scan shift at 100 MHz on the same chains
+     - None found: the shift clocks, chains and enable tree are as before.
+     - low
+     - None.
+     - scan flush on the grade's netlist
+     - passed on run 066's layout
+   * - 69
+     - The expected drain figure at 1 GHz was wrong
+     - The specification expected -5; the write comes a fixed number of core edges after the
+       fabric edge that launches the request, and the bench printed -6 at 1.0 ns.
+     - low
+     - The specification keeps -5 or less as the bound and gives -6 as measured.
+     - drain run at 1 ns
+     - passed in run 063 and run 067
+   * - 70
+     - The bus plan overstated the trunks' slack at 1 ns
+     - "At least a third of the cycle to spare" contradicts release 1.2's arrival path above.
+     - low
+     - The bus plan's grade section gives the estimate as an estimate and the arrival path
+       as measured.
+     - reading; sign-off setup on the grade
+     - fixed
+   * - 71
+     - The threshold plan's synthesis figures named the wrong netlist
+     - The first synthesized netlist in the grade's folder had SLVT offered (2,004 cells).
+     - low
+     - ``make grade`` synthesizes again with SLVT barred (its stamp changed); the record gives
+       the figures of that netlist.
+     - synthesis of run 064
+     - fixed
+   * - 72
+     - The grade's hand-off views were not committed
+     - Sign-off's rebuilt check would fail on the missing ``handoff/1ghz/``.
+     - low
+     - ``make handoff-grade-copy`` wrote them from run 066's layout, and they are committed.
+     - sign-off rebuilt
+     - passed in run 067
+   * - 73
+     - ``make handoff`` now lays out the grade
+     - Release 1.2's hand-off alone needs the grade's layout too.
+     - low
+     - Intended: ``make handoff`` gives all three hand-offs; ``make handoff-one`` still gives
+       release 1.2's alone.
+     - reading
+     - fixed
+   * - 74
+     - The grade's limits against the documents
+     - None found: budgets, macro power, cell ceiling, outline, goals and reset minimum agree.
+     - low
+     - None.
+     - reading
+     - passed
+   * - 75
+     - Revision 2's worst setup path was misnamed
+     - Record 058 put it in a bank's close logic; it is the configuration unit's
+       ``u_link.state[1]`` to ``dropped[14]``.
+     - low
+     - Record 058 and the README name it, with the 154 ps that two spare-cell inputs added.
+     - a timing script on runs 056 and 061's SS extractions, equal to sign-off's slacks
+     - fixed
+   * - 76
+     - Revision 2's frozen check had never been seen to fail
+     - Its configuration planted no fault.
+     - medium
+     - Four faults (spare cell moved, spare cell resized, shape on M8, cell added) fail the
+       frozen items; the goals check cannot be a fault's target.
+     - sign-off faults on revision 2
+     - passed (4 of 4 caught, ``--only faults``)
+   * - 77
+     - No test wrote ``CONTROL`` during the node-table clear (row 50)
+     - A write then could be lost or held.
+     - medium
+     - The drain run writes ``CONTROL`` during the clear after three core resets and checks
+       the value, ``STATUS`` and a drain afterwards.
+     - drain run; seen failing on two bad RTL copies
+     - passed (revision 2's bench, 16 of 16)
+   * - 78
+     - The hand-off's SS and FF parasitics were one file without saying so
+     - A user could take them for two extractions.
+     - low
+     - The integration notes and the manifest say that they are one extraction, and the
+       manifest fails if they differ.
+     - hand-off manifest
+     - fixed
+   * - 79
+     - The four-state reset check read release 1.2's RTL on every layout
+     - For revision 2 and the grade the RTL run simulated the unpatched RTL beside their
+       netlists.
+     - low
+     - ``RESET_X_DESIGN`` names the patched copy's design description; ``make signoff`` passes
+       it for both.
+     - four-state reset on revision 2 and the grade
+     - passed on both

@@ -82,6 +82,11 @@ run  commit                           stage      WNS (ps) TNS   hold     overflo
 060  c2d8dc2 with changes (record)    sign-off   n/a      n/a   n/a      n/a      0     14,823 82,580 56%
 061  5640c56 with changes (record)    sign-off   +46.4    0     +9.4     n/a      0     14,823 82,580 56%
 062  ed06815 (record, release)        sign-off   +46.4    0     +9.4     n/a      0     14,823 82,580 56%
+063  9791db8 (record 063_grade_1ghz)  bench      n/a      n/a   n/a      n/a      n/a   n/a    n/a    n/a
+064  36a08c0 (record 063_grade_1ghz)  sign-off   -2.6     -4.4  +10.1    n/a      n/a   n/a    n/a    n/a
+065  d0169fa (record 063_grade_1ghz)  sign-off   +7.5     0     +10.1    n/a      n/a   n/a    n/a    n/a
+066  82c7c37 (record 063_grade_1ghz)  ECO, GDS   +15.4    0     +8.7     1,950    139   21,145 n/a    56%
+067  82c7c37 (record 063_grade_1ghz)  sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 ==== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -173,3 +178,12 @@ leaves out the 924 spare cells, and that of 056 is sign-off's placed
 cells, which include them.
 
 Run 057 is release 1.2 from a clean clone (record 057_release).
+
+Runs 063 to 067 (record 063_grade_1ghz) are the 1 GHz speed grade of
+revision 2 under ``signoff/wgc_1ghz.toml``. Run 063 is its bench alone.
+The WNS, TNS and hold of runs 064 and 065 are sign-off's slack check
+(``--only slack,electrical``) on their layouts; their route-stage logs
+were overwritten by the next run and are not given, and run 065's layout
+was dropped for its pin places. Run 066 is the flow's ECO
+stage of the adopted layout and run 067 its whole sign-off with
+``--record``, which added the grade's rows to ``runs/signoff.csv``.

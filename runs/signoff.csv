@@ -16,6 +16,24 @@ wgc,setup_slack_ns,0.09249
 wgc,synth_cells,64584
 wgc,timed_endpoints,97852
 wgc,wire_length_um,1.00459e+06
+wgc_1ghz,bench_drain_cycles,-6
+wgc_1ghz,bench_ingress_latency_cycles,5
+wgc_1ghz,bench_launch_latency_cycles,5
+wgc_1ghz,bench_node_records_per_cycle,1
+wgc_1ghz,bench_records_per_cycle,3.968
+wgc_1ghz,cell_area_um2,14848
+wgc_1ghz,core_area_um2,37922.6
+wgc_1ghz,die_area_um2,39725.8
+wgc_1ghz,excepted_endpoints,6112
+wgc_1ghz,exceptions,20
+wgc_1ghz,hold_slack_ns,0.010476
+wgc_1ghz,max_delays_ns,13.5
+wgc_1ghz,period_ns,1
+wgc_1ghz,power_mw,114.845
+wgc_1ghz,setup_slack_ns,0.018875
+wgc_1ghz,synth_cells,64742
+wgc_1ghz,timed_endpoints,97856
+wgc_1ghz,wire_length_um,1.00147e+06
 wgc_eco,bench_drain_cycles,-4
 wgc_eco,bench_ingress_latency_cycles,5
 wgc_eco,bench_launch_latency_cycles,5

@@ -12,9 +12,17 @@ clock tree, repair buffers and one trunk repeater), 924 spare cells in 66
 islands for metal-only changes, and 21 SRAM macros. Revision 2 adds a drain
 control (a `CONTROL` register whose `DRAIN` bit closes every open bin) as a
 metal-only change on the routed layout of release 1.2, with 119 of the
-spare cells.
+spare cells. The 1 GHz speed grade is a new layout of revision 2 for a
+1.0 ns core clock, a drop-in part with release 1.2's outline, pins and pin
+order.
 
 ![routed layout](runs/wgc_route.png)
+
+The 1 GHz grade's routed layout and its threshold map (RVT dark, LVT blue,
+SLVT red):
+
+![routed layout of the 1 GHz grade](runs/wgc_1ghz_route.png)
+![threshold map of the 1 GHz grade](runs/wgc_1ghz_vt.png)
 
 ## Targets and results
 
@@ -81,9 +89,10 @@ cells are not part of it.
 
 ## Status
 
-**Both layouts are signed off**: release 1.2's (run 056) and revision 2's
-(run 061), each with SIGNOFF PASS under its own configuration and every own
-check passing on it.
+**All three layouts are signed off**: release 1.2's (run 056), revision
+2's (run 061) and the 1 GHz grade's (run 067), each with SIGNOFF PASS under
+its own configuration and every own check passing on it. `signoff/pending`
+is empty.
 
 **Release 1.2's layout.** Run 056 gave SIGNOFF PASS on the layout
 of run 055, and the project's floorplan (spare cells included), SLVT,
@@ -156,6 +165,44 @@ copies of the layout (a spare cell moved or resized, a shape on M8, a cell
 added), and its drain run also writes `CONTROL` during the node-table
 clear.
 
+**The 1 GHz speed grade** (specification, section Speed grade: 1 GHz;
+record [063_grade_1ghz](runs/063_grade_1ghz.rst)) lays out revision 2's
+RTL again through the same flow for a 1.0 ns core clock, with its own
+limits (`signoff/wgc_1ghz.limits.toml`), constraints
+(`constraints/wgc_1ghz.sdc`, the port budgets at the same shares of the
+period) and configuration (`signoff/wgc_1ghz.toml`). Its die, core, macros
+and spare-cell islands are release 1.2's, and every signal pin takes the
+layer and rectangle of release 1.2's LEF, so its LEF and the pin lists'
+places equal release 1.2's. Synthesis and placement use LVT and RVT; SLVT
+joins at the clock stage's setup repair and never in hold repair. No RTL
+change was needed. Run 067 gave SIGNOFF PASS (30 checks; faults of its own
+planted in its build), and the floorplan, SLVT, four-state reset, scan flush
+and bus-plan checks pass on its layout, the last at the segment limits
+derived for 1 ns (bus plan, section Speed grade: 1 GHz).
+
+| figure | release 1.3 (revision 2, run 061) | 1 GHz grade (run 067) |
+|---|---|---|
+| core clock | 1.25 ns | 1.0 ns |
+| setup at SS / hold at FF | +46.4 ps / +9.4 ps | +18.9 ps / +10.5 ps |
+| hold at the inputs, FF | +10.2 ps | +14.1 ps |
+| port skew (window) / clock slew at TT | 10.8 ps (62.5) / 40.3 ps | 30.6 ps (50) / 42.1 ps |
+| routed wire | 1,008,076 um | 1,001,468 um |
+| power at TT on the workload / leakage | 93.36 mW / 2.73 mW | 114.84 mW / 2.78 mW |
+| static drop | 2.05% | 2.50% |
+| SLVT / LVT share of placed cells | 0.0% / 8.6% | 4.4% / 9.3% |
+| synthesized / placed cells | 64,400 / 82,580 | 64,742 / 84,147 |
+| hold buffers | 4,262 | 4,828 |
+| farthest row point from a spare island | 51.3 um (untouched island) | 18.2 um |
+| throughput, latencies, drain figure | 3.968, 5 / 5 edges, -4 | 3.968, 5 / 5 edges, -6 |
+
+Open and weak points of the grade: its setup margin is +18.9 ps on the
+ingress inputs, whose paths hold the trace compare and hold buffers in
+350 ps; the margin came from the ECO round's removal of hold padding that
+the extracted wires did not need (run 065) and may move with a changed
+netlist. No leakage recovery ran, so SLVT cells stay where repair put them.
+The hold buffers rose by 566, most of them on scan hops and flop data pins,
+and their causes inside each group were not traced.
+
 **RTL freeze** is declared at commit aa95d2f; the RTL has not changed since.
 The outline at freeze is a die of 279.72 x 142.02 um with a core of
 275.40 x 137.70 um, and the flow writes it as fixed figures.
@@ -204,7 +251,12 @@ when a new build differs from them. [doc/integration.rst](doc/integration.rst)
 tells a chip team how to place and connect the eight copies. The ECO
 revision's hand-off goes to `build/handoff_eco` with the same views; its
 LEF and pin lists equal release 1.2's, and its models and constraints are
-committed in [handoff/eco/](handoff/eco/).
+committed in [handoff/eco/](handoff/eco/). The 1 GHz grade's hand-off goes
+to `build/handoff_1ghz`: its LEF equals release 1.2's, its pin lists place
+every pin as release 1.2's do (their path columns are its own), and its
+models, constraints and pin lists are committed in
+[handoff/1ghz/](handoff/1ghz/). The SS and FF parasitics of every hand-off
+are one extraction, since the kit has one set of RC rules.
 
 ## Building
 
@@ -228,9 +280,11 @@ tools is in tools/. Layouts repeat exactly at the Makefile's thread count
 | `make eco` | revision 2 on release 1.2's layout: the patched sources, their synthesis, the spare-cell edits, the route of the changed nets and the GDS (`build/wgc_eco`) |
 | `make eco-map` | writes the edit list `eco/drain/edits.tcl` again from the two netlists (not part of the build) |
 | `make eco-picture` | the revision's routed nets and spare cells over the layout |
-| `make signoff` | rebuilds everything from a clean checkout, release 1.2's layout first and then the revision on it, runs both sign-offs and the own checks on both layouts, and builds both hand-offs |
-| `make handoff` | the hand-offs of both layouts, after their sign-off runs |
-| `bash .ci/run` | CI: tools, lock, design, bench, coverage and mutants, then `make ci`, then the revision's lock, design and bench |
+| `make grade` | the 1 GHz grade: its patched sources, synthesis and every layout stage at 1 ns (`build/wgc_1ghz`) |
+| `make grade-pictures` | the grade's routed layout and its threshold map |
+| `make signoff` | rebuilds everything from a clean checkout, release 1.2's layout, the revision on it and the 1 GHz grade, runs the three sign-offs one after another and the own checks on each layout, and builds the hand-offs |
+| `make handoff` | the hand-offs of the three layouts, after their sign-off runs |
+| `bash .ci/run` | CI: tools, lock, design, bench, coverage and mutants, then `make ci`, then the lock, design and bench of the revision and of the grade |
 
 ## Documents
 
