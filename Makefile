@@ -409,7 +409,7 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF)/wgc.v $(HANDOFF)/wgc.gds $(HANDOFF)/w
 
 # The whole hand-off of one layout: the views, then the sign-off run's reports and the manifest
 handoff-one: handoff-views
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --layout $(HANDOFF_LAYOUT)
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --layout $(HANDOFF_LAYOUT) --sdc $(SDC)
 
 # Every hand-off: release 1.2's layout, the ECO revision's and the 1 GHz grade's
 handoff: handoff-one handoff-eco handoff-grade

@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--signoff", default="build/signoff/wgc", help="output folder of the whole sign-off run")
     parser.add_argument("--layout", default="build/wgc", help="build folder of the final layout")
+    parser.add_argument("--sdc", default="constraints/wgc.sdc", help="the constraints that the sign-off run names")
     args = parser.parse_args()
 
     # The sign-off run and the layout it judged
@@ -72,7 +73,7 @@ def main():
     inputs = report.get("inputs", {})
     # the layout's files as the run records them, by their path from the project's root
     layout = os.path.relpath(os.path.abspath(args.layout), ROOT) if os.path.isabs(args.layout) else args.layout
-    judged = {f"{layout}/final.def": "final.def", f"{layout}/final.gds": "final.gds", "constraints/wgc.sdc": None}
+    judged = {f"{layout}/final.def": "final.def", f"{layout}/final.gds": "final.gds", args.sdc: None}
     for recorded, name in judged.items():
         path = os.path.join(args.layout, name) if name else os.path.join(ROOT, recorded)
         if recorded not in inputs:
