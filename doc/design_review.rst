@@ -902,3 +902,15 @@ corrections to revision 2 and its checks.
        it for both.
      - four-state reset on revision 2 and the grade
      - passed on both
+   * - 80
+     - Release 1.4 from a clean clone
+     - ``make signoff`` lost revision 2's sign-off run to the kernel's memory limit with two
+       other heavy jobs beside it, and the grade's hand-off manifest required
+       ``constraints/wgc.sdc`` among the inputs of a run that names ``constraints/wgc_1ghz.sdc``.
+     - medium
+     - The revision's sign-off was run again alone in the same clone; the manifest takes each
+       layout's own constraints (commit a02fa19); the README says how many sign-off runs may
+       go side by side.
+     - ``make signoff``, ``make handoff`` and ``signoff run --release`` on the three
+       configurations
+     - passed in run 068, as its record tells

@@ -87,6 +87,7 @@ run  commit                           stage      WNS (ps) TNS   hold     overflo
 065  d0169fa (record 063_grade_1ghz)  sign-off   +7.5     0     +10.1    n/a      n/a   n/a    n/a    n/a
 066  82c7c37 (record 063_grade_1ghz)  ECO, GDS   +15.4    0     +8.7     1,950    139   21,145 n/a    56%
 067  82c7c37 (record 063_grade_1ghz)  sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
+068  a02fa19 (record, release)        sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 ==== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -186,4 +187,6 @@ The WNS, TNS and hold of runs 064 and 065 are sign-off's slack check
 were overwritten by the next run and are not given, and run 065's layout
 was dropped for its pin places. Run 066 is the flow's ECO
 stage of the adopted layout and run 067 its whole sign-off with
-``--record``, which added the grade's rows to ``runs/signoff.csv``.
+``--record``, which added the grade's rows to ``runs/signoff.csv``. Run 068 is
+release 1.4 from a clean clone (record 068_release); its figures are the
+grade's.

@@ -207,6 +207,27 @@ and their causes inside each group were not traced.
 The outline at freeze is a die of 279.72 x 142.02 um with a core of
 275.40 x 137.70 um, and the flow writes it as fixed figures.
 
+**Release 1.4** is commit a02fa19 (run 068, record
+[068_release](runs/068_release.rst)): release 1.2's layout, revision 2 on it
+and the 1 GHz grade of revision 2, **signed off**: SIGNOFF PASS on all three
+configurations, every own check passing on all three layouts, and nothing
+pending. From a clean clone with an empty build folder, `make signoff`
+rebuilt the three layouts byte for byte (final DEFs as runs 055, 061 and
+066) and gave SIGNOFF PASS on release 1.2 and on the grade with every own
+check passing; its run of revision 2's sign-off was killed for want of
+memory while two other heavy jobs ran beside it, and passed when run again
+alone in the same clone, and the grade's hand-off manifest then needed the
+fix of commit a02fa19, after which `make handoff` wrote the three
+hand-offs. `signoff run --release` gave SIGNOFF PASS on the three
+configurations, one at a time (release 1.2 and revision 2 at commit
+d0478cc, the grade at a02fa19, which differ only in the manifest's fix).
+Releases 1.2 and 1.3 rebuild and
+sign off from release 1.4's tree. From their own commits their layouts
+rebuild byte for byte (release 1.3's commit was rebuilt so), while sign-off's
+lock check there fails on the grade's limits file, which was locked after
+them. The figures of the grade above are those of run 067, whose layout
+this release rebuilt.
+
 **Release 1.3** is commit ed06815 (run 062, record
 [062_release](runs/062_release.rst)): release 1.2's layout as the base and
 revision 2 made on it, **signed off**. From a clean clone with an empty
@@ -265,7 +286,9 @@ the EDA tools listed in [tools/README.rst](tools/README.rst), OpenROAD,
 Verilator and Python 3. `build/` holds every generated file, and `make picture` needs ImageMagick.
 Everything that names the synthesis, layout, simulation and equivalence
 tools is in tools/. Layouts repeat exactly at the Makefile's thread count
-(8).
+(8). A sign-off run takes up to 36 GB: `make signoff` runs its three
+one after another, and at most one other sign-off run may go beside it on
+a machine of 47 GB (release 1.4's record).
 
 | command | what it does |
 |---|---|
