@@ -66,7 +66,7 @@ LATE_VT_CELLS = $(foreach vt,$(FLOW_LATE_VT),*_ASAP7_75t_$(vt))
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
 .PHONY: grade grade-src grade-pictures handoff-grade handoff-grade-views handoff-grade-copy all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-synth-raw eco-gds handoff-one handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map eco-picture gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
-  handoff handoff-views handoff-copy model-check
+  handoff handoff-views handoff-copy model-check hold-causes
 .DELETE_ON_ERROR:
 
 all: place
@@ -452,6 +452,11 @@ handoff-grade-copy: handoff-grade-views
 
 model-check:
 	python3 scripts/check_model.py --handoff $(HANDOFF)
+
+# Hold buffers of each routed layout by the loads and sources of their chains
+HOLD_LAYOUTS ?= $(BUILD) $(ECO_BUILD) $(GRADE_BUILD)
+hold-causes:
+	python3 scripts/hold_causes.py $(addsuffix /final.def,$(HOLD_LAYOUTS))
 
 # Built views into handoff/ for a commit; sign-off then holds the committed ones to the next build.
 handoff-copy: $(HANDOFF_VIEWS)
