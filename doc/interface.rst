@@ -742,3 +742,130 @@ at the same ``AGE_TICK``. The drain bound stays 0. The data phase of a
 ``CONTROL`` write now ends after the seventh core edge after the write, so
 without records in flight the drain figure is -5 or less (the testbench
 printed -6 at 1.0 ns in run 063).
+
+Revision 3: lane disable
+========================
+
+``lane_ready`` at 0 is backpressure, not a disable. A burst granted to a
+lane whose ``lane_ready`` stays 0 keeps its bank's read side until the lane
+takes it (section Launch lanes), so the bank's later bursts wait for ever.
+A chip that fuses off one dispatcher queue, or a bring-up that parks one,
+needs the launch unit to stop granting that lane. Revision 3 adds the
+register ``LANE_DISABLE`` for this. It is made on the 1 GHz grade by a
+metal-only change (specification and plan, section Revision 3: lane
+disable), so its clocks, port budgets and pins are the grade's. Everything
+above holds for revision 3 as for the grade, section Revision 2: drain
+control included, except for these points:
+
+* ``ID`` reads 0x57474303.
+* A register ``LANE_DISABLE`` is added at 0x418, which is unmapped in
+  revisions 1 and 2.
+* A lane whose ``LANE_DISABLE`` bit is 1 is granted no new burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 14 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x418
+     - ``LANE_DISABLE``
+     - RW
+     - 0
+     - [3:0] one bit per lane, 1 = the lane is granted no new burst;
+       [31:4] read 0 and ignore writes
+
+``LANE_DISABLE`` is reset by the core reset and left alone by the fabric
+reset, like ``CONTROL``. ``CONTROL`` and its ``DRAIN`` bit do not change, so
+revision 2's software and its drain procedure work unchanged on revision 3.
+Address 0x41C stays unmapped.
+
+Disabled lanes
+--------------
+
+A write of ``LANE_DISABLE`` is performed at one core edge, the write's edge,
+at which the register takes the new value. A lane whose bit is then 1 is
+granted no new burst, coalescing or broadcast, from the second core edge
+after the write's edge on. A burst granted to it at the write's edge or at
+the next one is a normal burst. A burst already granted to the lane
+finishes as ``lane_ready`` allows, one record per cycle while
+``lane_ready`` is 1. The other lanes are not affected, and the bursts that
+a disabled lane would have taken go to the enabled lanes in the usual
+order. A lane whose bit is cleared can be granted a burst from the second
+core edge after the write's edge on.
+
+The write's data phase ends after the seventh core edge after the write
+(section Speed grade: 1 GHz), so once the data phase has ended, a disabled
+lane gets no new burst. ``lane_valid[k]`` then falls once the lane's last
+burst has been transferred.
+
+The order of use is:
+
+1. Write ``LANE_DISABLE`` with the lane's bit set.
+2. Wait until ``lane_valid[k]`` reads 0 after the write's data phase has
+   ended. The lane has then transferred every record that was granted to it.
+3. Only then hold the lane's ``lane_ready[k]`` at 0, if the dispatcher
+   needs to.
+
+After a core reset, ``LANE_DISABLE`` is 0 and every lane is enabled.
+Software that keeps a lane off writes ``LANE_DISABLE`` before any
+``NODE`` word, since bins are only opened for enabled nodes and no burst
+can be granted before then.
+
+The other order is not supported. If a lane is parked (``lane_ready[k]``
+at 0) while a burst is on it and is disabled afterwards, the burst keeps its
+bank's read side, and that bank's later bursts wait. The bank's storage then
+fills, its credits run out, and every port stalls at its next record for
+that bank. The disable does not free the lane. Only ``lane_ready[k]`` at 1,
+or a core reset, does.
+
+With every lane disabled nothing is granted. Bins still close by the usual
+causes and wait in their banks' launch queues, the shared input and the
+bank storage fill, the credits run out and the ports stall. No record is
+lost or repeated, and clearing a bit resumes the launches. With ``k`` lanes
+enabled, arrivals spread over the banks and ``lane_ready`` at 1, the block
+carries ``k`` records per cycle (two lanes: at least 1.98). The throughput,
+both latency bounds and the drain bound are specified with no lane disabled,
+which is the reset state.
+
+Where requests meet with LANE_DISABLE
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - a write that disables lane ``k`` at the edge at which a burst is
+       granted to lane ``k``, or at the next edge
+     - the burst is granted and finishes as ``lane_ready[k]`` allows; no
+       burst is granted to lane ``k`` from the second edge after the write
+   * - a write that enables a lane while closed bins wait in the launch
+       queues
+     - the lane takes its first burst from the second edge after the write,
+       in the usual order
+   * - ``DRAIN`` at 1 with some lanes disabled
+     - bins close by the drain as in section Drain close and are launched
+       on the enabled lanes; the drain bound is not specified with a lane
+       disabled
+   * - ``DRAIN`` at 1 with every lane disabled
+     - bins close until each bank's launch queue is full and then wait;
+       nothing is launched until a lane is enabled
+   * - a write of ``CONTROL`` while lanes are disabled
+     - ``LANE_DISABLE`` keeps its value; a lane that was disabled stays
+       disabled
+   * - a disable while broadcast entries wait in the shared input
+     - the entries go to the enabled lanes; with every lane disabled they
+       wait, the shared input fills and broadcast records stall their ports
+   * - core reset during a write of ``LANE_DISABLE``
+     - ``LANE_DISABLE`` reads 0 after the reset, and every lane is enabled;
+       the write is done once or not at all
+   * - fabric reset during a write of ``LANE_DISABLE``
+     - the write is done only if ``fabric_rst_n`` was high at its data edge
+   * - a write of ``LANE_DISABLE`` during the node-table clear
+     - the write is served at once, like every register access, and its
+       value holds after the clear
