@@ -26,12 +26,25 @@ if {![llength $changed]} {
 # Layers
 # The changed nets stay on M2 to M5, so that the masks of M6 and above keep their
 # shapes; the clock range too, since a changed net can be a clock net.
-set_routing_layers -signal M2-M5 -clock M2-M5
+# A mask plan can narrow the range to M2 to M4 (ECO_ROUTE_LAYERS).
+set route_layers M2-M5
+if {[info exists ::env(ECO_ROUTE_LAYERS)]} {
+  set route_layers $::env(ECO_ROUTE_LAYERS)
+}
+if {$route_layers eq "M2-M4"} {
+  set_routing_layers -signal M2-M4 -clock M2-M4
+  set top_layer M4
+} elseif {$route_layers eq "M2-M5"} {
+  set_routing_layers -signal M2-M5 -clock M2-M5
+  set top_layer M5
+} else {
+  error "ECO_ROUTE_LAYERS is M2-M4 or M2-M5, not $route_layers"
+}
 
 global_route -verbose
 
 file delete -force $drc_report
-detailed_route -output_drc $drc_report -top_routing_layer M5 -verbose 1
+detailed_route -output_drc $drc_report -top_routing_layer $top_layer -verbose 1
 
 # Violations left by the router
 if {![file exists $drc_report]} {
@@ -43,25 +56,65 @@ set changed_set [dict create]
 foreach name $changed {
   dict set changed_set $name 1
 }
+# A branch ends on a kept wire of its own net, which the scratch layout shows as the
+# branch's pin beside the net's held shapes. Violations at that pin, within 0.1 um, are the
+# base layout's own clean geometry seen in two parts.
+set anchors [dict create]
+foreach bterm [$block getBTerms] {
+  if {[string match "*__anchor" [$bterm getName]]} {
+    dict set anchors [[$bterm getNet] getName] [$bterm getBBox]
+  }
+}
 set violations 0
 set held_only 0
+set at_anchors 0
+set involved 0
+set branches {}
 set report [open $drc_report]
 while {[gets $report line] >= 0} {
   if {[string match "*srcs:*" $line]} {
     set involved 0
+    set owners {}
+    set branches {}
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {[dict exists $changed_set [string map {\\ ""} $name]]} {
+      set name [string map {\\ ""} $name]
+      if {[dict exists $changed_set $name]} {
         set involved 1
       }
+      if {[dict exists $anchors $name]} {
+        lappend branches $name
+      }
+      lappend owners [regsub {__branch$} $name ""]
     }
-    if {$involved} {
-      incr violations
-    } else {
+    # A branch meets its own net's kept wiring where it ends on it.
+    if {$involved && [llength [lsort -unique $owners]] == 1 && [llength $owners] > 1} {
+      set involved 0
+    }
+    if {!$involved} {
       incr held_only
     }
+  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1] && $involved} {
+    set artefact 0
+    foreach name $branches {
+      set box [dict get $anchors $name]
+      set margin [ord::microns_to_dbu 0.1]
+      if {[ord::microns_to_dbu $x0] >= [$box xMin] - $margin && [ord::microns_to_dbu $x1] <= [$box xMax] + $margin &&
+          [ord::microns_to_dbu $y0] >= [$box yMin] - $margin && [ord::microns_to_dbu $y1] <= [$box yMax] + $margin} {
+        set artefact 1
+      }
+    }
+    if {$artefact} {
+      incr at_anchors
+    } else {
+      incr violations
+    }
+    set involved 0
   }
 }
 close $report
+if {$at_anchors} {
+  puts "eco_route: $at_anchors violations at branch ends on kept wires, left to sign-off's DRC"
+}
 puts "eco_route: $violations detailed-route violations on changed nets, $held_only between held wires and keep-outs"
 if {$violations} {
   error "detailed route left $violations violations, see $drc_report"
