@@ -87,7 +87,251 @@
    // Waiting in the core domain
    task automatic core_wait(int cycles);
      repeat (cycles) @(negedge core_clk);
-@@ -1629,6 +1646,494 @@
+@@ -1575,6 +1592,235 @@
+     end
+   endtask
+ 
++  // Fabric reset at the data edge of an access
++
++  function automatic logic [31:0] edge_word(bit use_register, logic [31:0] first, logic [31:0] second);
++    logic [31:0] word = '0;
++    for (int i = 0; i < 100; i++) begin
++      word = use_register ? 32'(random_range(2, 16'hFFFE)) : random32();
++      if (word != first && word != second) break;
++    end
++    return word;
++  endfunction
++
++  // fabric_rst_n falls a set number of fabric periods after the data edge of an access (before
++  // it when negative). With hold_data the master keeps its write data on the bus until the data
++  // phase ends, as a master that is reset later than the block would, so only the slave's own
++  // check can drop a write whose data edge saw the reset. Without it the master drops the
++  // transfer at the fall. A probe of the other word then has its address phase at a set fabric
++  // edge after the rise. outcome counts the cut writes found not done, done and either, and the
++  // probes answered ERROR and served.
++  task automatic data_edge_access(bit write, bit hold_data, bit use_register, real offset, int probe_edge,
++                                  bit probe_write, inout int outcome[5]);
++    int node = node_of_bank(15, 12);
++    logic [11:0] address = use_register ? ADDR_AGE_TICK : 12'(node * 4);
++    logic [11:0] probe_address = use_register ? 12'(node * 4) : ADDR_AGE_TICK;
++    logic [31:0] probe_held;
++    logic [31:0] mask;
++    logic [31:0] held;
++    logic [31:0] value;
++    logic [31:0] probe_value;
++    logic [31:0] returned = '0;
++    logic [31:0] probe_data = '0;
++    logic [31:0] data;
++    realtime data_edge;
++    realtime fall;
++    realtime end_edge = 0;
++    bit ended = 0;
++    bit error_first = 0;
++    bit probe_error = 0;
++    int waits = 0;
++    int edge_after = 0;
++    string what;
++
++    ahb_read(address, held);
++    value = edge_word(use_register, held, held);
++    model.register_expect(probe_address, probe_held, mask);
++    probe_value = edge_word(!use_register, probe_held, probe_held);
++    what = $sformatf("%0s of %03h with fabric_rst_n falling %0.3f periods after its data edge",
++                     write ? "write" : "read", address, offset);
++    if (!hold_data) what = {what, ", dropped at the fall"};
++
++    // address edge one and a half periods after this falling edge, data edge one period later
++    @(negedge fabric_clk);
++    data_edge = $realtime + 2.5 * fabric_period_ns;
++    fall = data_edge + offset * fabric_period_ns;
++    fork
++      begin
++        #(fall - $realtime);
++        fabric_rst_n = 0;
++        fall = $realtime;
++        if (!hold_data) ahb_idle();
++        #(RESET_MIN_NS + (chance(50) ? 0.0 : fabric_period_ns * real'(random32() % 1000) / 1000.0));
++        fabric_rst_n = 1;
++      end
++
++      begin
++        @(negedge fabric_clk);
++        if (hold_data || fabric_rst_n) begin
++          ahb_hsel = 1;
++          ahb_htrans = 2'b10;
++          ahb_hwrite = write;
++          ahb_hsize = 3'd2;
++          ahb_haddr = address;
++          #(fabric_period_ns / 4.0);
++          if (!ahb_hreadyout) fail($sformatf("%s: slave not ready at the address edge", what));
++          @(negedge fabric_clk);
++          ahb_hsel = 0;
++          ahb_htrans = 2'b00;
++          ahb_haddr = 12'(random32());
++          ahb_hwrite = random32() % 2;
++          if (hold_data || fabric_rst_n) ahb_hwdata = value;
++
++          // only cycles before the fall are judged, since the master abandons the access there
++          while (!ended && waits <= 40) begin
++            #(fabric_period_ns / 4.0);
++            if (!hold_data && !fabric_rst_n) break;
++            if (fabric_rst_n && ahb_hresp) fail($sformatf("%s: ERROR with the core running", what));
++            if (fabric_rst_n && !ahb_hreadyout && ahb_hrdata != 0) begin
++              fail($sformatf("%s: hrdata %08h in a wait state", what, ahb_hrdata));
++            end
++            if (ahb_hreadyout) begin
++              ended = 1;
++              returned = ahb_hrdata;
++              end_edge = $realtime + fabric_period_ns / 4.0;
++            end else begin
++              waits++;
++            end
++            @(negedge fabric_clk);
++          end
++          if (waits > 40) fail($sformatf("%s: the data phase never ended", what));
++        end
++        ahb_idle();
++      end
++    join
++
++    // a fall within a picosecond of an edge is taken as either side of it
++    ended = ended && end_edge < fall - 0.001;
++    if (ended && waits > 16) fail($sformatf("%s: %0d wait states", what, waits));
++    if (ended && !write && returned != held) fail($sformatf("%s: read %08h, held %08h", what, returned, held));
++
++    // Probe at the set edge after the rise, or the first one that the rise allows. The slave is
++    // in reset until the third edge, so a probe before the fourth gets ERROR. Meanwhile the
++    // in-reset monitor judges only the cycles before the probe's address edge.
++    @(negedge fabric_clk);
++    while (fabric_high_edges < probe_edge - 1) @(negedge fabric_clk);
++    edge_after = fabric_high_edges + 1;
++    if (edge_after < fabric_release_edges) fabric_release_edges = edge_after;
++    ahb_hsel = 1;
++    ahb_htrans = 2'b10;
++    ahb_hwrite = probe_write;
++    ahb_hsize = 3'd2;
++    ahb_haddr = probe_address;
++    #(fabric_period_ns / 4.0);
++    if (!ahb_hreadyout || ahb_hresp) begin
++      fail($sformatf("%s: hreadyout %b hresp %b at edge %0d after the rise", what, ahb_hreadyout, ahb_hresp,
++                     edge_after));
++    end
++    @(negedge fabric_clk);
++    ahb_hsel = 0;
++    ahb_htrans = 2'b00;
++    ahb_haddr = 12'(random32());
++    ahb_hwdata = probe_value;
++    waits = 0;
++    forever begin
++      #(fabric_period_ns / 4.0);
++      if (ahb_hreadyout) begin
++        if (ahb_hresp != error_first) begin
++          fail($sformatf("%s: probe ended with hresp %b after hresp %b", what, ahb_hresp, error_first));
++        end
++        probe_error = ahb_hresp;
++        probe_data = ahb_hrdata;
++        break;
++      end
++      if (error_first && !ahb_hresp) fail($sformatf("%s: probe's ERROR withdrawn after its first cycle", what));
++      if (ahb_hrdata != 0) fail($sformatf("%s: probe shows hrdata %08h in a wait state", what, ahb_hrdata));
++      error_first = ahb_hresp;
++      waits++;
++      if (waits > 40) begin
++        fail($sformatf("%s: probe never ended", what));
++        break;
++      end
++      @(negedge fabric_clk);
++    end
++    @(negedge fabric_clk);
++    ahb_idle();
++    fabric_release_edges = FABRIC_RELEASE_EDGES;
++    if (edge_after <= FABRIC_RELEASE_EDGES && !probe_error) begin
++      fail($sformatf("%s: probe at edge %0d after the rise answered OKAY", what, edge_after));
++    end
++    if (edge_after > FABRIC_RELEASE_EDGES && probe_error) begin
++      fail($sformatf("%s: probe at edge %0d after the rise answered ERROR", what, edge_after));
++    end
++    if (probe_error && probe_data != 0) fail($sformatf("%s: probe's ERROR with hrdata %08h", what, probe_data));
++    if (!probe_error && waits > 16) fail($sformatf("%s: probe took %0d wait states", what, waits));
++    outcome[probe_error ? 3 : 4]++;
++
++    if (probe_write && !probe_error) begin
++      if (use_register) model.table_write_begin(node, probe_value);
++      model.register_write(probe_address, probe_value);
++    end
++    if (!probe_write && !probe_error && probe_data != probe_held) begin
++      fail($sformatf("%s: probe read %08h from %03h, expected %08h", what, probe_data, probe_address, probe_held));
++    end
++
++    // what the cut access left behind
++    ahb_read(address, data);
++    if (write && fall < data_edge - 0.001) begin
++      outcome[0]++;
++      if (data != held) fail($sformatf("%s: write done, %03h reads %08h, held %08h", what, address, data, held));
++    end else if (write && ended) begin
++      outcome[1]++;
++      if (data != value) fail($sformatf("%s: write answered OKAY, %03h reads %08h", what, address, data));
++    end else if (write) begin
++      outcome[2]++;
++      if (data != held && data != value) fail($sformatf("%s: %03h reads %08h", what, address, data));
++    end else if (data != held) begin
++      fail($sformatf("%s: %03h changed from %08h to %08h", what, address, held, data));
++    end
++    if (use_register) model.age_tick = data;
++    else model.table_word[node] = data;
++
++    // nothing is replayed later
++    ahb_write(address, edge_word(use_register, data, data));
++    core_wait(40);
++    ahb_check(address);
++    ahb_check(probe_address);
++  endtask
++
++  // Offsets from before the address edge to past the end of the write's data phase, a quarter
++  // period apart with a random part, and a few picoseconds each side of the data edge
++  task automatic data_edge_sweep();
++    int outcome[5] = '{0, 0, 0, 0, 0};
++    real near[4] = '{-0.004, 0.004, -0.03, 0.03};
++    int count = 0;
++
++    for (int i = 0; i < 44; i++) begin
++      real offset = -1.38 + 0.25 * real'(i) + 0.1 * real'(random32() % 1000) / 1000.0;
++      data_edge_access(1, 1, i % 2, offset, count % 6 + 1, (count / 6) % 2 == 0, outcome);
++      count++;
++    end
++    foreach (near[i]) begin
++      data_edge_access(1, 1, i % 2, near[i], count % 6 + 1, (count / 6) % 2 == 0, outcome);
++      count++;
++    end
++
++    // a master that drops the transfer at the fall, and reads
++    for (int i = 0; i < 14; i++) begin
++      real offset = -1.3 + 0.35 * real'(i) + 0.1 * real'(random32() % 1000) / 1000.0;
++      data_edge_access(1, 0, i % 2, offset, count % 6 + 1, (count / 6) % 2 == 0, outcome);
++      count++;
++      data_edge_access(0, i % 2, i % 2, offset + 0.17, count % 6 + 1, (count / 6) % 2 == 0, outcome);
++      count++;
++    end
++    $display("fabric reset at the data edge: %0d accesses; cut writes %0d not done, %0d done, %0d either way",
++             count, outcome[0], outcome[1], outcome[2]);
++    $display("probes after the rise: %0d answered ERROR, %0d served", outcome[3], outcome[4]);
++
++    // the background traffic's age tick again
++    ahb_write(ADDR_AGE_TICK, 32'd8);
++  endtask
++
+   // Length of an uncontended access in fabric cycles
+   task automatic measure_access();
+     logic [31:0] data;
+@@ -1603,6 +1849,7 @@
+ 
+     // in each cycle of a read and a write, after odd and even transfer counts
+     reset_sweep(core, fabric, ahb_last_cycles + 3);
++    if (fabric && !core) data_edge_sweep();
+     if (core && fabric) scan_mode_resets();
+     finish_run();
+   endtask
+@@ -1629,6 +1876,494 @@
      finish_run();
    endtask
  
@@ -582,7 +826,7 @@
    // Watchdog
    longint watchdog_cycles = 200000;
    always @(negedge core_clk) begin
-@@ -1703,6 +2208,7 @@
+@@ -1703,6 +2438,7 @@
        "reset_fabric": run_reset(0, 1);
        "reset_both": run_reset(1, 1);
        "reset_random": run_reset_random();
