@@ -7,10 +7,10 @@ import sys
 
 KINDS = ("utilization", "aspect", "macro_moved", "macro_flipped", "halo", "pin_moved",
          "channel", "scan_cut", "enable_cut", "pin_layer", "spares_thinned", "spare_in_region",
-         "spare_moved", "spare_resized", "m8_shape", "cell_added")
+         "spare_moved", "spare_resized", "m8_shape", "cell_added", "m5_shape")
 
 # Changes to a routed layout that a metal-only change must not make; they act on final.def only
-ROUTED_KINDS = ("spare_moved", "spare_resized", "m8_shape", "cell_added")
+ROUTED_KINDS = ("spare_moved", "spare_resized", "m8_shape", "cell_added", "m5_shape")
 
 # Bank macro size from its LEF, in DEF units
 BANK_WIDTH = 8360
@@ -82,6 +82,10 @@ def break_def(kind, text, stage):
         return re.sub(r"^(\s*)NEW M8 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( -?\d+ -?\d+ \)$",
                       lambda m: f"{m.group(0)}\n{m.group(1)}NEW M8 {m.group(2)} + SHAPE STRIPE ( {m.group(3)} {int(m.group(4)) - 5400} ) ( {int(m.group(3)) + 20000} {int(m.group(4)) - 5400} )",
                       text, count=1, flags=re.M)
+    if kind == "m5_shape" and stage == "final":
+        # the first signal wire on M5 made one track longer at its end
+        return re.sub(r"^(\s*NEW M5 \( -?\d+ -?\d+ \) \( \* )(-?\d+)( \))$",
+                      lambda m: f"{m.group(1)}{int(m.group(2)) + 144}{m.group(3)}", text, count=1, flags=re.M)
     if kind == "cell_added" and stage == "final":
         x, y, orient = re.search(r"- spare_02_inv_1 \w+ \+ FIXED \( (-?\d+) (-?\d+) \) (\w+)", text).groups()
         count = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
