@@ -65,7 +65,7 @@ LATE_VT_CELLS = $(foreach vt,$(FLOW_LATE_VT),*_ASAP7_75t_$(vt))
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
-.PHONY: grade grade-src grade-pictures handoff-grade handoff-grade-views handoff-grade-copy all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-synth-raw eco-gds handoff-one handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map eco-picture gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
+.PHONY: lane-picture lane-slacks handoff-lane handoff-lane-views handoff-lane-copy lane lane-src lane-synth lane-synth-raw lane-map grade grade-src grade-pictures handoff-grade handoff-grade-views handoff-grade-copy all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-synth-raw eco-gds handoff-one handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map eco-picture gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
   handoff handoff-views handoff-copy model-check hold-causes
 .DELETE_ON_ERROR:
 
@@ -280,6 +280,108 @@ grade: grade-src
 grade-%: grade-src
 	$(MAKE) $(GRADE_SETTINGS) $*
 
+# Revision 3: the lane disable, a metal-only change on the grade's routed database
+# Its copy of the sources takes revision 2's patches, then its own. The changed nets keep
+# their wiring except at the pins that they lose, new branches reach existing nets from a
+# point of their wiring, and every new wire stays on M2 to M4 (the mask plan in the
+# specification, section Revision 3: lane disable).
+LANE_BUILD ?= build/wgc_1ghz_eco
+LANE_SRC := $(LANE_BUILD)/src
+LANE_PATCHES := $(ECO_PATCHES) eco/lane_disable/rtl.patch eco/lane_disable/bench.patch
+LANE_EDITS := eco/lane_disable/edits.tcl
+LANE_RTL_FILES = $(addprefix $(LANE_SRC)/,$(RTL_FILES))
+LANE_FROZEN := M5,M6,M7,M8,M9,V4,V5,V6,V7,V8
+LANE_ROUTE_LAYERS := M2-M4
+# The tie nets of the islands in use are local and lie on M1 to M4, so they are routed again
+# whole, which leaves the spare cells' pins open to the new nets.
+LANE_ROUTE_WHOLE := spare_[0-9]+_(low|high)
+
+$(LANE_BUILD)/src.sum: FORCE
+	$(call stamp,$(LANE_PATCHES) $(RTL_FILES) tb/wgc_tb.sv model/wgc_model_pkg.sv design.json scripts/eco_design.py,)
+
+$(LANE_SRC)/design.json: $(LANE_BUILD)/src.sum
+	rm -rf $(LANE_SRC) && mkdir -p $(LANE_SRC)
+	cp -r rtl tb model design.json $(LANE_SRC)/
+	for patch in $(LANE_PATCHES); do patch -s -d $(LANE_SRC) -p1 < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design $(LANE_SRC)/design.json --prefix $(LANE_SRC) \
+	  --clock core_clk=1.0 --sdc constraints/wgc_1ghz.sdc
+
+lane-src: $(LANE_SRC)/design.json
+
+# Synthesis of the patched RTL with the grade's settings, for the equivalence check
+LANE_SYNTH_SETTINGS = BUILD=$(LANE_BUILD) RTL_FILES="$(LANE_RTL_FILES)" SDC=constraints/wgc_1ghz.sdc \
+  VT_TAGS="$(GRADE_VT_TAGS)" FLOW_LATE_VT="$(GRADE_LATE_VT)"
+
+lane-synth-raw: lane-src
+	$(MAKE) $(LANE_SYNTH_SETTINGS) $(LANE_BUILD)/synth.v
+
+lane-synth: lane-synth-raw
+	python3 scripts/eco_register_names.py --edits $(LANE_EDITS) --netlist $(LANE_BUILD)/synth.v \
+	  --out $(LANE_BUILD)/synth_named.v
+
+# The edit list, from the grade's final netlist and the patched RTL's synthesis
+# (not part of the build: the edit list is committed)
+lane-map: lane-synth-raw grade
+	@mkdir -p $(LANE_BUILD)/map
+	ECO_KIT=$(KIT) python3 scripts/eco_map/netlist.py $(GRADE_BUILD)/final.v $(LANE_BUILD)/map/final.pkl
+	ECO_KIT=$(KIT) python3 scripts/eco_map/netlist.py $(LANE_BUILD)/synth.v $(LANE_BUILD)/map/synth.pkl
+	python3 scripts/eco_map/lane_disable.py --final $(LANE_BUILD)/map/final.pkl --synth $(LANE_BUILD)/map/synth.pkl \
+	  --def $(GRADE_BUILD)/final.def --out $(LANE_EDITS)
+
+# Worst slack through every net that the edit list taps or cuts, in the grade and in
+# revision 3, on the flow's extraction
+lane-slacks: $(LANE_BUILD)/final.def
+	grep -E '^# (tapped|cut) ' $(LANE_EDITS) | awk '{print $$3}' | sort -u > $(LANE_BUILD)/touched_nets.txt
+	for layout in $(GRADE_BUILD) $(LANE_BUILD); do \
+	  $(MAKE) $(LANE_SETTINGS) ECO_ODB=$$layout/final.odb ECO_NET_LIST=$(LANE_BUILD)/touched_nets.txt \
+	    ECO_SLACKS=$$layout/touched_slacks.txt run-script SCRIPT=flow/wgc_eco/net_slacks.tcl \
+	    > $(LANE_BUILD)/logs/slacks_$$(basename $$layout).log 2>&1 || exit 1; \
+	done
+	sort $(GRADE_BUILD)/touched_slacks.txt > $(LANE_BUILD)/touched_grade.txt
+	sort $(LANE_BUILD)/touched_slacks.txt > $(LANE_BUILD)/touched_lane.txt
+	join $(LANE_BUILD)/touched_grade.txt $(LANE_BUILD)/touched_lane.txt > $(LANE_BUILD)/touched_both.txt
+	@cat $(LANE_BUILD)/touched_both.txt
+
+$(LANE_BUILD)/eco.sum: $(GRADE_BUILD)/final.def FORCE
+	$(call stamp,$(GRADE_BUILD)/final.odb $(GRADE_BUILD)/final.def $(LANE_EDITS) $(ECO_SCRIPTS) $(FLOW_LIBS) flow/$(DESIGN)/setup.tcl tools/tools.mk,$(LANE_ROUTE_LAYERS) $(LANE_FROZEN) $(LANE_ROUTE_WHOLE))
+
+$(LANE_BUILD)/final.def: $(LANE_BUILD)/eco.sum | kit
+	@mkdir -p $(LANE_BUILD)/logs
+	ECO_BASE_ODB=$(GRADE_BUILD)/final.odb ECO_EDITS=$(LANE_EDITS) ECO_NETS=$(LANE_BUILD)/eco_nets.txt \
+	  ECO_PATCHED_DEF=$(LANE_BUILD)/patched.def $(PNR_RUN) flow/wgc_eco/eco.tcl > $(LANE_BUILD)/logs/eco.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/logs/eco.log; exit 1; }
+	python3 scripts/eco_route_def.py scratch --def $(LANE_BUILD)/patched.def --nets $(LANE_BUILD)/eco_nets.txt \
+	  --lef $(TECH_LEF) --keep-from $(GRADE_BUILD)/final.def --cell-lef $(CELL_LEFS) --kept $(LANE_BUILD)/kept.txt \
+	  --route-whole '$(LANE_ROUTE_WHOLE)' --out $(LANE_BUILD)/scratch.def
+	ECO_SCRATCH_DEF=$(LANE_BUILD)/scratch.def ECO_ROUTED_DEF=$(LANE_BUILD)/routed.def ECO_DRC_REPORT=$(LANE_BUILD)/route_drc.rpt \
+	  ECO_ROUTE_LAYERS=$(LANE_ROUTE_LAYERS) $(PNR_RUN) flow/wgc_eco/route.tcl > $(LANE_BUILD)/logs/route.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/logs/route.log; exit 1; }
+	python3 scripts/eco_route_def.py splice --def $(LANE_BUILD)/patched.def --routed $(LANE_BUILD)/routed.def \
+	  --nets $(LANE_BUILD)/eco_nets.txt --kept $(LANE_BUILD)/kept.txt --out $(LANE_BUILD)/spliced.def
+	ECO_BASE_ODB=$(GRADE_BUILD)/final.odb ECO_DEF=$(LANE_BUILD)/spliced.def ECO_NETS=$(LANE_BUILD)/eco_nets.txt \
+	  ECO_ODB=$(LANE_BUILD)/final.odb ECO_CHECK_DEF=$(LANE_BUILD)/final.def \
+	  $(PNR_RUN) flow/wgc_eco/write_odb.tcl > $(LANE_BUILD)/logs/write_odb.log 2>&1 || { tail -20 $(LANE_BUILD)/logs/write_odb.log; exit 1; }
+	cmp $(LANE_BUILD)/spliced.def $(LANE_BUILD)/final.def
+	ECO_ODB=$(LANE_BUILD)/final.odb ECO_NETLIST=$(LANE_BUILD)/final.v ECO_REPORT_NETS='eco_lane*_far_n eco_open*' \
+	  $(PNR_RUN) flow/wgc_eco/views.tcl \
+	  > $(LANE_BUILD)/logs/views.log 2>&1 || { tail -20 $(LANE_BUILD)/logs/views.log; exit 1; }
+	@grep -E '^eco' $(LANE_BUILD)/logs/views.log || true
+	python3 scripts/def_layer_diff.py --base $(GRADE_BUILD)/final.def --eco $(LANE_BUILD)/final.def --lef $(TECH_LEF) \
+	  --nets $(LANE_BUILD)/eco_nets.txt --frozen $(LANE_FROZEN) > $(LANE_BUILD)/layers.txt || { cat $(LANE_BUILD)/layers.txt; exit 1; }
+	@tail -5 $(LANE_BUILD)/layers.txt
+
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/lib/gds.py
+	$(PYTHON) flow/lib/gds.py --def $(LANE_BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) --gds $(CELL_GDS) --empty '^(fakeram|fakeregfile)' --out $@ > $(LANE_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(LANE_BUILD)/logs/gds.log
+
+# The layout stages read the grade's thresholds and constraints.
+LANE_SETTINGS = VT_TAGS="$(GRADE_VT_TAGS)" SDC=constraints/wgc_1ghz.sdc
+
+lane: lane-synth grade
+	$(MAKE) $(LANE_SETTINGS) $(LANE_BUILD)/final.gds
+
 # Supply sources of the static drop analysis, one set of points for each bump
 signoff/$(DESIGN).bumps.toml: $(BUILD)/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(BUILD)/final.def --out $@
@@ -315,6 +417,15 @@ signoff: $(BUILD)/final.gds
 	scripts/check_scan_flush.sh $(GRADE_BUILD)/final.v || status=1; \
 	python3 scripts/check_bus_plan.py $(GRADE_BUS_PLAN) --def $(GRADE_BUILD)/final.def || status=1; \
 	$(MAKE) handoff-grade || status=1; \
+	$(MAKE) lane || exit 1; \
+	$(MAKE) handoff-lane-views || status=1; \
+	signoff run signoff/$(DESIGN)_1ghz_eco.toml -j 8 --out $(LANE_SIGNOFF_OUT) || status=1; \
+	python3 scripts/check_floorplan.py --build $(GRADE_BUILD) --layout $(LANE_BUILD)/final.def || status=1; \
+	python3 scripts/check_slvt.py $(LANE_BUILD)/final.def || status=1; \
+	RESET_X_DESIGN=$(LANE_SRC)/design.json RESET_X_OUT=$(LANE_BUILD)/reset_x scripts/check_reset_x.sh $(LANE_BUILD)/final.v || status=1; \
+	scripts/check_scan_flush.sh $(LANE_BUILD)/final.v || status=1; \
+	python3 scripts/check_bus_plan.py $(GRADE_BUS_PLAN) --def $(LANE_BUILD)/final.def || status=1; \
+	$(MAKE) handoff-lane || status=1; \
 	exit $$status
 
 # Hand-off views of the final layout
@@ -411,8 +522,8 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF)/wgc.v $(HANDOFF)/wgc.gds $(HANDOFF)/w
 handoff-one: handoff-views
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --layout $(HANDOFF_LAYOUT) --sdc $(SDC)
 
-# Every hand-off: release 1.2's layout, the ECO revision's and the 1 GHz grade's
-handoff: handoff-one handoff-eco handoff-grade
+# Every hand-off: release 1.2's layout, the ECO revision's, the 1 GHz grade's and revision 3's
+handoff: handoff-one handoff-eco handoff-grade handoff-lane
 
 # Hand-off of the ECO revision: the same views of its layout, and its sign-off's reports
 ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
@@ -450,11 +561,30 @@ handoff-grade-copy: handoff-grade-views
 	cp $(GRADE_HANDOFF)/wgc_ss.lib $(GRADE_HANDOFF)/wgc_ff.lib $(GRADE_HANDOFF)/wgc_func.sdc $(GRADE_HANDOFF)/wgc_shift.sdc \
 	  $(GRADE_HANDOFF)/pins_*.csv handoff/1ghz/
 
+# Hand-off of revision 3: the grade's views and settings, of its own layout
+LANE_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_1ghz_eco
+LANE_HANDOFF ?= build/handoff_1ghz_eco
+LANE_HANDOFF_SETTINGS = HANDOFF_LAYOUT=$(LANE_BUILD) HANDOFF=$(LANE_HANDOFF) SIGNOFF_OUT=$(LANE_SIGNOFF_OUT) \
+  SDC=constraints/wgc_1ghz.sdc VT_TAGS="$(GRADE_VT_TAGS)" PIN_OPTIONS="--same-place-as handoff" \
+  BUS_PLAN_OPTIONS="$(GRADE_BUS_PLAN)"
+
+handoff-lane-views: lane
+	$(MAKE) $(LANE_HANDOFF_SETTINGS) handoff-views
+
+handoff-lane: lane
+	$(MAKE) $(LANE_HANDOFF_SETTINGS) handoff-one
+
+# Built views of revision 3 into handoff/1ghz_eco/ for a commit
+handoff-lane-copy: handoff-lane-views
+	@mkdir -p handoff/1ghz_eco
+	cp $(LANE_HANDOFF)/wgc_ss.lib $(LANE_HANDOFF)/wgc_ff.lib $(LANE_HANDOFF)/wgc_func.sdc $(LANE_HANDOFF)/wgc_shift.sdc \
+	  $(LANE_HANDOFF)/pins_*.csv handoff/1ghz_eco/
+
 model-check:
 	python3 scripts/check_model.py --handoff $(HANDOFF)
 
 # Hold buffers of each routed layout by the loads and sources of their chains
-HOLD_LAYOUTS ?= $(BUILD) $(ECO_BUILD) $(GRADE_BUILD)
+HOLD_LAYOUTS ?= $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LANE_BUILD)
 hold-causes:
 	python3 scripts/hold_causes.py $(addsuffix /final.def,$(HOLD_LAYOUTS))
 
@@ -526,6 +656,11 @@ eco-picture: $(ECO_BUILD)/final.def
 	python3 scripts/layout_maps.py --def $(ECO_BUILD)/final.def --eco-nets $(ECO_BUILD)/eco_nets.txt --eco-png $(ECO_BUILD)/eco.png
 	magick $(ECO_BUILD)/eco.png -colors 16 -strip runs/$(DESIGN)_eco_drain.png
 
+# Revision 3's routed nets and its spare cells over the grade's layout
+lane-picture: $(LANE_BUILD)/final.def
+	python3 scripts/layout_maps.py --def $(LANE_BUILD)/final.def --eco-nets $(LANE_BUILD)/eco_nets.txt --eco-png $(LANE_BUILD)/eco.png
+	magick $(LANE_BUILD)/eco.png -colors 16 -strip runs/$(DESIGN)_1ghz_eco_lane.png
+
 # The grade's routed layout and its threshold map (RVT dark, LVT blue, SLVT red)
 grade-pictures: grade
 	$(MAKE) $(GRADE_SETTINGS) picture PICTURE_STAGE=final PICTURE=runs/$(DESIGN)_1ghz_route.png
@@ -538,7 +673,7 @@ bench:
 clean:
 	rm -rf build/$(DESIGN) build/$(DESIGN)_eco build/handoff_eco build/signoff/$(DESIGN)_eco \
 	  build/$(DESIGN)_1ghz build/handoff_1ghz build/signoff/$(DESIGN)_1ghz build/kit build/signoff-bench build/signoff-early build/signoff-slack build/signoff/$(DESIGN) \
-	  build/handoff
+	  build/handoff $(LANE_BUILD) $(LANE_HANDOFF) $(LANE_SIGNOFF_OUT)
 
 FORCE:
 
