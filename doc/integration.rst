@@ -395,3 +395,29 @@ the grade loads the grade's Liberty, SDC and SPEF, adds the insertion delay
 of the grade's ``clock_insertion.txt`` to the budgets' reference, and
 takes the room for hold at each port group from the grade's
 ``port_slacks_func.txt``.
+
+Revision 3: lane disable
+========================
+
+Revision 3 adds ``LANE_DISABLE`` to the 1 GHz grade by a metal-only change
+(specification and plan, section Revision 3: lane disable), so it is a
+drop-in part for the grade, revision 2 and release 1.2. Its clocks, port
+budgets, pins and hand-off files are the grade's kind, built from its own
+layout into ``build/handoff_1ghz_eco``. Its Liberty, SDC and pin lists are
+committed in ``handoff/1ghz_eco/``, and its LEF is held equal to release
+1.2's. A chip that fuses off a dispatcher queue writes ``LANE_DISABLE``
+after each core reset, before any ``NODE`` word, and only then may it tie
+that lane's ``lane_ready`` low (interface specification, section Revision 3:
+lane disable).
+
+The change follows the steps of section Spare cells and metal-only changes,
+with three differences that keep it to seven masks, M1 to M4 and V1 to V3:
+
+* The new wires are routed on M2 to M4 only. A signal that crosses the die
+  passes a BUFx12f repeater about every 60 um.
+* A net that loses a load keeps its wiring except the shapes on that pin and
+  the dead ends that they leave on M1 to M4, and a net that gains a load
+  keeps its wiring and gets a branch from its nearest kept wire. Shapes on
+  M5 and above stay, even where a cut leaves them without a pin.
+* The tie nets of the islands in use are routed again whole, since they lie
+  on M1 to M4 and must free the spare pins.

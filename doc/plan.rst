@@ -1060,6 +1060,105 @@ takes the core period from its ``+period_ns`` argument, which sign-off sets
 from the grade's own design description (1.0 ns). With four bins a bank the
 figure would be -3 or less.
 
+Revision 3: lane disable
+========================
+
+A chip that fuses off one dispatcher queue, or a bring-up that parks one,
+needs the launch unit to stop granting that lane. ``lane_ready`` at 0 cannot
+do it, since a burst already granted to the lane keeps its bank's read side.
+Revision 3 adds the register ``LANE_DISABLE`` at 0x418, one bit per lane,
+and ``ID`` reads 0x57474303 (interface specification, section Revision 3:
+lane disable). It is made on the 1 GHz grade, the part that the chip goes
+on with, as a metal-only change on the grade's routed database of release
+1.4. Release 1.2's layout, revision 2 and the grade stay as they are, and
+make still builds all three from the same sources.
+
+Function
+--------
+
+``LANE_DISABLE`` is a register of the configuration unit, reset by the core
+reset and written like ``CONTROL``. The configuration unit sits in the
+north-west corner, about 150 um from the lane grant logic in the middle of
+the die, and a path of that length on spare cells would not hold 1.0 ns. The
+launch unit therefore keeps a copy of the register, loaded in every cycle
+and reset with the core. The path between the two is one register-to-register
+hop. A lane is free for a new burst when it has no burst open, has credit,
+and its copy bit is 0:
+
+.. code-block:: systemverilog
+
+   assign lane_free = ~lane_open & credit_ok & ~lane_disable_q;
+
+A write performed at core edge ``E`` sets the register at ``E`` and the copy
+at ``E+1``, so no burst is granted to a disabled lane from ``E+2`` on. The
+data phase of the write ends after the seventh core edge after ``E``.
+``lane_continue`` does not see the disable, so a granted burst finishes as
+``lane_ready`` allows. The RTL, model and bench changes are patches in
+``eco/lane_disable/``, which make applies after revision 2's to a copy of the
+sources in revision 3's own build folder.
+
+Edit list
+---------
+
+The edit list is found on the grade's final netlist, not read off the RTL.
+``scripts/eco_map/lane_disable.py`` finds every net that the change needs
+by its function: the terms that equal ``lane_free`` by random simulation
+against the register values, and the address, write-strobe and reset terms
+of the configuration unit by their exact truth tables over the registers
+that drive them. It then takes spare cells from the nearest islands,
+simulates the patched netlist against the netlist synthesized from the
+patched RTL over biased register states, and writes
+``eco/lane_disable/edits.tcl``. The main points:
+
+* Synthesis computes ``lane_free`` of each lane in up to three places.
+  Where such a term is a two-input gate of the lane's open flag and its
+  credit test, the flag's input takes "open or disabled" (or its
+  complement) from a spare NAND2 and a BUFx12f. The credit path, which is
+  the slower one, keeps its gates. Terms further down take the gated value
+  through these.
+* The register bits use spare flops, whose only output is QN. The next
+  state comes from an AOI21 and two NAND2 gates: the address match uses two
+  existing product terms of the address decode, and the strobe and core
+  reset are existing nets.
+* ``ID`` bit 0 rises from 0 to 1. Synthesis dropped that constant-0 term, so
+  the read-back gets an OR of the ``ID`` select at the input of the read data
+  register, beside the new register's bits.
+* Each hop from the configuration unit to the launch unit leaves through a
+  BUFx12f beside the register and passes two more BUFx12f repeaters, one
+  about every 60 um, since the new wires stay on M2 to M4 (bus plan, section
+  Speed grade: 1 GHz, gives 80 um for M4).
+* Each lane's gate, buffer, inverter, copy flop and next-state gate share
+  one island, matched to the lanes for the shortest longest distance to the
+  terms they feed.
+* The 8 new flops join scan chains ahead of a near flop on the same clock
+  leaf, with metal only. No hold buffer can be added, so the hop's skew must
+  stay small.
+
+The current list uses 59 spare cells in 17 of the 66 islands (17 BUFx12f,
+12 NAND2, 8 SDFHx1, 7 NOR2, 7 inverters, 4 AOI21, 4 OAI21). No cell is
+added, removed, moved or resized.
+
+Mask plan
+---------
+
+The target is seven masks, M1 to M4 and V1 to V3. V4 to V8 and M5 to M9 are
+frozen in the configuration's ``[frozen]`` table. The route follows three
+rules:
+
+* Every new net is routed on M2 to M4, with its pin vias on M1.
+* A net that loses pins keeps its wiring, less the shapes on the lost pins
+  and the dead ends that they leave on M1 to M4 (cut and patch). Shapes on
+  the frozen layers stay even where a dead end leaves them without a pin.
+* A net that gains pins keeps all its wiring, and a new branch on M2 to M4
+  runs from the nearest kept wire (M3 or M4 preferred over M2) to the new
+  pins.
+
+The tie nets of the islands in use lie on M1 to M4 and are routed again
+whole inside their islands, which leaves the spare pins open to the new
+nets. ``scripts/eco_route_def.py`` writes the scratch layout and splices
+the result, and ``scripts/def_layer_diff.py`` fails the build if a frozen
+layer changes. The record of revision 3 counts the masks by layer.
+
 Verification
 ============
 
