@@ -108,7 +108,8 @@ Run 067 is the whole sign-off of run 066's layout with ``--record``:
 SIGNOFF PASS, 30 checks passed, with frozen, antenna, levels and record not
 applicable (``runs/067_signoff_excerpts.txt``). Every own check passes on
 the layout: floorplan (spare cells 924 in 66 islands, farthest row point
-18.2 um from an island), SLVT 4.4%, four-state reset on the grade's RTL and
+18.2 um from an island), SLVT 4.4% of all placed cells (4.9% of the logic
+cells, as the check now judges it), four-state reset on the grade's RTL and
 netlist, scan flush (32 chains, 94 to 749 flops), and the bus plan at the
 grade's limits.
 
@@ -139,25 +140,37 @@ timing repair sized cells and took SLVT where they missed.
 Hold buffers
 ------------
 
-The grade has 4,828 hold buffers against release 1.2's 4,262. We counted
-them by chain, by the first load after each chain and by the source that
-drives it (a script of our own on the two final DEFs, not committed); it
-places 4,259 and 4,808 of them, leaving out a few in branching chains:
+The grade has 4,828 hold buffers against release 1.2's 4,262.
+``make hold-causes`` (``scripts/hold_causes.py``) follows each chain of hold
+buffers, through the port buffers and repeaters that it passes, to its
+loads and its source, and places every buffer in one row. A buffer ahead of
+loads of two kinds goes to the row with more loads (3 in release 1.2, 25 in
+the grade):
 
 ====================================== =========== ============
 cause                                  release 1.2 grade
 ====================================== =========== ============
-into flop data pins                    1,950       2,336
-into scan inputs (chain hops)          847         1,306
-into macro write data and addresses    1,101       823
-into other logic                       361         343
-from ingress record and node pins      1,437       1,388
+into flop data pins                    1,953       2,381
+into scan inputs (chain hops)          847         1,332
+into macro data, address and enable    1,101       830
+pins
+into output ports                      27          14
+into other logic                       334         271
+from ingress record and node pins      1,437       1,397
+from other input ports                 166         181
+from flop outputs                      839         1,313
+from other cells                       1,820       1,937
 ====================================== =========== ============
 
-The scan hops grew most (+459), then the data pins of flops (+386); the
-ingress pins need about as much as before, since their minimum delay is
-0 ps at either clock, and the macros need fewer (-278). We did not trace
-why within each group.
+An earlier table in this record came from a script outside the project and
+stopped at the first load after a chain; its grade column (2,336, 1,306,
+823, 343 and 1,388) is replaced by the one above, which the project's script
+rebuilds. Release 1.2's column agrees with it once the three mixed buffers
+and the output ports are counted as that script counted them. The scan
+hops grew most (+485), then the data pins of flops (+428); the ingress pins
+need about as much as before, since their minimum delay is 0 ps at either
+clock, and the macros need fewer (-271). We did not trace why within each
+group.
 
 Figures
 -------
@@ -179,8 +192,9 @@ power, workload at TT                        93.36 mW           114.84 mW
 of which macros                              78.31 mW           96.03 mW
 leakage at TT                                2.73 mW            2.78 mW
 static drop                                  2.05% (14.35 mV)   2.50% (17.52 mV)
-SLVT, own check (all placed cells)           0.0%               4.4% (9,149)
-LVT, own check (all placed cells)            8.6% (17,342)      9.3% (19,188)
+SLVT, own check (logic cells)                0.0%               4.9% (4,124)
+SLVT, all placed cells (fill included)       0.0%               4.4% (9,149)
+LVT, all placed cells                        8.6% (17,342)      9.3% (19,188)
 SLVT / LVT logic cells                       0 / 6,936          4,124 / 7,626
 synthesized cells                            64,400             64,742
 placed cells (sign-off)                      82,580             84,147
@@ -203,5 +217,4 @@ No leakage recovery ran after the last repair: SLVT cells that timing repair
 put in stay even where the final slack would allow LVT. The flow's first
 attempts show setup rising between the ECO rounds by removing hold padding,
 so the margin of +18.9 ps rests on the hold repair's choices and may move
-with a changed netlist. The hold buffer causes come from a script outside
-the project.
+with a changed netlist.

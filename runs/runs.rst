@@ -88,6 +88,7 @@ run  commit                           stage      WNS (ps) TNS   hold     overflo
 066  82c7c37 (record 063_grade_1ghz)  ECO, GDS   +15.4    0     +8.7     1,950    139   21,145 n/a    56%
 067  82c7c37 (record 063_grade_1ghz)  sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 068  a02fa19 (record, release)        sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
+069  945afaf (record)                 sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 ==== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -189,4 +190,6 @@ was dropped for its pin places. Run 066 is the flow's ECO
 stage of the adopted layout and run 067 its whole sign-off with
 ``--record``, which added the grade's rows to ``runs/signoff.csv``. Run 068 is
 release 1.4 from a clean clone (record 068_release); its figures are the
-grade's.
+grade's. Run 069 is the whole sign-off, with ``--record``, of revision 3 on
+the grade (record 069_lane_disable), after twelve trial builds of its ECO
+stage that the record lists.
