@@ -41,7 +41,10 @@ interface specification, bus plan and integration notes, sections Speed
 grade: 1 GHz, and the threshold plan of record 063) was read in the same
 way before its first layout run, with the sign-off reports of release 1.2
 and revision 2; that reading gave rows 61 to 74. Rows 75 to 79 are
-corrections to revision 2 and its checks.
+corrections to revision 2 and its checks. The plan of revision 3 (lane
+disable) was read in the same way before it was filed; that reading gave
+rows 81 to 85. Rows 86 to 90 are the metal-only change and the
+corrections to the checks that came with it.
 
 .. list-table::
    :header-rows: 1
@@ -914,3 +917,95 @@ corrections to revision 2 and its checks.
      - ``make signoff``, ``make handoff`` and ``signoff run --release`` on the three
        configurations
      - passed in run 068, as its record tells
+   * - 81
+     - An enable field in ``CONTROL`` breaks revision 2's software and bench
+     - Revision 2 defines ``CONTROL[31:1]`` as read 0, ignore writes, and its drain procedure
+       writes 0x1 then 0x0; on revision 3 that would clear every enable and stop the
+       launches, and on a part with a lane fused off the same writes would enable it again.
+     - high
+     - A register of its own, ``LANE_DISABLE`` at 0x418, bits [3:0], 1 = no new grant, reset 0
+       by the core reset; ``CONTROL`` is unchanged (interface specification, section Revision
+       3: lane disable).
+     - revision 2's drain runs unchanged in revision 3's bench; the run that writes
+       ``CONTROL`` with a lane disabled
+     - passed in run 069 (bench 16 of 16 on the RTL, gatesim on both netlists)
+   * - 82
+     - A single-cycle path across the die at 1 GHz on spare cells
+     - The configuration unit sits in the north-west corner, about 150 um from the lane
+       grant logic; revision 2's next-state path over 151 um kept +12 ps at 1.25 ns, and the
+       same path at 1.0 ns on unsized spare cells would miss.
+     - high
+     - A copy of the register beside the launch unit, one register-to-register hop; the hop
+       leaves through a BUFx12f and passes two BUFx12f repeaters on M2 to M4. A disable acts
+       from the second core edge after the write.
+     - both hops on the flow's extraction (record 069); sign-off setup at SS
+     - passed: hops +444 to +574 ps on the flow's extraction; sign-off setup +18.9 ps
+   * - 83
+     - The plan budgeted only the new paths
+     - Revision 2's two taps took ``u_link.state[1]`` to ``dropped[14]`` from +200.3 to
+       +46.4 ps; the grade has +132.3 ps there, and a gate in series on every lane's grant
+       path costs more again.
+     - medium
+     - Every tapped and cut net is listed with its slack in the grade and in revision 3
+       (``make lane-slacks``). The lanes are gated at the open flag's input of each
+       lane-free term, which keeps the credit path's gates; a first trial that gated the
+       terms' outputs missed by 105 ps, and one without a buffer by 20 ps.
+     - record 069, table of tapped and cut nets; sign-off setup at SS
+     - passed: least slack through a touched net +3.4 ps on the flow's extraction, sign-off
+       setup +18.9 ps
+   * - 84
+     - A disable does not free a lane that is already parked
+     - Bring-up holds ``lane_ready[2]`` at 0 while bank 5's burst is on lane 2, then disables
+       lane 2: the burst keeps bank 5's read side, its storage fills and every port stalls.
+     - medium
+     - The interface gives the order (disable, wait for ``lane_valid[k]`` at 0 after the
+       write's data phase, then park) and names the other order as unsupported.
+     - bench run of the stated order in mid-traffic
+     - passed in run 069 (bench 16 of 16 on the RTL, gatesim on both netlists)
+   * - 85
+     - The cell list came from the RTL, not from the grade's netlist
+     - ``ID`` bit 0 rises where synthesis dropped a constant-0 term, the spare mix has no AND2,
+       the spare flop has only QN, and ``lane_free`` may be merged into the grant terms.
+     - low
+     - ``scripts/eco_map/lane_disable.py`` finds every net on the grade's final netlist by its
+       function and checks the patched netlist against the patched RTL's synthesis; it found
+       ``lane_free`` computed in up to three places a lane.
+     - mapping check (fails on an edit list with a wrong address term); sign-off
+       equivalence and RTL check
+     - passed: equivalence and RTL check on the revision 3 layout
+   * - 86
+     - Revision 2's rip-up changed M5 to M7 by removing shapes
+     - A changed net routed again whole loses its wiring on every layer it used; 16 of the 39
+       nets that revision 3 cuts and patches run on M5 to M7.
+     - medium
+     - Cut and patch: a net keeps its wiring except the shapes on lost pins and the dead ends
+       they leave on M1 to M4, with landing patches where a frozen via stays; a new pin is
+       reached by a branch from the nearest kept wire. The tie nets of the islands in use are
+       routed again whole inside M1 to M4.
+     - layer comparison in the build; sign-off frozen, DRC, routing and LVS
+     - passed: 7 masks (M1 to M4, V1 to V3); frozen 17 of 17
+   * - 87
+     - The SLVT check counted fill, tap and decap cells
+     - The grade's 4.4% was the share over 205,867 placed cells, 121,720 of them
+       physical-only, some of them SLVT fill.
+     - low
+     - The check judges the share over logic cells and prints both figures; a master it
+       cannot classify fails it.
+     - own SLVT check on the four layouts; fault ``lane_slvt_logic``
+     - passed: 4.9% of 84,147 logic cells on the grade and on revision 3
+   * - 88
+     - The grade's hold buffer table came from a script outside the project
+     - Its figures could not be rebuilt.
+     - low
+     - ``scripts/hold_causes.py`` and ``make hold-causes`` give the table for every layout;
+       the grade's figures differ from the record's old ones (record 069).
+     - ``make hold-causes``; a DEF with a hold buffer's output cut fails it
+     - passed
+   * - 89
+     - A mutant that holds the fabric reset's port hold at 0 survived the grade's bench
+     - No run saw an AHB access whose data edge meets the fabric reset's fall.
+     - medium
+     - The ``reset_fabric`` run of revision 2's bench patch sweeps accesses across the fall and
+       rise of ``fabric_rst_n``; release 1.2's locked bench does not have it.
+     - bench on the grade's sources and on a copy with that mutant
+     - passed on the sources, failed on the mutant copy
