@@ -14,7 +14,9 @@ control (a `CONTROL` register whose `DRAIN` bit closes every open bin) as a
 metal-only change on the routed layout of release 1.2, with 119 of the
 spare cells. The 1 GHz speed grade is a new layout of revision 2 for a
 1.0 ns core clock, a drop-in part with release 1.2's outline, pins and pin
-order.
+order. Revision 3 adds a per-lane launch disable (`LANE_DISABLE`) to the
+grade as a metal-only change on its routed layout, with 59 spare cells and
+seven masks.
 
 ![routed layout](runs/wgc_route.png)
 
@@ -89,10 +91,13 @@ cells are not part of it.
 
 ## Status
 
-**All three layouts are signed off**: release 1.2's (run 056), revision
-2's (run 061) and the 1 GHz grade's (run 067), each with SIGNOFF PASS under
-its own configuration and every own check passing on it. `signoff/pending`
-is empty.
+**All four layouts are signed off**: release 1.2's (run 056), revision
+2's (run 061), the 1 GHz grade's (run 067) and revision 3's on the grade
+(run 069, commit 945afaf), each with SIGNOFF PASS under its own
+configuration and every own check passing on it. `signoff/pending` is
+empty. Release 1.5, the clean rebuild of the four layouts with
+`signoff run --release` on each, has not been run yet; release 1.4 is the
+latest release.
 
 **Release 1.2's layout.** Run 056 gave SIGNOFF PASS on the layout
 of run 055, and the project's floorplan (spare cells included), SLVT,
@@ -189,11 +194,18 @@ derived for 1 ns (bus plan, section Speed grade: 1 GHz).
 | routed wire | 1,008,076 um | 1,001,468 um |
 | power at TT on the workload / leakage | 93.36 mW / 2.73 mW | 114.84 mW / 2.78 mW |
 | static drop | 2.05% | 2.50% |
-| SLVT / LVT share of placed cells | 0.0% / 8.6% | 4.4% / 9.3% |
+| SLVT share of logic cells (of all placed cells) | 0.0% (0.0%) | 4.9% (4.4%) |
 | synthesized / placed cells | 64,400 / 82,580 | 64,742 / 84,147 |
 | hold buffers | 4,262 | 4,828 |
 | farthest row point from a spare island | 51.3 um (untouched island) | 18.2 um |
 | throughput, latencies, drain figure | 3.968, 5 / 5 edges, -4 | 3.968, 5 / 5 edges, -6 |
+
+The SLVT check counts logic cells only since revision 3 (fill, tap and
+decap cells had been in its divisor), and the grade's hold buffers by cause
+come from `make hold-causes` (record 063). Revision 2's bench patch tests
+AHB accesses whose data edge meets the fabric reset, which a surviving
+mutant of the grade showed to be untested; release 1.2's locked bench does
+not have that test.
 
 Open and weak points of the grade: its setup margin is +18.9 ps on the
 ingress inputs, whose paths hold the trace compare and hold buffers in
@@ -202,6 +214,43 @@ the extracted wires did not need (run 065) and may move with a changed
 netlist. No leakage recovery ran, so SLVT cells stay where repair put them.
 The hold buffers rose by 566, most of them on scan hops and flop data pins,
 and their causes inside each group were not traced.
+
+**Revision 3** (interface specification and plan, sections Revision 3: lane
+disable; record [069_lane_disable](runs/069_lane_disable.rst)) adds
+`LANE_DISABLE` (0x418, one bit per lane, no new burst on a disabled lane)
+and `ID` 0x57474303 to the 1 GHz grade, as a metal-only change on the
+grade's routed database. Its RTL, model and bench changes are patches in
+`eco/lane_disable/`, applied after revision 2's, and
+`scripts/eco_map/lane_disable.py` finds its edit list on the grade's
+netlist (`make lane-map`). It uses 59 spare cells in 17 islands; the
+register sits beside the configuration unit and a copy beside the launch
+unit, one hop apart through three BUFx12f repeaters, and each lane-free
+term takes "open or disabled" at its open flag's input. The changed nets
+are routed by cut and patch on M2 to M4, so the change costs **7 masks**
+(M1 to M4, V1 to V3) against revision 2's 13. Run 069 gave SIGNOFF PASS under `signoff/wgc_1ghz_eco.toml`
+(31 checks), whose `[frozen]` table holds the placement, base layers, pins,
+outline, ports, clock tree and every layer from V4 up, with the cell goals
+at 0 and seven faults of its own; every own check passes on its layout.
+
+| figure | 1 GHz grade (run 067) | revision 3 (run 069) |
+|---|---|---|
+| setup at SS / hold at FF | +18.9 ps / +10.5 ps | +18.9 ps / +10.5 ps |
+| port skew / clock slew at TT | 30.6 ps / 42.1 ps | 30.6 ps / 42.1 ps |
+| power at TT on the workload / static drop | 114.84 mW / 2.50% | 114.86 mW / 2.50% |
+| spare cells in use / masks changed | 0 / n/a | 59 / 7 |
+| throughput, two lanes enabled, drain figure | 3.968, n/a, -6 | 3.968, 2.0, -6 |
+
+Revision 3's routed nets (the kept wiring of the nets it cuts and taps
+included) and its spare cells, used (white) and unused (yellow), over the
+grade's layout:
+
+![revision 3's routed nets and spare cells](runs/wgc_1ghz_eco_lane.png)
+
+Open and weak points of revision 3: the lane gates' path from the open flag keeps +3.4 ps on
+the flow's extraction (sign-off reads at least +18.9 ps), so a later change
+near the launch unit has little room; cuts leave pieces of M5 to M7 with no
+pin on them, which the frozen layers keep; and the mask plan was written
+after the trial builds whose route rules it records (record 069).
 
 **RTL freeze** is declared at commit aa95d2f; the RTL has not changed since.
 The outline at freeze is a die of 279.72 x 142.02 um with a core of
@@ -276,7 +325,9 @@ committed in [handoff/eco/](handoff/eco/). The 1 GHz grade's hand-off goes
 to `build/handoff_1ghz`: its LEF equals release 1.2's, its pin lists place
 every pin as release 1.2's do (their path columns are its own), and its
 models, constraints and pin lists are committed in
-[handoff/1ghz/](handoff/1ghz/). The SS and FF parasitics of every hand-off
+[handoff/1ghz/](handoff/1ghz/). Revision 3's hand-off goes to
+`build/handoff_1ghz_eco` in the same way, with its files committed in
+[handoff/1ghz_eco/](handoff/1ghz_eco/). The SS and FF parasitics of every hand-off
 are one extraction, since the kit has one set of RC rules.
 
 ## Building
@@ -286,7 +337,7 @@ the EDA tools listed in [tools/README.rst](tools/README.rst), OpenROAD,
 Verilator and Python 3. `build/` holds every generated file, and `make picture` needs ImageMagick.
 Everything that names the synthesis, layout, simulation and equivalence
 tools is in tools/. Layouts repeat exactly at the Makefile's thread count
-(8). A sign-off run takes up to 36 GB: `make signoff` runs its three
+(8). A sign-off run takes up to 36 GB: `make signoff` runs its four
 one after another, and at most one other sign-off run may go beside it on
 a machine of 47 GB (release 1.4's record).
 
@@ -305,9 +356,13 @@ a machine of 47 GB (release 1.4's record).
 | `make eco-picture` | the revision's routed nets and spare cells over the layout |
 | `make grade` | the 1 GHz grade: its patched sources, synthesis and every layout stage at 1 ns (`build/wgc_1ghz`) |
 | `make grade-pictures` | the grade's routed layout and its threshold map |
-| `make signoff` | rebuilds everything from a clean checkout, release 1.2's layout, the revision on it and the 1 GHz grade, runs the three sign-offs one after another and the own checks on each layout, and builds the hand-offs |
-| `make handoff` | the hand-offs of the three layouts, after their sign-off runs |
-| `bash .ci/run` | CI: tools, lock, design, bench, coverage and mutants, then `make ci`, then the lock, design and bench of the revision and of the grade |
+| `make lane` | revision 3 on the grade's layout: the patched sources, their synthesis, the spare-cell edits, the cut and patch route on M2 to M4 and the GDS (`build/wgc_1ghz_eco`) |
+| `make lane-map` | writes the edit list `eco/lane_disable/edits.tcl` again from the grade's netlist (not part of the build) |
+| `make lane-slacks`, `make lane-picture` | the slack through every net that revision 3 taps or cuts, before and after; its routed nets and spare cells over the layout |
+| `make hold-causes` | the hold buffers of each routed layout by the loads and sources of their chains |
+| `make signoff` | rebuilds everything from a clean checkout, release 1.2's layout, revision 2 on it, the 1 GHz grade and revision 3 on the grade, runs the four sign-offs one after another and the own checks on each layout, and builds the hand-offs |
+| `make handoff` | the hand-offs of the four layouts, after their sign-off runs |
+| `bash .ci/run` | CI: tools, lock, design, bench, coverage and mutants, then `make ci`, then the lock, design and bench of revision 2, the grade and revision 3 |
 
 ## Documents
 
