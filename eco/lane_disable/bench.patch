@@ -104,7 +104,7 @@
            ADDR_TRACE_CTRL: begin
              value = trace_ctrl;
              mask = 32'h0000_01FF;
-@@ -572,10 +595,63 @@
+@@ -572,10 +595,67 @@
          end
          ADDR_TRACE_CTRL: trace_ctrl = data;
          ADDR_CONTROL: control = data & 32'h0000_0001;
@@ -117,10 +117,10 @@
 +            end
 +          end
 +        end
-+        default: ;
-+      endcase
-+    endfunction
-+
+         default: ;
+       endcase
+     endfunction
+ 
 +    // A lane that a write enables may be granted from the write's edge on, which comes after its
 +    // address phase, so the lane counts as enabled from then. The disable is judged only once the
 +    // data phase has ended (register_write).
@@ -148,12 +148,16 @@
 +          end
 +        end
 +        LANE_IDLE: begin
-+          if (valid) fail($sformatf("lane %0d disabled: lane_valid rose again after the lane had gone idle", lane));
++          // reported once, then the lane is judged again from its next disable
++          if (valid) begin
++            fail($sformatf("lane %0d disabled: lane_valid rose again after the lane had gone idle", lane));
++            lane_state[lane] = LANE_ENABLED;
++          end
 +        end
-         default: ;
-       endcase
-     endfunction
- 
++        default: ;
++      endcase
++    endfunction
++
 +    function bit lane_idle(int lane);
 +      return lane_state[lane] == LANE_IDLE;
 +    endfunction
@@ -237,15 +241,16 @@
      if (model.errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL (%0d errors)", model.errors);
      $finish;
-@@ -1707,6 +1723,7 @@
+@@ -1937,6 +1953,8 @@
        ahb_check(address);
        ahb_check(ADDR_CONTROL);
      end
++    // 0x418 is LANE_DISABLE from revision 3 on
 +    ahb_write(ADDR_LANE_DISABLE, 32'h0);
      ahb_check(ADDR_ID);
    endtask
  
-@@ -2134,6 +2151,596 @@
+@@ -2364,6 +2382,600 @@
      finish_run();
    endtask
  
@@ -296,6 +301,7 @@
 +    wait (!lane_disable_running);
 +  endtask
 +
++  // bus process of this part
 +  localparam int BUS_WRITE = 0;
 +  localparam int BUS_CHECK = 1;
 +  localparam int BUS_READ = 2;
@@ -568,8 +574,11 @@
 +    lane_bus(BUS_WRITE, ADDR_LANE_DISABLE, 32'h1 << k);
 +    for (int i = 0; i < 1000 && lane_valid[k]; i++) core_wait(1);
 +    if (lane_valid[k]) fail($sformatf("lane %0d still valid 1000 cycles after its disable", k));
++    // a burst stuck on the parked lane would stall the ports only once its bank had filled, so the
++    // rate is taken over the second half of the time parked
 +    lane_parked[k] = 1;
 +    mark_lanes();
++    core_wait(1000);
 +    accepted_start = accepted_total;
 +    core_wait(1000);
 +    rate = real'(accepted_total - accepted_start) / 1000.0;
@@ -842,7 +851,7 @@
    // Watchdog
    longint watchdog_cycles = 200000;
    always @(negedge core_clk) begin
-@@ -2153,6 +2760,7 @@
+@@ -2383,6 +2995,7 @@
      void'($value$plusargs("seed=%d", seed));
      if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
      verbose = $test$plusargs("verbose");
@@ -850,7 +859,7 @@
      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20) ^ longint'(seed);
      for (int i = 0; i < 8; i++) void'(random32());
      for (int p = 0; p < 4; p++) begin
-@@ -2165,6 +2773,9 @@
+@@ -2395,6 +3008,9 @@
        lane_shown[p] = 0;
        accepted_port[p] = 0;
        lane_loads[p] = 0;
@@ -860,7 +869,7 @@
      end
      for (int n = 0; n < 256; n++) begin
        accepted_node[n] = 0;
-@@ -2196,7 +2807,18 @@
+@@ -2426,7 +3042,18 @@
      wait_ready();
      check_reset_values();
  
@@ -880,7 +889,7 @@
        "workload": run_workload();
        "single_node": run_single_node();
        "latency": run_latency();
-@@ -2209,12 +2831,24 @@
+@@ -2439,12 +3066,24 @@
        "reset_both": run_reset(1, 1);
        "reset_random": run_reset_random();
        "drain": run_drain();
