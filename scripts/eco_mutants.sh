@@ -1,10 +1,27 @@
 #!/usr/bin/env bash
-# Drain revision mutants: each one must fail some bench run of the patched sources
+# ECO mutants: each one must fail some bench run of the patched sources
+# scripts/eco_mutants.sh FOLDER [EARLIER_PATCH ...], for example scripts/eco_mutants.sh eco/lane_disable
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-eco=$root/eco/drain
-out=${OUT:-$root/build/eco_mutants}
+folder=${1:?usage: scripts/eco_mutants.sh FOLDER [EARLIER_PATCH ...]}
+shift
+eco=$root/$folder
+[ -f "$eco/rtl.patch" ] && [ -f "$eco/bench.patch" ] || { echo "no rtl.patch and bench.patch in $folder"; exit 1; }
+
+# A revision made on an earlier one names the earlier patches and its clock in
+# mutants/settings.sh; patches given after the folder take the place of that list.
+earlier=()
+period_ns=1.25
+if [ -f "$eco/mutants/settings.sh" ]; then
+  # shellcheck source=/dev/null
+  source "$eco/mutants/settings.sh"
+fi
+if [ $# -gt 0 ]; then
+  earlier=("$@")
+fi
+
+out=${OUT:-$root/build/eco_mutants/$(basename "$eco")}
 jobs=${JOBS:-4}
 optimize=${OPTIMIZE:--O0}
 cells=$(ls "${FLOW_HOME:?FLOW_HOME must point at the flow scripts}"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
@@ -15,7 +32,13 @@ mkdir -p "$out"
 # patched sources
 mkdir -p "$out/source"
 cp -r "$root/rtl" "$root/tb" "$root/model" "$root/macros" "$root/design.json" "$out/source/"
-(cd "$out/source" && patch -s -p1 < "$eco/rtl.patch" && patch -s -p1 < "$eco/bench.patch")
+for patch_file in "${earlier[@]}" "$folder/rtl.patch" "$folder/bench.patch"; do
+  case $patch_file in
+    /*) ;;
+    *) patch_file=$root/$patch_file ;;
+  esac
+  (cd "$out/source" && patch -s -p1 < "$patch_file") || { echo "$patch_file does not apply"; exit 1; }
+done
 
 rtl_files=$(cd "$out/source" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 bench_files=$(cd "$out/source" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
@@ -51,7 +74,7 @@ bench() {
     index=$((index + 1))
     local log=$work/run$index.log
     # shellcheck disable=SC2086
-    (cd "$work" && timeout 600 obj/wgc_tb $args +period_ns=1.25) > "$log" 2>&1 || true
+    (cd "$work" && timeout 600 obj/wgc_tb $args +period_ns=$period_ns) > "$log" 2>&1 || true
     if [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)" != "BENCH PASS" ] || grep -q '^BENCH FAIL' "$log"; then
       echo "$args"
       return 0
