@@ -261,8 +261,48 @@ on the flow's extraction, which reads them lower than sign-off. The
 synthesized cell count is that of the patched RTL's own synthesis, which
 equivalence compares against; the layout's cells are the grade's.
 
+Bench and mutants
+-----------------
+
+The bench patch (``eco/lane_disable/bench.patch``) adds the lane-disable
+tests as a second part of the drain run, ``+test=drain,lane_disable``,
+since sign-off allows twelve runs and revision 2 has twelve. Its sections
+are the register's reset value, ``ID``, its writes around core and fabric
+resets and in the node-table clear; each lane disabled alone in mid-traffic;
+every lane disabled and enabled again; the order of use before a lane is
+parked; two lanes enabled (2.000 records per cycle on the lanes, 2.014 taken
+by the ports over the same 3,000 cycles); a disable around a grant (18
+bursts granted before it took effect and 6 held); ``DRAIN`` with lanes
+disabled and a ``CONTROL`` write that keeps them disabled; and broadcast
+with a lane disabled. Revision 2's drain part runs unchanged but for one
+line: it writes 0xFFFFFFFF to 0x418 to check that the word is unmapped,
+and on revision 3 now writes 0 back. On revision 2's RTL every run fails
+on ``ID``, and the lane-disable part also on the register and the lanes.
+
+``scripts/eco_mutants.sh eco/lane_disable`` killed all eight mutants of the
+change (table in the commit that adds them), and each section, run alone,
+failed on at least one mutant or on revision 2. Run 069 ran the bench of
+commit 48a9495. The patch was then changed so that the lane-disable part
+runs in a process of its own, which took the bench's build from 380 to 690
+s back to 140 s, and a lane seen active after going idle is reported once;
+the bench check passed 16 of 16 on that version (commit 83d4772), whose
+gatesim and mutant draw were not run again.
+
 What failed or stays open
 -------------------------
+
+- The interface's "no new burst from the second core edge after the
+  write's edge" cannot be seen at the ports, since the write's edge is not.
+  The bench checks what follows from it (a disabled lane carries nothing
+  once its ``lane_valid`` reads 0 after the data phase, and the grant sweep
+  sees bursts on both sides of the disable), so a copy register skipped in
+  the RTL would not be caught by a port check alone; equivalence with the
+  patched RTL holds the layout to the one-hop design.
+- "Carries k records per cycle" does not say whether the lanes or the ports
+  are meant; the bench judges the lanes' rate. Some checks were never seen
+  failing: the order-of-use wait timing out, the guard that two disables
+  land mid-burst, a late write in the node-table clear, and bins launched
+  with ``DRAIN`` at 0.
 
 - The mask plan was written into the specification after the trial builds
   of the table above, whose route rules it records; its target (7 masks)
