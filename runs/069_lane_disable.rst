@@ -299,7 +299,9 @@ What failed or stays open
   the RTL would not be caught by a port check alone; equivalence with the
   patched RTL holds the layout to the one-hop design.
 - "Carries k records per cycle" does not say whether the lanes or the ports
-  are meant; the bench judges the lanes' rate. Some checks were never seen
+  are meant; the bench judges the lanes' rate. The interface also does not
+  say that a port takes a second broadcast record into its pipeline behind a
+  full side slot and then stalls behind it; the bench allows for that. Some checks were never seen
   failing: the order-of-use wait timing out, the guard that two disables
   land mid-burst, a late write in the node-table clear, and bins launched
   with ``DRAIN`` at 0.
@@ -318,3 +320,10 @@ What failed or stays open
 - The DRC deck ran on 84 of the die's 420 windows, as on every layout.
 - Release 1.5, the clean rebuild of the four layouts with ``signoff run
   --release`` on each, has not been run.
+- ``make hold-causes`` shows 16 of the grade's hold buffers in SLVT (6
+  BUFx2, 8 BUFx3, 2 BUFx6f), although the hold repair bars SLVT; a later
+  setup repair may have swapped them. This was not traced.
+- The whole ``make signoff`` of the four layouts has not been run; the
+  revision's part of it ran step by step (``make lane``,
+  ``make handoff-lane-views``, the sign-off run, the own checks and
+  ``make handoff-lane``, status 0).
