@@ -1009,3 +1009,24 @@ corrections to the checks that came with it.
        rise of ``fabric_rst_n``; release 1.2's locked bench does not have it.
      - bench on the grade's sources and on a copy with that mutant
      - passed on the sources, failed on the mutant copy
+   * - 90
+     - Release 1.5 from a clean clone
+     - Revision 3's part of ``make signoff`` and ``make handoff`` had run only piece by piece,
+       and its final bench had not been through a whole sign-off run.
+     - medium
+     - Release 1.5 built the four layouts in one ``make signoff`` from a clean clone, with each
+       release run started once the same configuration's sign-off run in it had ended, so that
+       at most two sign-off runs went side by side.
+     - ``make signoff``, ``make handoff`` and ``signoff run --release`` on the four
+       configurations
+     - passed in run 070: status 0, four final DEFs byte for byte, SIGNOFF PASS on all four
+   * - 91
+     - Sixteen of the grade's hold buffers are SLVT
+     - The flow's hold repair bars SLVT, yet ``make hold-causes`` counted 16 SLVT hold buffers
+       on the grade.
+     - low
+     - Traced on the stage DEFs: hold repair at the clock stage put them in as RVT, and the
+       route stage's setup repair, which may use SLVT on the grade, resized them on the
+       ingress inputs' paths at the west edge. The layout is unchanged.
+     - sign-off hold at FF on the grade and on revision 3
+     - passed: +10.5 ps (record 070)

@@ -286,7 +286,9 @@ commit 48a9495. The patch was then changed so that the lane-disable part
 runs in a process of its own, which took the bench's build from 380 to 690
 s back to 140 s, and a lane seen active after going idle is reported once;
 the bench check passed 16 of 16 on that version (commit 83d4772), whose
-gatesim and mutant draw were not run again.
+gatesim and mutant draw were not run again here. Run 070 (record
+070_release) ran them with it: gatesim 24 of 24 and mutants 100%, in
+``make signoff`` and in the release run.
 
 What failed or stays open
 -------------------------
@@ -319,11 +321,14 @@ What failed or stays open
   extraction; it has no margin for a later change near the launch unit.
 - The DRC deck ran on 84 of the die's 420 windows, as on every layout.
 - Release 1.5, the clean rebuild of the four layouts with ``signoff run
-  --release`` on each, has not been run.
+  --release`` on each, was not run here; it ran later as run 070 and passed
+  (record 070_release).
 - ``make hold-causes`` shows 16 of the grade's hold buffers in SLVT (6
   BUFx2, 8 BUFx3, 2 BUFx6f), although the hold repair bars SLVT; a later
-  setup repair may have swapped them. This was not traced.
-- The whole ``make signoff`` of the four layouts has not been run; the
+  setup repair may have swapped them. This was not traced here; record
+  070_release traces it to the route stage's setup repair.
+- The whole ``make signoff`` of the four layouts was not run here; the
   revision's part of it ran step by step (``make lane``,
   ``make handoff-lane-views``, the sign-off run, the own checks and
-  ``make handoff-lane``, status 0).
+  ``make handoff-lane``, status 0). Run 070 later ran it whole, with status
+  0 (record 070_release).

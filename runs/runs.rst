@@ -89,6 +89,7 @@ run  commit                           stage      WNS (ps) TNS   hold     overflo
 067  82c7c37 (record 063_grade_1ghz)  sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 068  a02fa19 (record, release)        sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 069  945afaf (record)                 sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
+070  624ed3f (record, release)        sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 ==== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -192,4 +193,5 @@ stage of the adopted layout and run 067 its whole sign-off with
 release 1.4 from a clean clone (record 068_release); its figures are the
 grade's. Run 069 is the whole sign-off, with ``--record``, of revision 3 on
 the grade (record 069_lane_disable), after twelve trial builds of its ECO
-stage that the record lists.
+stage that the record lists. Run 070 is release 1.5 from a clean clone (record
+070_release); its figures are revision 3's.

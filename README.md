@@ -91,13 +91,13 @@ cells are not part of it.
 
 ## Status
 
-**All four layouts are signed off**: release 1.2's (run 056), revision
-2's (run 061), the 1 GHz grade's (run 067) and revision 3's on the grade
-(run 069, commit 945afaf), each with SIGNOFF PASS under its own
-configuration and every own check passing on it. `signoff/pending` is
-empty. Release 1.5, the clean rebuild of the four layouts with
-`signoff run --release` on each, has not been run yet; release 1.4 is the
-latest release.
+**Release 1.5 (commit 624ed3f) is signed off**: release 1.2's layout,
+revision 2 on it, the 1 GHz grade and revision 3 on the grade, each with
+SIGNOFF PASS under `signoff run --release` and every own check passing on
+it, from a clean clone with an empty build folder (run 070, record
+[070_release](runs/070_release.rst)). `signoff/pending` is empty. The
+figures below are those of runs 056, 061, 067 and 069, which release 1.5
+rebuilt byte for byte.
 
 **Release 1.2's layout.** Run 056 gave SIGNOFF PASS on the layout
 of run 055, and the project's floorplan (spare cells included), SLVT,
@@ -213,7 +213,10 @@ ingress inputs, whose paths hold the trace compare and hold buffers in
 the extracted wires did not need (run 065) and may move with a changed
 netlist. No leakage recovery ran, so SLVT cells stay where repair put them.
 The hold buffers rose by 566, most of them on scan hops and flop data pins,
-and their causes inside each group were not traced.
+and their causes inside each group were not traced. Sixteen hold buffers
+are SLVT although hold repair bars SLVT: the clock stage put them in as RVT,
+and the route stage's setup repair resized them into SLVT on the ingress
+inputs' paths at the west edge (record 070).
 
 **Revision 3** (interface specification and plan, sections Revision 3: lane
 disable; record [069_lane_disable](runs/069_lane_disable.rst)) adds
@@ -232,7 +235,7 @@ are routed by cut and patch on M2 to M4, so the change costs **7 masks**
 outline, ports, clock tree and every layer from V4 up, with the cell goals
 at 0 and seven faults of its own; every own check passes on its layout.
 
-| figure | 1 GHz grade (run 067) | revision 3 (run 069) |
+| figure | 1 GHz grade (runs 067, 070) | revision 3 (runs 069, 070) |
 |---|---|---|
 | setup at SS / hold at FF | +18.9 ps / +10.5 ps | +18.9 ps / +10.5 ps |
 | port skew / clock slew at TT | 30.6 ps / 42.1 ps | 30.6 ps / 42.1 ps |
@@ -255,6 +258,35 @@ after the trial builds whose route rules it records (record 069).
 **RTL freeze** is declared at commit aa95d2f; the RTL has not changed since.
 The outline at freeze is a die of 279.72 x 142.02 um with a core of
 275.40 x 137.70 um, and the flow writes it as fixed figures.
+
+**Release 1.5** is commit 624ed3f (run 070, record
+[070_release](runs/070_release.rst)): release 1.2's layout, revision 2 on
+it, the 1 GHz grade of revision 2 and revision 3 on the grade, **signed
+off**: SIGNOFF PASS on all four configurations, every own check passing on
+all four layouts, and nothing pending. From a clean clone with an empty
+build folder at 8 threads, `make signoff` ended with status 0 in 167
+minutes: it rebuilt the four layouts byte for byte (final DEFs as runs 055,
+061, 066 and 069), gave SIGNOFF PASS on each, passed every own check on
+each and wrote the four hand-offs; `make handoff` then ended with status 0.
+`signoff run --release` gave SIGNOFF PASS on the four configurations, one
+at a time, in the same clone; each found its figures equal to
+`runs/signoff.csv` and the committed views equal to the rebuilt ones.
+Revision 3's release run is its first whole sign-off with the final bench
+of commit 83d4772 (gatesim 24 of 24, mutants 100%). Release 1.5's figures
+beside the grade's:
+
+| figure | 1 GHz grade | revision 3 |
+|---|---|---|
+| setup at SS / hold at FF | +18.9 ps / +10.5 ps | +18.9 ps / +10.5 ps |
+| port skew / clock slew at TT | 30.6 ps / 42.1 ps | 30.6 ps / 42.1 ps |
+| power at TT / static drop | 114.84 mW / 2.50% | 114.86 mW / 2.50% |
+| routed wire | 1,001,468 um | 1,003,569 um |
+| drain figure / mutants killed | -6 / 100% | -6 / 100% |
+
+Release 1.2's and revision 2's figures in that run equal the ones above
+(runs 056 and 061). Releases 1.2, 1.3 and 1.4 rebuild and sign off from
+release 1.5's tree, whose `make signoff` rebuilds their layouts byte for
+byte.
 
 **Release 1.4** is commit a02fa19 (run 068, record
 [068_release](runs/068_release.rst)): release 1.2's layout, revision 2 on it
@@ -339,7 +371,7 @@ Everything that names the synthesis, layout, simulation and equivalence
 tools is in tools/. Layouts repeat exactly at the Makefile's thread count
 (8). A sign-off run takes up to 36 GB: `make signoff` runs its four
 one after another, and at most one other sign-off run may go beside it on
-a machine of 47 GB (release 1.4's record).
+a machine of 47 GB (records 068 and 070).
 
 | command | what it does |
 |---|---|
