@@ -1030,3 +1030,14 @@ corrections to the checks that came with it.
        ingress inputs' paths at the west edge. The layout is unchanged.
      - sign-off hold at FF on the grade and on revision 3
      - passed: +10.5 ps (record 070)
+   * - 92
+     - Four checks of revision 3's bench were never seen failing
+     - The order-of-use wait, the guard that two disables meet a burst, the write in the
+       node-table clear and the check that bins of age limit 0 stay open had not failed on any
+       input.
+     - medium
+     - ``scripts/eco_bad_inputs.sh`` runs one bench section on the sources and on a copy with
+       a bad input from ``eco/lane_disable/bad_inputs/`` and wants the named error; the
+       order-of-use wait fails in sign-off's fault ``lane_gate_dropped``.
+     - ``scripts/eco_bad_inputs.sh eco/lane_disable``; run 070's fault log
+     - passed: each check failed with its own error on its bad input (record 069)

@@ -1,5 +1,5 @@
 069: revision 3, the lane disable as a metal-only change on the 1 GHz grade
-==========================================================================
+===========================================================================
 
 Revision 3 adds ``LANE_DISABLE`` (interface specification and plan,
 sections Revision 3: lane disable) to the 1 GHz grade of release 1.4 as a
@@ -41,7 +41,8 @@ island cells                                            role
 01     2 SDFHx1, 2 NAND2, AOI21, OAI21, INV, BUFx12f    bits 2 and 3 (registers), bit 1's
                                                         logic and read-back
 08     2 NAND2, AOI21, OAI21, BUFx12f                   bit 3's logic and read-back
-00, 07, 10, 13, 14, 15, 18, 19, 20                     BUFx12f each: repeaters of the hops
+others BUFx12f in each of islands 00, 07, 10, 13,       repeaters of the hops
+       14, 15, 18, 19 and 20
 25, 33 SDFHx1, NOR2, NAND2, BUFx12f, INV                lanes 0 and 3: copy, gate, buffer
 26, 34 SDFHx1, NOR2, NAND2, BUFx12f                     lanes 2 and 1: copy, gate, buffer
 ====== ================================================ ======================================
@@ -70,45 +71,45 @@ kept no load (``_058567_``, ``net14713``) is not timed afterwards.
 net              change      setup,   setup,   hold,    hold,
                              grade    rev. 3   grade    rev. 3
 ================ =========== ======== ======== ======== ========
-``_019990_``    tap         +577.3   +558.1   +28.9    +32.9
-``_019991_``    tap         +708.7   +657.7   +44.0    +47.1
-``_019992_``    tap         +710.5   +615.2   +44.0    +52.4
-``_019993_``    tap         +633.6   +546.8   +31.8    +57.1
-``_020143_``    tap and cut +622.6   +615.8   +31.0    +34.0
-``_020170_``    tap and cut +272.5   +261.4   +27.4    +31.3
-``_021043_``    tap and cut +151.2   +126.2   +29.7    +40.9
-``_021754_``    tap and cut +399.7   +397.8   +27.5    +28.0
-``_021983_``    tap and cut +810.7   +804.3   +20.6    +24.2
-``_022531_``    tap and cut +216.0   +184.4   +27.7    +39.9
-``_022880_``    tap and cut +112.3   +3.4     +33.8    +46.1
-``_022881_``    tap         +152.1   +60.6    +28.8    +39.9
-``_022882_``    tap         +160.9   +63.9    +37.0    +45.7
-``_022883_``    tap and cut +132.3   +20.8    +32.6    +38.4
-``_027895_``    cut         +152.1   +558.5   +105.1   +113.5
-``_032564_``    cut         +112.3   +437.2   +86.5    +98.9
-``_033749_``    tap         +309.1   +96.4    +143.4   +172.6
-``_041943_``    tap         +122.7   +77.1    +97.6    +121.2
-``_049850_``    tap         +404.1   +350.1   +118.5   +128.5
-``_051462_``    tap         +122.8   +96.0    +72.9    +86.0
-``_058563_``    tap and cut +324.1   +153.8   +74.8    +116.6
-``_058566_``    tap         +322.9   +249.4   +81.5    +90.5
-``_058567_``    cut         +322.9   untimed  +81.5    untimed
-``_058571_``    tap and cut +321.2   +96.4    +50.5    +125.0
-``_058574_``    tap and cut +311.3   +163.1   +48.0    +91.7
-``net1051``     tap         untimed  untimed  untimed  untimed
-``net1068``     tap         untimed  untimed  untimed  untimed
-``net14713``    cut         +160.9   untimed  +117.5   untimed
-``net19750``    tap         +371.4   +345.8   +145.3   +148.0
-``net21108``    tap         +210.2   +179.4   +151.0   +160.0
-``net22090``    tap and cut +442.0   +441.3   +25.6    +26.1
-``net22452``    tap and cut +659.5   +652.8   +53.2    +56.5
-``net577``      tap         untimed  untimed  untimed  untimed
-``net582``      tap         untimed  untimed  untimed  untimed
-``net584``      tap         untimed  untimed  untimed  untimed
-``net666``      tap         untimed  untimed  untimed  untimed
-``net7323``     tap         +306.2   +294.3   +98.3    +102.6
-``net7328``     tap         +157.3   +147.0   +79.7    +82.7
-``net7525``     tap         +375.1   +238.8   +162.0   +183.5
+``_019990_``     tap         +577.3   +558.1   +28.9    +32.9
+``_019991_``     tap         +708.7   +657.7   +44.0    +47.1
+``_019992_``     tap         +710.5   +615.2   +44.0    +52.4
+``_019993_``     tap         +633.6   +546.8   +31.8    +57.1
+``_020143_``     tap and cut +622.6   +615.8   +31.0    +34.0
+``_020170_``     tap and cut +272.5   +261.4   +27.4    +31.3
+``_021043_``     tap and cut +151.2   +126.2   +29.7    +40.9
+``_021754_``     tap and cut +399.7   +397.8   +27.5    +28.0
+``_021983_``     tap and cut +810.7   +804.3   +20.6    +24.2
+``_022531_``     tap and cut +216.0   +184.4   +27.7    +39.9
+``_022880_``     tap and cut +112.3   +3.4     +33.8    +46.1
+``_022881_``     tap         +152.1   +60.6    +28.8    +39.9
+``_022882_``     tap         +160.9   +63.9    +37.0    +45.7
+``_022883_``     tap and cut +132.3   +20.8    +32.6    +38.4
+``_027895_``     cut         +152.1   +558.5   +105.1   +113.5
+``_032564_``     cut         +112.3   +437.2   +86.5    +98.9
+``_033749_``     tap         +309.1   +96.4    +143.4   +172.6
+``_041943_``     tap         +122.7   +77.1    +97.6    +121.2
+``_049850_``     tap         +404.1   +350.1   +118.5   +128.5
+``_051462_``     tap         +122.8   +96.0    +72.9    +86.0
+``_058563_``     tap and cut +324.1   +153.8   +74.8    +116.6
+``_058566_``     tap         +322.9   +249.4   +81.5    +90.5
+``_058567_``     cut         +322.9   untimed  +81.5    untimed
+``_058571_``     tap and cut +321.2   +96.4    +50.5    +125.0
+``_058574_``     tap and cut +311.3   +163.1   +48.0    +91.7
+``net1051``      tap         untimed  untimed  untimed  untimed
+``net1068``      tap         untimed  untimed  untimed  untimed
+``net14713``     cut         +160.9   untimed  +117.5   untimed
+``net19750``     tap         +371.4   +345.8   +145.3   +148.0
+``net21108``     tap         +210.2   +179.4   +151.0   +160.0
+``net22090``     tap and cut +442.0   +441.3   +25.6    +26.1
+``net22452``     tap and cut +659.5   +652.8   +53.2    +56.5
+``net577``       tap         untimed  untimed  untimed  untimed
+``net582``       tap         untimed  untimed  untimed  untimed
+``net584``       tap         untimed  untimed  untimed  untimed
+``net666``       tap         untimed  untimed  untimed  untimed
+``net7323``      tap         +306.2   +294.3   +98.3    +102.6
+``net7328``      tap         +157.3   +147.0   +79.7    +82.7
+``net7525``      tap         +375.1   +238.8   +162.0   +183.5
 ================ =========== ======== ======== ======== ========
 
 The lane-free terms' open-flag inputs (``_022880_`` to ``_022883_``, the
@@ -303,10 +304,36 @@ What failed or stays open
 - "Carries k records per cycle" does not say whether the lanes or the ports
   are meant; the bench judges the lanes' rate. The interface also does not
   say that a port takes a second broadcast record into its pipeline behind a
-  full side slot and then stalls behind it; the bench allows for that. Some checks were never seen
-  failing: the order-of-use wait timing out, the guard that two disables
-  land mid-burst, a late write in the node-table clear, and bins launched
-  with ``DRAIN`` at 0.
+  full side slot and then stalls behind it; the bench allows for that.
+- Four checks of the bench were not seen failing in this run: the
+  order-of-use wait timing out, the guard that two disables land
+  mid-burst, a late write in the node-table clear, and bins launched with
+  ``DRAIN`` at 0. All four have since been seen failing (section Bench
+  checks seen failing, below).
+
+Bench checks seen failing
+-------------------------
+
+After release 1.5, at commit 93ae3b5's sources: the order-of-use wait
+fails in sign-off's fault ``lane_gate_dropped`` (lane 0's gate left out),
+whose bench log in run 070 reads ``disabled lanes 0001 never went idle``.
+For the other three, ``scripts/eco_bad_inputs.sh eco/lane_disable`` builds
+the patched sources and one copy for each bad input in
+``eco/lane_disable/bad_inputs/``, runs the one bench section that the
+input names on both, and passes a bad input only when the unchanged
+sources pass and the copy fails with the expected error::
+
+   age_limit_zero_closes     RTL: an age limit of 0 no longer means no age close
+                             ERROR cycle 1839: lane_disable/drain: bins of age limit 0 launched with DRAIN at 0
+   each_lane_no_traffic      bench stimulus: the section's sources send nothing
+                             ERROR cycle 6325: lane_disable/each_lane: fewer than two lanes were disabled with a burst on them
+   register_waits_for_clear  RTL: register accesses wait for the clear's end
+                             ERROR cycle 6408: lane_disable/registers: LANE_DISABLE write not served at once in the clear
+
+It ended with status 0 (at 4 jobs, about 9 minutes). The script itself
+failed, with status 1, on a folder whose only bad input changes a comment
+(``'BENCH PASS' on +test=lane_disable +seed=12 +section=drain without the
+error``). These are bench runs at 1 ns on the RTL, outside sign-off.
 
 - The mask plan was written into the specification after the trial builds
   of the table above, whose route rules it records; its target (7 masks)

@@ -122,6 +122,8 @@ Open points
 - The open points of revision 3 (record 069) stand: the lane gates' path
   from the open flag keeps +3.4 ps on the flow's extraction, cuts leave
   pieces of M5 to M7 with no pin, the mask plan was written after the trial
-  builds, and some of the bench's checks were never seen failing.
+  builds. The four bench checks that run 069 had not seen failing were
+  seen failing after this release (record 069, section Bench checks seen
+  failing); the bench did not change.
 - Release 1.2's locked bench does not have the fabric-reset AHB test that
   revision 2's bench patch adds (record 069).
