@@ -36,15 +36,15 @@ from the leaf net to the input net of its leaf buffer, so that its macro is
 clocked near the register mean and not one gate delay after it. The hold
 margin is 5 ps; the ECO stage judges hold again on extracted parasitics.
 
-============================= ================== ==================
-item                          before             after
-============================= ================== ==================
-macro clock pins, SS          about 460 to 510 ps 326 ps at most
-macro clock edge, SS          290 ps             53 ps
-hold buffers                  15,756 (limit hit) 8,917
-design area                   21,815 um2 (58%)   21,015 um2 (55%)
-WNS after repair, SS          n/a (check failed) +16.9 ps
-============================= ================== ==================
+============================= =================== ==================
+item                          before              after
+============================= =================== ==================
+macro clock pins, SS          about 460 to 510 ps  326 ps at most
+macro clock edge, SS          290 ps              53 ps
+hold buffers                  15,756 (limit hit)  8,917
+design area                   21,815 um2 (58%)    21,015 um2 (55%)
+WNS after repair, SS          n/a (check failed)  +16.9 ps
+============================= =================== ==================
 
 The clock stage also stopped on its own end check, which listed ten unused
 AHB inputs (``ahb_haddr[1:0]``, ``ahb_hburst``, ``ahb_hprot``,

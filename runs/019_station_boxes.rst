@@ -21,18 +21,18 @@ run change                                       place WNS  route      ECO stage
 === ============================================ ========== ========== ==========
 014 five regions (reference)                     -75.3      +37.8,     +47.8,
                                                             +4.9       +3.0
-019 every station a region, whole banks           -239.9     -18.5,     -139.3, +1.7,
+019 every station a region, whole banks          -239.9     -18.5,     -139.3, +1.7,
                                                             -13.8      1,106 markers
-020 banks: queue and read data only               -112.5     -95.1,     not run
+020 banks: queue and read data only              -112.5     -95.1,     not run
                                                             -5.0
-021 banks 20 um into the band, wider east boxes   -289.3     -425.6,    stopped
+021 banks 20 um into the band, wider east boxes  -289.3     -425.6,    stopped
                                                             -300.0
-022 middle stations stacked in one column         -470.0     global     stopped
+022 middle stations stacked in one column        -470.0     global     stopped
                                                             route
                                                             overflow
-023 registers laid out in their boxes, no         -57.9      +12.9,     +52.6,
+023 registers laid out in their boxes, no        -57.9      +12.9,     +52.6,
     regions for them                                        -8.9       +13.8
-024 as 023, 2 um inside the boxes, wires over     -125.9     -47.6,     +16.6,
+024 as 023, 2 um inside the boxes, wires over    -125.9     -47.6,     +16.6,
     60 um buffered, smaller scan enable leaves              -8.0       +15.0
 === ============================================ ========== ========== ==========
 

@@ -1,5 +1,5 @@
 027 to 032: trunk segments and layers
-====================================
+=====================================
 
 Run 024's layout failed the bus-plan check in two ways. 25 held trunk nets
 had a routed path over the segment limit, the worst ``_034657_`` at 170.0
@@ -49,11 +49,11 @@ region, M2 and M4 were crowded by the port wires from the west pins.
 Runs
 ----
 
-=== ============================================= ============ ========= ========= ========== ========
+=== ============================================= ============ ======== ========= ========== ========
 run change                                        global-route segments longest   jogs over  ECO stage
                                                   overflow     over     segment   1 um       setup,
-                                                  (tracks)     limit                          hold (ps)
-=== ============================================= ============ ========= ========= ========== ========
+                                                  (tracks)     limit                         hold (ps)
+=== ============================================= ============ ======== ========= ========== ========
 024 reference                                     7,036        25       126%      3 (4.2 um) +16.6,
                                                                                              +15.0
 027 global-route adjustment 10% on M4 to M7       699          25       140%      3 (4.3 um) +6.4,
@@ -64,7 +64,7 @@ run change                                        global-route segments longest 
                                                                                              +13.8
 030 028 with the repeat stage                     6,583        0        90%       0 (0.5 um) +23.9,
                                                                                              +15.0
-=== ============================================= ============ ========= ========= ========== ========
+=== ============================================= ============ ======== ========= ========== ========
 
 Overflow is over the adjusted capacity after the route stage's repair; in
 every run each edge still had free tracks. Segment and jog figures are the

@@ -20,28 +20,28 @@ about 140 ps, mostly through RVT x1 cells. The kit's TT tables give a
 NAND2x1 101 pW of leakage in RVT, 975 pW in LVT and 10.1 nW in SLVT, so
 each step down in threshold costs about ten times the leakage of the cell.
 
-=================== ================== ==========================================
-stage               thresholds         why
-=================== ================== ==========================================
-synthesis           LVT, RVT           the SLVT libraries are read but barred;
-                                       at 1 ns synthesis meets its own estimate
-                                       with LVT and RVT (3 ps to spare, 4,441
-                                       LVT of 64,741 cells), and with SLVT
-                                       offered it took 2,004 SLVT cells for 1 ps
-                                       more
-floorplan, placement LVT, RVT          port buffers and electrical repair need
-                                       no speed; placement judges the paths
-                                       without SLVT, so that the clock stage
-                                       starts from the same logic
-clock tree          LVT buffers        as release 1.2, for a short insertion
-                                       delay, which the ingress ready output
-                                       and the port budgets need
-clock-stage repair  LVT, RVT, SLVT     SLVT joins once the tree and its skew
-                                       are real; timing repair may swap a cell
-                                       on a failing path to SLVT or size it
-route, ECO rounds   LVT, RVT, SLVT     the same set, for the misses that routed
-                                       parasitics show
-=================== ================== ==========================================
+==================== ================== ==========================================
+stage                thresholds         why
+==================== ================== ==========================================
+synthesis            LVT, RVT           the SLVT libraries are read but barred;
+                                        at 1 ns synthesis meets its own estimate
+                                        with LVT and RVT (3 ps to spare, 4,441
+                                        LVT of 64,741 cells), and with SLVT
+                                        offered it took 2,004 SLVT cells for 1 ps
+                                        more
+floorplan, placement LVT, RVT           port buffers and electrical repair need
+                                        no speed; placement judges the paths
+                                        without SLVT, so that the clock stage
+                                        starts from the same logic
+clock tree           LVT buffers        as release 1.2, for a short insertion
+                                        delay, which the ingress ready output
+                                        and the port budgets need
+clock-stage repair   LVT, RVT, SLVT     SLVT joins once the tree and its skew
+                                        are real; timing repair may swap a cell
+                                        on a failing path to SLVT or size it
+route, ECO rounds    LVT, RVT, SLVT     the same set, for the misses that routed
+                                        parasitics show
+==================== ================== ==========================================
 
 Every SLVT cell is therefore put in by timing repair on a path that missed
 with the other thresholds. The share is held to the specification's 35%
