@@ -234,6 +234,10 @@ are routed by cut and patch on M2 to M4, so the change costs **7 masks**
 (31 checks), whose `[frozen]` table holds the placement, base layers, pins,
 outline, ports, clock tree and every layer from V4 up, with the cell goals
 at 0 and seven faults of its own; every own check passes on its layout.
+The four checks of its bench that run 069 had not seen failing have since
+been seen failing: three on the bad inputs of
+`scripts/eco_bad_inputs.sh eco/lane_disable`, one in sign-off's fault
+`lane_gate_dropped` (record 069).
 
 | figure | 1 GHz grade (runs 067, 070) | revision 3 (runs 069, 070) |
 |---|---|---|
