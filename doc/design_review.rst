@@ -293,7 +293,8 @@ corrections to the checks that came with it.
      - high
      - The slave hands a write to the core only once its reset synchronizer
        shows that ``fabric_rst_n`` was still high at the data edge, two
-       fabric cycles later. Writes take 2 fabric cycles more than reads.
+       fabric cycles later. A write is handed to the core 2 fabric cycles
+       later than a read.
      - ``reset_fabric`` and ``reset_both`` in each cycle of a write, against
        the model
      - passed at e7d2585

@@ -53,8 +53,9 @@ Export crossbar
   edge at which ``in_valid`` and ``in_ready`` are both 1.
 * Records of one node sent on one port are launched in that order. Spread
   the nodes over the ports and the node IDs over the banks
-  (``node[3:0] XOR node[7:4]``) to reach four records per cycle. With random
-  node IDs the workload run of the bench measured 3.968 records per cycle.
+  (``node[3:0] XOR node[7:4]``) to reach four records per cycle. With
+  records spread evenly over the 16 banks, from four active nodes in each
+  bank, the workload run of the bench measured 3.968 records per cycle.
 * At most 64 broadcast records may be exported and unreleased at any time.
   The chip reserves a shared-input entry before a producing thread group
   starts and frees it when the dispatcher has sent the record's last
@@ -71,7 +72,9 @@ Workgroup dispatcher
   ``lane_last`` on the last. ``lane_group`` holds ``{0, launch number}`` for a
   coalescing burst and ``{1, generation, entry}`` for a broadcast record.
   Bursts of one node may finish out of order on different lanes, and their
-  launch numbers give the order.
+  launch numbers, modulo 128, give the order while fewer than 64 coalescing
+  launches of the block lie between the node's oldest outstanding burst and
+  its newest.
 * Completions (``cpl_valid``, ``cpl_group``) settle within 500 ps of the edge,
   one per cycle at most, with no backpressure. A completion returns the
   ``lane_group`` value of a broadcast record. Broadcast throughput is bounded

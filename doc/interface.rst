@@ -123,8 +123,9 @@ mode                      what happens to the record
 2 (broadcasting)          written to the shared input and launched alone
 ========================= ===============================================================
 
-With node IDs spread over the banks, the block takes four records per cycle
-(the workload run checks at least 3.96). Any single node takes one record per
+With records spread evenly over the 16 banks, from four active nodes in each
+bank, the block takes four records per cycle (the workload run checks at least
+3.96). Any single node takes one record per
 cycle at every record limit and at every ``BINS_PER_BANK`` (the single-node
 run checks at least 0.99). Each bank takes at most two records per cycle,
 and each port gives at most one. Each bank grants round-robin: it keeps a
@@ -158,9 +159,11 @@ bits    field         meaning
 31:24   reserved      stored and read back, no effect
 ======= ============= ================================================================
 
-A record reads its node's word at edge 1. A write of a node word updates all
-four copies in one core cycle and takes one lookup cycle from every port,
-and a read takes one lookup cycle from port 0. A record accepted at an edge
+A record reads its node's word at edge 1, or later while it waits in its port
+because its bank has no credit, so it can take a word written while it
+waits. A write of a node word updates all four copies in one core cycle, and
+a read or a write takes one lookup cycle from every port. A record accepted
+at an edge
 after the end of the data phase of an AHB write (``ahb_hreadyout`` high with
 OKAY) uses the new word. A record accepted earlier may use the old word or the
 new one. A bin latches ``limit`` and ``age_limit`` from its first record, so
@@ -189,11 +192,13 @@ opens with its first record and latches that record's ``limit`` and
 
 A closed bin is launched as one burst. A later record of the same node opens
 a new bin. Age ticks come every ``AGE_TICK`` core cycles from a divider that
-restarts at core reset release and at every write of ``AGE_TICK``, so an aged
-bin closes between ``(age_limit - 1) * AGE_TICK + 1`` and
-``age_limit * AGE_TICK + 1`` core cycles after its first record's fill-level
-update, and its first record reaches a lane output register no earlier than
-5 edges after that.
+starts at the edge where the core leaves reset (section Trace). A write of
+``AGE_TICK`` keeps the divider's count: the next tick comes when the count
+reaches the new period, at once if it already has, and the ticks after it
+come at the new rate. While ``AGE_TICK`` is not written, an aged bin closes
+between ``(age_limit - 1) * AGE_TICK + 1`` and ``age_limit * AGE_TICK + 1``
+core cycles after its first record's fill-level update, and its first record
+reaches a lane output register no earlier than 5 edges after that.
 
 A burst has these properties:
 
@@ -218,8 +223,10 @@ The bursts of one bank are granted in the order their bins closed, so the
 bursts of one node carry increasing numbers in closing order. As seen at the
 ports, bursts on different lanes may finish in any order when lanes are held.
 Records of one node from one port appear in acceptance order once the node's
-bursts are sorted by launch number (modulo 128, with fewer than 64 of the
-node's bursts outstanding).
+bursts are sorted by launch number, modulo 128, provided fewer than 64
+coalescing launches of the block lie between the node's oldest outstanding
+burst and its newest (the launch number counts every coalescing launch of
+the block, not the node's own).
 
 Which lane carries a burst and which bank is granted first are free. The
 launch unit grants round-robin over the 16 banks and the shared input.
@@ -236,6 +243,8 @@ and need not be held.
 
 While ``lane_ready`` stays 1 and a burst is waiting for the lane, the lane
 carries one record per cycle, inside a burst and from one burst to the next.
+Once ``lane_ready`` returns to 1 after a stall, the burst in progress goes on
+at one record per cycle.
 When ``lane_ready`` is 0 only that lane stops. A burst in progress on it keeps
 its bank's read side, so that bank's later bursts wait, and the other lanes
 go on. If a bank's storage fills while it waits, its credits run out and the
@@ -257,7 +266,11 @@ one-record burst: ``lane_last`` = 1, ``lane_node`` is its node,
 Every entry has a generation bit, 0 after core reset, that flips when the
 entry is released, so consecutive uses of an entry have different group
 values. Broadcast records of one node accepted on one port are launched in
-acceptance order.
+acceptance order. A record accepted before a write that makes its node
+broadcasting can still read the new word (section Node table) and become a
+broadcast record, so software that switches a node to broadcasting counts
+that node's records still in flight toward the 64 of the sender's rule
+below.
 
 A completion is taken at an edge at which ``cpl_valid`` is 1, at most one per
 cycle, with no backpressure. It is applied when all of these hold:
@@ -292,7 +305,9 @@ Rules for the sender and the dispatcher:
   group launched before the reset and send none of their completions after
   ``core_rst_n`` is released. The generation bits restart at 0, so a late
   completion would match and release a new entry early. Completions that
-  arrive while the core is in reset are ignored and not counted.
+  arrive while the core is in reset are ignored and not counted. Completions
+  during the node-table clear that follows are judged as usual: every entry
+  is free then, so each is dropped and counted in ``CPL_ERRORS``.
 
 AHB-Lite slave
 ==============
@@ -309,10 +324,14 @@ transfers, and cycles without ``ahb_hsel``, get OKAY with no wait state.
   a burst is an access of its own.
 * Every served access waits (``ahb_hreadyout`` = 0) while it crosses to the
   core and back. The number of wait states is not fixed. Outside core reset
-  and the node-table clear it is at most 16 fabric cycles. A write waits 2
-  fabric cycles longer than a read, because it is handed to the core only
-  once the slave has seen that the fabric reset had not arrived at its data
-  edge (section Resets).
+  and the node-table clear it is at most 16 fabric cycles. A write is handed
+  to the core 2 fabric cycles later than a read, because the slave passes it
+  on only once it has seen that the fabric reset had not arrived at its data
+  edge (section Resets), and a node-table read waits about one fabric cycle
+  longer than a register read, because it spends two more core cycles in the
+  core. With a fabric period of 2.5 core periods and an idle bus, register
+  reads wait 5 fabric cycles, node-table reads 6, and register and
+  node-table writes 7.
 * A write takes ``ahb_hwdata`` from its data phase. A read returns
   ``ahb_hrdata`` in the last cycle of its data phase, with OKAY. ``ahb_hrdata``
   is 0 in every other cycle except the last cycle of a write, where it has no
@@ -357,7 +376,7 @@ All registers are in the core domain. Addresses are byte addresses.
      - RW
      - 0x00000040
      - [15:0] core cycles per age tick, 0 stops the ticks; [31:16] read 0. A
-       write restarts the divider
+       write keeps the divider's count (section Bursts)
    * - 0x408
      - ``STATUS``
      - RO
@@ -380,7 +399,8 @@ All registers are in the core domain. Addresses are byte addresses.
      - RW
      - 0
      - [7:0] traced node; [8] armed. A write with [8] = 1 arms and clears
-       ``TRACE_STATUS``; [8] reads 0 again once a record has been tagged
+       ``TRACE_STATUS``, a write with [8] = 0 disarms; [8] reads 0 again once
+       a record has been tagged
    * - 0x424
      - ``TRACE_STATUS``
      - RO
@@ -423,8 +443,9 @@ record a cycle); the order is free. ``STATUS`` reads 0x00004000 during the clear
 Trace
 =====
 
-``CYCLE`` is 0 while the core is in reset and counts every core edge after
-it. Each capture register takes the value that ``CYCLE`` shows just after the
+``CYCLE`` is 0 while the core is in reset. It reads 0 just after the third
+core edge after ``core_rst_n`` rises, where the core leaves reset, and counts
+every edge after that one; the age divider starts at the same edge. Each capture register takes the value that ``CYCLE`` shows just after the
 edge of its event, so differences between them are exact edge counts.
 
 A write of ``TRACE_CTRL`` with [8] = 1 arms the trace for the node in [7:0].
@@ -439,11 +460,12 @@ capture    event
 ingress    edge 0 of a tagged record
 fill       fill-level update of a tagged record
 close      close of the bin that holds a tagged record; [4] set if full
-lane       load of that bin's first record into a lane output register
+lane       load of that bin's first record into a lane output register; for a
+           tagged broadcast record, its own load into a lane output register
 ========== ====================================================================
 
-Only coalescing records capture fill, close and lane. A tagged broadcast or
-disabled record captures ingress only.
+Only coalescing records capture fill and close. A tagged broadcast record
+captures ingress and lane; a tagged disabled record captures ingress only.
 
 The two latencies are:
 
@@ -482,9 +504,10 @@ Core reset, as seen at the ports:
   has number 0.
 * The fabric sees the core in reset from at most 4 fabric edges after
   ``core_rst_n`` falls until at most 4 fabric edges after it rises. An AHB
-  transfer whose address phase falls between these bounds gets ERROR. One in
-  the 4 fabric cycles after either edge of ``core_rst_n`` gets ERROR or is
-  served normally. An access that is waiting when the core reset arrives gets
+  transfer whose address phase falls between these bounds gets ERROR. A
+  transfer sampled at the first to third fabric edge after ``core_rst_n``
+  falls, or at the first to fourth after it rises, gets ERROR or is served
+  normally. An access that is waiting when the core reset arrives gets
   ERROR or completes normally, never both and never twice. A write cut by a
   core reset may be lost whatever its response, and it is never performed
   after the reset. Later node-table transfers wait for the node-table clear
@@ -531,8 +554,8 @@ Where requests meet
      - records accepted after the write's data phase use the new word;
        earlier records use either; open bins keep their latched limits
    * - AHB node-table read or write against lookups
-     - a write takes one lookup cycle from every port, a read one from port
-       0; records wait, none is lost
+     - a read or a write takes one lookup cycle from every port; records
+       wait, none is lost
    * - a record of a node whose bin closes at the same edge
      - the record is either in that burst or opens a new bin; it is
        launched exactly once
@@ -549,7 +572,9 @@ Where requests meet
    * - write of ``CPL_ERRORS`` or ``DROPPED`` in the cycle of an event
      - the counter reads 0, or the number of events in that cycle (order free)
    * - write of ``AGE_TICK`` while bins are open
-     - the divider restarts and open bins count later ticks at the new rate
+     - the divider keeps its count; the next tick comes when the count
+       reaches the new period, at once if it already has, and open bins
+       count later ticks at the new rate
    * - ``lane_ready`` low on one lane
      - that lane holds its record; its burst's bank waits; other lanes go on
    * - AHB access while the core or the slave is in reset
@@ -560,7 +585,9 @@ Where requests meet
      - waits until the clear is done, then served; a register access is
        served at once
    * - arming the trace while an earlier traced record is in flight
-     - only records accepted after the arming are tagged; captures restart
+     - only records accepted after the arming are tagged; ``TRACE_STATUS``
+       clears, and records and bins tagged under the earlier arming still
+       capture their fill, close and lane events if these come first
    * - more than 64 broadcast records exported and unreleased
      - forbidden to the sender; the block may deadlock
    * - completion of a group launched before a core reset, sent after

@@ -207,8 +207,9 @@ A bin closes for one of four reasons:
   entry open; the oldest open bin (the one opened first) closes, and the
   record opens its bin in the freed entry a cycle later;
 * early close, when the free list is empty, no burst of the bank is being
-  read and at least one bin is open; the oldest open bin closes so that its
-  reads start and return chunks.
+  read, no closed bin waits in the bank's launch queue and at least one bin
+  is open; the oldest open bin closes so that its reads start and return
+  chunks.
 
 At most one bin closes in a cycle, in the order full, eviction, age, early
 close. A record that needs a chunk while none is free waits in the arrival
@@ -273,8 +274,8 @@ in its queue. The arrival queue was first planned at 8 entries. The first
 synthesis showed it as the largest part of a bank, and 6 entries saved about
 350 cells a bank (run 001).
 
-With random node IDs on four ports each bank sees on average 0.25 records per
-cycle, so a bank rarely has more than one record in flight and the spare
+With records spread evenly over the 16 banks, each bank sees on average 0.25
+records per cycle, so a bank rarely has more than one record in flight and the spare
 credit is seldom needed. The workload run of the bench at commit e7d2585, at
 ``BINS_PER_BANK`` = 2, measured 3.968 records per cycle (the interface
 specification asks for at least 3.96).
@@ -328,7 +329,9 @@ when the count reaches its age limit. A bin therefore closes between
 ``(age_limit - 1) * AGE_TICK + 1`` and ``age_limit * AGE_TICK + 1`` core
 cycles after it opened. With the reset value the longest age launch is 255 ticks, about
 20.4 us, and with ``AGE_TICK`` at its maximum of 65,535 it is about 20.9 ms.
-``AGE_TICK`` = 0 stops the ticks, and a write restarts the divider.
+``AGE_TICK`` = 0 stops the ticks. A write keeps the divider's count, so the
+next tick comes when the count reaches the new period, at once if it
+already has (interface specification, section Bursts).
 
 Broadcast input and its rate bound
 ==================================
@@ -402,8 +405,8 @@ A master abandons its data phase when it is reset, so the slave hands a write
 to the core only if the fabric reset pin was still high at the write's data
 edge. It samples the data, then waits two more fabric cycles until
 ``port_hold``, whose s2 term shows the pin as it was at that edge, can be read.
-If ``port_hold`` is high the request is held until ``rst`` drops it. Writes
-therefore take 2 fabric cycles more than reads. A request that the core has
+If ``port_hold`` is high the request is held until ``rst`` drops it. A write
+is therefore handed to the core 2 fabric cycles later than a read. A request that the core has
 not taken when the fabric reset arrives is dropped, and one it has taken
 completes in the core only. No access is replayed or invented.
 
@@ -639,33 +642,39 @@ south   ``core_clk``, ``core_rst_n``: x 110.0 to 118.0 (the        2
 Port budgets and clock insertion delay
 --------------------------------------
 
-The port budgets leave little of the cycle at the pins, and the clock
-insertion delay counts against the outputs. With the output delays of the
-requirements and 40 ps setup uncertainty:
+The port budgets leave little of the cycle at the pins. The constraints
+count every budget from the block's mean register clock arrival (integration
+notes, section Port timing), so the tree's insertion delay cancels out, and
+what counts against a port is how far its own register's clock lies from
+that mean. With the output delays of the requirements and 40 ps setup
+uncertainty:
 
 ============== ========= ================================ ====================
-port           delay     what is left                     insertion delay
-                                                          allowed (SS)
+port           delay     what is left                     port register clock
+                                                          after the mean (SS)
 ============== ========= ================================ ====================
-``in_ready``   810 ps    1250 - 810 - 40 = 400 ps for     at most 255 ps
-                         insertion, flop (about 100 ps)
-                         and an output buffer (about
-                         45 ps) into 10 fF
+``in_ready``   810 ps    1250 - 810 - 40 = 400 ps for the at most 255 ps
+                         register's lateness, flop (about
+                         100 ps) and an output buffer
+                         (about 45 ps) into 10 fF
 ``lane_*``     625 ps    585 ps                           at most 440 ps
-``in_*`` in    810 ps    400 ps plus insertion for input  no limit; hold needs
-                         buffer, 15 um and the skid mux,  delay buffers at
-                         less 55 ps setup                 the inputs
-``cpl_*`` in   500 ps    710 ps plus insertion            no limit
+``in_*`` in    810 ps    400 ps plus the register's       no limit; hold needs
+                         lateness, less the input buffer, delay buffers at
+                         15 um, the skid mux and 55 ps    the inputs
+                         setup
+``cpl_*`` in   500 ps    710 ps plus the register's       no limit
+                         lateness
 ============== ========= ================================ ====================
 
-The clock tree must therefore reach the west port registers within 255 ps
-at the slow corner. We expect about 200 ps from a six-level tree over this
-outline (estimate, replaced by the first clock-tree run). Because the input
-budgets give 0 ps minimum delay, hold at the fast corner will put delay
-buffers on the 296 ingress inputs, which fit in the 15 um port-register
-strip. At placement (run 003, ideal clocks, before any hold repair) the worst
-ingress port register missed hold by 7.9 ps and the worst scan input by
-12.3 ps, and setup had 41.1 ps to spare.
+Sign-off holds every port register within 5% of the period of the mean (62.5
+ps at 1.25 ns), far inside these margins, and the tree's own insertion delay
+(about 230 to 315 ps at SS, integration notes, section Clock insertion) is
+for the chip to add to the budgets' reference. Because the input budgets
+give 0 ps minimum delay, hold at the fast corner puts delay buffers on the
+296 ingress inputs, which fit in the 15 um port-register strip. At placement
+(run 003, ideal clocks, before any hold repair) the worst ingress port
+register missed hold by 7.9 ps and the worst scan input by 12.3 ps, and
+setup had 41.1 ps to spare.
 
 Clocking
 ========
@@ -675,8 +684,11 @@ pair 1 (x 110.0 to 118.0) and drives one balanced tree rooted in the middle
 of the band.
 The tree targets a skew of at most 40 ps over all registers. The clock gates
 that feed the macro clock pins are hung on the register tree after it is
-built, at the register tree's mean insertion delay, so that the SRAMs are not
-clocked early. Every macro clock pin is driven through a clock gate in its
+built, three levels up from the leaves, so the SRAMs are clocked about 40 ps
+ahead of the flops' mean at SS and about 25 ps at FF (integration notes,
+section Clock insertion). We clock them early because their data inputs
+come from flops on the same tree and would otherwise need hold buffers, and
+the macro inputs have about 90 ps of setup slack at SS to give. Every macro clock pin is driven through a clock gate in its
 wrapper, enabled by that port's access, because an ungated fakeregfile
 draws 1.345 pJ an edge on each clock pin (section Power). Clock gates (ICG,
 test enable on ``scan_en``) also gate the queue data, the trunk station data
