@@ -65,7 +65,7 @@ LATE_VT_CELLS = $(foreach vt,$(FLOW_LATE_VT),*_ASAP7_75t_$(vt))
 
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 
-.PHONY: lane-picture lane-slacks handoff-lane handoff-lane-views handoff-lane-copy lane lane-src lane-synth lane-synth-raw lane-map grade grade-src grade-pictures handoff-grade handoff-grade-views handoff-grade-copy all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-synth-raw eco-gds handoff-one handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map eco-picture gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
+.PHONY: bins-sweep equiv-synth equiv-all lane-picture lane-slacks handoff-lane handoff-lane-views handoff-lane-copy lane lane-src lane-synth lane-synth-raw lane-map grade grade-src grade-pictures handoff-grade handoff-grade-views handoff-grade-copy all tools-check kit synth floorplan place clock route repeat final eco eco-src eco-synth eco-synth-raw eco-gds handoff-one handoff-eco handoff-eco-views handoff-eco-copy run-script eco-arrivals eco-map eco-picture gds signoff layout-check equiv early check-floorplan ci picture maps spares-picture bench clean FORCE \
   handoff handoff-views handoff-copy model-check hold-causes
 .DELETE_ON_ERROR:
 
@@ -611,6 +611,27 @@ equiv: $(BUILD)/place.def
 	sed -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" -e "s|@LIBERTY@|[$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(abspath $(lib))',)]|; s|,]|]|" $(EQ_JOB) > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQ_RUN) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 
+# Equivalence of the RTL with the synthesized netlist, scan outputs (tied to 0 in both) kept.
+# The netlist is taken as it is, so that RTL_FILES can name other sources than made it.
+EQ_SYNTH_DIR = $(shell realpath -m $(BUILD))/equiv_synth
+equiv-synth:
+	rm -rf $(EQ_SYNTH_DIR) && mkdir -p $(EQ_SYNTH_DIR)/eq
+	$(EQ_REF_TOOL) --top $(DESIGN) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(abspath $(lib))) \
+	  -o $(EQ_SYNTH_DIR)/eq/ref.v --findings $(EQ_SYNTH_DIR)/eq/findings.txt $(abspath $(RTL_FILES))
+	cp $(BUILD)/synth.v $(EQ_SYNTH_DIR)/eq/netlist.v
+	cp -r $(BUILD)/synth/stages $(EQ_SYNTH_DIR)/eq/stages
+	sed -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" -e "s|@LIBERTY@|[$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(abspath $(lib))',)]|; s|,]|]|" $(EQ_JOB) > $(EQ_SYNTH_DIR)/job.yaml
+	cd $(EQ_SYNTH_DIR) && $(EQ_RUN) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+
+# The RTL of every configuration against the netlists that its layout was made from: the
+# placed netlists of release 1.2 and of the grade, and the synthesized netlists of the two
+# revisions, whose metal-only changes start from them
+equiv-all: eco-synth-raw lane-synth-raw
+	$(MAKE) equiv
+	$(MAKE) grade-equiv
+	$(MAKE) BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" equiv-synth
+	$(MAKE) $(LANE_SYNTH_SETTINGS) equiv-synth
+
 # Sign-off before routing, on the placed layout
 # signoff exits 0 only for a partial pass, which is the best that an early run gives.
 EARLY_OUT ?= $(dir $(BUILD))signoff-early
@@ -669,6 +690,10 @@ grade-pictures: grade
 
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench
+
+# Throughput at BINS_PER_BANK 2, 3 and 4: single node and the spread cases of revision 3's bench
+bins-sweep: lane-src
+	JOBS=$(THREADS) scripts/bins_sweep.sh $(LANE_SRC)
 
 clean:
 	rm -rf build/$(DESIGN) build/$(DESIGN)_eco build/handoff_eco build/signoff/$(DESIGN)_eco \

@@ -227,14 +227,17 @@ corrections to the checks that came with it.
        per cycle are not sustained.
      - high
      - The record store is 16 chunks of 8 slots per bank on a free list,
-       released after the read of their last slot. When open bins hold every
-       chunk and nothing is being read, the oldest bin closes early
-       (specification, section Bins and chunks).
-     - ``workload`` with 64 active nodes at ``BINS_PER_BANK`` = 4;
-       ``scripts/bins_sweep.sh``
-     - ``workload`` (64 active nodes) passed at aa95d2f: 3.968 at
-       ``BINS_PER_BANK`` = 2, and 3.983 with 846 of 975 bursts full on a copy
-       of that RTL with the default set to 4 (run by hand, seed 1).
+       released after the read of their last slot. With the launch side of
+       the bank idle the oldest bin closes early, at three or four bins while
+       4 chunks are still free. At three or four bins a bank whose arrival
+       head waits, or with three closed bins waiting, goes first in the
+       launch unit's round-robin (specification, section Bins and chunks).
+     - ``workload`` (64 active nodes); the spread run at ``BINS_PER_BANK``
+       2, 3 and 4 with limit 32, limits 1 to 16 and mixed limits with age
+       limits, four seeds each (``make bins-sweep``)
+     - ``workload`` passed at aa95d2f: 3.968 at ``BINS_PER_BANK`` = 2. The
+       spread run passed in run 071, lowest of the four seeds 3.966 at 2
+       bins, 3.978 at 3 and 3.975 at 4.
    * - 15
      - Asynchronous reset assertion changes ``in_ready`` within a cycle
      - ``in_ready`` gated by an asynchronously asserted reset can fall in the

@@ -124,10 +124,11 @@ mode                      what happens to the record
 ========================= ===============================================================
 
 With records spread evenly over the 16 banks, from four active nodes in each
-bank, the block takes four records per cycle (the workload run checks at least
-3.96). Any single node takes one record per
-cycle at every record limit and at every ``BINS_PER_BANK`` (the single-node
-run checks at least 0.99). Each bank takes at most two records per cycle,
+bank, the block takes four records per cycle at every ``BINS_PER_BANK`` (the
+workload run and the spread run check at least 3.96, the latter with record
+limits from 1 to 32 and age limits from 0 to 4). Any single node takes one
+record per cycle at every record limit and at every ``BINS_PER_BANK`` (the
+single-node run checks at least 0.99). Each bank takes at most two records per cycle,
 and each port gives at most one. Each bank grants round-robin: it keeps a
 rotating pointer over the ports and grants in rotating order from it. When
 all four ports keep offering records to one bank, each port gets exactly one
@@ -187,8 +188,10 @@ opens with its first record and latches that record's ``limit`` and
   0);
 * eviction: a record of a node without an open bin finds every bin of its
   bank open; the oldest open bin of that bank closes;
-* early close: the bank's record storage is all held by open bins and none
-  of its bursts is being read; the oldest open bin of that bank closes.
+* early close: no closed bin of the bank waits for a lane, none of its
+  bursts is being read, and its free record storage is used up, or with
+  ``BINS_PER_BANK`` = 3 or 4 down to 32 records; the oldest open bin of that
+  bank closes.
 
 A closed bin is launched as one burst. A later record of the same node opens
 a new bin. Age ticks come every ``AGE_TICK`` core cycles from a divider that
@@ -229,7 +232,9 @@ burst and its newest (the launch number counts every coalescing launch of
 the block, not the node's own).
 
 Which lane carries a burst and which bank is granted first are free. The
-launch unit grants round-robin over the 16 banks and the shared input.
+launch unit grants round-robin over the 16 banks and the shared input. With
+``BINS_PER_BANK`` = 3 or 4 it grants first to banks whose arrivals wait or
+whose launch queues fill.
 
 Launch lanes
 ============

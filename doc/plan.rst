@@ -206,19 +206,26 @@ A bin closes for one of four reasons:
 * eviction, when a record of a node without an open bin finds every bin
   entry open; the oldest open bin (the one opened first) closes, and the
   record opens its bin in the freed entry a cycle later;
-* early close, when the free list is empty, no burst of the bank is being
-  read, no closed bin waits in the bank's launch queue and at least one bin
-  is open; the oldest open bin closes so that its reads start and return
-  chunks.
+* early close, when no burst of the bank is being read, no closed bin waits
+  in the bank's launch queue, at least one bin is open and the free list is
+  low: at ``BINS_PER_BANK`` = 3 or 4 when at most 4 chunks (one full bin)
+  are free, at 2 when none is; the oldest open bin closes so that its reads
+  start and return chunks.
 
 At most one bin closes in a cycle, in the order full, eviction, age, early
 close. A record that needs a chunk while none is free waits in the arrival
 queue until one returns. The early close staggers bins that fill side by
-side. In the 64-node case above, all 16 chunks end up in four open bins, the
-oldest closes and drains, and its first chunk is back 9 edges later. At the
-bank's 0.25 records per cycle about 2 records arrive in that time, and the
-arrival queue holds them (section Credits). With one active node in the
-block and free lanes the free list never runs empty, so every burst is full.
+side. In the 64-node case above at limit 32, four open bins can hold all 16
+chunks. A burst that closes full then waits for a lane while all four lanes
+are busy, and only its reads return chunks. If the open bins took the last
+chunks before that close, the bank's arrivals would find none while the
+burst waits. The early close therefore fires
+while a full bin's worth is still free, which covers about 128 cycles of the
+bank's 0.25 records per cycle. Two bins hold at most 8 chunks and can never
+leave the list that low with the launch side idle, so at 2 bins the term
+waits for an empty list, as the laid-out netlists have it; neither form
+fires there. With one active node in the block and free lanes the free list
+never runs low, so every burst is full.
 A close of any kind takes the bin out of the match set at the same edge, so
 a record arriving in the next cycle opens a new bin and is never written
 into a burst whose length is already fixed.
@@ -243,6 +250,41 @@ arbitrates on that entry instead.
 A bank whose burst is still issuing reads waits, because it has one read
 port. The single-node run of the bench at commit e7d2585 measured 1.000
 records per cycle at limits 1, 2 and 32.
+
+The launch unit grants round-robin over bursts, not records. With three or
+four bins a bank's bursts end mostly full or by age, so their lengths differ
+widely between banks: a bank of nodes with limits 1 and 2 makes a burst
+every few cycles, one of limit-32 nodes one in about 128. When many banks
+wait for lanes, each gets the same share of grants, so the bank of short
+bursts falls behind, its launch queue fills, its arrival head waits and the
+ports whose next record goes to it stall. At ``BINS_PER_BANK`` = 3 or 4 a
+bank is therefore urgent while its arrival head waits (for a chunk, for room
+in the launch queue or for an eviction) or while three closed bins wait in
+its launch queue, and the arbiter takes urgent requesters first, in the
+same round-robin order, then the others. With two bins most bursts end by
+eviction and are short in every bank, plain round-robin keeps the rate, and
+the banks send no urgency.
+
+The spread run of revision 3's bench measures the ingress rate over 8,000
+cycles with records spread evenly over the 16 banks from four active nodes
+in each bank, every port offering a record in every cycle and every lane
+ready, in three cases: limit 32 on every node, limits 1 to 16, and mixed
+limit fields with age limits 0 to 4 and ``AGE_TICK`` 8 to 64.
+``scripts/bins_sweep.sh`` runs each case from four seeds at every
+``BINS_PER_BANK`` (make bins-sweep). Lowest rate of the four seeds, in
+records per cycle (bound 3.96):
+
+=================== ============= ============= =============
+``BINS_PER_BANK``   limit 32      limits 1-16   mixed
+=================== ============= ============= =============
+2                   3.971         3.975         3.966
+3                   3.978         3.979         3.979
+4                   3.979         3.977         3.975
+=================== ============= ============= =============
+
+The figures are from ``make bins-sweep`` at the commit of record
+071_bins_spread. The single-node run gives 1.000 at every size in the same
+sweep.
 
 Credits
 =======
@@ -477,6 +519,12 @@ BINS_PER_BANK  cells    registers cell and macro area
 
 Two bins per bank come nearest the requirements' estimate of about 50,000
 cells, so the top's default is 2.
+
+The early close with free chunks and the lane priority of three and four
+bins (section Bins and chunks) add about 2,300 and 2,600 cells and no
+register: synthesis with the flow of record 071_bins_spread gives 70,877
+cells (18,145.2 um2) at 3 and 75,158 (18,797.7 um2) at 4, against 68,561
+and 72,595 without them. At 2 the netlist is unchanged.
 
 Planned size
 ------------
@@ -1178,9 +1226,10 @@ The bench is written from the interface specification and runs in
 Verilator. Its runs are ``workload``, ``single_node``, ``latency``,
 ``backpressure``, ``broadcast``, ``table_write``, ``age_partial``,
 ``reset_core``, ``reset_fabric``, ``reset_both`` and ``reset_random``. The
-script ``scripts/bins_sweep.sh`` repeats the single-node run at
-``BINS_PER_BANK`` 2, 3 and 4 and limits 1, 2 and 32. The design review keeps
-the list of faults that each run covers and its status.
+script ``scripts/bins_sweep.sh`` (``make bins-sweep``) repeats the
+single-node run and the spread run of revision 3's bench at
+``BINS_PER_BANK`` 2, 3 and 4 (section Bins and chunks). The design review
+keeps the list of faults that each run covers and its status.
 
 Every bench run passes on the RTL at commits e7d2585 and aa95d2f. The
 measured figures are:
@@ -1196,11 +1245,13 @@ ingress latency                     5 edges            at most 6
 launch latency                      5 edges            at most 7
 single node, 3 and 4 bins (sweep)   1.000 records per  at least 0.99
                                     cycle at each
+spread, 2 to 4 bins (sweep)         3.966 to 3.985     at least 3.96
+                                    records per cycle
 =================================== ================== ============================
 
-The sweep figures are from ``scripts/bins_sweep.sh`` on the RTL and bench of
-commit aa95d2f. The whole sign-off runs 014 (same commit) and 025 (commit
-1026093, same RTL and bench, final layout with every station in its box)
-repeated every bench run on the synthesized and the final netlist, from
-three random starts and from all ones, with the same figures. With ``BINS_PER_BANK`` set
-to 4 on a copy of that RTL, the workload gives 3.983 records per cycle.
+The sweep figures are from ``make bins-sweep`` at the commit of record
+071_bins_spread, on revision 3's sources at 1.0 ns. The whole sign-off runs
+014 (commit aa95d2f) and 025 (commit 1026093, same RTL and bench, final
+layout with every station in its box) repeated every bench run on the
+synthesized and the final netlist, from three random starts and from all
+ones, with the same figures.

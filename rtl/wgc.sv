@@ -238,6 +238,7 @@ module wgc
 
   // requesters of the launch unit: banks, then the shared input
   logic [NUM_REQUESTERS-1:0]          launch_request;
+  logic [NUM_REQUESTERS-1:0]          launch_urgent;
   logic [NUM_REQUESTERS-1:0][7:0]     launch_node;
   logic [NUM_REQUESTERS-1:0][5:0]     launch_length;
   logic [NUM_REQUESTERS-1:0]          launch_trace;
@@ -269,6 +270,7 @@ module wgc
       .read_first         (read_first[b]),
       .read_issue         (read_issue[b]),
       .launch_request     (launch_request[b]),
+      .launch_urgent      (launch_urgent[b]),
       .launch_node        (launch_node[b]),
       .launch_length      (launch_length[b]),
       .launch_trace       (launch_trace[b]),
@@ -309,16 +311,20 @@ module wgc
     .free_count         (free_count)
   );
 
+  assign launch_urgent[SHARED_REQUESTER] = 1'b0;
   assign launch_length[SHARED_REQUESTER] = 6'd1;
   assign launch_next_length[SHARED_REQUESTER] = 6'd1;
 
   // launch unit and lanes
-  wgc_launch u_launch (
+  wgc_launch #(
+    .URGENT_FIRST (BINS_PER_BANK > 2)
+  ) u_launch (
     .clk                (core_clk),
     .rst                (core_rst),
     .port_hold          (core_port_hold),
     .scan_en            (scan_en),
     .launch_request     (launch_request),
+    .launch_urgent      (launch_urgent),
     .launch_node        (launch_node),
     .launch_length      (launch_length),
     .launch_trace       (launch_trace),

@@ -27,6 +27,7 @@ module wgc_bank
   input  logic                      read_first,
   input  logic                      read_issue,
   output logic                      launch_request,
+  output logic                      launch_urgent,
   output logic [7:0]                launch_node,
   output logic [5:0]                launch_length,
   output logic                      launch_trace,
@@ -48,6 +49,13 @@ module wgc_bank
 
   function automatic logic [CHUNKS_PER_BANK-1:0] lowest_chunk(input logic [CHUNKS_PER_BANK-1:0] value);
     lowest_chunk = value & (~value + CHUNKS_PER_BANK'(1));
+  endfunction
+
+  function automatic logic [4:0] count_chunks(input logic [CHUNKS_PER_BANK-1:0] value);
+    count_chunks = '0;
+    for (int c = 0; c < CHUNKS_PER_BANK; c++) begin
+      count_chunks = count_chunks + 5'(value[c]);
+    end
   endfunction
 
   function automatic logic [3:0] encode_chunk(input logic [CHUNKS_PER_BANK-1:0] one_hot);
@@ -126,6 +134,7 @@ module wgc_bank
   logic                                      push_trace;
   logic                                      push_space;
   logic                                      burst_idle;
+  logic                                      burst_crowded;
 
   // record store
   logic                                      write_enable;
@@ -203,9 +212,23 @@ module wgc_bank
     end
   end
 
-  // Drain close: every chunk sits in an open bin and nothing is being read, so we launch the oldest
+  // Drain close: the launch side is idle and the free list is (nearly) empty, so we launch the oldest
   // bin early. This staggers bins that fill side by side, and their reads start before the pool runs dry.
-  assign drain = !chunk_ready && burst_idle && (bin_open != '0);
+  // More than two bins can hold the whole store, so the close comes while a bin's worth of chunks is
+  // still free, for the arrivals behind a burst that then waits for a lane. Two bins hold at most half
+  // the store and never reach either condition; they keep the empty-list term, and with it the netlist
+  // of the laid-out configurations.
+  localparam bit WIDE_BANK = (BINS > 2);
+
+  logic store_low;
+
+  if (WIDE_BANK) begin : g_store_low
+    assign store_low = (count_chunks(free_chunks) <= 5'(CHUNKS_PER_BIN));
+  end else begin : g_store_empty
+    assign store_low = !chunk_ready;
+  end
+
+  assign drain = store_low && burst_idle && (bin_open != '0);
 
   // close select
   // A bin that closes by age in the cycle it takes a record closes with that record in it, so a node
@@ -400,6 +423,7 @@ module wgc_bank
     .push_trace     (push_trace),
     .push_space     (push_space),
     .idle           (burst_idle),
+    .crowded        (burst_crowded),
     .read_first     (read_first),
     .read_issue     (read_issue),
     .launch_request (launch_request),
@@ -415,6 +439,16 @@ module wgc_bank
     .release_valid  (release_valid),
     .release_chunk  (release_chunk)
   );
+
+  // Lane priority
+  // With more than two bins the banks' bursts differ widely in length, and plain round-robin over
+  // bursts starves a bank of short ones. A bank whose arrival head waits, or with three closed bins
+  // waiting, goes first in the launch unit's order. Two bins do not need it.
+  if (WIDE_BANK) begin : g_urgent
+    assign launch_urgent = (head_valid && !take) || burst_crowded;
+  end else begin : g_not_urgent
+    assign launch_urgent = 1'b0;
+  end
 
   // record store
   assign write_enable = take;

@@ -17,6 +17,7 @@ module wgc_bank_burst
   input  logic                                    push_trace,
   output logic                                    push_space,
   output logic                                    idle,
+  output logic                                    crowded,
 
   // central launch unit
   input  logic                                    read_first,
@@ -85,6 +86,7 @@ module wgc_bank_burst
   assign slot_write = push && !(head_open && slot_empty);
   assign push_space = !(launch_request && (slot_count == (SLOT_BITS + 1)'(SLOTS)));
   assign idle = !launch_request && !burst_pending;
+  assign crowded = (slot_count >= (SLOT_BITS + 1)'(SLOTS / 2));
 
   always_ff @(posedge clk) begin
     if (rst) begin

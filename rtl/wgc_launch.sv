@@ -7,7 +7,9 @@
 // at the east pins (F+5).
 module wgc_launch
   import wgc_pkg::*;
-(
+#(
+  parameter bit URGENT_FIRST = 1'b0
+) (
   input  logic                                   clk,
   input  logic                                   rst,
   input  logic                                   port_hold,
@@ -15,6 +17,7 @@ module wgc_launch
 
   // requesters: banks 0 to 15, shared input 16
   input  logic [NUM_REQUESTERS-1:0]              launch_request,
+  input  logic [NUM_REQUESTERS-1:0]              launch_urgent,
   input  logic [NUM_REQUESTERS-1:0][7:0]         launch_node,
   input  logic [NUM_REQUESTERS-1:0][5:0]         launch_length,
   input  logic [NUM_REQUESTERS-1:0]              launch_trace,
@@ -153,10 +156,13 @@ module wgc_launch
   assign view_shared_group = read_first[SHARED_REQUESTER] ? shared_next_group : shared_group;
   assign eligible = view_request & ~bank_busy;
 
-  wgc_launch_arbiter u_arbiter (
+  wgc_launch_arbiter #(
+    .URGENT_FIRST (URGENT_FIRST)
+  ) u_arbiter (
     .clk       (clk),
     .rst       (rst),
     .eligible  (eligible),
+    .urgent    (launch_urgent),
     .lane_free (lane_free),
     .grant     (grant)
   );

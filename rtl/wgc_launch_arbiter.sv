@@ -2,17 +2,22 @@
 // The eligible requesters are put in round-robin order as two halves (those at or after the
 // pointer, then those below it), and a parallel prefix count gives each its rank in that order.
 // The free lanes, lowest first, take ranks 0 to 3, and the pointer moves past the last grant.
+// With URGENT_FIRST the urgent requesters take the same two halves ahead of the others.
 module wgc_launch_arbiter
   import wgc_pkg::*;
-(
+#(
+  parameter bit URGENT_FIRST = 1'b0
+) (
   input  logic                                          clk,
   input  logic                                          rst,
   input  logic [NUM_REQUESTERS-1:0]                     eligible,
+  input  logic [NUM_REQUESTERS-1:0]                     urgent,
   input  logic [NUM_LANES-1:0]                          lane_free,
   output logic [NUM_LANES-1:0][NUM_REQUESTERS-1:0]      grant
 );
 
-  localparam int ORDER_BITS = 2 * NUM_REQUESTERS;
+  localparam int RING_BITS = 2 * NUM_REQUESTERS;
+  localparam int ORDER_BITS = URGENT_FIRST ? 2 * RING_BITS : RING_BITS;
   localparam int LEVELS = $clog2(ORDER_BITS);
 
   // Sum of two counts held as thermometer codes (bit j: at least j+1), saturating at four.
@@ -55,14 +60,19 @@ module wgc_launch_arbiter
   logic [3:0]                                free_count;
 
   logic [NUM_REQUESTERS-1:0]                 granted;
-  logic [ORDER_BITS-1:0]                     granted_order;
-  logic [ORDER_BITS-1:0]                     later_granted;
+  logic [RING_BITS-1:0]                      granted_order;
+  logic [RING_BITS-1:0]                      later_granted;
   logic [NUM_REQUESTERS-1:0]                 last_grant;
   logic                                      passed;
   logic [NUM_REQUESTERS-1:0]                 after_pointer_next;
 
   // round-robin order
-  assign order = {eligible & ~after_pointer, eligible & after_pointer};
+  if (URGENT_FIRST) begin : g_urgent_order
+    assign order = {eligible & ~urgent & ~after_pointer, eligible & ~urgent & after_pointer,
+                    eligible & urgent & ~after_pointer, eligible & urgent & after_pointer};
+  end else begin : g_order
+    assign order = {eligible & ~after_pointer, eligible & after_pointer};
+  end
 
   assign counts = prefix_counts(order);
 
@@ -82,7 +92,10 @@ module wgc_launch_arbiter
       rank_select[3][i] = order[i] & ahead[i][2] & ~ahead[i][3];
     end
     for (int j = 0; j < 4; j++) begin
-      pick[j] = rank_select[j][NUM_REQUESTERS-1:0] | rank_select[j][ORDER_BITS-1:NUM_REQUESTERS];
+      pick[j] = rank_select[j][NUM_REQUESTERS-1:0];
+      for (int part = 1; part < ORDER_BITS / NUM_REQUESTERS; part++) begin
+        pick[j] = pick[j] | rank_select[j][part * NUM_REQUESTERS +: NUM_REQUESTERS];
+      end
     end
   end
 
@@ -103,8 +116,8 @@ module wgc_launch_arbiter
       granted = granted | grant[k];
     end
     granted_order = {granted & ~after_pointer, granted & after_pointer};
-    later_granted[ORDER_BITS-1] = 1'b0;
-    for (int i = ORDER_BITS - 2; i >= 0; i--) begin
+    later_granted[RING_BITS-1] = 1'b0;
+    for (int i = RING_BITS - 2; i >= 0; i--) begin
       later_granted[i] = later_granted[i + 1] | granted_order[i + 1];
     end
     for (int r = 0; r < NUM_REQUESTERS; r++) begin

@@ -16,7 +16,7 @@
      .trace_open         (trace_open),
      .trace_node         (trace_node),
      .trace_load         (trace_load),
-@@ -261,6 +263,7 @@
+@@ -262,6 +264,7 @@
        .rst                (core_rst),
        .scan_en            (scan_en),
        .age_tick           (age_tick),
@@ -94,13 +94,13 @@
  
    // trunk station
    input  logic [NUM_PORTS-1:0]      station_valid,
-@@ -205,7 +206,8 @@
+@@ -228,7 +229,8 @@
+     assign store_low = !chunk_ready;
+   end
  
-   // Drain close: every chunk sits in an open bin and nothing is being read, so we launch the oldest
-   // bin early. This staggers bins that fill side by side, and their reads start before the pool runs dry.
--  assign drain = !chunk_ready && burst_idle && (bin_open != '0);
+-  assign drain = store_low && burst_idle && (bin_open != '0);
 +  // DRAIN asks for the same close in every cycle.
-+  assign drain = ((!chunk_ready && burst_idle) || drain_request) && (bin_open != '0);
++  assign drain = ((store_low && burst_idle) || drain_request) && (bin_open != '0);
  
    // close select
    // A bin that closes by age in the cycle it takes a record closes with that record in it, so a node

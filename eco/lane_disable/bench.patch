@@ -241,7 +241,67 @@
      if (model.errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL (%0d errors)", model.errors);
      $finish;
-@@ -1937,6 +1953,8 @@
+@@ -1081,6 +1097,59 @@
+     finish_run();
+   endtask
+ 
++  // Records spread evenly over the 16 banks, four active nodes in each, with every port offering a
++  // record in every cycle and every lane ready. Cases: limit 32 on every node (limit32), limits 1 to
++  // 16 (short), and limit fields from a list that includes 0 and values above 32, with age limits 0
++  // to 4 and AGE_TICK 8 to 64 (mixed). scripts/bins_sweep.sh runs it at every BINS_PER_BANK.
++  task automatic run_spread();
++    string spread_case = "limit32";
++    int fields[18] = '{1, 2, 3, 4, 5, 7, 8, 9, 15, 16, 17, 24, 31, 32, 0, 33, 40, 63};
++    real ingress_rate;
++    real lane_rate;
++    void'($value$plusargs("case=%s", spread_case));
++    if (!(spread_case inside {"limit32", "short", "mixed"})) begin
++      fail($sformatf("spread: unknown case %s", spread_case));
++    end
++    if (spread_case == "mixed") begin
++      int tick = random_range(8, 64);
++      ahb_write(ADDR_AGE_TICK, 32'(tick));
++      $display("spread: AGE_TICK %0d", tick);
++    end
++    src_nodes.delete();
++    for (int bank = 0; bank < 16; bank++) begin
++      int used[$];
++      while (used.size() < 4) begin
++        int index = random_range(0, 15);
++        if (!(index inside {used})) used.push_back(index);
++      end
++      foreach (used[i]) begin
++        int node = node_of_bank(bank, used[i]);
++        case (spread_case)
++          "limit32": set_node(node, MODE_COALESCE, 32, 0, 0);
++          "short": set_node(node, MODE_COALESCE, random_range(1, 16), 0, 0);
++          default: set_node(node, MODE_COALESCE, fields[random32() % 18], random_range(0, 4), 0);
++        endcase
++        src_nodes.push_back(node);
++      end
++    end
++    lane_ready_pct = 100;
++    src_valid_pct = 100;
++    sources(1, -1);
++    core_wait(600);
++    measure(8000, -1, ingress_rate, lane_rate);
++    $display("FIGURE spread_records_per_cycle %0.3f", ingress_rate);
++    $display("spread %s: lane records per cycle over the same window %0.3f", spread_case, lane_rate);
++    if (ingress_rate < 3.96) fail($sformatf("spread %s took %0.3f records per cycle, below 3.96", spread_case, ingress_rate));
++
++    // bins of age limit 0 stay open without traffic, so DRAIN closes them
++    sources(0, 0);
++    wait_sources_idle(2000);
++    ahb_write(ADDR_CONTROL, 32'h1);
++    wait_launched(5000);
++    ahb_write(ADDR_CONTROL, 32'h0);
++    finish_run();
++  endtask
++
+   task automatic run_single_node();
+     real ingress_rate;
+     real lane_rate;
+@@ -1937,6 +2006,8 @@
        ahb_check(address);
        ahb_check(ADDR_CONTROL);
      end
@@ -250,7 +310,7 @@
      ahb_check(ADDR_ID);
    endtask
  
-@@ -2364,6 +2382,600 @@
+@@ -2364,6 +2435,600 @@
      finish_run();
    endtask
  
@@ -851,7 +911,7 @@
    // Watchdog
    longint watchdog_cycles = 200000;
    always @(negedge core_clk) begin
-@@ -2383,6 +2995,7 @@
+@@ -2383,6 +3048,7 @@
      void'($value$plusargs("seed=%d", seed));
      if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
      verbose = $test$plusargs("verbose");
@@ -859,7 +919,7 @@
      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20) ^ longint'(seed);
      for (int i = 0; i < 8; i++) void'(random32());
      for (int p = 0; p < 4; p++) begin
-@@ -2395,6 +3008,9 @@
+@@ -2395,6 +3061,9 @@
        lane_shown[p] = 0;
        accepted_port[p] = 0;
        lane_loads[p] = 0;
@@ -869,7 +929,7 @@
      end
      for (int n = 0; n < 256; n++) begin
        accepted_node[n] = 0;
-@@ -2426,7 +3042,18 @@
+@@ -2426,8 +3095,20 @@
      wait_ready();
      check_reset_values();
  
@@ -887,9 +947,11 @@
 +    end
 +    case (parts[0])
        "workload": run_workload();
++      "spread": run_spread();
        "single_node": run_single_node();
        "latency": run_latency();
-@@ -2439,12 +3066,24 @@
+       "backpressure": run_backpressure();
+@@ -2439,12 +3120,24 @@
        "reset_both": run_reset(1, 1);
        "reset_random": run_reset_random();
        "drain": run_drain();

@@ -16,14 +16,14 @@
      .trace_open         (trace_open),
      .trace_node         (trace_node),
      .trace_load         (trace_load),
-@@ -321,6 +323,7 @@
+@@ -326,6 +328,7 @@
      .rst                (core_rst),
      .port_hold          (core_port_hold),
      .scan_en            (scan_en),
 +    .lane_disable       (lane_disable),
      .launch_request     (launch_request),
+     .launch_urgent      (launch_urgent),
      .launch_node        (launch_node),
-     .launch_length      (launch_length),
 --- a/rtl/wgc_config.sv
 +++ b/rtl/wgc_config.sv
 @@ -36,6 +36,9 @@
@@ -79,7 +79,7 @@
        ADDRESS_TRACE_INGRESS: register_rdata = trace_ingress;
 --- a/rtl/wgc_launch.sv
 +++ b/rtl/wgc_launch.sv
-@@ -12,6 +12,7 @@
+@@ -14,6 +14,7 @@
    input  logic                                   rst,
    input  logic                                   port_hold,
    input  logic                                   scan_en,
@@ -87,7 +87,7 @@
  
    // requesters: banks 0 to 15, shared input 16
    input  logic [NUM_REQUESTERS-1:0]              launch_request,
-@@ -68,6 +69,7 @@
+@@ -71,6 +72,7 @@
    logic [NUM_REQUESTERS-1:0]                     view_trace;
    logic [7:0]                                    view_shared_group;
  
@@ -95,7 +95,7 @@
    logic [NUM_LANES-1:0]                          credit_ok;
    logic [NUM_LANES-1:0]                          lane_free;
    logic [NUM_LANES-1:0]                          lane_continue;
-@@ -129,7 +131,17 @@
+@@ -132,7 +134,17 @@
      end
    end
  
