@@ -126,6 +126,36 @@ At 3 and 4 bins the mend adds cells and no register (synthesis at
    3               68,561 cells, 17,878.7   70,877 cells, 18,145.2 um2
    4               72,595 cells, 18,529.4   75,158 cells, 18,797.7 um2
 
+Sign-off
+--------
+
+``signoff run --release`` ran on the four configurations at commit 91bec1f
+in the development clone, at 7 threads, two at a time, on layouts that
+``make`` had built from an empty build folder at commit 9e8eb51 (final DEFs
+as above) and, after the change, had synthesized again with the same
+netlists. Each compared its figures with ``runs/signoff.csv`` and the
+committed views with the rebuilt ones::
+
+   SIGNOFF PASS wgc: 31 passed; not applicable: frozen, antenna, levels          46.9 min
+   SIGNOFF PASS wgc_eco: 32 passed; not applicable: antenna, levels              52.2 min
+   SIGNOFF PASS wgc_1ghz: 31 passed; not applicable: frozen, antenna, levels     54.1 min
+   SIGNOFF PASS wgc_1ghz_eco: 32 passed; not applicable: antenna, levels         59.2 min
+
+Every one passed record (19 of 19 or 20 of 20 figures equal), rebuilt 10 of 10,
+gatesim (22 or 24 runs) and mutants at 100% (30 of 30, control 20 of 20);
+revision 3 passed frozen 17 of 17, goals 11 of 11 and faults 7 of 7. The
+figures equal runs 056, 061, 067 and 069 (revision 3: setup +18.9 ps at SS,
+hold +10.5 ps at FF, drop 2.50%); excerpts of revision 3's reports are in
+``071_signoff_excerpts.txt``. A first run of revision 3, started beside
+release 1.2's, was killed for want of memory 6.6 minutes in, while both
+compiled their benches, and was run again once the grade's run had ended.
+Memory in use peaked at 46.3 GB of 47 with two sign-off runs side by side.
+
+The project's own checks, as ``make signoff`` runs them (floorplan with the
+spare cells, SLVT share, four-state reset on the RTL and the final netlist,
+scan flush, bus plan at each grade's limits), passed on all four layouts,
+20 of 20. The clean-clone ``make signoff`` of commit 91bec1f was not run.
+
 Not checked
 -----------
 

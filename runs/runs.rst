@@ -90,6 +90,7 @@ run  commit                           stage      WNS (ps) TNS   hold     overflo
 068  a02fa19 (record, release)        sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 069  945afaf (record)                 sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 070  624ed3f (record, release)        sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
+071  91bec1f (record)                 sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 ==== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -195,3 +196,7 @@ grade's. Run 069 is the whole sign-off, with ``--record``, of revision 3 on
 the grade (record 069_lane_disable), after twelve trial builds of its ECO
 stage that the record lists. Run 070 is release 1.5 from a clean clone (record
 070_release); its figures are revision 3's.
+Run 071 (record 071_bins_spread) is the throughput sweep at two, three
+and four bins per bank before and after commit 91bec1f, the equivalence of
+each configuration's RTL with its layout's netlist, and the release runs of
+that commit on the unchanged layouts; its figures are revision 3's.

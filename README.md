@@ -46,7 +46,7 @@ sign-off reports in
 | clock slew at the registers, TT | <= 60 ps | 40.3 ps | sign-off clocks |
 | static IR drop per rail | <= 3% | 2.05% (14.3 mV) VSS, 1.84% VDD, estimate | sign-off ir |
 | SLVT share of cells | <= 35% | 0.0% | scripts/check_slvt.py |
-| throughput, arrivals over all banks | >= 3.96 records/cycle | 3.968 | bench workload |
+| throughput, records spread evenly over the banks (four nodes each) | >= 3.96 records/cycle | 3.968 | bench workload |
 | throughput, one node (limits 1, 2, 32) | >= 0.99 records/cycle | 1.000 | bench single_node |
 | ingress port register to fill-level update | <= 6 edges | 5 (RTL and netlists) | bench latency, gatesim |
 | bin full to first record at the east port | <= 7 edges | 5 (RTL and netlists) | bench latency, gatesim |
@@ -91,13 +91,20 @@ cells are not part of it.
 
 ## Status
 
-**Release 1.5 (commit 624ed3f) is signed off**: release 1.2's layout,
-revision 2 on it, the 1 GHz grade and revision 3 on the grade, each with
-SIGNOFF PASS under `signoff run --release` and every own check passing on
-it, from a clean clone with an empty build folder (run 070, record
+**Commit 91bec1f passes sign-off on all four configurations**: release
+1.2's layout, revision 2 on it, the 1 GHz grade and revision 3 on the grade
+each gave SIGNOFF PASS under `signoff run --release`, and every own check
+passes on each layout (run 071, record
+[071_bins_spread](runs/071_bins_spread.rst)). The commit changes the RTL only
+in logic that is built at three and four bins per bank, so its layouts are
+release 1.5's byte for byte. Those runs used layouts built from an empty
+build folder at commit 9e8eb51, synthesized again at 91bec1f with the same
+netlists; a clean-clone `make signoff` of 91bec1f was not run, so it is not
+named a release. **Release 1.5 (commit 624ed3f)** stays the last release
+built and signed off from a clean clone (run 070, record
 [070_release](runs/070_release.rst)). `signoff/pending` is empty. The
 figures below are those of runs 056, 061, 067 and 069, which release 1.5
-rebuilt byte for byte.
+rebuilt byte for byte and run 071 found unchanged.
 
 **Release 1.2's layout.** Run 056 gave SIGNOFF PASS on the layout
 of run 055, and the project's floorplan (spare cells included), SLVT,
@@ -259,9 +266,33 @@ near the launch unit has little room; cuts leave pieces of M5 to M7 with no
 pin on them, which the frozen layers keep; and the mask plan was written
 after the trial builds whose route rules it records (record 069).
 
-**RTL freeze** is declared at commit aa95d2f; the RTL has not changed since.
-The outline at freeze is a die of 279.72 x 142.02 um with a core of
-275.40 x 137.70 um, and the flow writes it as fixed figures.
+**RTL freeze** is declared at commit aa95d2f. The RTL has changed once
+since, at commit 91bec1f, in logic that is built only at three and four
+bins per bank (below); at two bins the four configurations synthesize to
+the same netlists as before, byte for byte. The outline at freeze is a die
+of 279.72 x 142.02 um with a core of 275.40 x 137.70 um, and the flow
+writes it as fixed figures.
+
+**Three and four bins per bank** (record
+[071_bins_spread](runs/071_bins_spread.rst); specification, section Bins and
+chunks). The requirements allow 2 to 4 bins per bank and ask for four
+records per cycle at any of them; only 2 is laid out. At 3 and 4 the block
+fell below 3.96 with records spread over the banks from four active nodes
+each (3.781 lowest), because a bank's open bins could take every chunk
+while a full burst waited for a lane, and because the launch unit's
+round-robin over bursts starved banks of short bursts. Commit 91bec1f adds,
+at 3 and 4 bins only, an early close with a full bin's worth of chunks
+still free and a lane priority for banks whose arrivals wait or whose
+launch queues fill. Revision 3's bench has a spread run for this, and
+`make bins-sweep` (a CI step) runs it at 2, 3 and 4 bins, four seeds and
+three cases each: lowest 3.966 at 2, 3.978 at 3 and 3.975 at 4 (before the
+change 3.913 at 3 and 3.781 at 4). `make equiv-all` proves each
+configuration's RTL equal to the netlist its layout was made from, and no
+layout changed: the final DEFs are release 1.5's. Open points: sizes 3 and
+4 are not laid out, so the new logic's timing there rests on synthesis's
+estimate (met with 0 ps to spare at 4, missed by under 1 ps at 3, on the
+ingress ready path as before), and the spread run is not among sign-off's
+bench runs, so neither gate-level simulation nor mutants run it.
 
 **Release 1.5** is commit 624ed3f (run 070, record
 [070_release](runs/070_release.rst)): release 1.2's layout, revision 2 on
@@ -374,8 +405,10 @@ Verilator and Python 3. `build/` holds every generated file, and `make picture` 
 Everything that names the synthesis, layout, simulation and equivalence
 tools is in tools/. Layouts repeat exactly at the Makefile's thread count
 (8). A sign-off run takes up to 36 GB: `make signoff` runs its four
-one after another, and at most one other sign-off run may go beside it on
-a machine of 47 GB (records 068 and 070).
+one after another. Two sign-off runs side by side reached 46.3 GB of 47, and
+one of two that compiled their benches at the same time was killed for want
+of memory (records 068, 070 and 071), so a second run beside it should start
+well after the first.
 
 | command | what it does |
 |---|---|
@@ -396,9 +429,11 @@ a machine of 47 GB (records 068 and 070).
 | `make lane-map` | writes the edit list `eco/lane_disable/edits.tcl` again from the grade's netlist (not part of the build) |
 | `make lane-slacks`, `make lane-picture` | the slack through every net that revision 3 taps or cuts, before and after; its routed nets and spare cells over the layout |
 | `make hold-causes` | the hold buffers of each routed layout by the loads and sources of their chains |
+| `make bins-sweep` | the single-node and spread runs of revision 3's bench at 2, 3 and 4 bins per bank, four seeds each |
+| `make equiv-all` | proves each configuration's RTL equal to the netlist that its layout was made from |
 | `make signoff` | rebuilds everything from a clean checkout, release 1.2's layout, revision 2 on it, the 1 GHz grade and revision 3 on the grade, runs the four sign-offs one after another and the own checks on each layout, and builds the hand-offs |
 | `make handoff` | the hand-offs of the four layouts, after their sign-off runs |
-| `bash .ci/run` | CI: tools, lock, design, bench, coverage and mutants, then `make ci`, then the lock, design and bench of revision 2, the grade and revision 3 |
+| `bash .ci/run` | CI: tools, lock, design, bench, coverage and mutants, then `make ci`, then the lock, design and bench of revision 2, the grade and revision 3, then `make bins-sweep` |
 
 ## Documents
 
