@@ -156,6 +156,11 @@ spare cells, SLVT share, four-state reset on the RTL and the final netlist,
 scan flush, bus plan at each grade's limits), passed on all four layouts,
 20 of 20. The clean-clone ``make signoff`` of commit 91bec1f was not run.
 
+CI (``.ci/run``) passed in a clean clone of commit 17d1b99, which differs
+from 91bec1f only in ``tools/README.rst``, with an empty build folder and
+an empty ``HOME``: 6 passed, 0 failed, in 29.5 minutes. Its new step
+``bins`` (201 s) gave the sweep's figures above, run for run.
+
 Not checked
 -----------
 
