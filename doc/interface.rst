@@ -126,7 +126,9 @@ mode                      what happens to the record
 With records spread evenly over the 16 banks, from four active nodes in each
 bank, the block takes four records per cycle at every ``BINS_PER_BANK`` (the
 workload run and the spread run check at least 3.96, the latter with record
-limits from 1 to 32 and age limits from 0 to 4). Any single node takes one
+limits from 1 to 32 and age limits from 0 to 4, from a fresh start and from
+600 cycles after the node words change from limit 32 to such limits in a
+pause of the ports). Any single node takes one
 record per cycle at every record limit and at every ``BINS_PER_BANK`` (the
 single-node run checks at least 0.99). Each bank takes at most two records per cycle,
 and each port gives at most one. Each bank grants round-robin: it keeps a
@@ -190,8 +192,9 @@ opens with its first record and latches that record's ``limit`` and
   bank open; the oldest open bin of that bank closes;
 * early close: no closed bin of the bank waits for a lane, none of its
   bursts is being read, and its free record storage is used up, or with
-  ``BINS_PER_BANK`` = 3 or 4 down to 32 records; the oldest open bin of that
-  bank closes.
+  ``BINS_PER_BANK`` = 3 or 4 down to 32 records, or below 96 records while
+  three or four bins of the bank are open (storage counts in chunks of 8
+  records); the oldest open bin of that bank closes.
 
 A closed bin is launched as one burst. A later record of the same node opens
 a new bin. Age ticks come every ``AGE_TICK`` core cycles from a divider that
@@ -233,8 +236,13 @@ the block, not the node's own).
 
 Which lane carries a burst and which bank is granted first are free. The
 launch unit grants round-robin over the 16 banks and the shared input. With
-``BINS_PER_BANK`` = 3 or 4 it grants first to banks whose arrivals wait or
-whose launch queues fill.
+``BINS_PER_BANK`` = 3 or 4 it grants first to urgent requesters, in the same
+order: a bank whose arrivals wait or which holds three or more closed bins,
+the shared input while it holds three or more entries, and any requester
+that has been passed over in 31 cycles with grants while it had a burst.
+Every requester with a burst is granted within 47 cycles with grants. When
+all 17 requesters keep three or more bursts, or none is urgent, each gets
+one of every 17 grants, over any window to within one grant.
 
 Launch lanes
 ============

@@ -209,7 +209,8 @@ A bin closes for one of four reasons:
 * early close, when no burst of the bank is being read, no closed bin waits
   in the bank's launch queue, at least one bin is open and the free list is
   low: at ``BINS_PER_BANK`` = 3 or 4 when at most 4 chunks (one full bin)
-  are free, at 2 when none is; the oldest open bin closes so that its reads
+  are free, or when three or four bins are open and fewer than 12 chunks
+  are free; at 2 when none is. The oldest open bin closes so that its reads
   start and return chunks.
 
 At most one bin closes in a cycle, in the order full, eviction, age, early
@@ -226,9 +227,24 @@ leave the list that low with the launch side idle, so at 2 bins the term
 waits for an empty list, as the laid-out netlists have it; neither form
 fires there. With one active node in the block and free lanes the free list
 never runs low, so every burst is full.
+
 A close of any kind takes the bin out of the match set at the same edge, so
 a record arriving in the next cycle opens a new bin and is never written
 into a burst whose length is already fixed.
+
+With three or four bins open, the early close also fires as soon as they
+hold more than 4 chunks. Without this term, four open bins of limit 32 keep
+10 to 16 chunks of every bank while none of its bursts waits, about 830
+records in the block when the ports pause. Those records can only leave
+through lanes that already run at four records per cycle, so the ports
+give way. After the node words changed to short limits, the block took
+2.46 records per cycle over 250 cycles, and 3.892 to 3.961 over the 6,000
+cycles that the spread run measures (record 072_launch_bound). With the
+term, a pause leaves about 240 records in the block. Bursts get shorter in
+exchange when more than two nodes of a bank are active. At full load with
+four nodes of limit 32 in every bank, the mean burst at 4 bins is 9
+records instead of 29. Two open bins never meet the term, so with up to
+two active nodes per bank every burst still reaches its limit.
 
 Closed bins wait in the bank's launch queue, a head register and 4 slots, so
 a bank holds at most 5 closed bins. The head drives the launch request, the
@@ -260,31 +276,58 @@ bursts falls behind, its launch queue fills, its arrival head waits and the
 ports whose next record goes to it stall. At ``BINS_PER_BANK`` = 3 or 4 a
 bank is therefore urgent while its arrival head waits (for a chunk, for room
 in the launch queue or for an eviction) or while three closed bins wait in
-its launch queue, and the arbiter takes urgent requesters first, in the
-same round-robin order, then the others. With two bins most bursts end by
-eviction and are short in every bank, plain round-robin keeps the rate, and
-the banks send no urgency.
+its launch queue, and the shared input is urgent while three of its entries
+wait. The arbiter takes urgent requesters first, in the same round-robin
+order, then the others. A requester that has been passed over in 31 grant
+cycles (cycles in which the arbiter grants a lane) while it had a burst to
+launch joins the urgent ones until it is granted. From then on, each grant
+cycle that passes it over grants only requesters between the pointer and
+it, and the pointer moves past them, so it waits at most 16 more. Every
+requester with a burst is therefore granted within 47 grant cycles.
+When all requesters are urgent, or none is, the order is plain round robin.
+With two bins most bursts end by eviction and are short in every bank,
+plain round-robin keeps the rate, and no requester is urgent.
+
+Without the bound, a bank whose bin closed by age, or the shared input,
+waited for as long as the other banks stayed urgent, thousands of cycles
+with the lanes ready half the time (record 072_launch_bound). At 31 the
+bound costs no rate in the spread run. At 16 a set of mixed limits at 3
+bins fell to 3.941, because long bursts of banks that had waited took the
+lanes while the queues of banks with limit-1 nodes filled.
 
 The spread run of revision 3's bench measures the ingress rate over 8,000
 cycles with records spread evenly over the 16 banks from four active nodes
 in each bank, every port offering a record in every cycle and every lane
-ready, in three cases: limit 32 on every node, limits 1 to 16, and mixed
-limit fields with age limits 0 to 4 and ``AGE_TICK`` 8 to 64.
-``scripts/bins_sweep.sh`` runs each case from four seeds at every
-``BINS_PER_BANK`` (make bins-sweep). Lowest rate of the four seeds, in
-records per cycle (bound 3.96):
+ready, in four cases: limit 32 on every node, limits 1 to 16, mixed limit
+fields with age limits 0 to 4 and ``AGE_TICK`` 8 to 64, and rewrite. The
+rewrite case runs 8,600 cycles at limit 32, stops the ports, writes a new
+``AGE_TICK`` and mixed words for all 64 nodes, and measures 6,000 cycles
+from 600 cycles after the ports resume. The launch_bound run checks the
+order and the wait. With the lanes disabled, every bank holds five
+one-record bursts and the shared input five entries, and once the lanes
+are enabled no requester may take more than two of any 17 consecutive
+grants. Then, with every port offering records of 60 limit-1 nodes in 15
+banks and each lane ready with a fixed chance, one record of a limit-32
+node with age limit 1 in the sixteenth bank and one broadcast record must
+each reach a lane within 300 cycles of their acceptance.
+``scripts/bins_sweep.sh`` runs each spread case from four seeds, and the
+launch_bound run with the lanes ready 50, 75 and 90% of the time from four
+seeds each, at every ``BINS_PER_BANK`` (make bins-sweep). Lowest rate of
+the four seeds, in records per cycle (bound 3.96), and the longest wait:
 
-=================== ============= ============= =============
-``BINS_PER_BANK``   limit 32      limits 1-16   mixed
-=================== ============= ============= =============
-2                   3.971         3.975         3.966
-3                   3.978         3.979         3.979
-4                   3.979         3.977         3.975
-=================== ============= ============= =============
+=================== ========== ========== ========== ========== =========
+``BINS_PER_BANK``   limit 32   limits     mixed      rewrite    wait
+                               1-16                             (cycles)
+=================== ========== ========== ========== ========== =========
+2                   3.971      3.975      3.966      3.970      32
+3                   3.979      3.979      3.979      3.976      67
+4                   3.981      3.979      3.976      3.979      67
+=================== ========== ========== ========== ========== =========
 
 The figures are from ``make bins-sweep`` at the commit of record
-071_bins_spread. The single-node run gives 1.000 at every size in the same
-sweep.
+072_launch_bound. In the same sweep the single-node run gives 1.000 at
+every size, and the largest share of one requester in 17 consecutive
+grants is 1 at 2 bins and 2 at 3 and 4.
 
 Credits
 =======
@@ -521,10 +564,12 @@ Two bins per bank come nearest the requirements' estimate of about 50,000
 cells, so the top's default is 2.
 
 The early close with free chunks and the lane priority of three and four
-bins (section Bins and chunks) add about 2,300 and 2,600 cells and no
-register: synthesis with the flow of record 071_bins_spread gives 70,877
-cells (18,145.2 um2) at 3 and 75,158 (18,797.7 um2) at 4, against 68,561
-and 72,595 without them. At 2 the netlist is unchanged.
+bins (section Bins and chunks) add about 3,000 and 3,500 cells and 87
+registers, most of them the arbiter's counts of grant cycles passed over (5
+bits for each of the 17 requesters). Synthesis with the flow of record
+072_launch_bound gives 71,599 cells (18,226.6 um2) at 3 and 76,087
+(18,887.2 um2) at 4, against 68,561 and 72,595 without them. At 2 the
+netlist is unchanged.
 
 Planned size
 ------------
@@ -1227,7 +1272,7 @@ Verilator. Its runs are ``workload``, ``single_node``, ``latency``,
 ``backpressure``, ``broadcast``, ``table_write``, ``age_partial``,
 ``reset_core``, ``reset_fabric``, ``reset_both`` and ``reset_random``. The
 script ``scripts/bins_sweep.sh`` (``make bins-sweep``) repeats the
-single-node run and the spread run of revision 3's bench at
+single-node, spread and launch_bound runs of revision 3's bench at
 ``BINS_PER_BANK`` 2, 3 and 4 (section Bins and chunks). The design review
 keeps the list of faults that each run covers and its status.
 
@@ -1247,10 +1292,11 @@ single node, 3 and 4 bins (sweep)   1.000 records per  at least 0.99
                                     cycle at each
 spread, 2 to 4 bins (sweep)         3.966 to 3.985     at least 3.96
                                     records per cycle
+launch wait, 2 to 4 bins (sweep)    17 to 67 cycles    at most 300
 =================================== ================== ============================
 
 The sweep figures are from ``make bins-sweep`` at the commit of record
-071_bins_spread, on revision 3's sources at 1.0 ns. The whole sign-off runs
+072_launch_bound, on revision 3's sources at 1.0 ns. The whole sign-off runs
 014 (commit aa95d2f) and 025 (commit 1026093, same RTL and bench, final
 layout with every station in its box) repeated every bench run on the
 synthesized and the final netlist, from three random starts and from all

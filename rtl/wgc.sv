@@ -286,7 +286,9 @@ module wgc
   end
 
   // shared input
-  wgc_shared_input u_shared_input (
+  wgc_shared_input #(
+    .URGENT_FIRST (BINS_PER_BANK > 2)
+  ) u_shared_input (
     .clk                (core_clk),
     .rst                (core_rst),
     .scan_en            (scan_en),
@@ -295,6 +297,7 @@ module wgc
     .station_broadcast  (station_broadcast),
     .credit_return      (shared_credit_return),
     .launch_request     (launch_request[SHARED_REQUESTER]),
+    .launch_urgent      (launch_urgent[SHARED_REQUESTER]),
     .launch_node        (launch_node[SHARED_REQUESTER]),
     .launch_group       (shared_group),
     .launch_trace       (launch_trace[SHARED_REQUESTER]),
@@ -311,7 +314,6 @@ module wgc
     .free_count         (free_count)
   );
 
-  assign launch_urgent[SHARED_REQUESTER] = 1'b0;
   assign launch_length[SHARED_REQUESTER] = 6'd1;
   assign launch_next_length[SHARED_REQUESTER] = 6'd1;
 

@@ -3,6 +3,9 @@
 // pointer, then those below it), and a parallel prefix count gives each its rank in that order.
 // The free lanes, lowest first, take ranks 0 to 3, and the pointer moves past the last grant.
 // With URGENT_FIRST the urgent requesters take the same two halves ahead of the others.
+// A requester passed over in WAIT_LIMIT grant cycles joins them until it is granted. It then waits
+// at most 16 more grant cycles, because each one that skips it grants only requesters between the
+// pointer and it, and the pointer moves past them.
 module wgc_launch_arbiter
   import wgc_pkg::*;
 #(
@@ -17,6 +20,7 @@ module wgc_launch_arbiter
 );
 
   localparam int RING_BITS = 2 * NUM_REQUESTERS;
+  localparam int WAIT_LIMIT = 31;
   localparam int ORDER_BITS = URGENT_FIRST ? 2 * RING_BITS : RING_BITS;
   localparam int LEVELS = $clog2(ORDER_BITS);
 
@@ -66,10 +70,28 @@ module wgc_launch_arbiter
   logic                                      passed;
   logic [NUM_REQUESTERS-1:0]                 after_pointer_next;
 
-  // round-robin order
-  if (URGENT_FIRST) begin : g_urgent_order
-    assign order = {eligible & ~urgent & ~after_pointer, eligible & ~urgent & after_pointer,
-                    eligible & urgent & ~after_pointer, eligible & urgent & after_pointer};
+  // waits of requesters passed over
+  if (URGENT_FIRST) begin : g_wait
+    logic [NUM_REQUESTERS-1:0]       front;
+    logic [NUM_REQUESTERS-1:0]       waited;
+    logic [NUM_REQUESTERS-1:0][4:0]  skips;
+
+    for (genvar r = 0; r < NUM_REQUESTERS; r++) begin : g_requester
+      assign waited[r] = (skips[r] == 5'(WAIT_LIMIT));
+
+      always_ff @(posedge clk) begin
+        if (rst || granted[r] || !eligible[r]) begin
+          skips[r] <= '0;
+        end else if ((granted != '0) && !waited[r]) begin
+          skips[r] <= skips[r] + 5'd1;
+        end
+      end
+    end
+
+    // round-robin order
+    assign front = urgent | waited;
+    assign order = {eligible & ~front & ~after_pointer, eligible & ~front & after_pointer,
+                    eligible & front & ~after_pointer, eligible & front & after_pointer};
   end else begin : g_order
     assign order = {eligible & ~after_pointer, eligible & after_pointer};
   end

@@ -6,7 +6,9 @@
 // entry not yet launched or an older generation is dropped and reported on cpl_error.
 module wgc_shared_input
   import wgc_pkg::*;
-(
+#(
+  parameter bit URGENT_FIRST = 1'b0
+) (
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          scan_en,
@@ -19,6 +21,7 @@ module wgc_shared_input
 
   // launch requester
   output logic                          launch_request,
+  output logic                          launch_urgent,
   output logic [7:0]                    launch_node,
   output logic [7:0]                    launch_group,
   output logic                          launch_trace,
@@ -176,6 +179,13 @@ module wgc_shared_input
   assign launch_next_trace = queue_second[QUEUE_BITS-1];
   assign launch_next_group = {1'b1, queue_second[ENTRY_BITS:0]};
   assign queue_count_next = queue_count + COUNT_BITS'(arrival_valid) - COUNT_BITS'(read_first);
+
+  // lane priority, as in the banks
+  if (URGENT_FIRST) begin : g_urgent
+    assign launch_urgent = (queue_count >= COUNT_BITS'(3));
+  end else begin : g_not_urgent
+    assign launch_urgent = 1'b0;
+  end
 
   for (genvar i = 0; i < SHARED_ENTRIES; i++) begin : gen_queue
     wgc_clock_gate u_queue_gate (

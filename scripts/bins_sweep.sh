@@ -45,11 +45,12 @@ for bins in 2 3 4; do
 done
 for pid in "${pids[@]}"; do wait "$pid" || exit 1; done
 
-# runs: single node at limits 1, 2 and 32, then the spread cases over the seeds
+# runs: single node at limits 1, 2 and 32, the spread cases, and the launch order and wait with
+# lanes ready half, three quarters and nine tenths of the time, over the seeds
 runs=()
 for bins in 2 3 4; do
   runs+=("$bins single_node 2")
-  for case_name in limit32 short mixed; do
+  for case_name in limit32 short mixed rewrite ready50 ready75 ready90; do
     for seed in $seeds; do runs+=("$bins $case_name $seed"); done
   done
 done
@@ -57,12 +58,13 @@ done
 run_one() {
   local bins=$1 case_name=$2 seed=$3
   local build=$out/bins$bins
-  if [ "$case_name" = single_node ]; then
-    "$build/obj/wgc_tb" +test=single_node +seed="$seed" +period_ns="$period_ns" > "$build/single_node.$seed.log" 2>&1 || true
-  else
-    "$build/obj/wgc_tb" +test=spread +case="$case_name" +seed="$seed" +period_ns="$period_ns" \
-      > "$build/$case_name.$seed.log" 2>&1 || true
-  fi
+  local log=$build/$case_name.$seed.log
+  case "$case_name" in
+    single_node) "$build/obj/wgc_tb" +test=single_node +seed="$seed" +period_ns="$period_ns" > "$log" 2>&1 || true ;;
+    ready*) "$build/obj/wgc_tb" +test=launch_bound +ready="${case_name#ready}" +seed="$seed" +period_ns="$period_ns" \
+      > "$log" 2>&1 || true ;;
+    *) "$build/obj/wgc_tb" +test=spread +case="$case_name" +seed="$seed" +period_ns="$period_ns" > "$log" 2>&1 || true ;;
+  esac
 }
 export -f run_one
 export out period_ns
@@ -72,26 +74,24 @@ status=0
 for run in "${runs[@]}"; do
   read -r bins case_name seed <<< "$run"
   log=$out/bins$bins/$case_name.$seed.log
-  if [ "$case_name" = single_node ]; then
-    figure=$(awk '/^FIGURE node_records_per_cycle/ {print $3}' "$log")
-    bound=0.99
-  else
-    figure=$(awk '/^FIGURE spread_records_per_cycle/ {print $3}' "$log")
-    bound=3.96
-  fi
+  case "$case_name" in
+    single_node) figure=$(awk '/^FIGURE node_records_per_cycle/ {print $3}' "$log"); bound=">= 0.99"; unit="records per cycle" ;;
+    ready*) figure=$(awk '/^FIGURE launch_wait_cycles/ {print $3}' "$log"); bound="<= 300"; unit="cycles, longer wait" ;;
+    *) figure=$(awk '/^FIGURE spread_records_per_cycle/ {print $3}' "$log"); bound=">= 3.96"; unit="records per cycle" ;;
+  esac
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
   line="BINS_PER_BANK $bins $case_name seed $seed:"
   if [ -z "$figure" ]; then
     echo "$line no figure printed, see $log"
     status=1
-  elif ! awk -v f="$figure" -v b="$bound" 'BEGIN { exit !(f >= b) }'; then
-    echo "$line $figure records per cycle, below $bound"
+  elif ! awk -v f="$figure" -v b="${bound#* }" -v op="${bound%% *}" 'BEGIN { exit !(op == ">=" ? f >= b : f <= b) }'; then
+    echo "$line $figure $unit, not $bound"
     status=1
   elif [ "$verdict" != "BENCH PASS" ]; then
-    echo "$line $figure records per cycle, but the run failed its checks, see $log"
+    echo "$line $figure $unit, but the run failed its checks, see $log"
     status=1
   else
-    echo "$line $figure records per cycle"
+    echo "$line $figure $unit"
   fi
 done
 

@@ -184,7 +184,7 @@
    int unsigned seed;
    longint unsigned random_state;
  
-@@ -228,6 +231,11 @@
+@@ -228,6 +231,19 @@
    longint accepted_port[4];
    longint launched_node[256];
    longint launched_coalesce = 0;
@@ -193,10 +193,31 @@
 +  bit lane_parked[4];
 +  longint lane_mark[4];
 +  int lane_slow_pct[4];
++
++  // Launch order and waits of the launch_bound run
++  bit log_requesters = 0;
++  int requester_log[$];
++  int probe_node[2] = '{-1, -1};
++  logic [63:0] probe_record[2];
++  longint probe_accept[2];
++  longint probe_load[2];
  
    // Eviction bookkeeping of the age_partial run
    bit track_open = 0;
-@@ -346,6 +354,7 @@
+@@ -329,6 +345,12 @@
+         model.accept(p, cur_node[p], cur_record[p], cycle);
+         if (verbose) $display("cycle %0d port %0d takes node %0d record %h", cycle, p, cur_node[p], cur_record[p]);
+         if (watch_loads) accept_cycle_of[record_key(cur_record[p])] = cycle;
++        for (int i = 0; i < 2; i++) begin
++          if (cur_node[p] == probe_node[i]) begin
++            probe_record[i] = cur_record[p];
++            probe_accept[i] = cycle;
++          end
++        end
+         if (track_open && !(cur_node[p] inside {open_order})) open_order.push_back(cur_node[p]);
+       end
+     end
+@@ -346,6 +368,7 @@
          lane_ready[k] = 0;
          continue;
        end
@@ -204,16 +225,21 @@
        if (lane_hold[k] && core_rst_n) begin
          if (!lane_valid[k]) fail($sformatf("lane %0d dropped lane_valid before the transfer", k));
          else if (record != lane_held_record[k] || node != lane_held_node[k] || group != lane_held_group[k] ||
-@@ -357,7 +366,7 @@
+@@ -356,8 +379,12 @@
+       if (watch_loads && lane_valid[k] && !lane_shown[k] && !load_cycle.exists(record_key(record))) begin
          load_cycle[record_key(record)] = cycle - 1;
          lane_loads[k]++;
++        if (log_requesters) requester_log.push_back(group[7] ? 16 : bank_of(int'(node)));
++        for (int i = 0; i < 2; i++) begin
++          if (probe_accept[i] >= 0 && probe_load[i] < 0 && record == probe_record[i]) probe_load[i] = cycle - 1;
++        end
        end
 -      ready = chance(lane_ready_pct);
 +      ready = chance(lane_slow_pct[k] >= 0 ? lane_slow_pct[k] : lane_ready_pct) && !lane_parked[k];
        lane_ready[k] = ready;
        lane_hold[k] = lane_valid[k] && !ready;
        lane_shown[k] = lane_valid[k] && !ready;
-@@ -370,6 +379,8 @@
+@@ -370,6 +397,8 @@
          if (core_low_edges >= core_hold_edges) continue;
          launched_total++;
          launched_node[node]++;
@@ -222,7 +248,7 @@
          if (verbose) $display("cycle %0d lane %0d gives node %0d group %02h last %b record %h", cycle, k, node, group,
                                last, record);
          if (!group[7]) launched_coalesce++;
-@@ -578,6 +589,7 @@
+@@ -578,6 +607,7 @@
      logic [31:0] unused;
      int result;
      if (address < 12'h400) model.table_write_begin(int'(address[9:2]), data);
@@ -230,7 +256,7 @@
      ahb_transfer(1, address, data, 3'd2, unused, result);
      if (result != 0) begin
        fail($sformatf("AHB write of %08h to %03h answered %0s", data, address, result == 1 ? "ERROR" : "by a reset"));
-@@ -737,6 +749,10 @@
+@@ -737,6 +767,10 @@
      model.final_check();
      $display("records accepted %0d, launched %0d, bursts %0d (%0d partial), completions sent %0d",
               model.records_accepted, model.records_launched, model.bursts_total, model.bursts_partial, cpl_sent);
@@ -241,7 +267,7 @@
      if (model.errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL (%0d errors)", model.errors);
      $finish;
-@@ -1081,6 +1097,59 @@
+@@ -1081,6 +1115,171 @@
      finish_run();
    endtask
  
@@ -255,7 +281,7 @@
 +    real ingress_rate;
 +    real lane_rate;
 +    void'($value$plusargs("case=%s", spread_case));
-+    if (!(spread_case inside {"limit32", "short", "mixed"})) begin
++    if (!(spread_case inside {"limit32", "short", "mixed", "rewrite"})) begin
 +      fail($sformatf("spread: unknown case %s", spread_case));
 +    end
 +    if (spread_case == "mixed") begin
@@ -273,7 +299,7 @@
 +      foreach (used[i]) begin
 +        int node = node_of_bank(bank, used[i]);
 +        case (spread_case)
-+          "limit32": set_node(node, MODE_COALESCE, 32, 0, 0);
++          "limit32", "rewrite": set_node(node, MODE_COALESCE, 32, 0, 0);
 +          "short": set_node(node, MODE_COALESCE, random_range(1, 16), 0, 0);
 +          default: set_node(node, MODE_COALESCE, fields[random32() % 18], random_range(0, 4), 0);
 +        endcase
@@ -283,8 +309,20 @@
 +    lane_ready_pct = 100;
 +    src_valid_pct = 100;
 +    sources(1, -1);
++    // rewrite: 8,600 cycles at limit 32 fill every bank's bins, then with the ports quiet a new
++    // AGE_TICK and mixed words for the 64 nodes, whose open bins keep their limits
++    if (spread_case == "rewrite") begin
++      int tick = random_range(8, 64);
++      core_wait(8600);
++      sources(0, 0);
++      wait_sources_idle(2000);
++      ahb_write(ADDR_AGE_TICK, 32'(tick));
++      $display("spread: AGE_TICK %0d", tick);
++      foreach (src_nodes[i]) set_node(src_nodes[i], MODE_COALESCE, fields[random32() % 18], random_range(0, 4), 0);
++      sources(1, -1);
++    end
 +    core_wait(600);
-+    measure(8000, -1, ingress_rate, lane_rate);
++    measure(spread_case == "rewrite" ? 6000 : 8000, -1, ingress_rate, lane_rate);
 +    $display("FIGURE spread_records_per_cycle %0.3f", ingress_rate);
 +    $display("spread %s: lane records per cycle over the same window %0.3f", spread_case, lane_rate);
 +    if (ingress_rate < 3.96) fail($sformatf("spread %s took %0.3f records per cycle, below 3.96", spread_case, ingress_rate));
@@ -298,10 +336,110 @@
 +    finish_run();
 +  endtask
 +
++  // Launch order and the wait for a lane. Order: with every lane disabled, each bank holds five
++  // one-record bursts of a node of limit 1 and the shared input five broadcast records; once the
++  // lanes are enabled, no requester may take more than two of any 17 consecutive grants (round
++  // robin gives each one). Wait: every port offers a record in every cycle, from 60 nodes of limit
++  // 1 in the banks other than bank X, and each lane is ready with the chance +ready (percent).
++  // Then one record of node Q (bank X, limit 32, age limit 1, AGE_TICK 16) and one of a broadcast
++  // node B must each reach a lane within 300 cycles of its acceptance.
++  task automatic run_launch_bound();
++    localparam int WAIT_BOUND = 300;
++    int ready = 90;
++    int bank_x = random_range(0, 15);
++    int node_q = node_of_bank(bank_x, 1);
++    int node_b = node_of_bank(random_range(0, 15), 9);
++    int node_o = node_of_bank(random_range(0, 15), 10);
++    int busy_nodes[$];
++    int order_nodes[16];
++    int seen[17];
++    int worst = 0;
++    void'($value$plusargs("ready=%d", ready));
++    watch_loads = 1;
++    for (int bank = 0; bank < 16; bank++) begin
++      for (int i = 2; i < 6; i++) begin
++        int node = node_of_bank(bank, i);
++        set_node(node, MODE_COALESCE, 1, 0, 0);
++        if (bank != bank_x) busy_nodes.push_back(node);
++        if (i == 2) order_nodes[bank] = node;
++      end
++    end
++    set_node(node_o, MODE_BROADCAST, 1, 0, 1);
++
++    // order
++    cpl_delay_min = 1;
++    cpl_delay_max = 12;
++    ahb_write(ADDR_LANE_DISABLE, 32'hF);
++    for (int i = 0; i < 85; i++) port_queue[i % 4].push_back(i < 80 ? order_nodes[i % 16] : node_o);
++    wait_sources_idle(2000);
++    core_wait(100);
++    requester_log.delete();
++    log_requesters = 1;
++    ahb_write(ADDR_LANE_DISABLE, 32'h0);
++    wait_launched(2000);
++    log_requesters = 0;
++    if (requester_log.size() != 85) fail($sformatf("launch_bound order: %0d grants logged, expected 85", requester_log.size()));
++    for (int start = 0; start + 17 <= requester_log.size(); start++) begin
++      foreach (seen[r]) seen[r] = 0;
++      for (int i = start; i < start + 17; i++) seen[requester_log[i]]++;
++      foreach (seen[r]) begin
++        if (seen[r] > worst) worst = seen[r];
++        if (seen[r] > 2) begin
++          fail($sformatf("launch_bound order: requester %0d took %0d of grants %0d to %0d", r, seen[r], start, start + 16));
++        end
++      end
++    end
++    $display("launch_bound order: most grants of one requester in 17 consecutive ones %0d", worst);
++    drain(5000);
++
++    // wait
++    ahb_write(ADDR_AGE_TICK, 32'd16);
++    set_node(node_q, MODE_COALESCE, 32, 1, 0);
++    set_node(node_b, MODE_BROADCAST, 1, 0, 1);
++    src_nodes = busy_nodes;
++    src_valid_pct = 100;
++    lane_ready_pct = ready;
++    sources(1, -1);
++    core_wait(1500);
++    foreach (probe_node[i]) begin
++      probe_accept[i] = -1;
++      probe_load[i] = -1;
++    end
++    probe_node[0] = node_q;
++    probe_node[1] = node_b;
++    port_queue[0].push_back(node_q);
++    port_queue[1].push_back(node_b);
++    for (int i = 0; i < 4000; i++) begin
++      if (probe_load[0] >= 0 && probe_load[1] >= 0) break;
++      core_wait(1);
++    end
++    foreach (probe_node[i]) begin
++      string name = i == 0 ? "Q" : "B";
++      if (probe_accept[i] < 0) begin
++        fail($sformatf("launch_bound: the record of node %s was never accepted", name));
++      end else if (probe_load[i] < 0) begin
++        fail($sformatf("launch_bound: the record of node %s reached no lane in %0d cycles", name, 4000));
++      end else begin
++        $display("launch_bound: record of node %s on a lane %0d cycles after acceptance", name,
++                 probe_load[i] - probe_accept[i]);
++        if (probe_load[i] - probe_accept[i] > WAIT_BOUND) begin
++          fail($sformatf("launch_bound: the record of node %s waited %0d cycles, more than %0d", name,
++                         probe_load[i] - probe_accept[i], WAIT_BOUND));
++        end
++      end
++    end
++    if (probe_load[0] >= 0 && probe_load[1] >= 0) begin
++      $display("FIGURE launch_wait_cycles %0d", probe_load[0] - probe_accept[0] > probe_load[1] - probe_accept[1] ?
++               probe_load[0] - probe_accept[0] : probe_load[1] - probe_accept[1]);
++    end
++    probe_node = '{-1, -1};
++    finish_run();
++  endtask
++
    task automatic run_single_node();
      real ingress_rate;
      real lane_rate;
-@@ -1937,6 +2006,8 @@
+@@ -1937,6 +2136,8 @@
        ahb_check(address);
        ahb_check(ADDR_CONTROL);
      end
@@ -310,7 +448,7 @@
      ahb_check(ADDR_ID);
    endtask
  
-@@ -2364,6 +2435,600 @@
+@@ -2364,6 +2565,600 @@
      finish_run();
    endtask
  
@@ -911,7 +1049,7 @@
    // Watchdog
    longint watchdog_cycles = 200000;
    always @(negedge core_clk) begin
-@@ -2383,6 +3048,7 @@
+@@ -2383,6 +3178,7 @@
      void'($value$plusargs("seed=%d", seed));
      if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
      verbose = $test$plusargs("verbose");
@@ -919,7 +1057,7 @@
      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20) ^ longint'(seed);
      for (int i = 0; i < 8; i++) void'(random32());
      for (int p = 0; p < 4; p++) begin
-@@ -2395,6 +3061,9 @@
+@@ -2395,6 +3191,9 @@
        lane_shown[p] = 0;
        accepted_port[p] = 0;
        lane_loads[p] = 0;
@@ -929,7 +1067,7 @@
      end
      for (int n = 0; n < 256; n++) begin
        accepted_node[n] = 0;
-@@ -2426,8 +3095,20 @@
+@@ -2426,9 +3225,22 @@
      wait_ready();
      check_reset_values();
  
@@ -949,9 +1087,11 @@
        "workload": run_workload();
 +      "spread": run_spread();
        "single_node": run_single_node();
++      "launch_bound": run_launch_bound();
        "latency": run_latency();
        "backpressure": run_backpressure();
-@@ -2439,12 +3120,24 @@
+       "broadcast": run_broadcast();
+@@ -2439,12 +3251,24 @@
        "reset_both": run_reset(1, 1);
        "reset_random": run_reset_random();
        "drain": run_drain();

@@ -16,7 +16,7 @@
      .trace_open         (trace_open),
      .trace_node         (trace_node),
      .trace_load         (trace_load),
-@@ -326,6 +328,7 @@
+@@ -328,6 +330,7 @@
      .rst                (core_rst),
      .port_hold          (core_port_hold),
      .scan_en            (scan_en),

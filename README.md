@@ -266,33 +266,41 @@ near the launch unit has little room; cuts leave pieces of M5 to M7 with no
 pin on them, which the frozen layers keep; and the mask plan was written
 after the trial builds whose route rules it records (record 069).
 
-**RTL freeze** is declared at commit aa95d2f. The RTL has changed once
-since, at commit 91bec1f, in logic that is built only at three and four
-bins per bank (below); at two bins the four configurations synthesize to
-the same netlists as before, byte for byte. The outline at freeze is a die
+**RTL freeze** is declared at commit aa95d2f. The RTL has changed twice
+since, at commit 91bec1f and at the commit of record 072_launch_bound, in
+logic that is built only at three and four bins per bank (below); at two
+bins the four configurations synthesize to the same netlists as before,
+byte for byte. The outline at freeze is a die
 of 279.72 x 142.02 um with a core of 275.40 x 137.70 um, and the flow
 writes it as fixed figures.
 
-**Three and four bins per bank** (record
-[071_bins_spread](runs/071_bins_spread.rst); specification, section Bins and
-chunks). The requirements allow 2 to 4 bins per bank and ask for four
-records per cycle at any of them; only 2 is laid out. At 3 and 4 the block
-fell below 3.96 with records spread over the banks from four active nodes
-each (3.781 lowest), because a bank's open bins could take every chunk
-while a full burst waited for a lane, and because the launch unit's
-round-robin over bursts starved banks of short bursts. Commit 91bec1f adds,
-at 3 and 4 bins only, an early close with a full bin's worth of chunks
-still free and a lane priority for banks whose arrivals wait or whose
-launch queues fill. Revision 3's bench has a spread run for this, and
-`make bins-sweep` (a CI step) runs it at 2, 3 and 4 bins, four seeds and
-three cases each: lowest 3.966 at 2, 3.978 at 3 and 3.975 at 4 (before the
-change 3.913 at 3 and 3.781 at 4). `make equiv-all` proves each
+**Three and four bins per bank** (records
+[071_bins_spread](runs/071_bins_spread.rst) and
+[072_launch_bound](runs/072_launch_bound.rst); specification, section Bins
+and chunks). The requirements allow 2 to 4 bins per bank and ask for four
+records per cycle at any of them; only 2 is laid out. At 3 and 4 bins only,
+a bank closes its oldest bin early when its launch side is idle and either
+at most 4 chunks are free or three or four open bins hold more than 4
+chunks, and the launch unit grants first to urgent requesters (a bank
+whose arrivals wait or with three closed bins waiting, the shared input
+with three entries waiting, and any requester passed over in 31 grant
+cycles), so every requester is granted within 47 grant cycles. Revision
+3's bench has a spread run (limit 32, limits 1 to 16, mixed limits, and a
+change of all node words from limit 32 to mixed limits in a pause of the
+ports) and a launch_bound run (grant order, and the wait of an aged bin
+and a broadcast record with the lanes ready 50 to 90% of the time). `make
+bins-sweep` (a CI step) runs them at 2, 3 and 4 bins, four seeds each:
+lowest rate 3.966 at 2, 3.976 at 3 and 3.976 at 4, longest wait 32, 67 and
+67 cycles (bounds 3.96 and 300). `make equiv-all` proves each
 configuration's RTL equal to the netlist its layout was made from, and no
 layout changed: the final DEFs are release 1.5's. Open points: sizes 3 and
-4 are not laid out, so the new logic's timing there rests on synthesis's
-estimate (met with 0 ps to spare at 4, missed by under 1 ps at 3, on the
-ingress ready path as before), and the spread run is not among sign-off's
-bench runs, so neither gate-level simulation nor mutants run it.
+4 are not laid out, so the new logic's timing rests on synthesis's
+estimate (missed by 1 ps at both, on the ingress ready path as before);
+the new runs are not among sign-off's bench runs, so neither gate-level
+simulation nor mutants run them; the bound of 47 grant cycles has no RTL
+assertion; and with four active nodes per bank at full load, bursts at 4
+bins average 9 records at limit 32 instead of 29, the price of the smaller
+store.
 
 **Release 1.5** is commit 624ed3f (run 070, record
 [070_release](runs/070_release.rst)): release 1.2's layout, revision 2 on
@@ -429,7 +437,7 @@ well after the first.
 | `make lane-map` | writes the edit list `eco/lane_disable/edits.tcl` again from the grade's netlist (not part of the build) |
 | `make lane-slacks`, `make lane-picture` | the slack through every net that revision 3 taps or cuts, before and after; its routed nets and spare cells over the layout |
 | `make hold-causes` | the hold buffers of each routed layout by the loads and sources of their chains |
-| `make bins-sweep` | the single-node and spread runs of revision 3's bench at 2, 3 and 4 bins per bank, four seeds each |
+| `make bins-sweep` | the single-node, spread and launch_bound runs of revision 3's bench at 2, 3 and 4 bins per bank, four seeds each |
 | `make equiv-all` | proves each configuration's RTL equal to the netlist that its layout was made from |
 | `make signoff` | rebuilds everything from a clean checkout, release 1.2's layout, revision 2 on it, the 1 GHz grade and revision 3 on the grade, runs the four sign-offs one after another and the own checks on each layout, and builds the hand-offs |
 | `make handoff` | the hand-offs of the four layouts, after their sign-off runs |
