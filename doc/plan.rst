@@ -233,15 +233,14 @@ a record arriving in the next cycle opens a new bin and is never written
 into a burst whose length is already fixed.
 
 With three or four bins open, the early close also fires as soon as they
-hold more than 4 chunks. Without this term, four open bins of limit 32 keep
-10 to 16 chunks of every bank while none of its bursts waits, about 830
-records in the block when the ports pause. Those records can only leave
-through lanes that already run at four records per cycle, so the ports
-give way. After the node words changed to short limits, the block took
-2.46 records per cycle over 250 cycles, and 3.892 to 3.961 over the 6,000
-cycles that the spread run measures (record 072_launch_bound). With the
-term, a pause leaves about 240 records in the block. Bursts get shorter in
-exchange when more than two nodes of a bank are active. At full load with
+hold more than 4 chunks. Four open bins of limit 32 could otherwise keep 10
+to 16 chunks of every bank while none of its bursts waits, about 830
+records in the block when the ports pause, and those records can leave only
+through lanes that already run at four records per cycle. After a change of
+the node words to short limits the ports would then give way for several
+hundred cycles (record 072_launch_bound). With the term a pause leaves about
+240 records in the block. Bursts get shorter in exchange when more than two
+nodes of a bank are active. At full load with
 four nodes of limit 32 in every bank, the mean burst at 4 bins is 9
 records instead of 29. Two open bins never meet the term, so with up to
 two active nodes per bank every burst still reaches its limit.
@@ -288,12 +287,11 @@ When all requesters are urgent, or none is, the order is plain round robin.
 With two bins most bursts end by eviction and are short in every bank,
 plain round-robin keeps the rate, and no requester is urgent.
 
-Without the bound, a bank whose bin closed by age, or the shared input,
-waited for as long as the other banks stayed urgent, thousands of cycles
-with the lanes ready half the time (record 072_launch_bound). At 31 the
-bound costs no rate in the spread run. At 16 a set of mixed limits at 3
-bins fell to 3.941, because long bursts of banks that had waited took the
-lanes while the queues of banks with limit-1 nodes filled.
+The bound keeps a bank whose bin closed by age, and the shared input, from
+waiting while other banks stay urgent. It is 31 and not smaller because a
+requester that joins the urgent ones early can take the lanes with long
+bursts while the launch queues of banks with limit-1 nodes fill (record
+072_launch_bound lists the trials).
 
 The spread run of revision 3's bench measures the ingress rate over 8,000
 cycles with records spread evenly over the 16 banks from four active nodes

@@ -155,6 +155,30 @@ seconds at 8 threads). At 1,250 ps with LVT and RVT, synthesis gives::
 Both miss the clock by 1 ps in synthesis's estimate, on the ingress ready
 path as before (91bec1f: met with 0 ps at 4, missed by under 1 ps at 3).
 
+Sign-off
+--------
+
+``make synth``, ``eco-synth``, ``grade-synth`` and ``lane-synth`` in the
+build folder then wrote the same netlists again, and ``make gds eco grade
+lane`` only merged the GDS files again: the final DEFs are still release
+1.5's (sha256 6584912f6eb4, 8f388f768dc1, cac15fdcb008, 996ce74e643a).
+``signoff run --release`` ran on the four configurations at commit 8e3280f
+in the development clone, at 7 threads, two at a time::
+
+   SIGNOFF PASS wgc: 31 passed; not applicable: frozen, antenna, levels          40 min
+   SIGNOFF PASS wgc_eco: 32 passed; not applicable: antenna, levels              39 min
+   SIGNOFF PASS wgc_1ghz: 31 passed; not applicable: frozen, antenna, levels     49 min
+   SIGNOFF PASS wgc_1ghz_eco: 32 passed; not applicable: antenna, levels         50 min
+
+Every one passed record (19 of 19 or 20 of 20 figures equal), rebuilt 10 of
+10, gatesim (22 or 24 runs) and mutants at 100% (30 of 30, control 20 of
+20); revision 3 passed frozen 17 of 17, goals 11 of 11 and faults 7 of 7.
+The figures equal runs 056, 061, 067 and 069 (revision 3: setup +18.9 ps at
+SS, hold +10.5 ps at FF). Excerpts of revision 3's reports are in
+``072_signoff_excerpts.txt``. The own checks (floorplan, SLVT, reset
+four-state run on RTL and netlist, scan flush, bus plan) passed 20 of 20 on
+the four layouts.
+
 Not done
 --------
 

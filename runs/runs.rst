@@ -91,6 +91,7 @@ run  commit                           stage      WNS (ps) TNS   hold     overflo
 069  945afaf (record)                 sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 070  624ed3f (record, release)        sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 071  91bec1f (record)                 sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
+072  8e3280f (record)                 sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 ==== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -200,3 +201,6 @@ Run 071 (record 071_bins_spread) is the throughput sweep at two, three
 and four bins per bank before and after commit 91bec1f, the equivalence of
 each configuration's RTL with its layout's netlist, and the release runs of
 that commit on the unchanged layouts; its figures are revision 3's.
+Run 072 (record 072_launch_bound) is the same for commit 8e3280f, which
+bounds the lane priority of three and four bins per bank and adds the
+launch_bound run and the rewrite case to the sweep.
