@@ -179,6 +179,10 @@ SS, hold +10.5 ps at FF). Excerpts of revision 3's reports are in
 four-state run on RTL and netlist, scan flush, bus plan) passed 20 of 20 on
 the four layouts.
 
+CI (``.ci/run``) passed in a clean clone of commit 1319e3a, with no build
+folder and an empty ``HOME``: 6 passed, 0 failed, in 20.3 minutes at 8
+threads. Its bins step printed the same figures as the development sweep.
+
 Not done
 --------
 
