@@ -691,7 +691,7 @@ grade-pictures: grade
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench
 
-# Throughput at BINS_PER_BANK 2, 3 and 4: single node and the spread cases of revision 3's bench
+# BINS_PER_BANK 2, 3 and 4: the single-node, spread, launch_bound and three_nodes runs of revision 3's bench
 bins-sweep: lane-src
 	JOBS=$(THREADS) scripts/bins_sweep.sh $(LANE_SRC)
 

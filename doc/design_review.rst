@@ -229,22 +229,28 @@ corrections to the checks that came with it.
      - The record store is 16 chunks of 8 slots per bank on a free list,
        released after the read of their last slot. With the launch side of
        the bank idle the oldest bin closes early, at three or four bins while
-       4 chunks are still free, or while three or four open bins hold more
-       than 4 chunks. At three or four bins a bank whose arrival head waits,
+       4 chunks are still free, so bins that take fewer than 12 chunks close
+       full or aged. At three or four bins a bank whose arrival head waits,
        or with three closed bins waiting, and the shared input with three
        entries waiting, go ahead in the launch unit's round-robin; a
        requester passed over in 31 grant cycles joins them, so every one is
        granted within 47 (specification, section Bins and chunks).
      - ``workload`` (64 active nodes); the spread run at ``BINS_PER_BANK``
        2, 3 and 4 with limit 32, limits 1 to 16, mixed limits with age
-       limits, and a change of all node words from limit 32 to mixed limits,
+       limits, and a change of all node words from limit 32 to mixed limits
+       (measured from the launch of the last record accepted before it),
        four seeds each; the launch_bound run (order, and the wait of a bank's
        aged bin and of a broadcast record) with the lanes ready 50, 75 and
-       90% of the time (``make bins-sweep``)
-     - ``workload`` passed at aa95d2f: 3.968 at ``BINS_PER_BANK`` = 2. The
-       spread run passed in run 072, lowest of the four seeds 3.966 at 2
-       bins, 3.976 at 3 and 3.976 at 4, rewrite case included; the longest
-       wait of launch_bound was 32 cycles at 2 bins and 67 at 3 and 4.
+       90% of the time; the three_nodes run (three limit-16 nodes of one
+       bank at light load, every burst full) at 3 and 4 (``make
+       bins-sweep``)
+     - ``workload`` passed at aa95d2f: 3.968 at ``BINS_PER_BANK`` = 2. In
+       run 073 the spread run passed, lowest of the four seeds 3.966 at 2
+       bins, 3.978 at 3 and 3.964 at 4, rewrite case included; the longest
+       wait of launch_bound was 32 cycles at 2 bins and 67 at 3 and 4;
+       three_nodes gave 18 bursts of 16 records in each of its eight runs.
+       Open: seeds 5 and 8, outside the sweep, give 3.957 and 3.960 (below
+       3.96) in the rewrite case at 4 bins.
    * - 15
      - Asynchronous reset assertion changes ``in_ready`` within a cycle
      - ``in_ready`` gated by an asynchronously asserted reset can fall in the

@@ -126,9 +126,17 @@ mode                      what happens to the record
 With records spread evenly over the 16 banks, from four active nodes in each
 bank, the block takes four records per cycle at every ``BINS_PER_BANK`` (the
 workload run and the spread run check at least 3.96, the latter with record
-limits from 1 to 32 and age limits from 0 to 4, from a fresh start and from
-600 cycles after the node words change from limit 32 to such limits in a
-pause of the ports). Any single node takes one
+limits from 1 to 32 and age limits from 0 to 4, from a fresh start and after
+the node words change from limit 32 to such limits in a pause of the ports).
+Bins that are open at such a change keep their latched limits and launch only
+when full, aged or evicted, so the records that they hold leave through the
+lanes in place of new ones, and the ports take fewer records until the last
+of them is launched. The spread run counts 6,000 cycles from that cycle,
+which comes 720 to 890 cycles after the ports resume at ``BINS_PER_BANK`` = 4
+and within 200 at 2 and 3 (eight seeds). At 4 the bursts that queued meanwhile hold the
+lanes for about 1,000 cycles more, and two of eight word sets fall short of
+3.96 by up to 0.003 in that window; over each later window of 2,000 cycles
+they take at least 3.97. Any single node takes one
 record per cycle at every record limit and at every ``BINS_PER_BANK`` (the
 single-node run checks at least 0.99). Each bank takes at most two records per cycle,
 and each port gives at most one. Each bank grants round-robin: it keeps a
@@ -192,9 +200,8 @@ opens with its first record and latches that record's ``limit`` and
   bank open; the oldest open bin of that bank closes;
 * early close: no closed bin of the bank waits for a lane, none of its
   bursts is being read, and its free record storage is used up, or with
-  ``BINS_PER_BANK`` = 3 or 4 down to 32 records, or below 96 records while
-  three or four bins of the bank are open (storage counts in chunks of 8
-  records); the oldest open bin of that bank closes.
+  ``BINS_PER_BANK`` = 3 or 4 down to 32 records (storage counts in chunks of
+  8 records); the oldest open bin of that bank closes.
 
 A closed bin is launched as one burst. A later record of the same node opens
 a new bin. Age ticks come every ``AGE_TICK`` core cycles from a divider that
@@ -219,7 +226,11 @@ A burst has these properties:
 Eviction and early close depend on the bank's traffic and the lanes' speed,
 so a burst may be shorter than its limit without an age close. In a run with
 one active node in the whole block and ``lane_ready`` held at 1, every burst
-has exactly its latched limit, except a burst closed by age.
+has exactly its latched limit, except a burst closed by age. With
+``BINS_PER_BANK`` = 3 or 4 the early close needs the bank's open bins to take
+at least 96 records of storage, so a bank with no more active nodes than
+bins, whose bins at their limits take less storage than that, launches every
+burst at its latched limit, except a burst closed by age.
 
 A coalescing burst has ``lane_group = {1'b0, number[6:0]}``. The launch
 number starts at 0 after core reset and counts coalescing launches in the

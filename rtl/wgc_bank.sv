@@ -215,30 +215,16 @@ module wgc_bank
   // Drain close: the launch side is idle and the free list is (nearly) empty, so we launch the oldest
   // bin early. This staggers bins that fill side by side, and their reads start before the pool runs dry.
   // More than two bins can hold the whole store, so the close comes while a bin's worth of chunks is
-  // still free, for the arrivals behind a burst that then waits for a lane. With three or four bins
-  // open it comes as soon as they hold more than a bin's worth of chunks. Otherwise a bank keeps up
-  // to the whole store in open bins whenever the ports pause, and after a change of node words the
-  // lanes need several hundred cycles of their full rate to empty it, while the ports wait. Two bins
-  // hold at most half the store and never reach either condition; they keep the empty-list term, and
-  // with it the netlist of the laid-out configurations.
+  // still free, for the arrivals behind a burst that then waits for a lane. It fires only while the open
+  // bins hold at least three quarters of the store; below that every bin closes full, aged or evicted.
+  // Two bins hold at most half the store and never reach either condition; they keep the empty-list
+  // term, and with it the netlist of the laid-out configurations.
   localparam bit WIDE_BANK = (BINS > 2);
 
   logic store_low;
 
   if (WIDE_BANK) begin : g_store_low
-    logic [4:0] free_count;
-    logic [2:0] open_count;
-
-    always_comb begin
-      open_count = '0;
-      for (int i = 0; i < BINS; i++) begin
-        open_count = open_count + 3'(bin_open[i]);
-      end
-    end
-
-    assign free_count = count_chunks(free_chunks);
-    assign store_low = (free_count <= 5'(CHUNKS_PER_BIN))
-                    || ((open_count > 3'd2) && (free_count < 5'(CHUNKS_PER_BANK - CHUNKS_PER_BIN)));
+    assign store_low = (count_chunks(free_chunks) <= 5'(CHUNKS_PER_BIN));
   end else begin : g_store_empty
     assign store_low = !chunk_ready;
   end

@@ -46,13 +46,17 @@ done
 for pid in "${pids[@]}"; do wait "$pid" || exit 1; done
 
 # runs: single node at limits 1, 2 and 32, the spread cases, and the launch order and wait with
-# lanes ready half, three quarters and nine tenths of the time, over the seeds
+# lanes ready half, three quarters and nine tenths of the time, over the seeds; at three and four
+# bins also three nodes of one bank at light load (at two bins the third node evicts)
 runs=()
 for bins in 2 3 4; do
   runs+=("$bins single_node 2")
   for case_name in limit32 short mixed rewrite ready50 ready75 ready90; do
     for seed in $seeds; do runs+=("$bins $case_name $seed"); done
   done
+  if [ "$bins" -gt 2 ]; then
+    for seed in $seeds; do runs+=("$bins three_nodes $seed"); done
+  fi
 done
 
 run_one() {
@@ -60,7 +64,7 @@ run_one() {
   local build=$out/bins$bins
   local log=$build/$case_name.$seed.log
   case "$case_name" in
-    single_node) "$build/obj/wgc_tb" +test=single_node +seed="$seed" +period_ns="$period_ns" > "$log" 2>&1 || true ;;
+    single_node|three_nodes) "$build/obj/wgc_tb" +test="$case_name" +seed="$seed" +period_ns="$period_ns" > "$log" 2>&1 || true ;;
     ready*) "$build/obj/wgc_tb" +test=launch_bound +ready="${case_name#ready}" +seed="$seed" +period_ns="$period_ns" \
       > "$log" 2>&1 || true ;;
     *) "$build/obj/wgc_tb" +test=spread +case="$case_name" +seed="$seed" +period_ns="$period_ns" > "$log" 2>&1 || true ;;
@@ -77,6 +81,7 @@ for run in "${runs[@]}"; do
   case "$case_name" in
     single_node) figure=$(awk '/^FIGURE node_records_per_cycle/ {print $3}' "$log"); bound=">= 0.99"; unit="records per cycle" ;;
     ready*) figure=$(awk '/^FIGURE launch_wait_cycles/ {print $3}' "$log"); bound="<= 300"; unit="cycles, longer wait" ;;
+    three_nodes) figure=$(awk '/^FIGURE short_bursts/ {print $3}' "$log"); bound="<= 0"; unit="bursts short of the limit" ;;
     *) figure=$(awk '/^FIGURE spread_records_per_cycle/ {print $3}' "$log"); bound=">= 3.96"; unit="records per cycle" ;;
   esac
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)

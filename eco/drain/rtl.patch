@@ -94,7 +94,7 @@
  
    // trunk station
    input  logic [NUM_PORTS-1:0]      station_valid,
-@@ -243,7 +244,8 @@
+@@ -229,7 +230,8 @@
      assign store_low = !chunk_ready;
    end
  

@@ -267,7 +267,7 @@
      if (model.errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL (%0d errors)", model.errors);
      $finish;
-@@ -1081,6 +1115,171 @@
+@@ -1081,6 +1115,250 @@
      finish_run();
    endtask
  
@@ -310,18 +310,47 @@
 +    src_valid_pct = 100;
 +    sources(1, -1);
 +    // rewrite: 8,600 cycles at limit 32 fill every bank's bins, then with the ports quiet a new
-+    // AGE_TICK and mixed words for the 64 nodes, whose open bins keep their limits
++    // AGE_TICK and mixed words for the 64 nodes, whose open bins keep their limits. Those bins
++    // launch only when full, aged or evicted, so the records that they hold leave through the
++    // lanes in place of new ones; the window starts once every record accepted before the change
++    // is on a lane. A node's records leave in the order of acceptance, so that is the first cycle
++    // in which every node's launched count has reached its accepted count at the change.
 +    if (spread_case == "rewrite") begin
 +      int tick = random_range(8, 64);
++      longint accepted_before[256];
++      longint resume;
++      longint accepted_resume;
++      bit left;
 +      core_wait(8600);
 +      sources(0, 0);
 +      wait_sources_idle(2000);
 +      ahb_write(ADDR_AGE_TICK, 32'(tick));
 +      $display("spread: AGE_TICK %0d", tick);
 +      foreach (src_nodes[i]) set_node(src_nodes[i], MODE_COALESCE, fields[random32() % 18], random_range(0, 4), 0);
++      accepted_before = accepted_node;
++      resume = cycle;
++      accepted_resume = accepted_total;
++      $display("spread rewrite: %0d records in the block at the resume", accepted_total - launched_total);
 +      sources(1, -1);
++      for (int i = 0; i < 4000; i++) begin
++        left = 0;
++        foreach (accepted_before[n]) if (launched_node[n] < accepted_before[n]) left = 1;
++        if (!left) break;
++        core_wait(1);
++      end
++      if (left) begin
++        fail("spread rewrite: records accepted before the change still not launched 4,000 cycles after the resume");
++      end else begin
++        $display("spread rewrite: records accepted before the change launched by %0d cycles after the resume",
++                 cycle - resume);
++        if (cycle > resume) begin
++          $display("spread rewrite: records per cycle taken from the resume to then %0.3f",
++                   real'(accepted_total - accepted_resume) / real'(cycle - resume));
++        end
++      end
++    end else begin
++      core_wait(600);
 +    end
-+    core_wait(600);
 +    measure(spread_case == "rewrite" ? 6000 : 8000, -1, ingress_rate, lane_rate);
 +    $display("FIGURE spread_records_per_cycle %0.3f", ingress_rate);
 +    $display("spread %s: lane records per cycle over the same window %0.3f", spread_case, lane_rate);
@@ -436,10 +465,60 @@
 +    finish_run();
 +  endtask
 +
++  // Bins close full at light load: three nodes of one bank, limit 16 and age limit 0, offered on
++  // one port one record every four cycles in turn, 96 records each. Their open bins hold at most 48
++  // of the bank's 128 record slots and a bin stays free, so neither eviction nor the early close may
++  // launch one: 18 bursts of exactly 16 records, and no record left in an open bin. A run for three
++  // and four bins per bank; at two bins the third node's record evicts the oldest bin.
++  task automatic run_three_nodes();
++    localparam int RECORDS = 96;
++    localparam int LIMIT = 16;
++    int bank = random_range(0, 15);
++    int port = random_range(0, 3);
++    int nodes[$];
++    int short_bursts = 0;
++    int left;
++    string lengths = "";
++    while (nodes.size() < 3) begin
++      int node = node_of_bank(bank, random_range(0, 15));
++      if (!(node inside {nodes})) nodes.push_back(node);
++    end
++    foreach (nodes[i]) set_node(nodes[i], MODE_COALESCE, LIMIT, 0, 0);
++    lane_ready_pct = 100;
++    model.burst_log.delete();
++    model.keep_log = 1;
++    for (int i = 0; i < 3 * RECORDS; i++) begin
++      port_queue[port].push_back(nodes[i % 3]);
++      core_wait(4);
++    end
++    wait_sources_idle(2000);
++    wait_launched(2000);
++    model.keep_log = 0;
++    left = model.pending_records();
++    foreach (model.burst_log[i]) begin
++      lengths = {lengths, $sformatf(" %0d", model.burst_log[i].records.size())};
++      if (model.burst_log[i].records.size() != LIMIT) short_bursts++;
++    end
++    $display("three_nodes: bank %0d, nodes %0d %0d %0d on port %0d; bursts of%s; %0d records left in open bins",
++             bank, nodes[0], nodes[1], nodes[2], port, lengths, left);
++    $display("FIGURE short_bursts %0d", short_bursts);
++    if (model.burst_log.size() != 3 * RECORDS / LIMIT || short_bursts != 0) begin
++      fail($sformatf("three_nodes: %0d bursts, %0d of them short of %0d records; expected %0d full ones",
++                     model.burst_log.size(), short_bursts, LIMIT, 3 * RECORDS / LIMIT));
++    end
++    if (left != 0) fail($sformatf("three_nodes: %0d records left in open bins", left));
++
++    // bins of age limit 0 stay open without traffic, so DRAIN closes what a failing run leaves
++    ahb_write(ADDR_CONTROL, 32'h1);
++    wait_launched(5000);
++    ahb_write(ADDR_CONTROL, 32'h0);
++    finish_run();
++  endtask
++
    task automatic run_single_node();
      real ingress_rate;
      real lane_rate;
-@@ -1937,6 +2136,8 @@
+@@ -1937,6 +2215,8 @@
        ahb_check(address);
        ahb_check(ADDR_CONTROL);
      end
@@ -448,7 +527,7 @@
      ahb_check(ADDR_ID);
    endtask
  
-@@ -2364,6 +2565,600 @@
+@@ -2364,6 +2644,600 @@
      finish_run();
    endtask
  
@@ -1049,7 +1128,7 @@
    // Watchdog
    longint watchdog_cycles = 200000;
    always @(negedge core_clk) begin
-@@ -2383,6 +3178,7 @@
+@@ -2383,6 +3257,7 @@
      void'($value$plusargs("seed=%d", seed));
      if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
      verbose = $test$plusargs("verbose");
@@ -1057,7 +1136,7 @@
      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20) ^ longint'(seed);
      for (int i = 0; i < 8; i++) void'(random32());
      for (int p = 0; p < 4; p++) begin
-@@ -2395,6 +3191,9 @@
+@@ -2395,6 +3270,9 @@
        lane_shown[p] = 0;
        accepted_port[p] = 0;
        lane_loads[p] = 0;
@@ -1067,7 +1146,7 @@
      end
      for (int n = 0; n < 256; n++) begin
        accepted_node[n] = 0;
-@@ -2426,9 +3225,22 @@
+@@ -2426,9 +3304,23 @@
      wait_ready();
      check_reset_values();
  
@@ -1088,10 +1167,11 @@
 +      "spread": run_spread();
        "single_node": run_single_node();
 +      "launch_bound": run_launch_bound();
++      "three_nodes": run_three_nodes();
        "latency": run_latency();
        "backpressure": run_backpressure();
        "broadcast": run_broadcast();
-@@ -2439,12 +3251,24 @@
+@@ -2439,12 +3331,24 @@
        "reset_both": run_reset(1, 1);
        "reset_random": run_reset_random();
        "drain": run_drain();

@@ -268,41 +268,48 @@ near the launch unit has little room; cuts leave pieces of M5 to M7 with no
 pin on them, which the frozen layers keep; and the mask plan was written
 after the trial builds whose route rules it records (record 069).
 
-**RTL freeze** is declared at commit aa95d2f. The RTL has changed twice
-since, at commit 91bec1f and at the commit of record 072_launch_bound, in
-logic that is built only at three and four bins per bank (below); at two
-bins the four configurations synthesize to the same netlists as before,
-byte for byte. The outline at freeze is a die
+**RTL freeze** is declared at commit aa95d2f. The RTL has changed three
+times since, at commit 91bec1f, commit 8e3280f and the commit of record
+073_full_bins, in logic that is built only at three and four bins per bank
+(below); at two bins the four configurations synthesize to the same
+netlists as before, byte for byte. The outline at freeze is a die
 of 279.72 x 142.02 um with a core of 275.40 x 137.70 um, and the flow
 writes it as fixed figures.
 
 **Three and four bins per bank** (records
-[071_bins_spread](runs/071_bins_spread.rst) and
-[072_launch_bound](runs/072_launch_bound.rst); specification, section Bins
-and chunks). The requirements allow 2 to 4 bins per bank and ask for four
+[071_bins_spread](runs/071_bins_spread.rst),
+[072_launch_bound](runs/072_launch_bound.rst) and
+[073_full_bins](runs/073_full_bins.rst); specification, section Bins and
+chunks). The requirements allow 2 to 4 bins per bank and ask for four
 records per cycle at any of them; only 2 is laid out. At 3 and 4 bins only,
-a bank closes its oldest bin early when its launch side is idle and either
-at most 4 chunks are free or three or four open bins hold more than 4
-chunks, and the launch unit grants first to urgent requesters (a bank
+a bank closes its oldest bin early when its launch side is idle and at most
+4 chunks are free, so bins that take fewer than 12 chunks close full, aged
+or evicted, and the launch unit grants first to urgent requesters (a bank
 whose arrivals wait or with three closed bins waiting, the shared input
 with three entries waiting, and any requester passed over in 31 grant
 cycles), so every requester is granted within 47 grant cycles. Revision
 3's bench has a spread run (limit 32, limits 1 to 16, mixed limits, and a
 change of all node words from limit 32 to mixed limits in a pause of the
-ports) and a launch_bound run (grant order, and the wait of an aged bin
-and a broadcast record with the lanes ready 50 to 90% of the time). `make
-bins-sweep` (a CI step) runs them at 2, 3 and 4 bins, four seeds each:
-lowest rate 3.966 at 2, 3.976 at 3 and 3.976 at 4, longest wait 32, 67 and
-67 cycles (bounds 3.96 and 300). `make equiv-all` proves each
-configuration's RTL equal to the netlist its layout was made from, and no
-layout changed: the final DEFs are release 1.5's. Open points: sizes 3 and
-4 are not laid out, so the new logic's timing rests on synthesis's
-estimate (missed by 1 ps at both, on the ingress ready path as before);
+ports, measured from the launch of the last record accepted before the
+change), a launch_bound run (grant order, and the wait of an aged bin and
+a broadcast record with the lanes ready 50 to 90% of the time) and a
+three_nodes run (three limit-16 nodes of one bank at light load, every
+burst full). `make bins-sweep` (a CI step) runs them at 2, 3 and 4 bins
+(three_nodes at 3 and 4), four seeds each: lowest rate 3.966 at 2, 3.978
+at 3 and 3.964 at 4, longest wait 32, 67 and 67 cycles (bounds 3.96 and
+300), and 18 bursts of 16 records in every three_nodes run. `make
+equiv-all` proves each configuration's RTL equal to the netlist its layout
+was made from, and no layout changed: the final DEFs are release 1.5's.
+Open points: the rewrite case at 4 bins misses 3.96 with two of four
+further seeds run outside the sweep (seed 5: 3.957; seed 8: 3.960 as
+printed, under 3.96 unrounded), because the bursts that queued while the old bins
+emptied still hold the lanes for about 1,000 cycles of its window (each
+later window of 2,000 cycles took 3.970 or more); sizes 3 and 4 are not
+laid out, so the new logic's timing rests on synthesis's estimate (met
+with 3 ps at 3, missed by 1 ps at 4, on the ingress ready path as before);
 the new runs are not among sign-off's bench runs, so neither gate-level
-simulation nor mutants run them; the bound of 47 grant cycles has no RTL
-assertion; and with four active nodes per bank at full load, bursts at 4
-bins average 9 records at limit 32 instead of 29, the price of the smaller
-store.
+simulation nor mutants run them; and the bound of 47 grant cycles has no
+RTL assertion.
 
 **Release 1.5** is commit 624ed3f (run 070, record
 [070_release](runs/070_release.rst)): release 1.2's layout, revision 2 on
@@ -439,7 +446,7 @@ well after the first.
 | `make lane-map` | writes the edit list `eco/lane_disable/edits.tcl` again from the grade's netlist (not part of the build) |
 | `make lane-slacks`, `make lane-picture` | the slack through every net that revision 3 taps or cuts, before and after; its routed nets and spare cells over the layout |
 | `make hold-causes` | the hold buffers of each routed layout by the loads and sources of their chains |
-| `make bins-sweep` | the single-node, spread and launch_bound runs of revision 3's bench at 2, 3 and 4 bins per bank, four seeds each |
+| `make bins-sweep` | the single-node, spread and launch_bound runs of revision 3's bench at 2, 3 and 4 bins per bank and its three_nodes run at 3 and 4, four seeds each |
 | `make equiv-all` | proves each configuration's RTL equal to the netlist that its layout was made from |
 | `make signoff` | rebuilds everything from a clean checkout, release 1.2's layout, revision 2 on it, the 1 GHz grade and revision 3 on the grade, runs the four sign-offs one after another and the own checks on each layout, and builds the hand-offs |
 | `make handoff` | the hand-offs of the four layouts, after their sign-off runs |
