@@ -243,17 +243,17 @@ open bin. At full load in the spread run, with four nodes of limit 32 in
 every bank, bursts at 4 bins average 28.9 records; at 3 bins the four nodes
 share three bins and most bursts end by eviction (4.0 records).
 
-Bins that are open when the node words change keep their latched limits.
-At 4 bins, limit 32 and age limit 0, they hold most of the store through a
+Bins that are open when the node words change keep their latched limits. At
+4 bins, limit 32 and age limit 0, they hold most of the store through a
 pause of the ports, 826 to 1,016 records in the block in the spread run's
-rewrite case (seeds 1 to 4), and those leave only through lanes that already carry close
-to four records per cycle. The ports take 3.15 to 3.38 records per cycle
-until the last of them is launched, 728 to 881 cycles after the resume, and
-the bursts that queued meanwhile hold the lanes for about 1,000 cycles more
-(at 3 bins 144 to 158 records, launched within 160 cycles; at 2 bins 47 to
-61, within 70).
-No design that launches a bin only when full, aged or evicted avoids this;
-it is the store emptying, not a loss of sustained rate.
+rewrite case (seeds 1 to 4), and those leave only through lanes that already
+carry close to four records per cycle. The ports take 3.15 to 3.38 records
+per cycle until the last of them is launched, 728 to 881 cycles after the
+resume, and the bursts that queued meanwhile hold the lanes for about 1,000
+cycles more (at 3 bins 144 to 158 records, launched within 160 cycles; at 2
+bins 47 to 61, within 70). No design that launches a bin only when full,
+aged or evicted avoids this; it is the store emptying, not a loss of
+sustained rate.
 
 Closed bins wait in the bank's launch queue, a head register and 4 slots, so
 a bank holds at most 5 closed bins. The head drives the launch request, the

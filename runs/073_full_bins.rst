@@ -148,6 +148,32 @@ at 8 threads). At 1,250 ps with LVT and RVT, synthesis gives::
 Synthesis's estimate meets the clock with 3 ps at 3 bins and misses it by
 1 ps at 4, on the ingress ready path as before.
 
+Sign-off
+--------
+
+``make synth``, ``eco-synth``, ``grade-synth`` and ``lane-synth`` in the
+build folder then wrote the same netlists again, and ``make gds eco grade
+lane`` only merged the GDS files again: the final DEFs are still release
+1.5's (sha256 6584912f6eb4, 8f388f768dc1, cac15fdcb008, 996ce74e643a).
+``signoff run --release`` ran on the four configurations at commit 565680f
+in the development clone, at 7 threads. Revision 3's first run, beside the
+grade's, was ended by the kernel's out-of-memory killer after 257 seconds
+(the sign-off process held 11.5 GB); it ran again alone after the others::
+
+   SIGNOFF PASS wgc: 31 passed; not applicable: frozen, antenna, levels          30 min
+   SIGNOFF PASS wgc_eco: 32 passed; not applicable: antenna, levels              34 min
+   SIGNOFF PASS wgc_1ghz: 31 passed; not applicable: frozen, antenna, levels     38 min
+   SIGNOFF PASS wgc_1ghz_eco: 32 passed; not applicable: antenna, levels         38 min
+
+Every one passed record (19 of 19 or 20 of 20 figures equal), rebuilt 10 of
+10, gatesim (22 or 24 runs) and mutants at 100% (30 of 30, control 20 of
+20); revision 3 passed frozen 17 of 17, goals 11 of 11 and faults 7 of 7.
+The figures equal runs 056, 061, 067 and 069 (revision 3: setup +18.9 ps at
+SS, hold +10.5 ps at FF). Excerpts of revision 3's reports are in
+``073_signoff_excerpts.txt``; apart from the header they equal record 072's.
+The own checks (floorplan, SLVT, reset four-state run on RTL and netlist,
+scan flush, bus plan) passed 20 of 20 on the four layouts.
+
 Not done
 --------
 

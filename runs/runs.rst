@@ -92,6 +92,7 @@ run  commit                           stage      WNS (ps) TNS   hold     overflo
 070  624ed3f (record, release)        sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 071  91bec1f (record)                 sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 072  8e3280f (record)                 sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
+073  565680f (record)                 sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 ==== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -204,3 +205,7 @@ that commit on the unchanged layouts; its figures are revision 3's.
 Run 072 (record 072_launch_bound) is the same for commit 8e3280f, which
 bounds the lane priority of three and four bins per bank and adds the
 launch_bound run and the rewrite case to the sweep.
+Run 073 (record 073_full_bins) is the same for commit 565680f, which
+removes the early close with three or four open bins and fewer than 12
+free chunks, starts the rewrite case's window once every record accepted
+before the change is launched, and adds the three_nodes run to the sweep.

@@ -91,22 +91,22 @@ cells are not part of it.
 
 ## Status
 
-**Commit 8e3280f passes sign-off on all four configurations**: release
+**Commit 565680f passes sign-off on all four configurations**: release
 1.2's layout, revision 2 on it, the 1 GHz grade and revision 3 on the grade
 each gave SIGNOFF PASS under `signoff run --release`, and every own check
-passes on each layout (run 072, record
-[072_launch_bound](runs/072_launch_bound.rst), excerpts
-[runs/072_signoff_excerpts.txt](runs/072_signoff_excerpts.txt)). Like
-commit 91bec1f before it, the commit changes the RTL only in logic that is
-built at three and four bins per bank, so its layouts are release 1.5's
-byte for byte. Those runs used layouts built from an empty build folder at
-commit 9e8eb51, synthesized again at 8e3280f with the same netlists; a
-clean-clone `make signoff` of 8e3280f was not run, so it is not named a
-release. **Release 1.5 (commit 624ed3f)** stays the last release built and
-signed off from a clean clone (run 070, record
+passes on each layout (run 073, record
+[073_full_bins](runs/073_full_bins.rst), excerpts
+[runs/073_signoff_excerpts.txt](runs/073_signoff_excerpts.txt)). Like
+commits 91bec1f and 8e3280f before it, the commit changes the RTL only in
+logic that is built at three and four bins per bank, so its layouts are
+release 1.5's byte for byte. Those runs used layouts built from an empty
+build folder at commit 9e8eb51, synthesized again at 565680f with the same
+netlists; a clean-clone `make signoff` of 565680f was not run, so it is not
+named a release. **Release 1.5 (commit 624ed3f)** stays the last release
+built and signed off from a clean clone (run 070, record
 [070_release](runs/070_release.rst)). `signoff/pending` is empty. The
 figures below are those of runs 056, 061, 067 and 069, which release 1.5
-rebuilt byte for byte and runs 071 and 072 found unchanged.
+rebuilt byte for byte and runs 071 to 073 found unchanged.
 
 **Release 1.2's layout.** Run 056 gave SIGNOFF PASS on the layout
 of run 055, and the project's floorplan (spare cells included), SLVT,
