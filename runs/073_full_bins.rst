@@ -174,6 +174,11 @@ SS, hold +10.5 ps at FF). Excerpts of revision 3's reports are in
 The own checks (floorplan, SLVT, reset four-state run on RTL and netlist,
 scan flush, bus plan) passed 20 of 20 on the four layouts.
 
+CI (``.ci/run``) passed in a clean clone of commit 490a25a, with no build
+folder and an empty ``HOME``: 6 passed, 0 failed, in 18.4 minutes at 8
+threads. Its bins step printed the same figures as the development sweep
+of seeds 1 to 4.
+
 Not done
 --------
 
