@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Control outputs after both resets at their minimum length, on the RTL and optionally a netlist
+# Control outputs after both resets at their minimum length, and the cycle in which in_ready
+# rises after the node-table clear, on the RTL and optionally a netlist
 # usage: scripts/check_reset_x.sh [NETLIST.v]; RESET_X_DESIGN names a patched copy's design.json
 set -u
 
@@ -38,6 +39,16 @@ for list in $lists; do
   make -s -f tools/reset_x.mk reset-x RESET_X_FILES="$out/$list.f" RESET_X_LOG="$log" > "$out/$list.make" 2>&1
   status=$?
   unknown=$(sed -n 's/^reset_x: \([0-9]*\) unknown samples.*/\1/p' "$log" 2>/dev/null | head -1)
+  ready=$(sed -n 's/^reset_x: in_ready rose \(-*[0-9]*\) cycles.*/\1/p' "$log" 2>/dev/null | head -1)
+  if [ -z "$ready" ]; then
+    failed=1
+    echo "FAIL  reset_x  $list: no line giving the cycle at which in_ready rose"
+  elif [ "$ready" -lt 256 ] || [ "$ready" -gt 270 ]; then
+    failed=1
+    echo "FAIL  reset_x  $list: in_ready rose $ready cycles after release (-1: not in the run), outside 256 to 270"
+  else
+    echo "PASS  reset_x  $list: in_ready rose $ready cycles after release, within 256 to 270"
+  fi
   if [ "$unknown" = 0 ]; then
     echo "PASS  reset_x  $list: no unknown control output in $(grep -o '[0-9]* core cycles' "$log" | head -1) after release"
   else

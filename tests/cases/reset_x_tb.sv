@@ -1,4 +1,5 @@
-// Four-state reset check: control outputs known after both resets at their minimum length
+// Four-state reset check: control outputs known after both resets at their minimum length,
+// and in_ready rising 256 to 270 edges after release, once the node-table clear is done
 `timescale 1ns / 1ps
 
 module reset_x_tb;
@@ -7,6 +8,8 @@ module reset_x_tb;
   localparam real FABRIC_PERIOD_NS = 2.5;
   localparam real RESET_MIN_NS = 40.0;
   localparam int CHECK_CYCLES = 400;
+  localparam int READY_EARLIEST = 256;
+  localparam int READY_LATEST = 270;
   localparam int SCAN_CHAINS = 32;
 
   logic core_clk = 0;
@@ -95,8 +98,12 @@ module reset_x_tb;
     wait (released);
     repeat (CHECK_CYCLES) @(posedge core_clk);
     $display("reset_x: %0d unknown samples of the control outputs in %0d core cycles after release", unknown, CHECK_CYCLES);
-    $display("reset_x: in_ready rose %0d cycles after release", ready_cycle);
-    if (unknown != 0) begin
+    $display("reset_x: in_ready rose %0d cycles after release (-1: not within %0d)", ready_cycle, CHECK_CYCLES);
+    if (ready_cycle < READY_EARLIEST || ready_cycle > READY_LATEST) begin
+      $error("reset_x: in_ready rose %0d cycles after release, outside %0d to %0d", ready_cycle, READY_EARLIEST,
+             READY_LATEST);
+    end
+    if (unknown != 0 || ready_cycle < READY_EARLIEST || ready_cycle > READY_LATEST) begin
       $fatal(1, "reset_x: FAIL");
     end
     $display("reset_x: PASS");
