@@ -100,6 +100,13 @@ reason = "read data held by the core from its acknowledge toggle until the next 
 patch = "tests/faults/extra_ingress_stations.patch"
 fails = "bench"
 
+# The clear index without its reset: at power-up the four-state run's clear never ends.
+# Release 1.2's bench is locked; the benches of the revisions cut the clear (their configurations).
+[[fault]]
+patch = "tests/faults/clear_index_kept.patch"
+command = "scripts/check_reset_x.sh"
+says = "FAIL  reset_x  rtl: in_ready rose -1 cycles"
+
 [[fault]]
 name = "macro_flipped"
 build = "python3 tests/faults/bad_def.py macro_flipped build/wgc build/fault_def && cp build/fault_def/*.def build/wgc/"

@@ -106,6 +106,12 @@ patch = "tests/faults/extra_ingress_stations.patch"
 build = "make grade-src"
 fails = "bench"
 
+# The clear index without its reset: the reset runs cut the node-table clear
+[[fault]]
+patch = "tests/faults/clear_index_kept.patch"
+build = "make grade-src"
+fails = "bench"
+
 [[fault]]
 name = "macro_flipped"
 build = "python3 tests/faults/bad_def.py macro_flipped build/wgc_1ghz build/fault_def && cp build/fault_def/*.def build/wgc_1ghz/"

@@ -156,6 +156,12 @@ patch = "tests/faults/lane_gate_dropped.patch"
 build = "make lane-src"
 fails = "bench"
 
+# The clear index without its reset: the reset runs cut the node-table clear
+[[fault]]
+patch = "tests/faults/clear_index_kept.patch"
+build = "make lane-src"
+fails = "bench"
+
 # The project's own checks on the revision's layout
 [[fault]]
 name = "lane_slvt_logic"

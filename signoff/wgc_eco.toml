@@ -39,6 +39,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The clear index without its reset: the reset runs cut the node-table clear
+[[fault]]
+patch = "tests/faults/clear_index_kept.patch"
+build = "make eco-src"
+fails = "bench"
+
 # Faults of the metal-only change: each copy of the ECO layout breaks an item of [frozen].
 # The goals on cells_added, cells_removed, cells_moved and cells_resized read the figures of
 # this check, but the goals check cannot be a fault's target, so the faults name the items.

@@ -63,7 +63,25 @@
      endfunction
 --- a/tb/wgc_tb.sv
 +++ b/tb/wgc_tb.sv
-@@ -459,6 +459,23 @@
+@@ -188,6 +188,7 @@
+   bit cur_taken[4];
+   int broadcast_cap = SHARED_ENTRIES;
+   bit random_junk = 0;
++  realtime core_release_due = 0.0;
+   bit verbose = 0;
+ 
+   // Lanes
+@@ -438,6 +439,9 @@
+     cpl_group = 8'(random32());
+     if (!core_rst_n && core_low_edges > core_hold_edges) begin
+       cpl_valid = random32() % 2;
++      // With scan_mode = 1 the core leaves reset at the first edge after the pin rises,
++      // so no junk goes into that edge.
++      if (scan_mode && $realtime + core_period_ns / 2.0 >= core_release_due) cpl_valid = 0;
+       return;
+     end
+     if (!monitor_on || !core_rst_n || cpl_hold) return;
+@@ -459,6 +463,23 @@
      completions.delete(chosen);
    endfunction
  
@@ -87,7 +105,15 @@
    // Waiting in the core domain
    task automatic core_wait(int cycles);
      repeat (cycles) @(negedge core_clk);
-@@ -1575,6 +1592,235 @@
+@@ -615,6 +636,7 @@
+     if (fabric) fabric_rst_n = 0;
+     if (core) resets_seen++;
+     if (core) completions.delete();
++    if (core) core_release_due = $realtime + length_ns;
+     #(length_ns);
+     if (core) core_rst_n = 1;
+     if (fabric) fabric_rst_n = 1;
+@@ -1575,6 +1597,235 @@
      end
    endtask
  
@@ -323,15 +349,68 @@
    // Length of an uncontended access in fabric cycles
    task automatic measure_access();
      logic [31:0] data;
-@@ -1603,6 +1849,7 @@
+@@ -1582,6 +1833,45 @@
+     $display("AHB read takes %0d fabric cycles", ahb_last_cycles);
+   endtask
  
++  // Core cycles from a core reset's release to a second core reset that cuts the
++  // node-table clear; -1 draws one from 8 to 240.
++  localparam int CLEAR_CUTS[8] = '{0, 1, 2, 4, -1, -1, 250, 254};
++
++  // A core reset that cuts the node-table clear a given number of core cycles after the
++  // release. The clear starts again from entry 0, so in_ready stays low for READY_EARLIEST
++  // edges after the second release (checked by the monitor), and a node-table read sent
++  // as soon as the slave takes transfers again waits as long and returns 0.
++  task automatic reset_during_clear(bit fabric, int delay);
++    logic [31:0] data;
++    int result;
++    int node = src_nodes[random_range(0, src_nodes.size() - 1)];
++    int answered_edges;
++
++    reset_at_random_phase(1, fabric, RESET_MIN_NS);
++    core_wait(delay);
++    reset_at_random_phase(1, fabric, RESET_MIN_NS);
++    result = 1;
++    for (int tries = 0; tries < 50 && result != 0; tries++) begin
++      ahb_transfer(0, 12'(node * 4), 32'h0, 3'd2, data, result);
++    end
++    answered_edges = core_high_edges;
++    if (result != 0) begin
++      fail($sformatf("node-table read of node %0d after a core reset %0d cycles into the clear never answered OKAY",
++                     node, delay));
++    end else begin
++      if (answered_edges < READY_EARLIEST) begin
++        fail($sformatf("node-table read answered %0d core edges after a core reset %0d cycles into the clear",
++                       answered_edges, delay));
++      end
++      if (data != 32'h0) begin
++        fail($sformatf("node %0d reads %08h after a core reset %0d cycles into the clear", node, data, delay));
++      end
++    end
++    wait_ready();
++    after_core_reset();
++    reset_traffic_setup();
++  endtask
++
+   task automatic run_reset(bit core, bit fabric);
+     reset_traffic_setup();
+     measure_access();
+@@ -1601,8 +1891,14 @@
+       end
+     end
+ 
++    // core resets that cut the node-table clear, from its first cycles to its last
++    if (core) begin
++      foreach (CLEAR_CUTS[i]) reset_during_clear(fabric, CLEAR_CUTS[i] < 0 ? random_range(8, 240) : CLEAR_CUTS[i]);
++    end
++
      // in each cycle of a read and a write, after odd and even transfer counts
      reset_sweep(core, fabric, ahb_last_cycles + 3);
 +    if (fabric && !core) data_edge_sweep();
      if (core && fabric) scan_mode_resets();
      finish_run();
    endtask
-@@ -1629,6 +1876,494 @@
+@@ -1629,6 +1925,494 @@
      finish_run();
    endtask
  
@@ -826,7 +905,7 @@
    // Watchdog
    longint watchdog_cycles = 200000;
    always @(negedge core_clk) begin
-@@ -1703,6 +2438,7 @@
+@@ -1703,6 +2487,7 @@
        "reset_fabric": run_reset(0, 1);
        "reset_both": run_reset(1, 1);
        "reset_random": run_reset_random();

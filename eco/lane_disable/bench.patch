@@ -184,7 +184,7 @@
    int unsigned seed;
    longint unsigned random_state;
  
-@@ -228,6 +231,19 @@
+@@ -229,6 +232,19 @@
    longint accepted_port[4];
    longint launched_node[256];
    longint launched_coalesce = 0;
@@ -204,7 +204,7 @@
  
    // Eviction bookkeeping of the age_partial run
    bit track_open = 0;
-@@ -329,6 +345,12 @@
+@@ -330,6 +346,12 @@
          model.accept(p, cur_node[p], cur_record[p], cycle);
          if (verbose) $display("cycle %0d port %0d takes node %0d record %h", cycle, p, cur_node[p], cur_record[p]);
          if (watch_loads) accept_cycle_of[record_key(cur_record[p])] = cycle;
@@ -217,7 +217,7 @@
          if (track_open && !(cur_node[p] inside {open_order})) open_order.push_back(cur_node[p]);
        end
      end
-@@ -346,6 +368,7 @@
+@@ -347,6 +369,7 @@
          lane_ready[k] = 0;
          continue;
        end
@@ -225,7 +225,7 @@
        if (lane_hold[k] && core_rst_n) begin
          if (!lane_valid[k]) fail($sformatf("lane %0d dropped lane_valid before the transfer", k));
          else if (record != lane_held_record[k] || node != lane_held_node[k] || group != lane_held_group[k] ||
-@@ -356,8 +379,12 @@
+@@ -357,8 +380,12 @@
        if (watch_loads && lane_valid[k] && !lane_shown[k] && !load_cycle.exists(record_key(record))) begin
          load_cycle[record_key(record)] = cycle - 1;
          lane_loads[k]++;
@@ -239,7 +239,7 @@
        lane_ready[k] = ready;
        lane_hold[k] = lane_valid[k] && !ready;
        lane_shown[k] = lane_valid[k] && !ready;
-@@ -370,6 +397,8 @@
+@@ -371,6 +398,8 @@
          if (core_low_edges >= core_hold_edges) continue;
          launched_total++;
          launched_node[node]++;
@@ -248,7 +248,7 @@
          if (verbose) $display("cycle %0d lane %0d gives node %0d group %02h last %b record %h", cycle, k, node, group,
                                last, record);
          if (!group[7]) launched_coalesce++;
-@@ -578,6 +607,7 @@
+@@ -582,6 +611,7 @@
      logic [31:0] unused;
      int result;
      if (address < 12'h400) model.table_write_begin(int'(address[9:2]), data);
@@ -256,7 +256,7 @@
      ahb_transfer(1, address, data, 3'd2, unused, result);
      if (result != 0) begin
        fail($sformatf("AHB write of %08h to %03h answered %0s", data, address, result == 1 ? "ERROR" : "by a reset"));
-@@ -737,6 +767,10 @@
+@@ -742,6 +772,10 @@
      model.final_check();
      $display("records accepted %0d, launched %0d, bursts %0d (%0d partial), completions sent %0d",
               model.records_accepted, model.records_launched, model.bursts_total, model.bursts_partial, cpl_sent);
@@ -267,7 +267,7 @@
      if (model.errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL (%0d errors)", model.errors);
      $finish;
-@@ -1081,6 +1115,250 @@
+@@ -1086,6 +1120,250 @@
      finish_run();
    endtask
  
@@ -518,7 +518,7 @@
    task automatic run_single_node();
      real ingress_rate;
      real lane_rate;
-@@ -1937,6 +2215,8 @@
+@@ -1986,6 +2264,8 @@
        ahb_check(address);
        ahb_check(ADDR_CONTROL);
      end
@@ -527,7 +527,7 @@
      ahb_check(ADDR_ID);
    endtask
  
-@@ -2364,6 +2644,600 @@
+@@ -2413,6 +2693,600 @@
      finish_run();
    endtask
  
@@ -1128,7 +1128,7 @@
    // Watchdog
    longint watchdog_cycles = 200000;
    always @(negedge core_clk) begin
-@@ -2383,6 +3257,7 @@
+@@ -2432,6 +3306,7 @@
      void'($value$plusargs("seed=%d", seed));
      if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
      verbose = $test$plusargs("verbose");
@@ -1136,7 +1136,7 @@
      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20) ^ longint'(seed);
      for (int i = 0; i < 8; i++) void'(random32());
      for (int p = 0; p < 4; p++) begin
-@@ -2395,6 +3270,9 @@
+@@ -2444,6 +3319,9 @@
        lane_shown[p] = 0;
        accepted_port[p] = 0;
        lane_loads[p] = 0;
@@ -1146,7 +1146,7 @@
      end
      for (int n = 0; n < 256; n++) begin
        accepted_node[n] = 0;
-@@ -2426,9 +3304,23 @@
+@@ -2475,9 +3353,23 @@
      wait_ready();
      check_reset_values();
  
@@ -1171,7 +1171,7 @@
        "latency": run_latency();
        "backpressure": run_backpressure();
        "broadcast": run_broadcast();
-@@ -2439,12 +3331,24 @@
+@@ -2488,12 +3380,24 @@
        "reset_both": run_reset(1, 1);
        "reset_random": run_reset_random();
        "drain": run_drain();
