@@ -44,7 +44,9 @@ and revision 2; that reading gave rows 61 to 74. Rows 75 to 79 are
 corrections to revision 2 and its checks. The plan of revision 3 (lane
 disable) was read in the same way before it was filed; that reading gave
 rows 81 to 85. Rows 86 to 90 are the metal-only change and the
-corrections to the checks that came with it.
+corrections to the checks that came with it. Row 93 is a reset case that
+no run had, and row 94 a fault of the bench that the longer reset runs
+showed.
 
 .. list-table::
    :header-rows: 1
@@ -1058,3 +1060,33 @@ corrections to the checks that came with it.
        order-of-use wait fails in sign-off's fault ``lane_gate_dropped``.
      - ``scripts/eco_bad_inputs.sh eco/lane_disable``; run 070's fault log
      - passed: each check failed with its own error on its bad input (record 069)
+   * - 93
+     - No run reset the core during the node-table clear
+     - A clear index without its reset resumes a cut clear where it stopped, so ``in_ready``
+       rises and node-table accesses are served before the 256 cycles of the clear; from an
+       unknown start the clear never ends. After a whole clear the index has wrapped to 0,
+       and every core reset in the bench came after ``wait_ready``, so every run passed with
+       that fault.
+     - medium
+     - Revision 2's bench patch (also the grade's and revision 3's): ``reset_core`` and
+       ``reset_both`` cut the clear 0, 1, 2, 4, 250 and 254 cycles and at two random points
+       from 8 to 240 after a release, at the minimum length. After each second release
+       ``in_ready`` must stay low for 256 edges, and a node-table read sent at once must be
+       answered no earlier, with 0. The four-state reset check wants ``in_ready`` to rise 256
+       to 270 cycles after release. Release 1.2's locked bench has neither.
+     - those runs and sign-off fault ``clear_index_kept.patch`` on revision 2, the grade and
+       revision 3; ``scripts/check_reset_x.sh`` and the same fault on release 1.2
+     - passed on the RTL; the fault caught in all four configurations (run 074)
+   * - 94
+     - Junk completions reached the first edge after a scan-mode core reset
+     - With ``scan_mode`` = 1 the core leaves reset at the first edge after ``core_rst_n``
+       rises. The bench decided its in-reset junk at the falling edge before the pin rose,
+       so a junk completion could meet that edge and count in ``CPL_ERRORS``. The locked
+       bench's ``reset_both`` fails so at seeds 12 to 17 on the RTL; its seed 10 draws no
+       such junk.
+     - low
+     - Revision 2's bench patch drives no junk into the edge at or after the pin's rise in scan
+       mode. Release 1.2's locked bench keeps the fault.
+     - ``reset_both`` at seeds 10 and 12 to 17 on a development copy of the locked bench with
+       that change
+     - passed on the copy; open in the locked bench

@@ -1289,7 +1289,15 @@ Verification
 The bench is written from the interface specification and runs in
 Verilator. Its runs are ``workload``, ``single_node``, ``latency``,
 ``backpressure``, ``broadcast``, ``table_write``, ``age_partial``,
-``reset_core``, ``reset_fabric``, ``reset_both`` and ``reset_random``. The
+``reset_core``, ``reset_fabric``, ``reset_both`` and ``reset_random``.
+In revision 2's bench patch, which the grade and revision 3 take as well,
+``reset_core`` and ``reset_both`` also reset the core eight times during
+the node-table clear, from 0 to 254 cycles after a release, and check
+that the clear starts again: ``in_ready`` stays low and node-table reads
+wait for 256 cycles after each release. Release 1.2's bench is locked and
+does not cut the clear; the four-state reset check
+(``scripts/check_reset_x.sh``) wants ``in_ready`` to rise 256 to 270
+cycles after release from an unknown start. The
 script ``scripts/bins_sweep.sh`` (``make bins-sweep``) repeats the
 single-node, spread and launch_bound runs of revision 3's bench at
 ``BINS_PER_BANK`` 2, 3 and 4, and its three_nodes run at 3 and 4 (section

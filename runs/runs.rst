@@ -93,6 +93,7 @@ run  commit                           stage      WNS (ps) TNS   hold     overflo
 071  91bec1f (record)                 sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 072  8e3280f (record)                 sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 073  565680f (record)                 sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
+074  db0c8a3 (record)                 sign-off   +18.9    0     +10.5    n/a      0     14,848 84,147 56%
 ==== ================================ ========== ======== ===== ======== ======== ===== ====== ====== =====
 
 The records are 001_first_synthesis, 002_first_placement,
@@ -209,3 +210,7 @@ Run 073 (record 073_full_bins) is the same for commit 565680f, which
 removes the early close with three or four open bins and fewer than 12
 free chunks, starts the rewrite case's window once every record accepted
 before the change is launched, and adds the three_nodes run to the sweep.
+Run 074 (record 074_clear_cut) is the release runs of commit db0c8a3 on
+the four layouts rebuilt from an empty build folder, with revision 2's
+bench cutting the node-table clear and a clear index without its reset
+planted as a fault; its figures are revision 3's.

@@ -59,7 +59,7 @@ sign-off reports in
 | bus plan: longest unbuffered trunk segment | 100 um on M4/M5, 140 um on M6/M7 | at most 89% of its limit (1 repeater) | scripts/check_bus_plan.py |
 | spare cells within reach of every row | about 25 um | 18.2 um, 924 cells (1.2%) | scripts/check_floorplan.py |
 | scan chains, at most about 1,000 flops | 32 chains | 749 flops longest, flush passes | scripts/check_scan_flush.sh |
-| no control output unknown after reset | none | none | scripts/check_reset_x.sh |
+| no control output unknown after reset; `in_ready` rises 256 to 270 cycles after release | none; 256 to 270 | none; 262 on the RTL and the four final netlists (run 074) | scripts/check_reset_x.sh |
 | size against the planned 64,584 cells (estimate about 50,000) | planned size | 64,584 synthesized | sign-off size |
 | power at the workload, TT | reported | 93.4 mW (78.3 mW in the macros), estimate | sign-off power |
 
@@ -91,22 +91,27 @@ cells are not part of it.
 
 ## Status
 
-**Commit 565680f passes sign-off on all four configurations**: release
+**Commit db0c8a3 passes sign-off on all four configurations**: release
 1.2's layout, revision 2 on it, the 1 GHz grade and revision 3 on the grade
 each gave SIGNOFF PASS under `signoff run --release`, and every own check
-passes on each layout (run 073, record
-[073_full_bins](runs/073_full_bins.rst), excerpts
-[runs/073_signoff_excerpts.txt](runs/073_signoff_excerpts.txt)). Like
-commits 91bec1f and 8e3280f before it, the commit changes the RTL only in
-logic that is built at three and four bins per bank, so its layouts are
-release 1.5's byte for byte. Those runs used layouts built from an empty
-build folder at commit 9e8eb51, synthesized again at 565680f with the same
-netlists; a clean-clone `make signoff` of 565680f was not run, so it is not
-named a release. **Release 1.5 (commit 624ed3f)** stays the last release
-built and signed off from a clean clone (run 070, record
+passes on each layout (run 074, record
+[074_clear_cut](runs/074_clear_cut.rst), excerpts
+[runs/074_signoff_excerpts.txt](runs/074_signoff_excerpts.txt)). The
+commit changes no RTL. Revision 2's bench patch, which the grade and
+revision 3 take as well, resets the core eight times during the node-table
+clear and checks that the clear starts again; the four-state reset check
+wants `in_ready` to rise 256 to 270 cycles after release; and a clear
+index without its reset is planted as a sign-off fault in all four
+configurations, each of which catches it. The layouts were built from an
+empty build folder at commit da0a316 and are release 1.5's byte for byte;
+a clean-clone `make signoff` was not run, so the commit is not named a
+release. The RTL is that of commit 565680f (run 073, record
+[073_full_bins](runs/073_full_bins.rst)), whose three- and four-bin logic
+is not built at two bins per bank. **Release 1.5 (commit 624ed3f)** stays
+the last release built and signed off from a clean clone (run 070, record
 [070_release](runs/070_release.rst)). `signoff/pending` is empty. The
 figures below are those of runs 056, 061, 067 and 069, which release 1.5
-rebuilt byte for byte and runs 071 to 073 found unchanged.
+rebuilt byte for byte and runs 071 to 074 found unchanged.
 
 **Release 1.2's layout.** Run 056 gave SIGNOFF PASS on the layout
 of run 055, and the project's floorplan (spare cells included), SLVT,
@@ -156,6 +161,14 @@ Spare cells and metal-only changes).
   by eviction.
 - The Liberty models' delay arcs carry no OCV derate, so the top must derate
   the model instances as it derates its cells (doc/integration.rst).
+- Release 1.2's bench is locked, so it has neither of the changes that
+  revision 2's bench patch brings to the reset runs (record
+  [074_clear_cut](runs/074_clear_cut.rst)): no run of it resets the core
+  during the node-table clear, and in scan mode it can drive a junk
+  completion into the first edge after a core reset, which the core then
+  counts. Its `reset_both` passes at its seed, 10, and fails so at seeds
+  12 to 17. For release 1.2 a clear index that loses its reset is caught
+  only by the four-state reset check, from an unknown start.
 
 **Revision 2** adds `CONTROL` (0x414, `DRAIN`) and `ID` 0x57474302
 (interface specification, section Revision 2: drain control) as a
@@ -450,7 +463,7 @@ well after the first.
 | `make equiv-all` | proves each configuration's RTL equal to the netlist that its layout was made from |
 | `make signoff` | rebuilds everything from a clean checkout, release 1.2's layout, revision 2 on it, the 1 GHz grade and revision 3 on the grade, runs the four sign-offs one after another and the own checks on each layout, and builds the hand-offs |
 | `make handoff` | the hand-offs of the four layouts, after their sign-off runs |
-| `bash .ci/run` | CI: tools, lock, design, bench, coverage and mutants, then `make ci`, then the lock, design and bench of revision 2, the grade and revision 3, then `make bins-sweep` |
+| `bash .ci/run` | CI: tools, lock, design, bench, coverage and mutants, the four-state reset check on the RTL, then `make ci`, then the lock, design and bench of revision 2, the grade and revision 3, then `make bins-sweep` |
 
 ## Documents
 
